@@ -335,3 +335,45 @@ different clocks or on different branches of the top's tree, and at the end of e
 Clock gates are ICGx1 behind a wrapper, with the test enable on ``scan_en``. In ``test_mode`` the
 reset synchronizers are bypassed so the tester controls reset directly. Test logic adds no stage
 to the ring path.
+
+Main sizes and margins
+----------------------
+
+Credit loop. With the pipeline above, a credit used by an insert in cycle ``k`` at stop ``s`` comes
+back as follows when stop ``s+1`` is the destination:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Insert to the destination's S1 (S2, S3, link)
+     - 3
+   * - Append to the class list, read issue, credit in the accumulator
+     - 2
+   * - Wait for the destination's next owned slot in S2
+     - 0 to 7
+   * - Ride from the destination's S3 to the source's S1 (seven stops less one stage)
+     - 20
+   * - Consume in S1, ``head_ok`` recomputed, next insert
+     - 2
+   * - Total
+     - 27 to 34
+
+A pool therefore needs about 35 credits to keep one flit per cycle going to one destination. The
+peak-load workload programs 48 for the neighbour's request pool and 1 for the other 15 pools of
+each destination (63 of 64 entries), which leaves 13 credits of margin. Each return field then
+carries about 8 credits, well inside the 4-bit count.
+
+Return bandwidth. One owned slot in eight carries a field of up to 15 credits, so a stop can return
+up to 1.9 credits per cycle, against at most one freed per cycle.
+
+Starvation bound. A starving stop reserves its next owned slot, which comes back free after one
+revolution (24 cycles). With reservations on every second owned slot, the starving head gets a slot
+within 8 + 24 + 16 = 48 cycles of starting to starve, as long as it holds a credit. The bench uses
+24 + 48 = 72 cycles from the head's first eligible cycle as the bound, plus its queue position.
+
+Tile size. The tile holds about 6,000 flops (three ring stages of 280 bits, two port stages and two
+queues of ``INJ_DEPTH`` entries of 268 bits, 272-bit SRAM write and read registers, eject staging
+and output registers, 16 pools, 16 accumulators and 64 list entries), so its area follows
+``INJ_DEPTH``.

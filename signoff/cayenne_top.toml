@@ -1,0 +1,46 @@
+include = "signoff/cayenne_top.limits.toml"
+design = "designs/cayenne_top.json"
+patience = 4
+
+[files]
+synth = "build/cayenne_top/1_synth.v"
+odb = "build/cayenne_top/final.odb"
+gds = "build/cayenne_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/cayenne_top.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/cayenne_top.sdc"]
+vars = { MODE = "shift" }
+
+[[mode]]
+name = "capture"
+sdc = ["sdc/cayenne_top.sdc"]
+vars = { MODE = "capture" }
+
+[[mode]]
+name = "mbist"
+sdc = ["sdc/cayenne_top.sdc"]
+vars = { MODE = "mbist" }
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "build/views/fakeregfile_64x64.lib" }
+model = ["sim/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "cayenne_tile"
+lef = "build/views/cayenne_tile.lef"
+gds = "build/cayenne_tile/final.gds"
+lib = { slow = "build/views/cayenne_tile_SS.lib", typical = "build/views/cayenne_tile_TT.lib", fast = "build/views/cayenne_tile_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after placement"
