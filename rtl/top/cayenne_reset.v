@@ -1,0 +1,61 @@
+// Reset synchronizers and the core reset pipeline.
+// core_rst_n and apb_rst_n clear their own synchronizers asynchronously and are released
+// through them. The core synchronizer output is ANDed with the MBIST hold and then passes
+// two flops on every branch, one branch per tile and one for the top, so all eight stops
+// leave reset on the same edge. In test_mode both synchronizers are bypassed.
+
+module cayenne_reset (
+    input  wire       core_clk,
+    input  wire       core_rst_n,
+    input  wire       apb_clk,
+    input  wire       apb_rst_n,
+    input  wire       test_mode,
+    input  wire       mbist_busy,
+    output wire       core_base_reset_n,
+    output wire [7:0] tile_reset_n,
+    output wire       core_reset_n,
+    output wire       apb_reset_n
+);
+
+    wire core_sync_n;
+    wire apb_sync_n;
+    wire core_held_n;
+
+    reg [7:0] tile_first;
+    reg [7:0] tile_second;
+    reg       top_first;
+    reg       top_second;
+
+    // synchronizers
+    cayenne_sync u_core_sync (
+        .clk     (core_clk),
+        .clear_n (core_rst_n),
+        .d       (1'b1),
+        .q       (core_sync_n)
+    );
+
+    cayenne_sync u_apb_sync (
+        .clk     (apb_clk),
+        .clear_n (apb_rst_n),
+        .d       (1'b1),
+        .q       (apb_sync_n)
+    );
+
+    assign core_base_reset_n = test_mode ? core_rst_n : core_sync_n;
+    assign apb_reset_n = test_mode ? apb_rst_n : apb_sync_n;
+
+    // MBIST hold joins here
+    assign core_held_n = core_base_reset_n & ~mbist_busy;
+
+    // equal-depth pipeline
+    always @(posedge core_clk) begin
+        tile_first <= {8{core_held_n}};
+        tile_second <= tile_first;
+        top_first <= core_held_n;
+        top_second <= top_first;
+    end
+
+    assign tile_reset_n = tile_second;
+    assign core_reset_n = top_second;
+
+endmodule
