@@ -10,22 +10,18 @@ gds = "build/cayenne_top/final.gds"
 [[mode]]
 name = "func"
 sdc = ["sdc/cayenne_top.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["sdc/cayenne_top.sdc"]
-vars = { MODE = "shift" }
 
 [[mode]]
 name = "capture"
 sdc = ["sdc/cayenne_top.sdc"]
-vars = { MODE = "capture" }
 
 [[mode]]
 name = "mbist"
 sdc = ["sdc/cayenne_top.sdc"]
-vars = { MODE = "mbist" }
 
 [[macro]]
 name = "fakeregfile_64x64"
