@@ -1,0 +1,63 @@
+# cayenne_tile placement: global, scan stitching, repair, detailed
+source flow/common/platform.tcl
+source flow/common/scan.tcl
+source flow/tile/settings.tcl
+set out $::env(TILE_BUILD)
+set reports $out/reports
+file mkdir $reports
+set_thread_count $threads
+
+read_db $out/3_pdn.odb
+foreach lib [kit_liberty SS {L R} $out/lib] { read_liberty $lib }
+read_sdc sdc/cayenne_tile.sdc
+source $kit_rc_script
+
+# Fanout bound for repair only, so that reset and scan enable get buffer trees
+# rather than chains along the wire. It stays out of the SDC and sign-off.
+set_max_fanout $max_fanout [current_design]
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach pattern $dont_use_cells { set_dont_use [get_lib_cells $pattern] }
+set block [ord::get_db_block]
+
+# Global placement
+global_placement -timing_driven -routability_driven -density $placement_density
+write_db $out/4_1_global.odb
+
+# Scan chains in placement order
+set lengths [scan_stitch $block $scan_chains $lockup_latch $reports/scan_chains.txt]
+puts "scan: [llength $lengths] chains, lengths $lengths"
+
+# Repair
+# The scan enable is a constant in func, and constant nets are left alone by both
+# commands, so it is released here to get its buffer tree for shift.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup
+write_db $out/4_2_repaired.odb
+
+# Detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+write_db $out/4_place.odb
+
+# Reports
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+set timing [open $reports/4_place_timing.txt w]
+puts $timing "setup at SS, 5% derates, 27 ps uncertainty, ideal clocks"
+puts $timing [format "worst slack %.1f ps, total negative slack %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+close $timing
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 \
+  >> $reports/4_place_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place_electrical.txt
+
+# Picture, reduced to 16 colours to stay small
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} $out/4_place_full.png
+exec convert $out/4_place_full.png -colors 16 PNG8:$reports/4_place.png

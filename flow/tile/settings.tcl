@@ -1,0 +1,39 @@
+# cayenne_tile flow settings, by stage
+
+set top cayenne_tile
+set threads 4
+
+# Floorplan
+# Scan twins and port buffers are counted from the netlist, and 5% more is left for
+# the clock tree and repair.
+set target_utilization 0.58
+set tree_repair_growth 1.05
+set aspect_ratio 2.0
+set core_margin 1.08
+set die_width_step 0.432
+set die_height_step 2.16
+set tap_distance 25
+set port_buffer BUFx2_ASAP7_75t_R
+
+# Pins
+set ring_pin_layer M4
+set ring_pin_tracks 2
+set north_pin_layers {M3 M5}
+set south_pin_layers {M3 M5}
+set south_pin_pitch 0.576
+set pin_depth 0.3
+
+# Power
+set supply_layer M6
+set strap_pitch 5.4
+
+# Placement
+set signal_layers M2-M5
+set max_signal_layer M5
+set placement_density 0.70
+set max_fanout 24
+
+# Scan
+set scan_chains 12
+set scan_chain_limit 600
+set scan_balance 0.05
