@@ -60,6 +60,7 @@ module cayenne_tile #(
   assign scan_out = 12'd0;
 
   // Slot timing
+  wire [2:0] stop;
   wire [2:0] owner_s1;
   wire       own_s1;
   wire       own_s2;
@@ -69,6 +70,7 @@ module cayenne_tile #(
     .clk                 (clk),
     .rst_n               (rst_n),
     .stop_id             (stop_id),
+    .stop                (stop),
     .owner_s1            (owner_s1),
     .own_s1              (own_s1),
     .own_s2              (own_s2),
@@ -144,7 +146,7 @@ module cayenne_tile #(
   cayenne_insert_ctrl u_insert_ctrl (
     .clk                  (clk),
     .rst_n                (rst_n),
-    .stop_id              (stop_id),
+    .stop_id              (stop),
     .request_head_valid   (request_head_valid),
     .request_head_dest    (request_head_dest),
     .request_front_valid  (request_front_valid),
@@ -179,7 +181,7 @@ module cayenne_tile #(
   cayenne_slot_pipe u_slot_pipe (
     .clk              (clk),
     .rst_n            (rst_n),
-    .stop_id          (stop_id),
+    .stop_id          (stop),
     .ring_in_hdr      (ring_in_hdr),
     .ring_in_data     (ring_in_data),
     .ring_in_crd      (ring_in_crd),
@@ -220,7 +222,7 @@ module cayenne_tile #(
   cayenne_tile_config u_tile_config (
     .clk        (clk),
     .rst_n      (rst_n),
-    .stop_id    (stop_id),
+    .stop_id    (stop),
     .cfg_valid  (cfg_valid),
     .cfg_write  (cfg_write),
     .cfg_stop   (cfg_stop),
@@ -240,7 +242,7 @@ module cayenne_tile #(
   cayenne_credit_pools u_credit_pools (
     .clk               (clk),
     .rst_n             (rst_n),
-    .stop_id           (stop_id),
+    .stop_id           (stop),
     .take_request      (take_request),
     .take_response     (take_response),
     .request_dest      (request_head_dest),
@@ -285,7 +287,7 @@ module cayenne_tile #(
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
-    .stop_id           (stop_id),
+    .stop_id           (stop),
     .s1_eject          (s1_eject),
     .s1_hdr            (s1_hdr),
     .s1_data           (s1_data),
