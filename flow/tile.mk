@@ -12,7 +12,7 @@ export TILE_BUILD
 export TILE_RTL
 export TMPDIR ?= /tmp
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-check tile-early FORCE
+.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-check tile-check-bad tile-early FORCE
 
 tile-synth: $(TILE_BUILD)/1_synth.v
 tile-floorplan: $(TILE_BUILD)/2_floorplan.odb
@@ -55,6 +55,14 @@ $(TILE_BUILD)/4_place.odb: $(TILE_BUILD)/place.inputs
 # Floorplan and scan targets on the placed tile
 tile-check: $(TILE_BUILD)/4_place.odb
 	CHECK_DB=$< openroad -no_init -exit scripts/check_floorplan.tcl
+
+# The same check on a copy with ring_in_data[0] moved to the north edge must fail there
+tile-check-bad: $(TILE_BUILD)/4_place.odb
+	CHECK_SOURCE_DB=$< CHECK_DB=$(TILE_BUILD)/tests/wrong_edge.odb \
+	  openroad -no_init -exit tests/cases/check_floorplan_wrong_edge.tcl > $(TILE_LOGS)/check_bad_build.log 2>&1
+	! CHECK_DB=$(TILE_BUILD)/tests/wrong_edge.odb \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > $(TILE_LOGS)/check_bad.log 2>&1
+	grep '^FAIL  pins/sides .*ring_in_data\[0\] on north' $(TILE_LOGS)/check_bad.log
 
 # Constraints and taps of the placed tile
 tile-early: $(TILE_BUILD)/4_place.odb

@@ -55,8 +55,10 @@ proc cell_centre {inst} {
 # Stitch the scan cells into chains in placement order. The cells are cut into
 # vertical strips of equal count, one chain a strip, and each chain runs up the
 # west half of its strip and back down the east half, so that both of its ends
-# lie near the south edge where the scan pins are.
-proc scan_stitch {block chain_count latch_master report_file} {
+# lie near the south edge where the scan pins are. The lockup latch at each chain's
+# end sits at its scan_out pin and is clocked from the root clock net, so neither
+# a long wire nor a clock gate eats the half cycle that scan_out has to leave.
+proc scan_stitch {block chain_count latch_master clock_net report_file} {
   set cells {}
   foreach inst [scan_cells $block] {
     lassign [cell_centre $inst] x y
@@ -87,14 +89,13 @@ proc scan_stitch {block chain_count latch_master report_file} {
       set previous [[$inst findITerm QN] getNet]
     }
 
-    # Lockup latch at the chain end, on the last cell's clock branch
-    set last [lindex $chains $chain end]
+    # Lockup latch at the chain end
     set lockup [odb::dbInst_create $block $latch "scan_lockup_$chain"]
-    lassign [cell_centre $last] x y
-    $lockup setLocation $x $y
+    set pin_box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+    $lockup setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
     $lockup setPlacementStatus PLACED
     [$lockup findITerm D] connect $previous
-    [$lockup findITerm CLK] connect [[$last findITerm CLK] getNet]
+    [$lockup findITerm CLK] connect $clock_net
     foreach iterm [$out_net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
