@@ -1,6 +1,6 @@
 // Cayenne-RS ring stop
 module cayenne_tile #(
-  parameter INJ_DEPTH = 4
+  parameter INJ_DEPTH = 3
 ) (
   input  wire         clk,
   input  wire         rst_n,

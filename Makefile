@@ -1,0 +1,27 @@
+# Cayenne-RS build: flow stages of both levels, bench, checks and sign-off
+
+SHELL := /bin/bash
+export TMPDIR := /tmp
+THREADS ?= 4
+
+.PHONY: all ci bench xcheck model signoff clean
+
+all: tile-place top-place
+
+include flow/tile.mk
+-include flow/top.mk
+-include model/model.mk
+
+# Function checks on the RTL
+bench:
+	signoff run signoff/cayenne_top.toml --only lock,design,bench --out build/signoff/bench
+
+xcheck:
+	bash tb/xcheck/run.sh
+
+# Continuous integration
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf build/*
