@@ -135,8 +135,10 @@ ownership rule for the owner of the slot in S1) are flops, computed one cycle ea
 candidates each: one for the present head and counts, and one for the entry that becomes head if
 the present head is inserted, with its pool's outstanding count raised by one when it is the same
 pool. The insert of that cycle picks between the candidates at the flop input. A pool is never
-overdrawn, and a new head never rides on the old head's check. Credits returned in a cycle are
-counted from the next cycle, which is safe because returns only add credit.
+overdrawn, and a new head never rides on the old head's check. A return taken from S1 in cycle
+``k`` is registered and subtracted at the end of cycle ``k+1``, so it first allows an insert in
+cycle ``k+3``. Self returns are likewise applied in the cycle after the read issues. The delay keeps
+the subtractor off the late insert signal, and it is safe because returns only add credit.
 
 The 272-bit select of the insert mux therefore depends only on the S1 slot's valid, dest and
 reservation bits and a few flops, and it is replicated per byte lane to keep its fan-out low.
@@ -151,7 +153,8 @@ Cycle by cycle, for the slot in S1 in cycle ``k``:
      - Action
    * - ``k``
      - Eject match (``valid && dest == stop_id``). Credit consume when ``count != 0`` and
-       ``target == stop_id``. Insert decision and mux into S2. The used pool's outstanding count
+       ``target == stop_id`` (the count is registered and subtracted in ``k+1``). Insert decision
+       and mux into S2. The used pool's outstanding count
        rises at the end of the cycle. An ejected flit takes the head of the free list, its
        SRAM write is registered at the tile edge and it is appended to its class list.
    * - ``k+1``
@@ -174,7 +177,7 @@ Tile units
    * - Slot pipe
      - S1, S2 and S3 registers, eject match, insert mux, credit field consume and produce
    * - Inject queue (two)
-     - Registered port stage and a FIFO of ``INJ_DEPTH`` entries per class, head in its own register
+     - Registered port stage, a FIFO of ``INJ_DEPTH`` entries and the head register, per class
    * - Insert control
      - Round-robin between eligible class heads, ``head_ok`` and ``rule_ok`` precompute, starvation
        timers and reservations
@@ -186,12 +189,17 @@ Tile units
      - Free list and two per-class linked lists over the 64 entries, SRAM write and read ports,
        the read arbiter and the freeing of credits
    * - Eject port (two)
-     - Read staging and the output register, whose load enable takes ``ready`` directly
+     - Four staging entries and the output register, whose load enable takes ``ready`` directly.
+       A read takes three cycles to reach the port, so five places are the fewest that keep one
+       flit per cycle.
    * - Slot counter
      - The 3-bit cycle count and the owners of the slots in S1 and S2
 
-``INJ_DEPTH`` is a parameter of the tile from 3 to 6, set from the first synthesis to come nearest
-21,000 cells per tile.
+``INJ_DEPTH`` is a parameter of the tile from 3 to 6. The first synthesis gave 24,408 cells at 3,
+25,447 at 4, 25,979 at 5 and 28,152 at 6 (ASAP7, flattened, before placement), so it is set to 3,
+the nearest to the planned 21,000. The tile stays about 16% over that estimate, mostly in flops
+(7,880 at depth 3 against about 6,000 planned): the eject staging, the 35 copies of the insert
+select and the accumulator choice add about 1,500.
 
 Eject buffer
 ------------
@@ -355,14 +363,14 @@ back as follows when stop ``s+1`` is the destination:
      - 0 to 7
    * - Ride from the destination's S3 to the source's S1 (seven stops less one stage)
      - 20
-   * - Consume in S1, ``head_ok`` recomputed, next insert
-     - 2
+   * - Consume in S1, subtract, ``head_ok`` recomputed, next insert
+     - 3
    * - Total
-     - 27 to 34
+     - 28 to 35
 
-A pool therefore needs about 35 credits to keep one flit per cycle going to one destination. The
+A pool therefore needs about 36 credits to keep one flit per cycle going to one destination. The
 peak-load workload programs 48 for the neighbour's request pool and 1 for the other 15 pools of
-each destination (63 of 64 entries), which leaves 13 credits of margin. Each return field then
+each destination (63 of 64 entries), which leaves 12 credits of margin. Each return field then
 carries about 8 credits, well inside the 4-bit count.
 
 Return bandwidth. One owned slot in eight carries a field of up to 15 credits, so a stop can return
