@@ -31,27 +31,28 @@ module cayenne_collar (
     output reg  [4:0]   fail
 );
 
-    reg        select_stage;
+    reg [4:0]  select_stage;
     reg        read_stage;
     reg        write_stage;
     reg [5:0]  address_stage;
-    reg        pattern_stage;
+    reg [4:0]  pattern_stage;
     reg        clear_stage;
     reg        check_stage;
-    reg        expect_stage;
+    reg [4:0]  expect_stage;
     reg [19:0] mismatch;
 
     integer index;
 
-    // controller inputs
+    // Controller inputs. select, pattern and expect are kept once per SRAM, so each copy
+    // drives only its own macro's 64 data bits.
     always @(posedge clk) begin
         if (!reset_n) begin
-            select_stage <= 1'b0;
+            select_stage <= 5'd0;
             read_stage <= 1'b0;
             write_stage <= 1'b0;
             clear_stage <= 1'b0;
         end else begin
-            select_stage <= mbist_busy;
+            select_stage <= {5{mbist_busy}};
             read_stage <= mbist_read;
             write_stage <= mbist_write;
             clear_stage <= mbist_clear;
@@ -60,15 +61,19 @@ module cayenne_collar (
 
     always @(posedge clk) begin
         address_stage <= mbist_address;
-        pattern_stage <= mbist_pattern;
+        pattern_stage <= {5{mbist_pattern}};
     end
 
     // SRAM input muxes
-    assign sram_write_enable = select_stage ? write_stage : tile_write_enable;
-    assign sram_write_address = select_stage ? address_stage : tile_write_address;
-    assign sram_write_data = select_stage ? {320{pattern_stage}} : {48'd0, tile_write_data};
-    assign sram_read_enable = select_stage ? read_stage : tile_read_enable;
-    assign sram_read_address = select_stage ? address_stage : tile_read_address;
+    assign sram_write_enable = select_stage[0] ? write_stage : tile_write_enable;
+    assign sram_write_address = select_stage[0] ? address_stage : tile_write_address;
+    assign sram_read_enable = select_stage[0] ? read_stage : tile_read_enable;
+    assign sram_read_address = select_stage[0] ? address_stage : tile_read_address;
+    assign sram_write_data[63:0] = select_stage[0] ? {64{pattern_stage[0]}} : tile_write_data[63:0];
+    assign sram_write_data[127:64] = select_stage[1] ? {64{pattern_stage[1]}} : tile_write_data[127:64];
+    assign sram_write_data[191:128] = select_stage[2] ? {64{pattern_stage[2]}} : tile_write_data[191:128];
+    assign sram_write_data[255:192] = select_stage[3] ? {64{pattern_stage[3]}} : tile_write_data[255:192];
+    assign sram_write_data[319:256] = select_stage[4] ? {64{pattern_stage[4]}} : {48'd0, tile_write_data[271:256]};
 
     // read data is valid in the cycle after the read edge
     always @(posedge clk) begin
@@ -86,7 +91,7 @@ module cayenne_collar (
     // partial compare
     always @(posedge clk) begin
         for (index = 0; index < 20; index = index + 1) begin
-            mismatch[index] <= check_stage & (|(sram_read_data[16*index +: 16] ^ {16{expect_stage}}));
+            mismatch[index] <= check_stage & (|(sram_read_data[16*index +: 16] ^ {16{expect_stage[index/4]}}));
         end
     end
 
