@@ -28,83 +28,91 @@ module cayenne_collar (
     output wire [5:0]   sram_read_address,
     input  wire [319:0] sram_read_data,
 
-    output reg  [4:0]   fail
+    output wire [4:0]   fail
 );
 
-    reg [4:0]  select_stage;
+    reg        control_select;
     reg        read_stage;
     reg        write_stage;
     reg [5:0]  address_stage;
-    reg [4:0]  pattern_stage;
     reg        clear_stage;
     reg        check_stage;
-    reg [4:0]  expect_stage;
-    reg [19:0] mismatch;
+    wire [319:0] functional_data;
 
-    integer index;
-
-    // Controller inputs. select, pattern and expect are kept once per SRAM, so each copy
-    // drives only its own macro's 64 data bits.
+    // controller inputs
     always @(posedge clk) begin
         if (!reset_n) begin
-            select_stage <= 5'd0;
+            control_select <= 1'b0;
             read_stage <= 1'b0;
             write_stage <= 1'b0;
             clear_stage <= 1'b0;
+            check_stage <= 1'b0;
         end else begin
-            select_stage <= {5{mbist_busy}};
+            control_select <= mbist_busy;
             read_stage <= mbist_read;
             write_stage <= mbist_write;
             clear_stage <= mbist_clear;
-        end
-    end
-
-    always @(posedge clk) begin
-        address_stage <= mbist_address;
-        pattern_stage <= {5{mbist_pattern}};
-    end
-
-    // SRAM input muxes
-    assign sram_write_enable = select_stage[0] ? write_stage : tile_write_enable;
-    assign sram_write_address = select_stage[0] ? address_stage : tile_write_address;
-    assign sram_read_enable = select_stage[0] ? read_stage : tile_read_enable;
-    assign sram_read_address = select_stage[0] ? address_stage : tile_read_address;
-    assign sram_write_data[63:0] = select_stage[0] ? {64{pattern_stage[0]}} : tile_write_data[63:0];
-    assign sram_write_data[127:64] = select_stage[1] ? {64{pattern_stage[1]}} : tile_write_data[127:64];
-    assign sram_write_data[191:128] = select_stage[2] ? {64{pattern_stage[2]}} : tile_write_data[191:128];
-    assign sram_write_data[255:192] = select_stage[3] ? {64{pattern_stage[3]}} : tile_write_data[255:192];
-    assign sram_write_data[319:256] = select_stage[4] ? {64{pattern_stage[4]}} : {48'd0, tile_write_data[271:256]};
-
-    // read data is valid in the cycle after the read edge
-    always @(posedge clk) begin
-        if (!reset_n) begin
-            check_stage <= 1'b0;
-        end else begin
             check_stage <= read_stage;
         end
     end
 
     always @(posedge clk) begin
-        expect_stage <= pattern_stage;
+        address_stage <= mbist_address;
     end
 
-    // partial compare
-    always @(posedge clk) begin
-        for (index = 0; index < 20; index = index + 1) begin
-            mismatch[index] <= check_stage & (|(sram_read_data[16*index +: 16] ^ {16{expect_stage[index/4]}}));
-        end
-    end
+    // enable and address muxes, shared by the five SRAMs
+    assign sram_write_enable = control_select ? write_stage : tile_write_enable;
+    assign sram_write_address = control_select ? address_stage : tile_write_address;
+    assign sram_read_enable = control_select ? read_stage : tile_read_enable;
+    assign sram_read_address = control_select ? address_stage : tile_read_address;
 
-    // sticky fail bits
-    always @(posedge clk) begin
-        for (index = 0; index < 5; index = index + 1) begin
-            if (!reset_n || clear_stage) begin
-                fail[index] <= 1'b0;
-            end else begin
-                fail[index] <= fail[index] | (|mismatch[4*index +: 4]);
+    assign functional_data = {48'd0, tile_write_data};
+
+    // One lane per SRAM, with its own copies of select, pattern and expect so that each
+    // drives only that macro's 64 data muxes or comparators.
+    genvar sram;
+    generate
+        for (sram = 0; sram < 5; sram = sram + 1) begin : lane
+            reg       select_stage;
+            reg       pattern_stage;
+            reg       expect_stage;
+            reg [3:0] mismatch;
+            reg       fail_bit;
+            integer   quarter;
+
+            always @(posedge clk) begin
+                if (!reset_n) begin
+                    select_stage <= 1'b0;
+                end else begin
+                    select_stage <= mbist_busy;
+                end
             end
+
+            always @(posedge clk) begin
+                pattern_stage <= mbist_pattern;
+                expect_stage <= pattern_stage;
+            end
+
+            assign sram_write_data[64*sram +: 64] = select_stage ? {64{pattern_stage}} : functional_data[64*sram +: 64];
+
+            // read data is valid in the cycle after the read edge
+            always @(posedge clk) begin
+                for (quarter = 0; quarter < 4; quarter = quarter + 1) begin
+                    mismatch[quarter] <= check_stage & (|(sram_read_data[64*sram+16*quarter +: 16] ^ {16{expect_stage}}));
+                end
+            end
+
+            always @(posedge clk) begin
+                if (!reset_n || clear_stage) begin
+                    fail_bit <= 1'b0;
+                end else begin
+                    fail_bit <= fail_bit | (|mismatch);
+                end
+            end
+
+            assign fail[sram] = fail_bit;
         end
-    end
+    endgenerate
 
     // the SRAM output is undefined for a read of the address written on the same edge
     always @(posedge clk) begin

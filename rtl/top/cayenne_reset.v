@@ -21,10 +21,8 @@ module cayenne_reset (
     wire apb_sync_n;
     wire core_held_n;
 
-    reg [7:0] tile_first;
-    reg [7:0] tile_second;
-    reg       top_first;
-    reg       top_second;
+    reg top_first;
+    reg top_second;
 
     // synchronizers
     cayenne_sync u_core_sync (
@@ -47,15 +45,28 @@ module cayenne_reset (
     // MBIST hold joins here
     assign core_held_n = core_base_reset_n & ~mbist_busy;
 
-    // equal-depth pipeline
+    // Equal-depth pipeline. Every branch has its own flops, placed beside the logic it
+    // resets, and they must not be merged.
+    genvar stop;
+    generate
+        for (stop = 0; stop < 8; stop = stop + 1) begin : tile_branch
+            reg first;
+            reg second;
+
+            always @(posedge core_clk) begin
+                first <= core_held_n;
+                second <= first;
+            end
+
+            assign tile_reset_n[stop] = second;
+        end
+    endgenerate
+
     always @(posedge core_clk) begin
-        tile_first <= {8{core_held_n}};
-        tile_second <= tile_first;
         top_first <= core_held_n;
         top_second <= top_first;
     end
 
-    assign tile_reset_n = tile_second;
     assign core_reset_n = top_second;
 
 endmodule
