@@ -56,23 +56,31 @@ puts $timing [format "worst slack %.1f ps, total negative slack %.1f ps" \
 close $timing
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 \
   >> $reports/4_place_timing.txt
+
 # Worst paths as start, end, slack and logic depth, for the RTL owner
-set summary [open $reports/4_place_paths.txt w]
-puts $summary [format "%-8s %-5s %-7s %-50s %s" slack_ps cells buffers startpoint endpoint]
-foreach path_end [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1] {
-  set pins [lreverse [[$path_end path] pins]]
-  if {[sta::is_clock_src [lindex $pins 0]]} { set pins [lrange $pins 1 end] }
-  set start [lindex $pins 0]
-  set start_name [expr {[$start is_top_level_port] ? [get_full_name $start] : [get_full_name [$start instance]]}]
-  set cells {}
-  foreach pin [lrange $pins 1 end-1] {
-    set inst [$pin instance]
-    if {$inst ne "NULL" && [get_full_name $inst] ne $start_name} { dict set cells [get_full_name $inst] [get_property $inst ref_name] }
+proc write_paths {channel title path_ends} {
+  puts $channel $title
+  puts $channel [format "%-8s %-5s %-7s %-50s %s" slack_ps cells buffers startpoint endpoint]
+  foreach path_end $path_ends {
+    set pins [lreverse [[$path_end path] pins]]
+    if {[sta::is_clock_src [lindex $pins 0]]} { set pins [lrange $pins 1 end] }
+    set start [lindex $pins 0]
+    set start_name [expr {[$start is_top_level_port] ? [get_full_name $start] : [get_full_name [$start instance]]}]
+    set cells {}
+    foreach pin [lrange $pins 1 end-1] {
+      set inst [$pin instance]
+      if {$inst ne "NULL" && [get_full_name $inst] ne $start_name} { dict set cells [get_full_name $inst] [get_property $inst ref_name] }
+    }
+    set buffers [llength [lsearch -all -regexp [dict values $cells] {^(BUF|INV|HB)}]]
+    puts $channel [format "%-8.1f %-5d %-7d %-50s %s" [sta::time_sta_ui [$path_end slack]] [dict size $cells] $buffers \
+      $start_name [get_full_name [[$path_end path] pin]]]
   }
-  set buffers [llength [lsearch -all -regexp [dict values $cells] {^(BUF|INV|HB)}]]
-  puts $summary [format "%-8.1f %-5d %-7d %-50s %s" [sta::time_sta_ui [$path_end slack]] [dict size $cells] $buffers \
-    $start_name [get_full_name [[$path_end path] pin]]]
+  puts $channel ""
 }
+set summary [open $reports/4_place_paths.txt w]
+write_paths $summary "All paths" [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1]
+write_paths $summary "Register to register" \
+  [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -from [all_registers -clock_pins] -to [all_registers -data_pins]]
 close $summary
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place_electrical.txt
 
