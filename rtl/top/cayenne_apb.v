@@ -67,7 +67,7 @@ module cayenne_apb (
     assign address_status = (paddr[11:2] == 10'h001);
     assign address_size = (paddr[11:9] == 3'b010);
     assign address_outstanding = (paddr[11:9] == 3'b100);
-    assign size_too_large = pwrite & address_size & (pwdata[6:0] > 7'd64);
+    assign size_too_large = pwrite & address_size & (pwdata > 32'd64);
     assign refused = ~(address_id | address_status | address_size | address_outstanding) | size_too_large;
 
     always @(*) begin

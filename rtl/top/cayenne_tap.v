@@ -95,7 +95,8 @@ module cayenne_tap (
         end
     end
 
-    always @(posedge tck or negedge trst_n) begin
+    // Update-IR and Update-DR act on the falling edge, as IEEE 1149.1 requires
+    always @(negedge tck or negedge trst_n) begin
         if (!trst_n) begin
             instruction <= IR_IDCODE;
         end else if (state == STATE_RESET) begin
@@ -124,7 +125,7 @@ module cayenne_tap (
     end
 
     // MBIST run request, a level
-    always @(posedge tck or negedge trst_n) begin
+    always @(negedge tck or negedge trst_n) begin
         if (!trst_n) begin
             run_request <= 1'b0;
         end else if (state == STATE_RESET) begin
