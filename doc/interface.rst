@@ -209,7 +209,8 @@ about ten APB cycles. An access to an address not in this table ends with ``apb_
      - Bits 6:0: credits of that pool in use (flits sent and not yet returned)
 
 Size writes. A ``SIZE`` write is refused with ``apb_pslverr`` and changes nothing when the value
-is above 64, or when ``SIZES_RESET`` is set. Software therefore clears ``SIZES_RESET`` first and
+(all 32 bits of ``apb_pwdata``) is above 64, or when ``SIZES_RESET`` is set. Writes to ``ID`` and
+``OUTSTANDING`` end normally and change nothing. Software therefore clears ``SIZES_RESET`` first and
 then programs every size it needs. If a core reset or an MBIST run comes between two size writes,
 the next size write fails, because ``SIZES_RESET`` is set again and every size is back at 4. This
 stops a mix of programmed and reset sizes from over-subscribing a receive buffer.
@@ -310,7 +311,9 @@ Memory BIST
 -----------
 
 A run starts when the ``MBIST_RUN`` request rises, synchronized into the core clock. A rise while
-a run is busy is ignored. The run clears ``done`` and every fail bit, holds the eight tiles in
+a run is busy, or while the core is in reset, is ignored. ``done`` and ``busy`` are synchronized
+into TCK separately, so a capture in the last TCK cycle of a run can show both or neither. Software
+polls until ``done`` reads 1. The run clears ``done`` and every fail bit, holds the eight tiles in
 reset, sets ``SIZES_RESET``, runs March C- on all 40 SRAMs in parallel
 (⇕w0, ⇑r0w1, ⇑r1w0, ⇓r0w1, ⇓r1w0, ⇕r0, with all-zero and all-one words), and releases the tiles.
 It takes about 700 core cycles. ``done`` then stays 1 and the fail bits stay as found until the next
