@@ -27,7 +27,7 @@ define tile_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(TILE_BUILD)/synth.inputs: $(TILE_RTL) flow/tile/synth.tcl $(TILE_COMMON) FORCE
+$(TILE_BUILD)/synth.inputs: $(TILE_RTL) flow/tile/synth.tcl flow/common/platform.tcl FORCE
 	$(tile_inputs)
 $(TILE_BUILD)/floorplan.inputs: $(TILE_BUILD)/1_synth.v flow/tile/floorplan.tcl flow/common/scan.tcl sdc/cayenne_tile.sdc $(TILE_COMMON) FORCE
 	$(tile_inputs)

@@ -18,8 +18,8 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins $supply_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
-add_pdn_stripe -grid core -layer $supply_layer -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513 \
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_strap_pitch -offset 0.3
+add_pdn_stripe -grid core -layer $supply_layer -width 0.288 -spacing 0.096 -pitch $m6_strap_pitch -offset 0.513 \
   -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

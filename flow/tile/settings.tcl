@@ -25,7 +25,10 @@ set pin_depth 0.3
 
 # Power
 set supply_layer M6
-set strap_pitch 5.4
+# M5 straps at half the M6 pitch: at 5.4 um a placed tile read 0.31% drop at its
+# 99th-percentile cell against the tile's 0.4% share, and 0.15% at 2.7 um.
+set m5_strap_pitch 2.7
+set m6_strap_pitch 5.4
 
 # Placement
 set signal_layers M2-M5
