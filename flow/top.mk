@@ -1,0 +1,101 @@
+# cayenne_top flow through placement and the early IR run, included by the top Makefile.
+# Each stage reruns when the content of its inputs changes: a stage's .inputs file
+# holds their checksums and is rewritten only when one of them differs.
+
+TOP_BUILD ?= build/cayenne_top
+TOP_DESIGN_JSON ?= designs/cayenne_top.json
+TOP_RTL ?= $(shell python3 -c 'import json,sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if f.startswith("rtl/")))' $(TOP_DESIGN_JSON) 2>/dev/null)
+TOP_COMMON := flow/common/platform.tcl flow/top/settings.tcl
+TOP_LOGS := $(TOP_BUILD)/logs
+TOP_THREADS ?= 4
+TOP_OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(TOP_THREADS) -exit
+
+# Views of the blocks: the SRAM's timing without internal power, and the tile's abstract
+# and timing models from its placed database (set TILE_VIEW_DB for another one).
+VIEWS ?= build/views
+KIT_DIR ?= /opt/orfs/flow/platforms/asap7
+TILE_VIEW_DB ?= build/cayenne_tile/4_place.odb
+SRAM_LEF := $(KIT_DIR)/lef/fakeregfile_64x64.lef
+SRAM_LIB := $(VIEWS)/fakeregfile_64x64.lib
+TILE_LEF := $(VIEWS)/cayenne_tile.lef
+TILE_LIB_SS := $(VIEWS)/cayenne_tile_SS.lib
+TILE_LIB_TT := $(VIEWS)/cayenne_tile_TT.lib
+TILE_LIB_FF := $(VIEWS)/cayenne_tile_FF.lib
+VIEW_SCRIPTS := flow/common/platform.tcl flow/views/cayenne_tile_views.sdc
+
+export TOP_BUILD TOP_RTL SRAM_LEF SRAM_LIB TILE_LEF TILE_LIB_SS TILE_LIB_TT
+export TMPDIR ?= /tmp
+
+.PHONY: top-views top-synth top-floorplan top-pdn top-place top-ir top-early sram-lib FORCE
+
+sram-lib: $(SRAM_LIB)
+top-views: $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_TT) $(TILE_LIB_FF) $(SRAM_LIB)
+top-synth: $(TOP_BUILD)/1_synth.v
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+top-pdn: $(TOP_BUILD)/3_pdn.odb
+top-place: $(TOP_BUILD)/4_place.odb
+top-ir: $(TOP_BUILD)/reports/5_ir.txt
+
+# Checksums of a stage's inputs, and of the settings that are not files
+define top_inputs
+	@mkdir -p $(dir $@) $(TOP_LOGS)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(VIEWS)/sram.inputs: scripts/make_sram_lib.tcl $(KIT_DIR)/lib/NLDM/fakeregfile_64x64.lib FORCE
+	$(call top_inputs)
+$(VIEWS)/abstract.inputs: $(TILE_VIEW_DB) flow/views/abstract.tcl $(VIEW_SCRIPTS) FORCE
+	$(call top_inputs)
+$(VIEWS)/liberty.inputs: $(TILE_VIEW_DB) flow/views/liberty.tcl $(VIEW_SCRIPTS) FORCE
+	$(call top_inputs)
+$(TOP_BUILD)/synth.inputs: $(TOP_RTL) $(SRAM_LIB) flow/top/synth.tcl $(TOP_COMMON) FORCE
+	@test -n "$(strip $(TOP_RTL))" || { echo "no RTL: set TOP_RTL or write $(TOP_DESIGN_JSON)"; exit 1; }
+	$(call top_inputs,$(TOP_RTL))
+$(TOP_BUILD)/floorplan.inputs: $(TOP_BUILD)/1_synth.v $(TILE_LEF) $(SRAM_LEF) flow/top/floorplan.tcl $(TOP_COMMON) FORCE
+	$(call top_inputs)
+$(TOP_BUILD)/pdn.inputs: $(TOP_BUILD)/2_floorplan.odb flow/top/pdn.tcl $(TOP_COMMON) FORCE
+	$(call top_inputs)
+$(TOP_BUILD)/place.inputs: $(TOP_BUILD)/3_pdn.odb $(SRAM_LIB) $(TILE_LIB_SS) sdc/cayenne_top.sdc flow/top/place.tcl $(TOP_COMMON) FORCE
+	$(call top_inputs)
+$(TOP_BUILD)/ir.inputs: $(TOP_BUILD)/4_place.odb $(SRAM_LIB) $(TILE_LIB_TT) sdc/cayenne_top.sdc flow/top/ir.tcl $(TOP_COMMON) FORCE
+	$(call top_inputs)
+
+# Views
+$(SRAM_LIB): $(VIEWS)/sram.inputs
+	tclsh scripts/make_sram_lib.tcl $(KIT_DIR)/lib/NLDM/fakeregfile_64x64.lib $@
+
+$(TILE_LEF): $(VIEWS)/abstract.inputs
+	VIEW_DB=$(TILE_VIEW_DB) VIEW_OUT=$(VIEWS) $(TOP_OPENROAD) flow/views/abstract.tcl > $(VIEWS)/abstract.log 2>&1 \
+	  || { tail -20 $(VIEWS)/abstract.log; rm -f $@; exit 1; }
+
+# One session a corner, since a session with several gives every view the slow clock-to-output
+$(VIEWS)/cayenne_tile_%.lib: $(VIEWS)/liberty.inputs
+	VIEW_DB=$(TILE_VIEW_DB) VIEW_OUT=$(VIEWS) VIEW_CORNER=$* $(TOP_OPENROAD) flow/views/liberty.tcl \
+	  > $(VIEWS)/liberty_$*.log 2>&1 || { tail -20 $(VIEWS)/liberty_$*.log; rm -f $@; exit 1; }
+
+# Stages
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/synth.inputs
+	yosys -c flow/top/synth.tcl > $(TOP_LOGS)/1_synth.log 2>&1 || { tail -20 $(TOP_LOGS)/1_synth.log; rm -f $@; exit 1; }
+	@cat $(TOP_BUILD)/reports/synth_cells.txt
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/floorplan.inputs
+	$(TOP_OPENROAD) flow/top/floorplan.tcl > $(TOP_LOGS)/2_floorplan.log 2>&1 || { tail -20 $(TOP_LOGS)/2_floorplan.log; rm -f $@; exit 1; }
+	@head -9 $(TOP_BUILD)/reports/2_floorplan.txt
+
+$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/pdn.inputs
+	$(TOP_OPENROAD) flow/top/pdn.tcl > $(TOP_LOGS)/3_pdn.log 2>&1 || { tail -20 $(TOP_LOGS)/3_pdn.log; rm -f $@; exit 1; }
+
+$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/place.inputs
+	$(TOP_OPENROAD) flow/top/place.tcl > $(TOP_LOGS)/4_place.log 2>&1 || { tail -20 $(TOP_LOGS)/4_place.log; rm -f $@; exit 1; }
+	@head -3 $(TOP_BUILD)/reports/4_place_timing.txt
+
+$(TOP_BUILD)/reports/5_ir.txt: $(TOP_BUILD)/ir.inputs
+	$(TOP_OPENROAD) flow/top/ir.tcl > $(TOP_LOGS)/5_ir.log 2>&1 || { tail -20 $(TOP_LOGS)/5_ir.log; rm -f $@; exit 1; }
+	@cat $@
+
+# Constraints and taps of the placed top
+top-early: $(TOP_BUILD)/4_place.odb
+	signoff run signoff/cayenne_top.toml --early $<
+
+FORCE:

@@ -1,0 +1,59 @@
+# cayenne_top placement: timing-driven global placement, port buffers, repair, detailed placement
+source flow/common/platform.tcl
+source flow/top/settings.tcl
+set out $::env(TOP_BUILD)
+set reports $out/reports
+file mkdir $reports
+set_thread_count $threads
+
+read_db $out/3_pdn.odb
+foreach lib [kit_liberty SS {L R} $out/lib] { read_liberty $lib }
+read_liberty $::env(SRAM_LIB)
+read_liberty $::env(TILE_LIB_SS)
+set top_sdc_mode flow
+read_sdc sdc/cayenne_top.sdc
+source $kit_rc_script
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach pattern $dont_use_cells { set_dont_use [get_lib_cells $pattern] }
+
+# Global placement
+global_placement -timing_driven -density $placement_density
+write_db $out/4_1_global.odb
+
+# Repair
+# Synthesis leaves one tie cell for each constant, which would drive every SRAM mask pin.
+repair_tie_fanout [lindex $tie_high 0]/[lindex $tie_high 1]
+repair_tie_fanout [lindex $tie_low 0]/[lindex $tie_low 1]
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+write_db $out/4_2_repaired.odb
+
+# Detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+write_db $out/4_place.odb
+
+# Reports at SS in func, ideal clocks
+estimate_parasitics -placement
+set cells 0
+set macros 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} { incr macros } elseif {![string match TAPCELL* [$master getName]]} { incr cells }
+}
+report_design_area
+set timing [open $reports/4_place_timing.txt w]
+puts $timing "setup at SS, tile and SRAM by their Liberty views, 5% derates (10% on the SRAM), 27 ps uncertainty, ideal clocks"
+puts $timing "own cells $cells (16,000 planned, 32,000 limit), macros $macros"
+puts $timing [format "worst slack %.1f ps, total negative slack %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+close $timing
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 \
+  >> $reports/4_place_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place_electrical.txt
+
+# Picture, cells and macros without wires
+save_image -width 900 -display_option {Nets/Signal false} -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} -display_option {Nets/Clock false} $reports/4_place.png

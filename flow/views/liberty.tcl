@@ -1,0 +1,27 @@
+# Liberty timing model of the placed cayenne_tile at one corner, one corner a session
+source flow/common/platform.tcl
+
+set corner $::env(VIEW_CORNER)
+if {![dict exists $corner_names $corner]} { error "liberty: unknown corner $corner" }
+
+read_lef $tech_lef
+foreach tag [dict keys $cell_lefs] { read_lef [dict get $cell_lefs $tag] }
+foreach lib [kit_liberty $corner [dict keys $cell_lefs] $::env(VIEW_OUT)/kit_$corner] { read_liberty $lib }
+read_db $::env(VIEW_DB)
+
+read_sdc flow/views/cayenne_tile_views.sdc
+
+# Clock latency counts into every arc only once the tile has its tree. Before that the
+# clock port drives every register on one net, and a propagated clock would add its
+# unbuffered delay to every arc, so the clock stays ideal.
+set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+set clock_loads [llength [$clock_net getITerms]]
+if {$clock_loads <= 64} {
+  set_propagated_clock [all_clocks]
+} else {
+  puts "liberty: clk drives $clock_loads pins directly, no tree yet, so the view's clock is ideal"
+}
+source $kit_rc_script
+estimate_parasitics -placement
+
+write_timing_model -library_name cayenne_tile_$corner -cell_name cayenne_tile $::env(VIEW_OUT)/cayenne_tile_$corner.lib

@@ -1,0 +1,136 @@
+# cayenne_top constraints (ps, fF), one file for the modes func, shift, capture and mbist
+
+# Mode: signoff names it, otherwise the flow's own mode, which is func with test_mode
+# and scan_en left free so that the reset bypass and scan enable paths are repaired too.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::top_sdc_mode]} {
+  set mode $::top_sdc_mode
+} else {
+  set mode flow
+}
+if {$mode ni {flow func shift capture mbist}} {
+  error "cayenne_top.sdc: unknown mode $mode"
+}
+
+# Clocks
+set core_period [expr {$mode eq "shift" ? 10000.0 : 888.888}]
+set apb_period 10000.0
+set tck_period 20000.0
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name apb_clk -period $apb_period [get_ports apb_clk]
+create_clock -name tap_tck -period $tck_period [get_ports tap_tck]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has a typical view only, which every corner reads, so it takes 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# Test controls
+# test_mode bypasses the reset synchronizers and scan_en selects the scan path, as the
+# tester drives them in each mode; the flow leaves both free.
+switch $mode {
+  func -
+  mbist {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  shift {
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+  }
+  capture {
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+  }
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Agent ports
+# The budgets hold in every mode, against the 10 ns clock in shift.
+set core_outside [at_mean_arrival core_clk]
+set inject_inputs [get_ports {stop*_inj_*_valid stop*_inj_*_dest* stop*_inj_*_tag* stop*_inj_*_data*}]
+set inject_outputs [get_ports {stop*_inj_*_ready}]
+set eject_inputs [get_ports {stop*_ej_*_ready}]
+set eject_outputs [get_ports {stop*_ej_*_valid stop*_ej_*_src* stop*_ej_*_tag* stop*_ej_*_data*}]
+set_input_delay {*}$core_outside -max 356 $inject_inputs
+set_input_delay {*}$core_outside -min 0 $inject_inputs
+set_output_delay {*}$core_outside -max 356 $inject_outputs
+set_output_delay {*}$core_outside -min 0 $inject_outputs
+set_input_delay {*}$core_outside -max 400 $eject_inputs
+set_input_delay {*}$core_outside -min 0 $eject_inputs
+set_output_delay {*}$core_outside -max 400 $eject_outputs
+set_output_delay {*}$core_outside -min 0 $eject_outputs
+
+# APB
+set apb_outside [at_mean_arrival apb_clk]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_input_delay {*}$apb_outside -max 5000 $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -max 5000 $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# TAP
+set tck_outside [at_mean_arrival tap_tck]
+set_input_delay {*}$tck_outside -max 10000 [get_ports {tap_tms tap_tdi}]
+set_input_delay {*}$tck_outside -min 0 [get_ports {tap_tms tap_tdi}]
+# TDO changes on the falling edge of TCK and the tester strobes it just before the next
+# falling edge, so its 10 ns counts from the falling edge.
+set_output_delay {*}$tck_outside -clock_fall -max 10000 [get_ports tap_tdo]
+set_output_delay {*}$tck_outside -clock_fall -min 0 [get_ports tap_tdo]
+
+# Scan
+# Outside shift the tester holds the scan ports quiet, and they take the agent inject
+# budget so that no port is left untimed.
+set scan_budget [expr {$mode eq "shift" ? 4000 : 356}]
+set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_in*}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in*}]
+set_output_delay {*}$core_outside -max $scan_budget [get_ports {scan_out*}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out*}]
+
+# Resets
+# Each reset is asserted asynchronously and released through its own synchronizer (the
+# TAP's directly, as 1149.1 expects), so it keeps only a bound of one period of the clock it
+# releases into, and no hold check.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+# Same reason, released into apb_clk.
+set_max_delay -ignore_clock_latency $apb_period -from [get_ports apb_rst_n]
+set_false_path -hold -from [get_ports apb_rst_n]
+# Same reason, tap_trst_n into tap_tck.
+set_max_delay -ignore_clock_latency $tck_period -from [get_ports tap_trst_n]
+set_false_path -hold -from [get_ports tap_trst_n]
+
+# Clock crossings
+# core_clk, apb_clk and tap_tck are asynchronous. Every crossing goes through a two-flop
+# synchronizer or carries data held stable by the four-phase handshake, so it keeps a
+# bound of the faster clock's period and no hold check.
+set crossings [list \
+  core_clk apb_clk $core_period \
+  apb_clk core_clk $core_period \
+  core_clk tap_tck $core_period \
+  tap_tck core_clk $core_period \
+  apb_clk tap_tck $apb_period \
+  tap_tck apb_clk $apb_period]
+foreach {launch capture bound} $crossings {
+  # In shift every scanned domain is clocked in phase by the tester, so core_clk and
+  # apb_clk are timed as one clock there and only the TAP stays asynchronous.
+  if {$mode eq "shift" && "tap_tck" ni [list $launch $capture]} continue
+  # Bound on an asynchronous crossing, as above.
+  set_max_delay -ignore_clock_latency $bound -from [get_clocks $launch] -to [get_clocks $capture]
+  # No hold check across asynchronous clocks.
+  set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+}
