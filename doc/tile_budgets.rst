@@ -104,9 +104,10 @@ whole needs
 
 With the 150 ps hop and the whole 100 ps of core skew that the hierarchy allows,
 ``D`` must be at least 556 ps, so we use 560 ps. Each tile then has 302 ps from S3
-to ``ring_out`` and from ``ring_in`` to S1, where it needs about 120 ps. The spare
-time goes to the clock skew between distant tiles rather than to logic, which also
-keeps S1 and S3 at their edges.
+to ``ring_out`` and from ``ring_in`` to S1. The placed tile uses about 180 ps on the
+way out (the flop, its port buffer and the wire to the east edge) and 70 ps on the
+way in. The spare time goes to the clock skew between distant tiles rather than to
+logic, which also keeps S1 and S3 near their edges.
 
 Hold uses 0 ps on both sides. Each tile then holds its own half of the link with its
 own clock-to-output or input buffer, and the link as a whole holds with about 30 ps

@@ -52,12 +52,15 @@ proc kit_liberty {corner vt_tags {unpack_dir ""}} {
 }
 
 # Cells kept out of mapping and repair
-# DFFHQx4 has no scan twin, and the xp sizes crowd the pins on M1/M2. SDF, ICG and DLL
-# cells are placed on purpose by the RTL or the scan script only.
+# DFFHQx4 has no scan twin, and the xp sizes crowd the pins on M1/M2. ICG and DLL
+# cells are placed on purpose, by the RTL or the scan script only.
 set dont_use_cells {
   *x1p*_ASAP7* *xp*_ASAP7*
-  DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHL* DLL* SDF* ICG*
+  DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHL* DLL* ICG*
 }
+
+# Scan flops come in only by the twin swap, after which repair may size them.
+set synthesis_dont_use {SDF*}
 
 # Named cells
 set tap_cell TAPCELL_ASAP7_75t_L

@@ -16,7 +16,7 @@ foreach lib $libs {
 set lib_args {}
 foreach lib $libs { lappend lib_args -liberty $lib }
 set dont_use_args {}
-foreach cell $dont_use_cells { lappend dont_use_args -dont_use $cell }
+foreach cell [concat $dont_use_cells $synthesis_dont_use] { lappend dont_use_args -dont_use $cell }
 
 # Elaboration
 read_slang -D SYNTHESIS --ignore-assertions --top $top {*}$::env(TILE_RTL)
