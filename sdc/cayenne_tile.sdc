@@ -1,13 +1,7 @@
 # cayenne_tile constraints (ps, fF); port budgets are derived in doc/tile_budgets.rst
 
 # Mode from signoff, func in the flow
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  set mode $::env(SIGNOFF_MODE)
-} elseif {[info exists ::tile_sdc_mode]} {
-  set mode $::tile_sdc_mode
-} else {
-  set mode func
-}
+set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
 if {$mode ni {func shift capture}} {
   error "cayenne_tile.sdc: unknown mode $mode"
 }

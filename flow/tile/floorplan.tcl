@@ -18,8 +18,8 @@ set dbu [$block getDbUnitsPerMicron]
 # Outline
 # Core area is the cell area after the scan swap and port buffering, both counted
 # here, grown for the tree and repair, at the target utilization. The die adds the
-# margin and snaps to steps that keep pins and rows on their grids when the top
-# turns a tile by 180 degrees.
+# margin and snaps to whole groups of rows and M2/M4 tracks in height, and to a
+# multiple of the site and of the M3 and M5 pitches in width.
 proc master_area {master} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   return [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]

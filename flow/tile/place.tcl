@@ -15,6 +15,7 @@ source $kit_rc_script
 # Fanout bound for repair only, so that reset and scan enable get buffer trees
 # rather than chains along the wire. It stays out of the SDC and sign-off.
 set_max_fanout $max_fanout [current_design]
+
 set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach pattern $dont_use_cells { set_dont_use [get_lib_cells $pattern] }
 set block [ord::get_db_block]
