@@ -58,6 +58,19 @@ proc run_checks {} {
   check {$utilization >= 0.55 && $utilization <= 0.61} utilization \
     [format "%.1f%% (band 55%% to 61%%, cells and taps over the core)" [expr {$utilization * 100}]]
 
+  # Threshold voltage mix
+  set logic_cells 0
+  set slvt_cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    incr logic_cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt_cells }
+  }
+  set slvt_share [expr {$logic_cells ? double($slvt_cells) / $logic_cells : 1.0}]
+  check {$logic_cells && $slvt_share <= 0.25} vt/slvt_share \
+    [format "%d of %d cells SLVT (%.1f%%, at most 25%%)" $slvt_cells $logic_cells [expr {$slvt_share * 100}]]
+
   # Taps: every cell near a tap along both of its wells, that is in its own row or
   # in the row that shares the well
   set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
