@@ -43,9 +43,9 @@ proc run_checks {} {
   check {$aspect >= 1.8 && $aspect <= 2.2} outline/aspect [format "%.2f x %.2f um, %.2f:1 east-west" $width $height $aspect]
 
   # Utilization
-  # The band is 58% +/- 3 points. Placement reads about 2 points below the routed
-  # tile, because the clock tree and hold buffers are still to come, so a placed
-  # tile inside the band lands near 58% once routed.
+  # The band is 58% plus or minus 3 points, at every stage from placement on. The
+  # outline leaves 5% of the cell area for the clock tree and repair, about 3
+  # points, so a placed tile reads a little under 58% and a routed one near it.
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set cell_area 0.0
   foreach inst [$block getInsts] {
