@@ -93,9 +93,10 @@ set_output_delay {*}$tck_outside -clock_fall -max 10000 [get_ports tap_tdo]
 set_output_delay {*}$tck_outside -clock_fall -min 0 [get_ports tap_tdo]
 
 # Scan
-# Outside shift the tester holds the scan ports quiet, and they take the agent inject
-# budget so that no port is left untimed.
-set scan_budget [expr {$mode eq "shift" ? 4000 : 356}]
+# Outside shift the tester holds the scan ports quiet. They keep a nominal 100 ps so that
+# no port is left untimed, which leaves the rest of the cycle for the long runs from the
+# west edge to the east tiles' scan pins.
+set scan_budget [expr {$mode eq "shift" ? 4000 : 100}]
 set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_in*}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in*}]
 set_output_delay {*}$core_outside -max $scan_budget [get_ports {scan_out*}]
