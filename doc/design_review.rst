@@ -142,3 +142,11 @@ Second review
        fields.
      - Bench ``test=review`` (heavy stream from stop 0 to stop 1 while stop 3 sends to stop 1 with
        a pool of 1)
+   * - R4
+     - major
+     - The tile synthesizes to 7,880 flops at ``INJ_DEPTH`` 3, not the planned 6,000 (the eject
+       staging of five places per port, the per-lane insert select copies and the accumulator
+       choice). Twelve chains would hold 657 flops each, over the limit of 600.
+     - The tile has 14 chains (563 flops each) and the top's ``scan_in`` and ``scan_out`` are 116
+       bits wide. The top's own 4 chains are unchanged.
+     - The project's floorplan check on the placed tile (chain count, lengths and balance)

@@ -42,8 +42,8 @@ destination).
 Test
 ----
 
-Scan uses ``test_mode``, ``scan_en`` and 100 chains, all on the west edge. Shift runs at 10 MHz.
-Chains 0 to 95 are the tiles' (stop ``n`` has chains ``12n`` to ``12n+11``) and 96 to 99 are the
+Scan uses ``test_mode``, ``scan_en`` and 116 chains, all on the west edge. Shift runs at 10 MHz.
+Chains 0 to 111 are the tiles' (stop ``n`` has chains ``14n`` to ``14n+13``) and 112 to 115 are the
 top's own. Each tile chain ends in a lockup latch. ``SDFHx1`` has only an inverted output, so a
 chain's data is inverted at every scan cell. The chain description with the cell order is written
 by the flow as part of the hand-off views.

@@ -86,8 +86,8 @@ the west edge.
      - 1 in scan shift: selects the scan path and opens every clock gate
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 100
-     - Chains 0 to 95 are the tiles' (stop ``n`` has chains ``12n`` to ``12n+11``), 96 to 99 the top's own
+     - 116
+     - Chains 0 to 111 are the tiles' (stop ``n`` has chains ``14n`` to ``14n+13``), 112 to 115 the top's own
    * - ``stop<n>_inj_req_valid``, ``stop<n>_inj_rsp_valid``
      - in
      - 1

@@ -337,8 +337,9 @@ Test
 
 Every core and APB flop is a scan flop, except the TAP's. Chains are stitched in placement order by
 the project's own script, at most 600 flops each and within 5% of each other at each level. The
-tile has 12 chains, and the top stitches its own flops into 4 chains, so ``scan_in`` and
-``scan_out`` are 100 bits wide. A lockup latch (DLLx1) goes wherever consecutive scan cells are on
+tile has 14 chains, and the top stitches its own flops into 4 chains, so ``scan_in`` and
+``scan_out`` are 116 bits wide. The plan had 12 chains per tile for about 6,000 flops. The tile
+has 7,880, which would give 657 a chain, so it has 14 chains of 563 (see the design review, R4). A lockup latch (DLLx1) goes wherever consecutive scan cells are on
 different clocks or on different branches of the top's tree, and at the end of every tile chain.
 Clock gates are ICGx1 behind a wrapper, with the test enable on ``scan_en``. In ``test_mode`` the
 reset synchronizers are bypassed so the tester controls reset directly. Test logic adds no stage

@@ -31,7 +31,7 @@ proc run_checks {} {
   check {$max_signal_layer eq "M5" && [lindex [split $signal_layers -] end] eq "M5"} settings/signal_layers \
     "routing $signal_layers, top $max_signal_layer"
   check {$supply_layer eq "M6"} settings/supply_layer $supply_layer
-  check {$scan_chains == 12 && $scan_chain_limit <= 600 && $scan_balance <= 0.05} settings/scan \
+  check {$scan_chains == 14 && $scan_chain_limit <= 600 && $scan_balance <= 0.05} settings/scan \
     "$scan_chains chains, at most $scan_chain_limit, balance $scan_balance"
 
   # Outline

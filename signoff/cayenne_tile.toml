@@ -18,6 +18,78 @@ sdc = ["sdc/cayenne_tile.sdc"]
 name = "capture"
 sdc = ["sdc/cayenne_tile.sdc"]
 
+# Port budgets, derived in doc/tile_budgets.rst from the top floorplan
+[[timing.port]]
+name = "*"
+input_ns = [0.1, 0.1]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "ring_in_*"
+input_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = "ring_out_*"
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = "inj_*"
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.42]
+load_ff = 10
+
+[[timing.port]]
+name = "ej_*"
+input_ns = [0.0, 0.46]
+output_ns = [0.0, 0.46]
+load_ff = 10
+
+[[timing.port]]
+name = "rb_*"
+input_ns = [0.1, 0.25]
+output_ns = [-0.015, 0.22]
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "stop_id*"
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.2]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+load_ff = 10
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after placement"
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]

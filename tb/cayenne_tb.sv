@@ -65,8 +65,8 @@ module cayenne_tb;
   logic         tap_tdo;
   logic         test_mode;
   logic         scan_en;
-  logic [99:0]  scan_in;
-  logic [99:0]  scan_out;
+  logic [115:0] scan_in;
+  logic [115:0] scan_out;
 
   logic         inj_valid [8][2];
   logic         inj_ready [8][2];

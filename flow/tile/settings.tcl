@@ -37,6 +37,6 @@ set placement_density 0.70
 set max_fanout 24
 
 # Scan
-set scan_chains 12
+set scan_chains 14
 set scan_chain_limit 600
 set scan_balance 0.05

@@ -52,12 +52,12 @@ module cayenne_tile #(
   input  wire         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
   // The flow stitches the chains onto these ports
-  input  wire [11:0]  scan_in,
+  input  wire [13:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output wire [11:0]  scan_out
+  output wire [13:0]  scan_out
 );
 
-  assign scan_out = 12'd0;
+  assign scan_out = 14'd0;
 
   // Slot timing
   wire [2:0] stop;

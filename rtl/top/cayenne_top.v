@@ -23,12 +23,12 @@ module cayenne_top (
     output wire         tap_tdo,
     input  wire         test_mode,
     input  wire         scan_en,
-    // Chains 96 to 99 are the top's own and are stitched by the flow, so their inputs
+    // Chains 112 to 115 are the top's own and are stitched by the flow, so their inputs
     // are unread here.
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [99:0]  scan_in,
+    input  wire [115:0] scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output wire [99:0]  scan_out,
+    output wire [115:0] scan_out,
 
     // stop 0 agent
     input  wire         stop0_inj_req_valid,
@@ -317,8 +317,8 @@ module cayenne_top (
         .cfg_wdata     (cfg_wdata),
         .cfg_rdata     (tile_cfg_rdata[0]),
         .scan_en       (scan_en),
-        .scan_in       (scan_in[11:0]),
-        .scan_out      (scan_out[11:0])
+        .scan_in       (scan_in[13:0]),
+        .scan_out      (scan_out[13:0])
     );
 
     cayenne_collar u_collar0 (
@@ -398,8 +398,8 @@ module cayenne_top (
         .cfg_wdata     (cfg_wdata),
         .cfg_rdata     (tile_cfg_rdata[1]),
         .scan_en       (scan_en),
-        .scan_in       (scan_in[23:12]),
-        .scan_out      (scan_out[23:12])
+        .scan_in       (scan_in[27:14]),
+        .scan_out      (scan_out[27:14])
     );
 
     cayenne_collar u_collar1 (
@@ -479,8 +479,8 @@ module cayenne_top (
         .cfg_wdata     (cfg_wdata),
         .cfg_rdata     (tile_cfg_rdata[2]),
         .scan_en       (scan_en),
-        .scan_in       (scan_in[35:24]),
-        .scan_out      (scan_out[35:24])
+        .scan_in       (scan_in[41:28]),
+        .scan_out      (scan_out[41:28])
     );
 
     cayenne_collar u_collar2 (
@@ -560,8 +560,8 @@ module cayenne_top (
         .cfg_wdata     (cfg_wdata),
         .cfg_rdata     (tile_cfg_rdata[3]),
         .scan_en       (scan_en),
-        .scan_in       (scan_in[47:36]),
-        .scan_out      (scan_out[47:36])
+        .scan_in       (scan_in[55:42]),
+        .scan_out      (scan_out[55:42])
     );
 
     cayenne_collar u_collar3 (
@@ -641,8 +641,8 @@ module cayenne_top (
         .cfg_wdata     (cfg_wdata),
         .cfg_rdata     (tile_cfg_rdata[4]),
         .scan_en       (scan_en),
-        .scan_in       (scan_in[59:48]),
-        .scan_out      (scan_out[59:48])
+        .scan_in       (scan_in[69:56]),
+        .scan_out      (scan_out[69:56])
     );
 
     cayenne_collar u_collar4 (
@@ -722,8 +722,8 @@ module cayenne_top (
         .cfg_wdata     (cfg_wdata),
         .cfg_rdata     (tile_cfg_rdata[5]),
         .scan_en       (scan_en),
-        .scan_in       (scan_in[71:60]),
-        .scan_out      (scan_out[71:60])
+        .scan_in       (scan_in[83:70]),
+        .scan_out      (scan_out[83:70])
     );
 
     cayenne_collar u_collar5 (
@@ -803,8 +803,8 @@ module cayenne_top (
         .cfg_wdata     (cfg_wdata),
         .cfg_rdata     (tile_cfg_rdata[6]),
         .scan_en       (scan_en),
-        .scan_in       (scan_in[83:72]),
-        .scan_out      (scan_out[83:72])
+        .scan_in       (scan_in[97:84]),
+        .scan_out      (scan_out[97:84])
     );
 
     cayenne_collar u_collar6 (
@@ -884,8 +884,8 @@ module cayenne_top (
         .cfg_wdata     (cfg_wdata),
         .cfg_rdata     (tile_cfg_rdata[7]),
         .scan_en       (scan_en),
-        .scan_in       (scan_in[95:84]),
-        .scan_out      (scan_out[95:84])
+        .scan_in       (scan_in[111:98]),
+        .scan_out      (scan_out[111:98])
     );
 
     cayenne_collar u_collar7 (
@@ -922,7 +922,7 @@ module cayenne_top (
     );
 
     // top chains, stitched by the flow
-    assign scan_out[99:96] = 4'd0;
+    assign scan_out[115:112] = 4'd0;
 
     // tiles drive cfg_rdata only for their own stop
     assign cfg_rdata = tile_cfg_rdata[0] | tile_cfg_rdata[1] | tile_cfg_rdata[2] | tile_cfg_rdata[3] | tile_cfg_rdata[4] | tile_cfg_rdata[5] | tile_cfg_rdata[6] | tile_cfg_rdata[7];
