@@ -12,7 +12,7 @@ export TILE_BUILD
 export TILE_RTL
 export TMPDIR ?= /tmp
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-check tile-check-bad tile-early FORCE
+.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-check tile-check-bad tile-constraints-bad tile-early FORCE
 
 tile-synth: $(TILE_BUILD)/1_synth.v
 tile-floorplan: $(TILE_BUILD)/2_floorplan.odb
@@ -33,7 +33,7 @@ $(TILE_BUILD)/floorplan.inputs: $(TILE_BUILD)/1_synth.v flow/tile/floorplan.tcl 
 	$(tile_inputs)
 $(TILE_BUILD)/pdn.inputs: $(TILE_BUILD)/2_floorplan.odb flow/tile/pdn.tcl $(TILE_COMMON) FORCE
 	$(tile_inputs)
-$(TILE_BUILD)/place.inputs: $(TILE_BUILD)/3_pdn.odb flow/tile/place.tcl flow/common/scan.tcl sdc/cayenne_tile.sdc $(TILE_COMMON) FORCE
+$(TILE_BUILD)/place.inputs: $(TILE_BUILD)/3_pdn.odb flow/tile/place.tcl flow/common/scan.tcl flow/common/checks.tcl sdc/cayenne_tile.sdc $(TILE_COMMON) FORCE
 	$(tile_inputs)
 
 # Stages
@@ -50,6 +50,7 @@ $(TILE_BUILD)/3_pdn.odb: $(TILE_BUILD)/pdn.inputs
 
 $(TILE_BUILD)/4_place.odb: $(TILE_BUILD)/place.inputs
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/tile/place.tcl > $(TILE_LOGS)/4_place.log 2>&1 || { tail -20 $(TILE_LOGS)/4_place.log; exit 1; }
+	@if grep -E 'STA-03[0-9]+\].* not found' $(TILE_LOGS)/4_place.log; then echo "a constraint matches nothing"; exit 1; fi
 	@head -2 $(TILE_BUILD)/reports/4_place_timing.txt
 
 # Floorplan and scan targets on the placed tile
@@ -63,6 +64,12 @@ tile-check-bad: $(TILE_BUILD)/4_place.odb
 	! CHECK_DB=$(TILE_BUILD)/tests/wrong_edge.odb \
 	  openroad -no_init -exit scripts/check_floorplan.tcl > $(TILE_LOGS)/check_bad.log 2>&1
 	grep '^FAIL  pins/sides .*ring_in_data\[0\] on north' $(TILE_LOGS)/check_bad.log
+
+# The flow's constraint checks on a deliberately bad copy of the constraints must fail
+tile-constraints-bad: $(TILE_BUILD)/4_place.odb
+	openroad -no_init -exit tests/cases/check_constraints_bad.tcl > $(TILE_LOGS)/constraints_bad.log 2>&1
+	grep -q 'check_constraints stopped as expected' $(TILE_LOGS)/constraints_bad.log
+	grep -E 'STA-03[0-9]+\].* not found' $(TILE_LOGS)/constraints_bad.log
 
 # Constraints and taps of the placed tile
 tile-early: $(TILE_BUILD)/4_place.odb

@@ -37,7 +37,7 @@ signoff_step tile-function signoff/cayenne_tile.toml --only lock,design --out bu
 step xcheck bash tb/xcheck/run.sh
 
 # Flow of the tile through placement, then its constraints and taps
-step tile-place make tile-place THREADS=8
+step tile-place make tile-place
 signoff_step tile-early signoff/cayenne_tile.toml --early build/cayenne_tile/4_place.odb --out build/ci/tile-early
 
 # Top netlist and its constraints
@@ -47,6 +47,7 @@ signoff_step top-early signoff/cayenne_top.toml --early build/cayenne_top/1_synt
 # Floorplan and scan targets on the placed tile, and the check itself on a bad input
 step tile-floorplan-check make tile-check
 step tile-floorplan-check-bad make tile-check-bad
+step tile-constraints-bad make tile-constraints-bad
 
 echo
 for name in "${failures[@]}"; do

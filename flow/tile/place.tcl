@@ -1,6 +1,7 @@
 # cayenne_tile placement: global, scan stitching, repair, detailed
 source flow/common/platform.tcl
 source flow/common/scan.tcl
+source flow/common/checks.tcl
 source flow/tile/settings.tcl
 set out $::env(TILE_BUILD)
 set reports $out/reports
@@ -43,6 +44,7 @@ write_db $out/4_2_repaired.odb
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_constraints
 write_db $out/4_place.odb
 
 # Reports
