@@ -36,19 +36,23 @@ top-pdn: $(TOP_BUILD)/3_pdn.odb
 top-place: $(TOP_BUILD)/4_place.odb
 top-ir: $(TOP_BUILD)/reports/5_ir.txt
 
-# Checksums of a stage's inputs, and of the settings that are not files
+# Checksums of a stage's inputs, of files read but not made here, and of the settings
+# that are not files
 define top_inputs
 	@mkdir -p $(dir $@) $(TOP_LOGS)
-	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^) $(2); echo "$(1)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
 $(VIEWS)/sram.inputs: scripts/make_sram_lib.tcl $(KIT_DIR)/lib/NLDM/fakeregfile_64x64.lib FORCE
 	$(call top_inputs)
-$(VIEWS)/abstract.inputs: $(TILE_VIEW_DB) flow/views/abstract.tcl $(VIEW_SCRIPTS) FORCE
-	$(call top_inputs)
-$(VIEWS)/liberty.inputs: $(TILE_VIEW_DB) flow/views/liberty.tcl $(VIEW_SCRIPTS) FORCE
-	$(call top_inputs)
+# The tile's database is read, never rebuilt from here: its flow has its own targets.
+$(VIEWS)/abstract.inputs: flow/views/abstract.tcl $(VIEW_SCRIPTS) FORCE
+	@test -f $(TILE_VIEW_DB) || { echo "no placed tile at $(TILE_VIEW_DB): run make tile-place first"; exit 1; }
+	$(call top_inputs,,$(TILE_VIEW_DB))
+$(VIEWS)/liberty.inputs: flow/views/liberty.tcl $(VIEW_SCRIPTS) FORCE
+	@test -f $(TILE_VIEW_DB) || { echo "no placed tile at $(TILE_VIEW_DB): run make tile-place first"; exit 1; }
+	$(call top_inputs,,$(TILE_VIEW_DB))
 $(TOP_BUILD)/synth.inputs: $(TOP_RTL) $(SRAM_LIB) flow/top/synth.tcl $(TOP_COMMON) FORCE
 	@test -n "$(strip $(TOP_RTL))" || { echo "no RTL: set TOP_RTL or write $(TOP_DESIGN_JSON)"; exit 1; }
 	$(call top_inputs,$(TOP_RTL))

@@ -35,7 +35,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
 # Test controls
 # test_mode bypasses the reset synchronizers and scan_en selects the scan path, as the
-# tester drives them in each mode; the flow leaves both free.
+# tester drives them in each mode. The flow leaves both free and untimed: they change
+# only in shift, whose 10 ns the tiles' scan enable needs (about 940 ps of setup in the
+# tile's view), and repair still buffers their nets for slew and fanout.
 switch $mode {
   func -
   mbist {
