@@ -27,9 +27,11 @@ package cayenne_ref_pkg;
     int    claim [8][8][2];
     bit    used [8][8][2];
     bit    sizes_reset;
+    bit    budget_free;
 
     function new();
       discarding = 0;
+      budget_free = 0;
       accepted = 0;
       ejected = 0;
       discarded = 0;
@@ -191,7 +193,7 @@ package cayenne_ref_pkg;
       if (value >= claim[src][dest][cls] || !used[src][dest][cls])
         claim[src][dest][cls] = value;
       size[src][dest][cls] = value;
-      if (budget(dest) > 64)
+      if (budget(dest) > 64 && !budget_free)
         fail($sformatf("bench broke the budget rule for stop %0d: %0d credits", dest, budget(dest)));
     endfunction
 

@@ -148,6 +148,11 @@ module cayenne_tb;
   int         ready_percent [8][2];
   bit         offer_pause;
   bit         one_shot [8][2];
+  int         burst_left [8][2];
+  int         watch_src;
+  int         watch_dest;
+  int         watch_cls;
+  longint     watch_times [$];
   longint     last_latency [8][2];
   logic [7:0] next_tag [8][2];
 
@@ -251,8 +256,11 @@ module cayenne_tb;
         if (judge && inj_valid[s][c] && inj_ready[s][c])
           scoreboard.accept(s, int'(inj_dest[s][c]), c, inj_tag[s][c], inj_data[s][c], cycle);
         if (!inj_valid[s][c] || inj_ready[s][c]) begin
-          if (judge && !offer_pause && (one_shot[s][c] || $urandom_range(99, 0) < offer_percent[s][c])) begin
+          if (judge && !offer_pause && (one_shot[s][c] || burst_left[s][c] > 0
+                                        || $urandom_range(99, 0) < offer_percent[s][c])) begin
             one_shot[s][c] = 0;
+            if (burst_left[s][c] > 0)
+              burst_left[s][c]--;
             inj_valid[s][c] <= 1'b1;
             inj_dest[s][c] <= pick_dest(dest_mask[s][c]);
             inj_tag[s][c] <= next_tag[s][c];
@@ -285,6 +293,8 @@ module cayenne_tb;
           if (gap > max_gap[src][s][c])
             max_gap[src][s][c] = gap;
           last_eject[src][s][c] = cycle;
+          if (src == watch_src && s == watch_dest && (c == watch_cls || watch_cls == 2))
+            watch_times.push_back(cycle);
         end
         case (ready_mode[s][c])
           READY_ON: ej_ready[s][c] <= judge;
@@ -560,10 +570,17 @@ module cayenne_tb;
 
   task automatic wait_pool_within(int src, int dest, int cls);
     int value;
+    int previous;
+    previous = 128;
     for (int tries = 0; tries < 60; tries++) begin
       outstanding_read(src, dest, cls, value);
       if (value <= scoreboard.size[src][dest][cls])
         return;
+      // no new flit leaves a pool that is over its lowered size
+      if (value > previous)
+        fail($sformatf("pool %0d/%0d/%0d over its size %0d rose from %0d to %0d", src, dest, cls,
+                       scoreboard.size[src][dest][cls], previous, value));
+      previous = value;
     end
     fail($sformatf("pool %0d/%0d/%0d outstanding stays at %0d above size %0d", src, dest, cls,
                    value, scoreboard.size[src][dest][cls]));
@@ -796,8 +813,13 @@ module cayenne_tb;
     traffic_off();
 
     // Gate-level runs fill the bench's own variables at random too.
+    watch_src = -1;
+    watch_dest = -1;
+    watch_cls = -1;
+    watch_times.delete();
     foreach (one_shot[s, c]) begin
       one_shot[s][c] = 0;
+      burst_left[s][c] = 0;
       held_valid[s][c] = 0;
       last_latency[s][c] = 0;
     end
@@ -898,6 +920,24 @@ module cayenne_tb;
     ready_mode[5][0] = READY_ON;
     cycles(200);
 
+    // O3 at every stop: beside each neighbour stream, a response flow from
+    // four stops back on a pool of 1, which waits on the round-robin return
+    // fields (512 cycles as derived in the review run).
+    for (int s = 0; s < 8; s++)
+      stream(s, (s + 5) % 8, 1, 100);
+    cycles(600);
+    window_start();
+    cycles(2000);
+    settle();
+    for (int s = 0; s < 8; s++) begin
+      if (flow_ejected[s][(s + 1) % 8][0] < 1750)
+        fail($sformatf("heavy flow %0d to %0d moved %0d flits in 2000 cycles beside a light one", s,
+                       (s + 1) % 8, flow_ejected[s][(s + 1) % 8][0]));
+      if (flow_gap(s, (s + 5) % 8, 1) > 512)
+        fail($sformatf("light flow %0d to %0d starved for %0d cycles", s, (s + 5) % 8,
+                       flow_gap(s, (s + 5) % 8, 1)));
+    end
+
     drain(20000, "workload");
     neighbours = '{0, 1, 2, 3, 4, 5, 6, 7};
     expect_pools_empty(neighbours, "workload");
@@ -969,9 +1009,83 @@ module cayenne_tb;
     longint gap;
     int dests [];
 
+    clear_sizes_reset();
+
+    // L1 at every stop and class: five flits back to back to the next stop
+    // on an idle ring, against a pool of 4. The first four leave on
+    // consecutive cycles. The fifth needs a credit that has gone to the next
+    // stop and ridden seven stops back, so it comes at least 20 cycles after
+    // the fourth.
+    for (int s = 0; s < 8; s++)
+      for (int c = 0; c < 2; c++) begin
+        watch_src = s;
+        watch_dest = (s + 1) % 8;
+        watch_cls = c;
+        watch_times.delete();
+        dest_mask[s][c] = 8'(1 << watch_dest);
+        burst_left[s][c] = 5;
+        for (int waited = 0; waited < 300 && watch_times.size() < 5; waited++)
+          settle();
+        if (watch_times.size() < 5)
+          fail($sformatf("burst from stop %0d class %0d: %0d of 5 flits arrived", s, c,
+                         watch_times.size()));
+        else if (watch_times[3] - watch_times[0] != 3 || watch_times[4] - watch_times[3] < 20)
+          fail($sformatf("burst from stop %0d class %0d ejected at %0d %0d %0d %0d %0d", s, c,
+                         watch_times[0], watch_times[1], watch_times[2], watch_times[3],
+                         watch_times[4]));
+      end
+    watch_src = -1;
+    cycles(100);
+
+    // O2 at every stop, with the pools at reset size: the three stops before
+    // stop v fill every slot that passes it, both classes, and stop v sends
+    // both classes to four stops on, so that 8 credits cover its credit loop.
+    // The bound is derived below, at the case with big pools.
+    for (int v = 0; v < 8; v++) begin
+      int flood;
+      longint start;
+      for (int back = 1; back <= 3; back++)
+        for (int c = 0; c < 2; c++) begin
+          offer_percent[(v + 8 - back) % 8][c] = 100;
+          dest_mask[(v + 8 - back) % 8][c] = 8'(((1 << ((v + 1) % 8)) | (1 << ((v + 2) % 8))
+                                                 | (1 << ((v + 3) % 8))));
+        end
+      stream(v, (v + 4) % 8, 0, 100);
+      stream(v, (v + 4) % 8, 1, 100);
+      cycles(300);
+      window_start();
+      start = cycle;
+      watch_src = v;
+      watch_dest = (v + 4) % 8;
+      watch_cls = 2;
+      watch_times.delete();
+      watch_times.push_back(start);
+      cycles(1000);
+      settle();
+      watch_times.push_back(cycle);
+      gap = 0;
+      for (int i = 1; i < watch_times.size(); i++)
+        if (watch_times[i] - watch_times[i - 1] > gap)
+          gap = watch_times[i] - watch_times[i - 1];
+      watch_src = -1;
+      flood = 0;
+      for (int back = 1; back <= 3; back++)
+        for (int ahead = 1; ahead <= 3; ahead++)
+          for (int c = 0; c < 2; c++)
+            flood += flow_ejected[(v + 8 - back) % 8][(v + ahead) % 8][c];
+      if (gap > 64)
+        fail($sformatf("starving stop %0d waited %0d cycles between flits, bound 64", v, gap));
+      if (flood < 800)
+        fail($sformatf("flood past stop %0d moved only %0d flits in 1000 cycles", v, flood));
+      if (v == 0)
+        $display("starving stop 0, pools of 4: %0d flits in 1000 cycles, longest gap %0d, flood %0d",
+                 watch_times.size() - 2, gap, flood);
+      traffic_off();
+      cycles(300);
+    end
+
     // Pools: big pools for the far streams and the heavy flow, the rest kept
     // within each destination's 64 entries.
-    clear_sizes_reset();
     foreach (target[s, d, c])
       target[s][d][c] = scoreboard.size[s][d][c];
     for (int s = 0; s < 8; s++)
@@ -982,13 +1096,13 @@ module cayenne_tb;
         target[s][4][c] = 1;
         target[s][0][c] = 3;
       end
-    target[3][5][0] = 48;
+    target[3][5][1] = 48;
     target[2][6][0] = 48;
     target[1][7][0] = 48;
     target[4][0][0] = 16;
-    target[3][4][0] = 43;
-    target[1][4][0] = 4;
-    target[6][4][1] = 4;
+    target[3][4][0] = 47;
+    target[1][4][0] = 2;
+    target[6][4][1] = 2;
     target[5][2][0] = 1;
     target[5][2][1] = 7;
     apply_sizes();
@@ -1025,7 +1139,7 @@ module cayenne_tb;
     // insert decision, flits of the starving stop leave at most 64 cycles
     // apart, and eject at that spacing because stop 0 is otherwise idle.
     stream(1, 7, 0, 100);
-    stream(3, 5, 0, 100);
+    stream(3, 5, 1, 100);
     stream(4, 0, 0, 100);
     cycles(400);
     window_start();
@@ -1034,22 +1148,36 @@ module cayenne_tb;
     gap = flow_gap(4, 0, 0);
     $display("starving stop 4: %0d flits in 3000 cycles, longest gap %0d cycles, flood %0d/%0d/%0d",
              flow_ejected[4][0][0], gap, flow_ejected[1][7][0], flow_ejected[2][6][0],
-             flow_ejected[3][5][0]);
+             flow_ejected[3][5][1]);
     if (gap > 64)
       fail($sformatf("starving stop 4 waited %0d cycles between flits, bound 64", gap));
-    if (flow_ejected[1][7][0] + flow_ejected[2][6][0] + flow_ejected[3][5][0] < 2500)
+    if (flow_ejected[1][7][0] + flow_ejected[2][6][0] + flow_ejected[3][5][1] < 2500)
       fail("the flood did not fill the ring past stop 4");
     traffic_off();
     cycles(300);
 
-    // O3: one heavy and two light flows into stop 4, which reads one flit a
-    // cycle over both classes, so the light flows offer 4% each. A light
-    // accumulator waits at most 56 return fields (448 cycles), so with the
-    // ride back and the ports a light flow ejects at least once every 512
-    // cycles.
+    // Both class heads of stop 3 are eligible in every cycle on an idle
+    // ring, and take turns.
     stream(3, 4, 0, 100);
-    stream(1, 4, 0, 4);
-    stream(6, 4, 1, 4);
+    stream(3, 5, 1, 100);
+    cycles(400);
+    window_start();
+    cycles(1000);
+    settle();
+    if (flow_ejected[3][4][0] < 450 || flow_ejected[3][5][1] < 450)
+      fail($sformatf("classes of stop 3 did not take turns: %0d request and %0d response flits in 1000 cycles",
+                     flow_ejected[3][4][0], flow_ejected[3][5][1]));
+    traffic_off();
+    cycles(300);
+
+    // O3: one heavy and two light flows into stop 4. Stop 4 reads one flit a
+    // cycle over both classes, so the light pools hold 2 credits, and the
+    // light accumulators are never the fullest. A non-empty accumulator waits
+    // at most 56 return fields (448 cycles), so with the ride back and the
+    // ports a light flow ejects at least once every 512 cycles.
+    stream(3, 4, 0, 100);
+    stream(1, 4, 0, 100);
+    stream(6, 4, 1, 100);
     cycles(600);
     window_start();
     cycles(2000);
@@ -1134,6 +1262,22 @@ module cayenne_tb;
         cycles(3000);
       end
     end
+    // Every destination holds both ports while every source offers at full
+    // rate, until the buffers and queues are full, then all release at once.
+    traffic_random(100, 100, 100);
+    foreach (ready_mode[s, c])
+      ready_mode[s][c] = READY_OFF;
+    cycles(600);
+    for (int s = 0; s < 8; s++)
+      for (int d = 0; d < 8; d++)
+        for (int c = 0; c < 2; c++) begin
+          int value;
+          outstanding_read(s, d, c, value);
+        end
+    foreach (ready_mode[s, c])
+      ready_mode[s][c] = READY_ON;
+    cycles(1000);
+
     drain(40000, "eject patterns");
     dests = '{0, 1, 2, 3, 4, 5, 6, 7};
     expect_pools_empty(dests, "eject patterns");
@@ -1828,17 +1972,26 @@ module cayenne_tb;
     apb_expect_error(1, size_address(2, 3, 1), 32'd127, "size 127");
     apb_expect(size_address(2, 3, 1), 32'd4, "refused SIZE write");
 
-    // every SIZE register, with values that differ in every address bit
-    foreach (target[s, d, c])
-      target[s][d][c] = (s + 3 * c + d) % 8;
-    apply_sizes();
-    foreach (target[s, d, c])
-      apb_expect(size_address(s, d, c), 32'(target[s][d][c]), "SIZE readback");
+    // Every SIZE register holds 21 and then 42, in a checkerboard over the
+    // address bits, so each of bits 5:0 reads back as 0 and as 1. These sizes
+    // break the budget rule, which is harmless with no traffic.
+    scoreboard.budget_free = 1;
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (target[s, d, c])
+        apb_write(size_address(s, d, c), ((s + d + c + pass) % 2 == 1) ? 32'd42 : 32'd21);
+      foreach (target[s, d, c])
+        apb_expect(size_address(s, d, c), ((s + d + c + pass) % 2 == 1) ? 32'd42 : 32'd21,
+                   "SIZE readback");
+    end
+    foreach (target[s, d, c]) begin
+      apb_write(size_address(s, d, c), 32'd1);
+      scoreboard.size_written(s, d, c, 1);
+    end
+    scoreboard.budget_free = 0;
 
     // the extremes of a size, within one destination's budget
     foreach (target[s, d, c])
-      if (d == 5)
-        target[s][d][c] = 0;
+      target[s][d][c] = (d == 5) ? 0 : scoreboard.size[s][d][c];
     target[4][5][1] = 64;
     apply_sizes();
     apb_expect(size_address(4, 5, 1), 32'd64, "SIZE of 64");
