@@ -295,6 +295,9 @@ module cayenne_tb;
           last_eject[src][s][c] = cycle;
           if (src == watch_src && s == watch_dest && (c == watch_cls || watch_cls == 2))
             watch_times.push_back(cycle);
+          // any destination: the time the flit would have left on an idle ring
+          if (src == watch_src && watch_dest == 8)
+            watch_times.push_back(cycle - 3 * (((s + 7 - src) % 8) + 1));
         end
         case (ready_mode[s][c])
           READY_ON: ej_ready[s][c] <= judge;
@@ -1005,6 +1008,7 @@ module cayenne_tb;
 
   task automatic test_review();
     longint base_latency;
+    longint worst_gap;
     int value;
     longint gap;
     int dests [];
@@ -1039,8 +1043,11 @@ module cayenne_tb;
 
     // O2 at every stop, with the pools at reset size: the three stops before
     // stop v fill every slot that passes it, both classes, and stop v sends
-    // both classes to four stops on, so that 8 credits cover its credit loop.
-    // The bound is derived below, at the case with big pools.
+    // both classes to the four stops beyond, so that it never waits for a
+    // credit. Its flits are timed at the eject less three cycles a stop, which
+    // on these otherwise idle destinations is the time they left stop v. The
+    // bound is derived below, at the case with big pools.
+    worst_gap = 0;
     for (int v = 0; v < 8; v++) begin
       int flood;
       longint start;
@@ -1050,19 +1057,21 @@ module cayenne_tb;
           dest_mask[(v + 8 - back) % 8][c] = 8'(((1 << ((v + 1) % 8)) | (1 << ((v + 2) % 8))
                                                  | (1 << ((v + 3) % 8))));
         end
-      stream(v, (v + 4) % 8, 0, 100);
-      stream(v, (v + 4) % 8, 1, 100);
+      for (int c = 0; c < 2; c++) begin
+        offer_percent[v][c] = 100;
+        dest_mask[v][c] = 8'(8'hF0 << v | 8'hF0 >> (8 - v));
+      end
       cycles(300);
       window_start();
       start = cycle;
       watch_src = v;
-      watch_dest = (v + 4) % 8;
-      watch_cls = 2;
+      watch_dest = 8;
       watch_times.delete();
-      watch_times.push_back(start);
       cycles(1000);
       settle();
+      watch_times.push_back(start);
       watch_times.push_back(cycle);
+      watch_times.sort();
       gap = 0;
       for (int i = 1; i < watch_times.size(); i++)
         if (watch_times[i] - watch_times[i - 1] > gap)
@@ -1077,12 +1086,12 @@ module cayenne_tb;
         fail($sformatf("starving stop %0d waited %0d cycles between flits, bound 64", v, gap));
       if (flood < 800)
         fail($sformatf("flood past stop %0d moved only %0d flits in 1000 cycles", v, flood));
-      if (v == 0)
-        $display("starving stop 0, pools of 4: %0d flits in 1000 cycles, longest gap %0d, flood %0d",
-                 watch_times.size() - 2, gap, flood);
+      if (gap > worst_gap)
+        worst_gap = gap;
       traffic_off();
       cycles(300);
     end
+    $display("starving stops with pools of 4: longest gap %0d cycles", worst_gap);
 
     // Pools: big pools for the far streams and the heavy flow, the rest kept
     // within each destination's 64 entries.
@@ -1277,6 +1286,23 @@ module cayenne_tb;
     foreach (ready_mode[s, c])
       ready_mode[s][c] = READY_ON;
     cycles(1000);
+
+    // One destination at a time holds its ports while all sixteen pools for
+    // it fill, so its buffer and both class lists run through all 64 entries.
+    traffic_off();
+    cycles(300);
+    for (int d = 0; d < 8; d++) begin
+      for (int s = 0; s < 8; s++)
+        for (int c = 0; c < 2; c++)
+          stream(s, d, c, 100);
+      ready_mode[d][0] = READY_OFF;
+      ready_mode[d][1] = READY_OFF;
+      cycles(300);
+      traffic_off();
+      ready_mode[d][0] = ($urandom_range(1, 0) == 1) ? READY_ON : READY_TOGGLE;
+      ready_mode[d][1] = ($urandom_range(1, 0) == 1) ? READY_ON : READY_TOGGLE;
+      cycles(300);
+    end
 
     drain(40000, "eject patterns");
     dests = '{0, 1, 2, 3, 4, 5, 6, 7};
