@@ -53,8 +53,8 @@ buffers.
      - 79,482 um2
      - 8 tiles and 40 SRAMs
    * - Top cells at synthesis
-     - 680 um2 (6,110 cells)
-     - 782 um2 with growth
+     - 682 um2 (6,122 cells)
+     - 784 um2 with growth
    * - Utilization
      - 52.6%
      - tiles, SRAMs and grown top cells over the core
@@ -106,8 +106,8 @@ Power grid
      - everywhere, onto the tiles' M6 pins
    * - M8, M9
      - 1.6 um
-     - 8.0 um
-     - everywhere, power only; M9 straps are the block's supply pins
+     - 6.0 um
+     - everywhere, power only, M9 straps are the block's supply pins
 
 The M6 to M7 vias use a cut pitch of 0.34 by 0.08 um and the M8 to M9 vias 0.114 um, because
 the default arrays break the kit's V6 spacing and the GDS wire check. M7 at 5.4 um puts a VDD
@@ -128,7 +128,7 @@ their drop comes on top of it, within the tile's 0.4% share.
 
 The bumps form a checkerboard at a 50 um pitch centred on the die, with VDD where row and column
 add up to an even number (30 bumps of each). A 16 um pad is assumed. Each bump feeds the M9
-straps of its net under its pad at three points along each strap, 180 points per rail, written
+straps of its net under its pad at three points along each strap, 240 points per rail, written
 to ``build/cayenne_top/reports/5_ir_<net>.sources.csv``. The worst drop is read from the
 solver's node file.
 
@@ -142,27 +142,68 @@ at peak, which is what the top's 2.0% share of the 2.4% at peak covers.
      - VDD at 1.25x
      - VSS at 1.25x
      - Worst at peak
-   * - M5 and M6 at 10.8 um
-     - IR_BEFORE_VDD
-     - IR_BEFORE_VSS
-     - IR_BEFORE_PEAK
-   * - M5 and M6 at 5.4 um (chosen)
+   * - M5 and M6 at 10.8 um, M8 and M9 at 8 um
+     - 3.11% (19.6 mV)
+     - 2.39% (15.1 mV)
+     - 2.49%
+   * - M5 and M6 at 5.4 um, M8 and M9 at 8 um
      - 1.82% (11.5 mV)
      - 2.08% (13.1 mV)
      - 1.66%
+   * - M5 and M6 at 5.4 um, M8 and M9 at 6 um (chosen)
+     - 1.54% (9.7 mV)
+     - 1.77% (11.1 mV)
+     - 1.41%
 
-IR_NOTES
+With M5 and M6 at 10.8 um the worst nodes were the port buffers in the outermost rows along the
+north and south die edges, which no M6 strap reached, so they were fed along their M1 and M2
+rails. The three grids were solved on the same placement. At 5.4 um every row lies under a pair of straps, and the worst nodes moved to the
+middle of the tiles' supply pins, so the remaining drop is in the M7 to M9 mesh between the
+bumps. Closing the M8 and M9 pitch from 8 to 6 um costs no signal track, since both carry power only,
+and keeps even the 1.25 times figure under the 2.0% share. The chosen grid leaves about 0.6
+points of the share for the difference between this estimate and the bench's peak window.
 
 Timing at placement
 -------------------
 
-TIMING_NOTES
+Placement (``make top-place``, ``flow/top/place.tcl``) runs timing-driven global placement in
+the flow's own mode, which is ``func`` with ``test_mode`` and ``scan_en`` left free and untimed.
+It then splits the tie cells, buffers every port, repairs slew, capacitance and long wires, and
+legalizes. Timing is at SS with ideal clocks, the tile's SS view, the SRAM's typical view with
+its 10% derate, 5% OCV and 27 ps of setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - Top cells at synthesis
+     - 6,122 (16,000 planned, 32,000 limit)
+   * - Top cells after placement
+     - 18,891, with 8,767 port buffers and 2,635 tie cells
+   * - Worst setup slack, total negative slack
+     - -38.5 ps (target no worse than -44 ps), -173.8 ps
+   * - Into the SRAM pins, out of them
+     - +124.0 ps, +382.8 ps
+   * - Agent inputs, agent outputs
+     - +67.9 ps, +743.5 ps
+   * - APB, TAP
+     - +413.9 ps, +559.4 ps
+
+The port buffers and the tie cells make up most of the growth from synthesis. Every SRAM write
+mask bit is tied high in the RTL, and each tie gets its own cell so that no tie net spans the
+die.
+
+The worst paths run from the core reset synchronizer in the west column to the fail bits of
+stop 4's collar at the east end of the south row, about 500 um away, through the reset logic of
+the collar. A collar reset branch registered near each SRAM group would remove them.
 
 What was not run
 ----------------
 
 The figures above rest on the tile's abstract views from its placed database (no clock tree,
-ideal clock) and on the SRAM's typical-only view, so they are estimates. Clock tree synthesis,
-hold repair, routing and the top's own scan stitching (chains 112 to 115) are not part of these
-stages. Signoff's ``ir`` check will use the bench's peak-window power and the bump points given
-to it, not the estimate above.
+ideal clock) and on the SRAM's typical-only view, so they are estimates. They were made on the
+RTL with 100 scan ports, before the tiles went to 14 chains. Clock tree synthesis, hold repair,
+routing and the top's own scan stitching (chains 112 to 115) are not part of these stages.
+Signoff's ``ir`` check will use the bench's peak-window power and the bump points given to it,
+not the estimate above.

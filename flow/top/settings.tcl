@@ -39,9 +39,9 @@ set m6_pitch 5.4
 set m7_width 0.544
 set m7_pitch 5.4
 set m8_width 1.6
-set m8_pitch 8.0
+set m8_pitch 6.0
 set m9_width 1.6
-set m9_pitch 8.0
+set m9_pitch 6.0
 set v6_cut_pitch {0.34 0.08}
 set v8_cut_pitch 0.114
 set upper_layer_rc {M8 {8.4e-3 0} M9 {8.9e-3 0}}
