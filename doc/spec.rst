@@ -122,6 +122,33 @@ before the owner, so a reserved slot always comes back to its owner free. A star
 gets a slot within about two revolutions, while a lone stream on a quiet ring can still use every
 slot, because nothing reserves.
 
+Rules settled by the protocol models
+------------------------------------
+
+Writing the Murphi models (see the model document) forced a few decisions that the plan left open.
+They hold for the RTL too.
+
+- The candidate for the next head is used whenever the head register loads, whether the old head
+  was inserted or the register was empty. It is raised by one only when the inserted head used the
+  same pool. An empty head register gives ``head_ok`` 0, and nothing bypasses the port stage into
+  the head register.
+- A class is eligible when its head is valid, ``head_ok`` is 1, and the slot is unreserved or
+  ``rule_ok`` is 1. When both are eligible, the class not chosen at the last insert wins, and the
+  round-robin state changes only on an insert.
+- ``rule_ok`` is 1 in the stop's own slot for every destination, so either class, a self-addressed
+  flit included, may use a slot the stop reserved itself.
+- Each class has its own starvation timer, which counts cycles in which its head holds a credit and
+  is not inserted, and clears on an insert. The reservation toggle is set again at every owned slot
+  where the stop is not starving.
+- The owner rewrites its own slot's credit field in S2 every time, so a reservation lasts exactly
+  one revolution.
+
+One difference remains between the model and the RTL. The tile model applies a size write to the
+``head_ok`` candidates of the cycle in which the size register changes, while the RTL uses the new
+size from the next cycle, so one insert can still pass on the old size (cycle ``k+2`` in the
+interface document). This cannot break the budget rule, because the procedure for moving credits
+reads ``OUTSTANDING`` after the write has completed, when that insert is already counted.
+
 Tile pipeline
 -------------
 
@@ -378,9 +405,11 @@ Return bandwidth. One owned slot in eight carries a field of up to 15 credits, s
 up to 1.9 credits per cycle, against at most one freed per cycle.
 
 Starvation bound. A starving stop reserves its next owned slot, which comes back free after one
-revolution (24 cycles). With reservations on every second owned slot, the starving head gets a slot
-within 8 + 24 + 16 = 48 cycles of starting to starve, as long as it holds a credit. The bench uses
-24 + 48 = 72 cycles from the head's first eligible cycle as the bound, plus its queue position.
+revolution (24 cycles). A returning reserved slot goes to whichever class the round-robin picks, so
+the starving class may have to wait for the next reservation, 16 cycles later. Counting from the
+first cycle a head holds a credit, the worst wait is 70 cycles (24 to start starving, up to 8 to the
+next owned slot, 22 round the ring and 16 more when the other class takes the slot), and 54 when the
+other class has nothing to send. The protocol model checks the same bound at its reduced size.
 
 Tile size. The tile holds about 6,000 flops (three ring stages of 280 bits, two port stages and two
 queues of ``INJ_DEPTH`` entries of 268 bits, 272-bit SRAM write and read registers, eject staging
