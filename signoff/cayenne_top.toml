@@ -40,3 +40,23 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
+
+# Port budgets in the modes the locked limits leave open: scan ports are quiet
+# outside shift, and the agent ports keep their functional budgets in shift
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = ["stop*_inj_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.356]
+output_ns = [0.0, 0.356]
+
+[[timing.port]]
+name = ["stop*_ej_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
