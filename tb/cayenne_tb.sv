@@ -171,6 +171,7 @@ module cayenne_tb;
   int     quiet_run;
   bit     hold_watch;
   int     programmed_dest;
+  int     most_refusals;
   bit     hold_seen;
   int     hold_length;
 
@@ -439,12 +440,9 @@ module cayenne_tb;
 
   // APB master
 
-  bit apb_busy;
-
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit error, output bit done);
     int waited;
-    apb_busy = 1;
     @(posedge apb_clk);
     apb_psel <= 1'b1;
     apb_penable <= 1'b0;
@@ -475,7 +473,6 @@ module cayenne_tb;
     end
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
-    apb_busy = 0;
   endtask
 
   task automatic apb_read(input logic [11:0] address, output logic [31:0] value);
@@ -841,8 +838,8 @@ module cayenne_tb;
     tap_reset_seen = 1;
     tap_state = TLR;
     tap_was_aborted = 0;
-    apb_busy = 0;
     programmed_dest = 0;
+    most_refusals = 0;
 
     #(RESET_NS + 10.0);
     core_rst_n = 1'b1;
@@ -1340,7 +1337,6 @@ module cayenne_tb;
   endtask
 
   task automatic test_reset();
-    logic [31:0] value;
     logic [31:0] unused;
     bit error;
     bit done;
@@ -1369,12 +1365,7 @@ module cayenne_tb;
       join
       traffic_random(20, 80, 40);
       first_agent_access();
-      do
-        apb_access(0, 12'h004, 32'd0, value, error, done);
-      while (error && cycle < 1000000);
-      if (value !== 32'd1)
-        fail($sformatf("STATUS after core reset reads %08h", value));
-      apb_expect(size_address(0, 0, 0), 32'd4, "SIZE after core reset");
+      first_access_after_core_reset(0, 2);
       cycles(1000);
 
       // SIZES_RESET interlock: a core reset between two size writes
@@ -1432,13 +1423,7 @@ module cayenne_tb;
       fork
         first_agent_access();
         tap_expect_idcode_from_reset("after all resets");
-        begin
-          do
-            apb_access(0, 12'h004, 32'd0, value, error, done);
-          while (error && cycle < 1000000);
-          if (value !== 32'd1)
-            fail($sformatf("STATUS after all resets reads %08h", value));
-        end
+        first_access_after_core_reset(0, 2);
       join
       traffic_random(20, 80, 40);
       cycles(800);
@@ -1559,6 +1544,7 @@ module cayenne_tb;
         cycles(200);
       end
     drain(40000, "resets across APB transfers");
+    $display("APB refusals in a row right after a core reset: at most %0d", most_refusals);
   endtask
 
   // The APB side may still see the core in reset for a few cycles after
@@ -1581,6 +1567,8 @@ module cayenne_tb;
       fail($sformatf("core reset at APB cycle %0d: STATUS reads %08h afterwards", offset, value));
     if (refusals > 2)
       fail($sformatf("core reset at APB cycle %0d: %0d refusals after release", offset, refusals));
+    if (refusals > most_refusals)
+      most_refusals = refusals;
     for (int i = 0; i < size_reads; i++) begin
       int src;
       int dest;
