@@ -2,7 +2,9 @@
 // core_rst_n and apb_rst_n clear their own synchronizers asynchronously and are released
 // through them. The core synchronizer output is ANDed with the MBIST hold and then passes
 // two flops on every branch, one branch per tile and one for the top, so all eight stops
-// leave reset on the same edge. In test_mode both synchronizers are bypassed.
+// leave reset on the same edge. Each MBIST collar takes the output from before the hold
+// through one flop of its own, placed beside its SRAM group. In test_mode both
+// synchronizers are bypassed.
 
 module cayenne_reset (
     input  wire       core_clk,
@@ -13,6 +15,7 @@ module cayenne_reset (
     input  wire       mbist_busy,
     output wire       core_base_reset_n,
     output wire [7:0] tile_reset_n,
+    output wire [7:0] collar_reset_n,
     output wire       core_reset_n,
     output wire       apb_reset_n
 );
@@ -41,6 +44,22 @@ module cayenne_reset (
 
     assign core_base_reset_n = test_mode ? core_rst_n : core_sync_n;
     assign apb_reset_n = test_mode ? apb_rst_n : apb_sync_n;
+
+    // Collar branches
+    // The synchronizer sits in the west column and the collars up to 500 um away, so each
+    // collar gets its own flop and the long wire has a whole cycle with no logic on it.
+    genvar collar;
+    generate
+        for (collar = 0; collar < 8; collar = collar + 1) begin : collar_branch
+            reg stage;
+
+            always @(posedge core_clk) begin
+                stage <= core_base_reset_n;
+            end
+
+            assign collar_reset_n[collar] = stage;
+        end
+    endgenerate
 
     // MBIST hold joins here
     assign core_held_n = core_base_reset_n & ~mbist_busy;

@@ -210,6 +210,7 @@ module cayenne_top (
     // resets
     wire       core_base_reset_n;
     wire [7:0] tile_reset_n;
+    wire [7:0] collar_reset_n;
     wire       core_reset_n;
     wire       apb_reset_n;
 
@@ -269,6 +270,7 @@ module cayenne_top (
         .mbist_busy        (mbist_busy),
         .core_base_reset_n (core_base_reset_n),
         .tile_reset_n      (tile_reset_n),
+        .collar_reset_n    (collar_reset_n),
         .core_reset_n      (core_reset_n),
         .apb_reset_n       (apb_reset_n)
     );
@@ -323,7 +325,7 @@ module cayenne_top (
 
     cayenne_collar u_collar0 (
         .clk                (core_clk),
-        .reset_n            (core_base_reset_n),
+        .reset_n            (collar_reset_n[0]),
         .mbist_busy         (mbist_busy),
         .mbist_read         (mbist_read),
         .mbist_write        (mbist_write),
@@ -404,7 +406,7 @@ module cayenne_top (
 
     cayenne_collar u_collar1 (
         .clk                (core_clk),
-        .reset_n            (core_base_reset_n),
+        .reset_n            (collar_reset_n[1]),
         .mbist_busy         (mbist_busy),
         .mbist_read         (mbist_read),
         .mbist_write        (mbist_write),
@@ -485,7 +487,7 @@ module cayenne_top (
 
     cayenne_collar u_collar2 (
         .clk                (core_clk),
-        .reset_n            (core_base_reset_n),
+        .reset_n            (collar_reset_n[2]),
         .mbist_busy         (mbist_busy),
         .mbist_read         (mbist_read),
         .mbist_write        (mbist_write),
@@ -566,7 +568,7 @@ module cayenne_top (
 
     cayenne_collar u_collar3 (
         .clk                (core_clk),
-        .reset_n            (core_base_reset_n),
+        .reset_n            (collar_reset_n[3]),
         .mbist_busy         (mbist_busy),
         .mbist_read         (mbist_read),
         .mbist_write        (mbist_write),
@@ -647,7 +649,7 @@ module cayenne_top (
 
     cayenne_collar u_collar4 (
         .clk                (core_clk),
-        .reset_n            (core_base_reset_n),
+        .reset_n            (collar_reset_n[4]),
         .mbist_busy         (mbist_busy),
         .mbist_read         (mbist_read),
         .mbist_write        (mbist_write),
@@ -728,7 +730,7 @@ module cayenne_top (
 
     cayenne_collar u_collar5 (
         .clk                (core_clk),
-        .reset_n            (core_base_reset_n),
+        .reset_n            (collar_reset_n[5]),
         .mbist_busy         (mbist_busy),
         .mbist_read         (mbist_read),
         .mbist_write        (mbist_write),
@@ -809,7 +811,7 @@ module cayenne_top (
 
     cayenne_collar u_collar6 (
         .clk                (core_clk),
-        .reset_n            (core_base_reset_n),
+        .reset_n            (collar_reset_n[6]),
         .mbist_busy         (mbist_busy),
         .mbist_read         (mbist_read),
         .mbist_write        (mbist_write),
@@ -890,7 +892,7 @@ module cayenne_top (
 
     cayenne_collar u_collar7 (
         .clk                (core_clk),
-        .reset_n            (core_base_reset_n),
+        .reset_n            (collar_reset_n[7]),
         .mbist_busy         (mbist_busy),
         .mbist_read         (mbist_read),
         .mbist_write        (mbist_write),
