@@ -10,10 +10,10 @@ module cayenne_tb;
   localparam int READY_OFF = 3;
 
   // A source queue holds its port stage, a FIFO of at most six entries and
-  // the head register. An eject port holds reads in flight, the staging and
-  // the output register, taken here as six.
+  // the head register. An eject port holds four staging entries, which count
+  // the reads in flight, and the output register.
   localparam int QUEUE_MAX = 8;
-  localparam int STAGE_MAX = 6;
+  localparam int STAGE_MAX = 5;
 
   localparam real RESET_NS = 40.0;
 
@@ -1014,9 +1014,10 @@ module cayenne_tb;
 
     // L1 at every stop and class: five flits back to back to the next stop
     // on an idle ring, against a pool of 4. The first four leave on
-    // consecutive cycles. The fifth needs a credit that has gone to the next
-    // stop and ridden seven stops back, so it comes at least 20 cycles after
-    // the fourth.
+    // consecutive cycles, and the fifth waits for the first one's credit.
+    // Its loop to the next stop takes 28 to 35 cycles, and up to 8 more
+    // because the return field may be chosen from accumulator values up to
+    // eight cycles old.
     for (int s = 0; s < 8; s++)
       for (int c = 0; c < 2; c++) begin
         watch_src = s;
@@ -1030,7 +1031,8 @@ module cayenne_tb;
         if (watch_times.size() < 5)
           fail($sformatf("burst from stop %0d class %0d: %0d of 5 flits arrived", s, c,
                          watch_times.size()));
-        else if (watch_times[3] - watch_times[0] != 3 || watch_times[4] - watch_times[3] < 20)
+        else if (watch_times[3] - watch_times[0] != 3 || watch_times[4] - watch_times[0] < 28
+                 || watch_times[4] - watch_times[0] > 43)
           fail($sformatf("burst from stop %0d class %0d ejected at %0d %0d %0d %0d %0d", s, c,
                          watch_times[0], watch_times[1], watch_times[2], watch_times[3],
                          watch_times[4]));
@@ -1042,8 +1044,8 @@ module cayenne_tb;
     // stop v fill every slot that passes it, both classes, and stop v sends
     // both classes to the four stops beyond, so that it never waits for a
     // credit. Its flits are timed at the eject less three cycles a stop, which
-    // on these otherwise idle destinations is the time they left stop v. The
-    // bound is derived below, at the case with big pools.
+    // on these otherwise idle destinations is the time they left stop v.
+    // With both classes sending, a head waits at most 70 cycles.
     worst_gap = 0;
     for (int v = 0; v < 8; v++) begin
       int flood;
@@ -1079,8 +1081,8 @@ module cayenne_tb;
         for (int ahead = 1; ahead <= 3; ahead++)
           for (int c = 0; c < 2; c++)
             flood += flow_ejected[(v + 8 - back) % 8][(v + ahead) % 8][c];
-      if (gap > 64)
-        fail($sformatf("starving stop %0d waited %0d cycles between flits, bound 64", v, gap));
+      if (gap > 70)
+        fail($sformatf("starving stop %0d waited %0d cycles between flits, bound 70", v, gap));
       if (flood < 800)
         fail($sformatf("flood past stop %0d moved only %0d flits in 1000 cycles", v, flood));
       if (gap > worst_gap)
@@ -1138,12 +1140,10 @@ module cayenne_tb;
       fail($sformatf("lone stream 2 to 6 moved %0d flits in 1000 cycles", flow_ejected[2][6][0]));
     $display("lone stream 2 to 6: %0d flits in 1000 cycles", flow_ejected[2][6][0]);
 
-    // O2: stops 1 to 3 flood every slot that passes stop 4, which sends to
-    // stop 0. A head with credit starves after 24 cycles, its next owned slot
-    // (at most 8 cycles on) carries a reservation and comes back free one
-    // revolution (24 cycles) later. With 8 cycles for the flops around the
-    // insert decision, flits of the starving stop leave at most 64 cycles
-    // apart, and eject at that spacing because stop 0 is otherwise idle.
+    // O2: stops 1 to 3 flood every slot that passes stop 4, which sends
+    // requests only to stop 0 on a pool of 16. With one class sending, a head
+    // that holds a credit waits at most 54 cycles, and the flits eject at that
+    // spacing because stop 0 is otherwise idle.
     stream(1, 7, 0, 100);
     stream(3, 5, 1, 100);
     stream(4, 0, 0, 100);
@@ -1155,8 +1155,8 @@ module cayenne_tb;
     $display("starving stop 4: %0d flits in 3000 cycles, longest gap %0d cycles, flood %0d/%0d/%0d",
              flow_ejected[4][0][0], gap, flow_ejected[1][7][0], flow_ejected[2][6][0],
              flow_ejected[3][5][1]);
-    if (gap > 64)
-      fail($sformatf("starving stop 4 waited %0d cycles between flits, bound 64", gap));
+    if (gap > 54)
+      fail($sformatf("starving stop 4 waited %0d cycles between flits, bound 54", gap));
     if (flow_ejected[1][7][0] + flow_ejected[2][6][0] + flow_ejected[3][5][1] < 2500)
       fail("the flood did not fill the ring past stop 4");
     traffic_off();
@@ -1595,6 +1595,7 @@ module cayenne_tb;
       bit status_checked;
       status_checked = 0;
       for (int offset = 0; offset < 8; offset++) begin
+        real assert_ns;
         real release_ns;
         real update_ns;
         bit update_entered;
@@ -1631,6 +1632,7 @@ module cayenne_tb;
             @(posedge tap_tck);
             repeat (offset) @(posedge tap_tck);
             #($urandom_range(1900, 100) / 100.0);
+            assert_ns = $realtime;
             case (kind)
               0: core_reset_pulse(RESET_NS);
               1: apb_reset_pulse(RESET_NS);
@@ -1645,12 +1647,14 @@ module cayenne_tb;
 
         case (kind)
           0: begin
-            // The controller is cleared by the core reset. A request that
-            // rose before the reset is lost with it, one that rises after the
-            // release starts a run, and one that rises during the reset may
-            // do either, because the specification does not say.
+            // The controller is cleared by the core reset, and a request that
+            // rises during the reset is ignored. Within a few nanoseconds of
+            // either edge of the reset the request may fall on either side.
             if (update_ns > release_ns + 10.0 && !hold_seen)
               fail($sformatf("core reset at TCK cycle %0d: run requested after release did not run",
+                             offset));
+            if (update_ns > assert_ns + 5.0 && update_ns < release_ns - 5.0 && hold_seen)
+              fail($sformatf("core reset at TCK cycle %0d: run requested during the reset ran",
                              offset));
             first_access_after_core_reset(offset, 0);
           end
@@ -1673,6 +1677,13 @@ module cayenne_tb;
             fail($sformatf("reset kind %0d at TCK cycle %0d: SIZES_RESET %0d but MBIST ran %0d", kind,
                            offset, status[0], hold_seen));
         end
+        // a run cut short by a core reset does not start again
+        if (kind == 0 && offset == 7) begin
+          mbist_status(done, busy, failed);
+          if (done || busy)
+            fail($sformatf("core reset during a run left done %0d busy %0d", done, busy));
+        end
+
         // once per reset kind, the result of a run that must have completed
         if (!status_checked && (kind == 1 || (kind == 2 && update_left)
                                 || (kind == 0 && update_ns > release_ns + 10.0))) begin
@@ -1976,14 +1987,17 @@ module cayenne_tb;
     scoreboard.sizes_reset = 0;
     apb_expect(12'h004, 32'd0, "STATUS after clearing");
 
-    // read-only registers ignore writes
-    apb_access(1, 12'h000, 32'h0, unused, error, done);
+    // read-only registers take writes and ignore them
+    apb_write(12'h000, 32'h0);
     apb_expect(12'h000, 32'h43520001, "ID after a write");
-    apb_access(1, outstanding_address(1, 2, 0), 32'h7F, unused, error, done);
+    apb_write(outstanding_address(1, 2, 0), 32'h7F);
     apb_expect(outstanding_address(1, 2, 0), 32'd0, "OUTSTANDING after a write");
 
+    // a size is judged on all 32 bits of the write
     apb_expect_error(1, size_address(2, 3, 1), 32'd65, "size 65");
     apb_expect_error(1, size_address(2, 3, 1), 32'd127, "size 127");
+    apb_expect_error(1, size_address(2, 3, 1), 32'h0000_0085, "size with bit 7 set");
+    apb_expect_error(1, size_address(2, 3, 1), 32'h8000_0003, "size with bit 31 set");
     apb_expect(size_address(2, 3, 1), 32'd4, "refused SIZE write");
 
     // Every SIZE register holds 21 and then 42, in a checkerboard over the

@@ -25,7 +25,7 @@ module cayenne_xcheck;
   reg          tap_tms = 1'b1;
   reg          tap_tdi = 1'b0;
   wire         tap_tdo;
-  wire [99:0]  scan_out;
+  wire [115:0] scan_out;
 
   reg          inj_valid [0:15];
   reg  [2:0]   inj_dest [0:15];
@@ -76,7 +76,7 @@ module cayenne_xcheck;
     .tap_tdo     (tap_tdo),
     .test_mode   (1'b0),
     .scan_en     (1'b0),
-    .scan_in     (100'd0),
+    .scan_in     (116'd0),
     .scan_out    (scan_out),
     `XCHECK_PORT(0, req, 0),  `XCHECK_PORT(0, rsp, 1),
     `XCHECK_PORT(1, req, 2),  `XCHECK_PORT(1, rsp, 3),
@@ -88,7 +88,7 @@ module cayenne_xcheck;
     `XCHECK_PORT(7, req, 14), `XCHECK_PORT(7, rsp, 15)
   );
 
-  wire [311:0] control = {apb_pready, apb_pslverr, tap_tdo, scan_out, inj_ready, ej_valid, ej_src,
+  wire [326:0] control = {apb_pready, apb_pslverr, tap_tdo, scan_out, inj_ready, ej_valid, ej_src,
                           ej_tag};
 
   // Checked on every core edge from 20 ns into the reset, when every reset
