@@ -60,7 +60,8 @@ $(TOP_BUILD)/floorplan.inputs: $(TOP_BUILD)/1_synth.v $(TILE_LEF) $(SRAM_LEF) fl
 	$(call top_inputs)
 $(TOP_BUILD)/pdn.inputs: $(TOP_BUILD)/2_floorplan.odb flow/top/pdn.tcl $(TOP_COMMON) FORCE
 	$(call top_inputs)
-$(TOP_BUILD)/place.inputs: $(TOP_BUILD)/3_pdn.odb $(SRAM_LIB) $(TILE_LIB_SS) sdc/cayenne_top.sdc flow/top/place.tcl $(TOP_COMMON) FORCE
+$(TOP_BUILD)/place.inputs: $(TOP_BUILD)/3_pdn.odb $(SRAM_LIB) $(TILE_LIB_SS) sdc/cayenne_top.sdc flow/top/place.tcl \
+  flow/common/scan.tcl flow/common/scan_top.tcl flow/common/checks.tcl $(TOP_COMMON) FORCE
 	$(call top_inputs)
 $(TOP_BUILD)/ir.inputs: $(TOP_BUILD)/4_place.odb $(SRAM_LIB) $(TILE_LIB_TT) sdc/cayenne_top.sdc flow/top/ir.tcl $(TOP_COMMON) FORCE
 	$(call top_inputs)
@@ -93,6 +94,7 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/pdn.inputs
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/place.inputs
 	$(TOP_OPENROAD) flow/top/place.tcl > $(TOP_LOGS)/4_place.log 2>&1 || { tail -20 $(TOP_LOGS)/4_place.log; rm -f $@; exit 1; }
 	@head -3 $(TOP_BUILD)/reports/4_place_timing.txt
+	@if grep -E 'STA-03[0-9]+\].* not found' $(TOP_LOGS)/4_place.log; then echo "a constraint matches nothing"; rm -f $@; exit 1; fi
 
 $(TOP_BUILD)/reports/5_ir.txt: $(TOP_BUILD)/ir.inputs
 	$(TOP_OPENROAD) flow/top/ir.tcl > $(TOP_LOGS)/5_ir.log 2>&1 || { tail -20 $(TOP_LOGS)/5_ir.log; rm -f $@; exit 1; }

@@ -79,7 +79,7 @@ if {$step eq "global"} {
   report_corners $reports/7_groute_timing.txt
 
   # Detailed route
-  detailed_route -output_drc $reports/7_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5 \
+  detailed_route -output_drc $reports/7_route_drc.rpt \
     -drc_report_iter_step 10 -verbose 1
   if {![design_is_routed]} { error "route: nets left unrouted" }
   write_db $out/7_route.odb
