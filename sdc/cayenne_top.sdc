@@ -1,7 +1,7 @@
 # cayenne_top constraints (ps, fF), one file for the modes func, shift, capture and mbist
 
 # Mode: signoff names it, otherwise the flow's own mode, which is func with test_mode
-# and scan_en left free so that the reset bypass and scan enable paths are repaired too.
+# and scan_en left free so that the reset bypass and scan paths are repaired too.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 } elseif {[info exists ::top_sdc_mode]} {
@@ -35,9 +35,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
 # Test controls
 # test_mode bypasses the reset synchronizers and scan_en selects the scan path, as the
-# tester drives them in each mode. The flow leaves both free and untimed: they change
-# only in shift, whose 10 ns the tiles' scan enable needs (about 940 ps of setup in the
-# tile's view), and repair still buffers their nets for slew and fanout.
+# tester drives them in each mode. The flow leaves both free, with the bound below.
 switch $mode {
   func -
   mbist {
@@ -104,10 +102,22 @@ set_input_delay {*}$core_outside -min 0 [get_ports {scan_in*}]
 set_output_delay {*}$core_outside -max $scan_budget [get_ports {scan_out*}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out*}]
 
+# Test controls, in the flow's mode
+# The tester sets test_mode before a test and holds it, and moves scan_en only with the
+# clocks at the shift period, so both are bounded by that period here. The tiles' scan
+# enable needs about 940 ps of setup in their view, which only the shift period gives.
+set_input_delay {*}$core_outside 0 [get_ports {test_mode scan_en}]
+if {$mode eq "flow"} {
+  set_max_delay -ignore_clock_latency 10000 -from [get_ports {test_mode scan_en}]
+}
+
 # Resets
 # Each reset is asserted asynchronously and released through its own synchronizer (the
 # TAP's directly, as 1149.1 expects), so it keeps only a bound of one period of the clock it
-# releases into, and no hold check.
+# releases into, and no hold check. The input delays only name each reset's clock.
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
+set_input_delay {*}$tck_outside 0 [get_ports tap_trst_n]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 # Same reason, released into apb_clk.

@@ -1,5 +1,7 @@
-# cayenne_top placement: timing-driven global placement, port buffers, repair, detailed placement
+# cayenne_top placement: scan twins and chains, timing-driven global placement, repair, detailed placement
 source flow/common/platform.tcl
+source flow/common/scan_top.tcl
+source flow/common/checks.tcl
 source flow/top/settings.tcl
 set out $::env(TOP_BUILD)
 set reports $out/reports
@@ -7,6 +9,11 @@ file mkdir $reports
 set_thread_count $threads
 
 read_db $out/3_pdn.odb
+set block [ord::get_db_block]
+
+# Scan twins of the core and APB flops
+set swapped [scan_top_swap $block [[$block findBTerm scan_en] getNet] $scan_clocks]
+puts "scan: $swapped flops swapped for their scan twins"
 foreach lib [kit_liberty SS {L R} $out/lib] { read_liberty $lib }
 read_liberty $::env(SRAM_LIB)
 read_liberty $::env(TILE_LIB_SS)
@@ -19,6 +26,15 @@ foreach pattern $dont_use_cells { set_dont_use [get_lib_cells $pattern] }
 # Global placement
 global_placement -timing_driven -density $placement_density
 write_db $out/4_1_global.odb
+
+# Scan chains in placement order
+lassign [scan_top_stitch $block $scan_chains $scan_first_port $lockup_latch $scan_band $reports/scan_chains.txt] lengths latches
+puts "scan: [llength $lengths] chains, lengths $lengths, $latches lockup latches"
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+if {$longest > $scan_chain_limit || $longest - $shortest > $scan_balance * $longest} {
+  error "scan: chain lengths $lengths break the limit of $scan_chain_limit or the $scan_balance balance"
+}
 
 # Repair
 # Synthesis leaves one tie cell for each constant, which would drive every SRAM mask pin.
@@ -33,6 +49,7 @@ write_db $out/4_2_repaired.odb
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_constraints
 write_db $out/4_place.odb
 
 # Reports at SS in func, ideal clocks

@@ -50,6 +50,16 @@ set upper_layer_rc {M8 {8.4e-3 0} M9 {8.9e-3 0}}
 set signal_layers M2-M7
 set placement_density 0.60
 
+# Scan
+# The top's own flops go on scan_in and scan_out 112 to 115, after the tiles' 112 chains.
+# Chains run in serpentine bands of this width along their route.
+set scan_clocks {core_clk apb_clk}
+set scan_chains 4
+set scan_first_port 112
+set scan_chain_limit 600
+set scan_balance 0.05
+set scan_band 10.0
+
 # Early IR: the plan's peak estimate, times 1.25 for the requirement
 set tile_peak_mw 25.0
 set sram_peak_mw 1.0
