@@ -205,6 +205,14 @@ package cayenne_ref_pkg;
         claim[src][dest][cls] = size[src][dest][cls];
     endfunction
 
+    // The ring has drained and every return has had time to arrive.
+    function void settled();
+      foreach (size[s, d, c]) begin
+        claim[s][d][c] = size[s][d][c];
+        used[s][d][c] = 0;
+      end
+    endfunction
+
     function int budget(int dest);
       int total;
       total = 0;

@@ -1241,6 +1241,46 @@ module cayenne_tb;
     drain(20000, "review, L1");
     dests = '{2, 7};
     expect_pools_empty(dests, "review, L1");
+    scoreboard.settled();
+
+    // O2 and O3 at every stop. Each destination gets a request pool of 42
+    // from five stops back, one of 8 from its upstream neighbour and 1 in
+    // every other pool. Stop x streams to x+5 at full rate, so stop x+1,
+    // sending requests to x+2, starves and must get a slot within 54 cycles.
+    // Two light flows into x+5, one per class on pools of 1, must not wait
+    // more than 512 cycles beside the heavy one.
+    foreach (target[s, d, c])
+      target[s][d][c] = (c == 1) ? 1 : (s == (d + 3) % 8) ? 42 : (s == (d + 7) % 8) ? 8 : 1;
+    apply_sizes();
+    for (int x = 0; x < 8; x++) begin
+      int far;
+      int victim;
+      far = (x + 5) % 8;
+      victim = (x + 1) % 8;
+      stream(x, far, 0, 100);
+      stream(victim, (x + 2) % 8, 0, 100);
+      stream((x + 3) % 8, far, 0, 100);
+      stream((x + 4) % 8, far, 1, 100);
+      cycles(400);
+      window_start();
+      cycles(1500);
+      settle();
+      if (flow_gap(victim, (x + 2) % 8, 0) > 54)
+        fail($sformatf("stop %0d starving behind stop %0d waited %0d cycles between flits, bound 54",
+                       victim, x, flow_gap(victim, (x + 2) % 8, 0)));
+      if (flow_ejected[x][far][0] < 1313)
+        fail($sformatf("heavy flow %0d to %0d moved %0d flits in 1500 cycles", x, far,
+                       flow_ejected[x][far][0]));
+      if (flow_gap((x + 3) % 8, far, 0) > 512 || flow_gap((x + 4) % 8, far, 1) > 512)
+        fail($sformatf("a light flow into stop %0d starved: gaps %0d and %0d", far,
+                       flow_gap((x + 3) % 8, far, 0), flow_gap((x + 4) % 8, far, 1)));
+      if (x == 0)
+        $display("far stream 0 to 5: %0d flits in 1500 cycles, stop 1 longest gap %0d, light gaps %0d and %0d",
+                 flow_ejected[0][5][0], flow_gap(1, 2, 0), flow_gap(3, 5, 0), flow_gap(4, 5, 1));
+      traffic_off();
+      cycles(300);
+    end
+    drain(20000, "review, every stop");
   endtask
 
   // Eject ready patterns
