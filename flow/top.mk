@@ -26,7 +26,7 @@ VIEW_SCRIPTS := flow/common/platform.tcl flow/views/cayenne_tile_views.sdc
 export TOP_BUILD TOP_RTL SRAM_LEF SRAM_LIB TILE_LEF TILE_LIB_SS TILE_LIB_TT
 export TMPDIR ?= /tmp
 
-.PHONY: top-views top-synth top-floorplan top-pdn top-place top-ir top-early sram-lib FORCE
+.PHONY: top-views top-synth top-floorplan top-pdn top-place top-ir top-ir-sources top-early sram-lib FORCE
 
 sram-lib: $(SRAM_LIB)
 top-views: $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_TT) $(TILE_LIB_FF) $(SRAM_LIB)
@@ -63,7 +63,8 @@ $(TOP_BUILD)/pdn.inputs: $(TOP_BUILD)/2_floorplan.odb flow/top/pdn.tcl $(TOP_COM
 $(TOP_BUILD)/place.inputs: $(TOP_BUILD)/3_pdn.odb $(SRAM_LIB) $(TILE_LIB_SS) sdc/cayenne_top.sdc flow/top/place.tcl \
   flow/common/scan.tcl flow/common/scan_top.tcl flow/common/checks.tcl $(TOP_COMMON) FORCE
 	$(call top_inputs)
-$(TOP_BUILD)/ir.inputs: $(TOP_BUILD)/4_place.odb $(SRAM_LIB) $(TILE_LIB_TT) sdc/cayenne_top.sdc flow/top/ir.tcl $(TOP_COMMON) FORCE
+$(TOP_BUILD)/ir.inputs: $(TOP_BUILD)/4_place.odb $(SRAM_LIB) $(TILE_LIB_TT) sdc/cayenne_top.sdc flow/top/ir.tcl \
+  flow/top/bumps.tcl $(TOP_COMMON) FORCE
 	$(call top_inputs)
 
 # Views
@@ -93,12 +94,18 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/pdn.inputs
 
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/place.inputs
 	$(TOP_OPENROAD) flow/top/place.tcl > $(TOP_LOGS)/4_place.log 2>&1 || { tail -20 $(TOP_LOGS)/4_place.log; rm -f $@; exit 1; }
-	@head -3 $(TOP_BUILD)/reports/4_place_timing.txt
 	@if grep -E 'STA-03[0-9]+\].* not found' $(TOP_LOGS)/4_place.log; then echo "a constraint matches nothing"; rm -f $@; exit 1; fi
+	@head -3 $(TOP_BUILD)/reports/4_place_timing.txt
 
 $(TOP_BUILD)/reports/5_ir.txt: $(TOP_BUILD)/ir.inputs
 	$(TOP_OPENROAD) flow/top/ir.tcl > $(TOP_LOGS)/5_ir.log 2>&1 || { tail -20 $(TOP_LOGS)/5_ir.log; rm -f $@; exit 1; }
 	@cat $@
+
+# Bump feed points of the IR run, written into sign-off's configuration
+top-ir-sources: $(TOP_BUILD)/3_pdn.odb
+	$(TOP_OPENROAD) flow/top/ir_sources.tcl > $(TOP_LOGS)/ir_sources.log 2>&1 || { tail -20 $(TOP_LOGS)/ir_sources.log; exit 1; }
+	@grep '^ir_sources:' $(TOP_LOGS)/ir_sources.log
+	signoff validate signoff/cayenne_top.toml
 
 # Constraints and taps of the placed top
 top-early: $(TOP_BUILD)/4_place.odb

@@ -1,6 +1,7 @@
 # cayenne_top early static IR drop on the placed top, fed at points under a checkerboard of bumps
 source flow/common/platform.tcl
 source flow/top/settings.tcl
+source flow/top/bumps.tcl
 set out $::env(TOP_BUILD)
 set reports $out/reports
 file mkdir $reports
@@ -51,61 +52,21 @@ foreach cell $top_cells {
 set total_mw [expr {(8 * $tile_peak_mw + 40 * $sram_peak_mw + $top_logic_peak_mw) * $scale}]
 
 # Bumps
-# A checkerboard at the bump pitch, centred on the die, VDD where the row and column add
-# up to an even number. Each pad feeds the net's M9 straps under it at a few points along
-# each strap, rather than at one point in its middle.
-set die [$block getDieArea]
-set die_width [expr {double([$die dx]) / $dbu}]
-set die_height [expr {double([$die dy]) / $dbu}]
-set columns [expr {int(($die_width - $bump_pad) / $bump_pitch) + 1}]
-set rows [expr {int(($die_height - $bump_pad) / $bump_pitch) + 1}]
-set x0 [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
-set y0 [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
 set volts [dict create VDD $supply_volts VSS 0.0]
 set point_size 0.5
-
-proc strap_centres {net layer} {
-  set centres {}
-  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
-      lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
-        [expr {[$box yMin] / double($::dbu)}] [expr {[$box yMax] / double($::dbu)}]]
-    }
-  }
-  return $centres
-}
-
 set feeds [dict create VDD 0 VSS 0]
 foreach net {VDD VSS} {
-  set straps [strap_centres $net M9]
-  if {![llength $straps]} { error "ir: $net has no M9 strap" }
+  set bumps [bump_feeds $block $net]
   set handle [open $reports/5_ir_$net.sources.csv w]
-  set bumps 0
-  for {set row 0} {$row < $rows} {incr row} {
-    for {set column 0} {$column < $columns} {incr column} {
-      if {(($row + $column) % 2 == 0) != ($net eq "VDD")} continue
-      set cx [expr {$x0 + $column * $bump_pitch}]
-      set cy [expr {$y0 + $row * $bump_pitch}]
-      set half [expr {$bump_pad / 2}]
-      set fed 0
-      foreach strap $straps {
-        lassign $strap x ymin ymax
-        if {abs($x - $cx) > $half} continue
-        for {set point 0} {$point < $points_per_strap} {incr point} {
-          set y [expr {$cy - $half + $bump_pad * ($point + 0.5) / $points_per_strap}]
-          if {$y < $ymin || $y > $ymax} continue
-          puts $handle [format "%.3f,%.3f,%.3f,%.3f" $x $y $point_size [dict get $volts $net]]
-          incr fed
-        }
-      }
-      if {!$fed} { error "ir: no $net strap under the bump at $cx $cy" }
-      incr bumps
-      dict incr feeds $net $fed
+  foreach bump $bumps {
+    foreach point [lindex $bump 2] {
+      lassign $point x y
+      puts $handle [format "%.3f,%.3f,%.3f,%.3f" $x $y $point_size [dict get $volts $net]]
+      dict incr feeds $net
     }
   }
   close $handle
-  dict set bump_count $net $bumps
+  dict set bump_count $net [llength $bumps]
 }
 
 # Solve each rail
