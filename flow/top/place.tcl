@@ -43,6 +43,7 @@ repair_tie_fanout [lindex $tie_low 0]/[lindex $tie_low 1]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
+repair_timing -setup -setup_margin $setup_margin
 write_db $out/4_2_repaired.odb
 
 # Detailed placement

@@ -49,6 +49,7 @@ set upper_layer_rc {M8 {8.4e-3 0} M9 {8.9e-3 0}}
 # Placement
 set signal_layers M2-M7
 set placement_density 0.60
+set setup_margin 5
 
 # Scan
 # The top's own flops go on scan_in and scan_out 112 to 115, after the tiles' 112 chains.
