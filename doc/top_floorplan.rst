@@ -53,8 +53,8 @@ buffers.
      - 79,482 um2
      - 8 tiles and 40 SRAMs
    * - Top cells at synthesis
-     - 682 um2 (6,122 cells)
-     - 784 um2 with growth
+     - 685 um2 (6,135 cells)
+     - 788 um2 with growth
    * - Utilization
      - 52.6%
      - tiles, SRAMs and grown top cells over the core
@@ -70,7 +70,7 @@ Macros are found by query (``u_stop<n>`` and ``u_rb<n>.u_ram<m>``) and placed wi
 turned tile has its pins mirrored, and no shift puts both of its vertical pin layers on track:
 M3 tracks need the tile's far edge at 0.018 um modulo 0.036 and M5 tracks at 0.024 um modulo
 0.048, which no single position gives. The south tiles are therefore shifted by 24 nm onto the
-M5 and M4 tracks, and their M3 pins (3,984 of them) lie half a track off, where the router
+M5 and M4 tracks, and their M3 pins (4,000 of them) lie half a track off, where the router
 reaches them with a jog. Every other macro pin is on its track, which the floorplan script checks.
 
 Each agent port is placed on the die edge straight above (north) or below (south) its tile pin,
@@ -130,7 +130,9 @@ The bumps form a checkerboard at a 50 um pitch centred on the die, with VDD wher
 add up to an even number (30 bumps of each). A 16 um pad is assumed. Each bump feeds the M9
 straps of its net under its pad at three points along each strap, 240 points per rail, written
 to ``build/cayenne_top/reports/5_ir_<net>.sources.csv``. The worst drop is read from the
-solver's node file.
+solver's node file. The plan lives in ``flow/top/bumps.tcl``, and ``make top-ir-sources`` writes the
+same points into the ``[power]`` sources of ``signoff/cayenne_top.toml``, between two marker
+lines, so sign-off's ``ir`` check feeds the grid where this run does.
 
 Static drop is linear in current, so the figure at 1.25 times peak divides by 1.25 for the drop
 at peak, which is what the top's 2.0% share of the 2.4% at peak covers.
@@ -157,20 +159,78 @@ at peak, which is what the top's 2.0% share of the 2.4% at peak covers.
 
 With M5 and M6 at 10.8 um the worst nodes were the port buffers in the outermost rows along the
 north and south die edges, which no M6 strap reached, so they were fed along their M1 and M2
-rails. The three grids were solved on the same placement. At 5.4 um every row lies under a pair of straps, and the worst nodes moved to the
-middle of the tiles' supply pins, so the remaining drop is in the M7 to M9 mesh between the
-bumps. Closing the M8 and M9 pitch from 8 to 6 um costs no signal track, since both carry power only,
-and keeps even the 1.25 times figure under the 2.0% share. The chosen grid leaves about 0.6
-points of the share for the difference between this estimate and the bench's peak window.
+rails. The three grids were solved on the same placement. At 5.4 um every row lies under a pair
+of straps, and the worst nodes moved to the middle of the tiles' supply pins, so the remaining
+drop is in the M7 to M9 mesh between the bumps. Closing the M8 and M9 pitch from 8 to 6 um costs
+no signal track, since both carry power only, and keeps even the 1.25 times figure under the
+2.0% share. The placement at ``dd1b56c``, with the scan chains and setup repair, reads the same
+on the chosen grid (1.55% and 1.77% at 1.25 times peak, 1.42% at peak). The chosen grid leaves
+about 0.6 points of the share for the difference between this estimate and the bench's peak
+window.
+
+Scan chains
+-----------
+
+The top's own flops go on four chains of their own, ``scan_in[112]`` to ``scan_in[115]`` and the
+matching ``scan_out`` bits, after the 112 tile chains. Every core and APB flop is swapped for its
+scan twin before placement (541 flops). The TAP's flops are on ``tap_tck`` and stay off the
+chains, and the reset synchronizers have an asynchronous clear and no twin. The swap picks flops
+by the clock port behind their clock pin, not by name.
+
+After global placement, ``flow/common/scan_top.tcl`` orders the scan cells along one route
+around the die: north through the west column from the middle channel, east over the north
+row, down the east column, west over the south row and back into the west column. Inside each
+stop's share of the die the cells are taken in 10 um bands, one way and then the other. The route
+is cut into four runs of equal length, and a run never ends on the first stage of a
+synchronizer (an instance in ``cayenne_sync``).
+
+The top's tree is not built yet, so we take a branch to be the region it will serve: the west
+column, the east column, or one stop's tile, SRAM group, collar and half of the middle channel.
+A lockup latch (DLLx1) goes wherever two consecutive cells differ in clock or branch. It is
+clocked like the cell before it and placed beside it. The clock tree must keep to these
+branches, or the chains need new latches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Cells
+     - Lockup latches
+     - Runs through
+   * - 112
+     - 135
+     - 3
+     - west column (APB, then core), stop 0, stop 1
+   * - 113
+     - 135
+     - 2
+     - stop 1 to stop 3
+   * - 114
+     - 135
+     - 2
+     - stop 3 to stop 5
+   * - 115
+     - 136
+     - 2
+     - stop 5 to stop 7
+
+The lengths differ by one cell, well inside the 5% and 600 flop limits, which the placement
+script checks before it goes on. The full order is in
+``build/cayenne_top/reports/scan_chains.txt``.
 
 Timing at placement
 -------------------
 
-Placement (``make top-place``, ``flow/top/place.tcl``) runs timing-driven global placement in
-the flow's own mode, which is ``func`` with ``test_mode`` and ``scan_en`` left free and untimed.
-It then splits the tie cells, buffers every port, repairs slew, capacitance and long wires, and
-legalizes. Timing is at SS with ideal clocks, the tile's SS view, the SRAM's typical view with
-its 10% derate, 5% OCV and 27 ps of setup uncertainty.
+Placement (``make top-place``, ``flow/top/place.tcl``) swaps the scan twins, runs timing-driven
+global placement in the flow's own mode and stitches the chains. The flow's mode is ``func`` with
+``test_mode`` and ``scan_en`` left free and bounded by the 10 ns shift period. It then splits the
+tie cells, buffers every port, repairs slew, capacitance and long wires, repairs setup with a
+5 ps margin, and legalizes. ``check_setup`` must come back clean, and the make rule stops on a
+constraint that matches nothing. Timing is at SS with ideal clocks, the tile's SS view, the
+SRAM's typical view with its 10% derate, 5% OCV and 27 ps of setup uncertainty.
+
+The run below was made at commit ``dd1b56c``, on the tile's placed database with 14 chains and
+the tile views rebuilt from it.
 
 .. list-table::
    :header-rows: 1
@@ -178,32 +238,65 @@ its 10% derate, 5% OCV and 27 ps of setup uncertainty.
    * - Item
      - Result
    * - Top cells at synthesis
-     - 6,122 (16,000 planned, 32,000 limit)
+     - 6,135 (16,000 planned, 32,000 limit)
    * - Top cells after placement
-     - 18,891, with 8,767 port buffers and 2,635 tie cells
+     - 19,114, with 8,821 port buffers, 2,631 tie cells, 541 scan flops and 9 lockup latches
    * - Worst setup slack, total negative slack
-     - -38.5 ps (target no worse than -44 ps), -173.8 ps
+     - +12.4 ps (target no worse than -44 ps), 0
    * - Into the SRAM pins, out of them
-     - +124.0 ps, +382.8 ps
+     - +106.6 ps, +367.1 ps
    * - Agent inputs, agent outputs
-     - +67.9 ps, +743.5 ps
-   * - APB, TAP
-     - +413.9 ps, +559.4 ps
+     - +68.7 ps, +752.9 ps
+   * - Collar fail bits, collar reset flops
+     - +398.1 ps, +124.5 ps
+   * - Scan inputs, scan outputs
+     - +102.9 ps, +105.0 ps
+   * - APB, TAP (within their clocks)
+     - +4,519.0 ps, +9,135.0 ps
 
 The port buffers and the tie cells make up most of the growth from synthesis. Every SRAM write
 mask bit is tied high in the RTL, and each tie gets its own cell so that no tie net spans the
-die.
+die. One slew violation is left after placement (``place4185``, 324 ps against 320 ps).
 
-The worst paths run from the core reset synchronizer in the west column to the fail bits of
-stop 4's collar at the east end of the south row, about 500 um away, through the reset logic of
-the collar. A collar reset branch registered near each SRAM group would remove them.
+The first placement on this tile missed by 38.5 ps from the core reset synchronizer in the west
+column to the fail bits of stop 4's collar, about 500 um away, through the collar's reset
+logic. Each collar now takes its reset through a flop of its own (``u_collar<n>.reset_n``), which
+the placer puts beside the collar, so the long run has a whole cycle with no logic on it. The
+fail bits then had 398 ps to spare. The worst path moved to the reset pipeline, whose MBIST hold
+gate the placer had put in the middle channel near stop 2, so the run from the synchronizer went
+out and back. That read -63.0 ps with ``repair_design`` alone, and setup repair rebuffered it to
++12.4 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Worst setup slack
+     - Total negative slack
+     - Worst path
+   * - Before, 12 tile chains and a shared collar reset
+     - -38.5 ps
+     - -173.8 ps
+     - synchronizer to stop 4's fail bits
+   * - Collar reset flops, scan stitched, no setup repair
+     - -63.0 ps
+     - -205.0 ps
+     - synchronizer to ``u_reset.top_first``
+   * - Same with setup repair (``dd1b56c``)
+     - +12.4 ps
+     - 0
+     - synchronizer to ``u_reset.top_first``
+
+The picture ``runs/top-place.png`` shows this placement (tiles, SRAM groups and the die outline).
+Sign-off's early run on it (``make top-early``) passes its lock, placement, exceptions,
+constrained and sdc checks in all four modes, which makes the verdict SIGNOFF PARTIAL.
 
 What was not run
 ----------------
 
 The figures above rest on the tile's abstract views from its placed database (no clock tree,
-ideal clock) and on the SRAM's typical-only view, so they are estimates. They were made on the
-RTL with 100 scan ports, before the tiles went to 14 chains. Clock tree synthesis, hold repair,
-routing and the top's own scan stitching (chains 112 to 115) are not part of these stages.
-Signoff's ``ir`` check will use the bench's peak-window power and the bump points given to it,
-not the estimate above.
+ideal clock) and on the SRAM's typical-only view, so they are estimates. The tile's own tree
+adds a mean of 245 ps at SS inside it, which these views do not show. Clock tree synthesis, hold
+repair and routing of the top are not part of these stages, and no chain has been shifted in
+simulation. The IR figures use the plan's estimate, not the bench's peak-window power that
+sign-off's ``ir`` check will use with the same bump points.
