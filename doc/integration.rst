@@ -36,7 +36,7 @@ writes fail with ``pslverr`` until software clears that bit. The programming seq
 4. If any size write ends with ``pslverr``, a reset came in between. Start again at step 1.
 
 For the peak rate between two neighbours, the sender's request pool for its downstream neighbour
-needs at least 36 credits (48 is the recommended value, with 1 for every other pool of that
+needs at least 40 credits (48 is the recommended value, with 1 for every other pool of that
 destination).
 
 Test

@@ -350,6 +350,11 @@ the APB crossing. After release, the first access may come in the next cycle of 
      - The TAP goes to Test-Logic-Reset and the ``MBIST_RUN`` request is cleared. A run in
        progress continues, and its result stays readable. Traffic and APB are not affected.
 
+The APB side sees the core reset through a synchronizer, so its view lags by up to four APB
+cycles (40 ns) at both ends. A transfer that is already waiting when ``core_rst_n`` falls can still
+end normally within that time, and an access that starts within 40 ns after ``core_rst_n`` rises
+can still end with ``apb_pslverr``. Software retries such an access once.
+
 All three together restart everything. A tile's ``rst_n`` comes from the top's core reset pipeline,
 which has the same depth to every tile, so all stops leave reset in the same cycle.
 

@@ -387,18 +387,20 @@ back as follows when stop ``s+1`` is the destination:
      - 3
    * - Append to the class list, read issue, credit in the accumulator
      - 2
-   * - Wait for the destination's next owned slot in S2
-     - 0 to 7
+   * - Wait for the destination's next owned slot in S2, and for the accumulator choice, which
+       may be up to eight cycles old
+     - 0 to 11
    * - Ride from the destination's S3 to the source's S1 (seven stops less one stage)
      - 20
    * - Consume in S1, subtract, ``head_ok`` recomputed, next insert
      - 3
    * - Total
-     - 28 to 35
+     - 28 to 39
 
-A pool therefore needs about 36 credits to keep one flit per cycle going to one destination. The
+A pool therefore needs about 40 credits to keep one flit per cycle going to one destination. The
 peak-load workload programs 48 for the neighbour's request pool and 1 for the other 15 pools of
-each destination (63 of 64 entries), which leaves 12 credits of margin. Each return field then
+each destination (63 of 64 entries), which leaves 8 credits of margin. The bench measured loops of
+up to 39 cycles. Each return field then
 carries about 8 credits, well inside the 4-bit count.
 
 Return bandwidth. One owned slot in eight carries a field of up to 15 credits, so a stop can return

@@ -95,8 +95,21 @@ module cayenne_eject_port (
     .gated_clk   (output_clk)
   );
 
+  wire [WIDTH-1:0] oldest = entry_all[read_pointer*WIDTH +: WIDTH];
+
   always @(posedge output_clk) begin
-    {ej_src, ej_tag, ej_data} <= entry_all[read_pointer*WIDTH +: WIDTH];
+    ej_data <= oldest[255:0];
+  end
+
+  // Source and tag are reset so that no agent-side control decode sees X after reset
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ej_src <= 3'd0;
+      ej_tag <= 8'd0;
+    end else if (move) begin
+      ej_src <= oldest[WIDTH-1 -: 3];
+      ej_tag <= oldest[WIDTH-4 -: 8];
+    end
   end
 
   // Invariants
