@@ -33,7 +33,8 @@ set m6_strap_pitch 5.4
 # Placement
 set signal_layers M2-M5
 set max_signal_layer M5
-set placement_density 0.70
+# 0.70 packed the north half to 80-95% and global route overflowed there
+set placement_density 0.60
 set max_fanout 24
 
 # Scan
