@@ -99,3 +99,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "one DLLx1 lockup latch at the end of every scan chain, transparent on the low phase so the chain hands its last bit over half a cycle later"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[15]", "cfg_rdata[7]"]
+reason = "readback pads the 7-bit size and outstanding fields to bytes with a zero bit"
+
+[[allow]]
+what = "unread_input"
+names = ["rb_rdata[264]", "rb_rdata[268]", "rb_rdata[269]", "rb_rdata[270]", "rb_rdata[271]"]
+reason = "the stored header's valid, destination and class bits are known from the list the entry was read from, so only its source and tag are used"
