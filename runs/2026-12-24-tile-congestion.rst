@@ -40,8 +40,8 @@ first attempt, with no extra iterations::
    M5      236889     37424   15.80%
    Total   936133    438472   46.84%   overflow 0
 
-We therefore ask that ``placement_density`` in ``flow/tile/settings.tcl`` go from
-0.70 to 0.60. The ideal-clock slack at placement did not suffer (+6.7 ps against
+``placement_density`` in ``flow/tile/settings.tcl`` went from 0.70 to 0.60 in
+commit 4614772. The ideal-clock slack at placement did not suffer (+6.7 ps against
 +4.6 ps on the earlier netlist, +1.7 ps against +3.6 ps on the current one).
 
 The layer adjustments now keep 0.10 on M5, which carried under a third of the

@@ -4,7 +4,9 @@ First routed tile and its sign-off run
 This run took ``cayenne_tile`` from placement to GDS and through a full sign-off
 run. It used the scripts of commit dcbb7be and the netlist of commit 7689223, on a
 scratch placement with ``placement_density`` 0.60 instead of the committed 0.70
-(see the congestion record of the same day). The stage outputs in
+(see the congestion record of the same day), which commit 4614772 has since made
+the setting. The RTL changed in commit 5d6342a, so this layout is one netlist
+behind. The stage outputs in
 ``build/cayenne_tile`` (``5_cts.odb`` to ``final.gds``) are copies of that run, so
 they do not follow the ``4_place.odb`` beside them until the density changes in the
 settings. The synthesized netlist was checked to be the same file.
