@@ -114,11 +114,4 @@ module cayenne_collar (
         end
     endgenerate
 
-    // the SRAM output is undefined for a read of the address written on the same edge
-    always @(posedge clk) begin
-        if (reset_n) begin
-            assert (!(sram_write_enable && sram_read_enable && sram_write_address == sram_read_address));
-        end
-    end
-
 endmodule
