@@ -9,6 +9,7 @@ THREADS ?= 4
 all: tile-place top-place
 
 include flow/tile.mk
+include flow/tile_backend.mk
 -include flow/top.mk
 -include model/model.mk
 
