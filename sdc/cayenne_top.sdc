@@ -114,10 +114,11 @@ if {$mode eq "flow"} {
 # Resets
 # Each reset is asserted asynchronously and released through its own synchronizer (the
 # TAP's directly, as 1149.1 expects), so it keeps only a bound of one period of the clock it
-# releases into, and no hold check. The input delays only name each reset's clock.
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
-set_input_delay {*}$tck_outside 0 [get_ports tap_trst_n]
+# releases into, and no hold check. The input delays only name each reset's clock, at
+# its source, so that the bound does not count the tree's mean arrival.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock apb_clk 0 [get_ports apb_rst_n]
+set_input_delay -clock tap_tck 0 [get_ports tap_trst_n]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 # Same reason, released into apb_clk.
