@@ -23,10 +23,17 @@ TILE_LIB_TT := $(VIEWS)/cayenne_tile_TT.lib
 TILE_LIB_FF := $(VIEWS)/cayenne_tile_FF.lib
 VIEW_SCRIPTS := flow/common/platform.tcl flow/views/cayenne_tile_views.sdc
 
-export TOP_BUILD TOP_RTL SRAM_LEF SRAM_LIB TILE_LEF TILE_LIB_SS TILE_LIB_TT
+# The tree is balanced against the tile's own insertion delay, which only a view of the
+# tile with its tree shows: the placed tile's view puts 1.3 pF and 646 ps on its clock pin.
+TILE_TREE_VIEW_DB ?= build/cayenne_tile/5_cts.odb
+TREE_VIEWS ?= build/views_tree
+TREE_LIBS := TILE_LIB_SS=$(TREE_VIEWS)/cayenne_tile_SS.lib TILE_LIB_TT=$(TREE_VIEWS)/cayenne_tile_TT.lib \
+  TILE_LIB_FF=$(TREE_VIEWS)/cayenne_tile_FF.lib
+
+export TOP_BUILD TOP_RTL SRAM_LEF SRAM_LIB TILE_LEF TILE_LIB_SS TILE_LIB_TT TILE_LIB_FF
 export TMPDIR ?= /tmp
 
-.PHONY: top-views top-synth top-floorplan top-pdn top-place top-ir top-ir-sources top-early sram-lib FORCE
+.PHONY: top-views top-synth top-floorplan top-pdn top-place top-ir top-ir-sources top-cts top-groute top-early sram-lib FORCE
 
 sram-lib: $(SRAM_LIB)
 top-views: $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_TT) $(TILE_LIB_FF) $(SRAM_LIB)
@@ -35,6 +42,8 @@ top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-pdn: $(TOP_BUILD)/3_pdn.odb
 top-place: $(TOP_BUILD)/4_place.odb
 top-ir: $(TOP_BUILD)/reports/5_ir.txt
+top-cts: $(TOP_BUILD)/5_cts.odb
+top-groute: $(TOP_BUILD)/6_groute.odb
 
 # Checksums of a stage's inputs, of files read but not made here, and of the settings
 # that are not files
@@ -66,6 +75,14 @@ $(TOP_BUILD)/place.inputs: $(TOP_BUILD)/3_pdn.odb $(SRAM_LIB) $(TILE_LIB_SS) sdc
 $(TOP_BUILD)/ir.inputs: $(TOP_BUILD)/4_place.odb $(SRAM_LIB) $(TILE_LIB_TT) sdc/cayenne_top.sdc flow/top/ir.tcl \
   flow/top/bumps.tcl $(TOP_COMMON) FORCE
 	$(call top_inputs)
+$(TREE_VIEWS)/liberty.inputs: flow/views/liberty.tcl $(VIEW_SCRIPTS) FORCE
+	@test -f $(TILE_TREE_VIEW_DB) || { echo "no tile tree at $(TILE_TREE_VIEW_DB): run the tile's tree stage first"; exit 1; }
+	$(call top_inputs,,$(TILE_TREE_VIEW_DB))
+$(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/4_place.odb $(SRAM_LIB) $(TREE_VIEWS)/cayenne_tile_SS.lib \
+  $(TREE_VIEWS)/cayenne_tile_TT.lib $(TREE_VIEWS)/cayenne_tile_FF.lib sdc/cayenne_top.sdc flow/top/cts.tcl $(TOP_COMMON) FORCE
+	$(call top_inputs)
+$(TOP_BUILD)/groute.inputs: $(TOP_BUILD)/5_cts.odb sdc/cayenne_top.sdc flow/top/groute.tcl $(TOP_COMMON) FORCE
+	$(call top_inputs)
 
 # Views
 $(SRAM_LIB): $(VIEWS)/sram.inputs
@@ -79,6 +96,10 @@ $(TILE_LEF): $(VIEWS)/abstract.inputs
 $(VIEWS)/cayenne_tile_%.lib: $(VIEWS)/liberty.inputs
 	VIEW_DB=$(TILE_VIEW_DB) VIEW_OUT=$(VIEWS) VIEW_CORNER=$* $(TOP_OPENROAD) flow/views/liberty.tcl \
 	  > $(VIEWS)/liberty_$*.log 2>&1 || { tail -20 $(VIEWS)/liberty_$*.log; rm -f $@; exit 1; }
+
+$(TREE_VIEWS)/cayenne_tile_%.lib: $(TREE_VIEWS)/liberty.inputs
+	VIEW_DB=$(TILE_TREE_VIEW_DB) VIEW_OUT=$(TREE_VIEWS) VIEW_CORNER=$* $(TOP_OPENROAD) flow/views/liberty.tcl \
+	  > $(TREE_VIEWS)/liberty_$*.log 2>&1 || { tail -20 $(TREE_VIEWS)/liberty_$*.log; rm -f $@; exit 1; }
 
 # Stages
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/synth.inputs
@@ -100,6 +121,15 @@ $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/place.inputs
 $(TOP_BUILD)/reports/5_ir.txt: $(TOP_BUILD)/ir.inputs
 	$(TOP_OPENROAD) flow/top/ir.tcl > $(TOP_LOGS)/5_ir.log 2>&1 || { tail -20 $(TOP_LOGS)/5_ir.log; rm -f $@; exit 1; }
 	@cat $@
+
+$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/cts.inputs
+	$(TREE_LIBS) $(TOP_OPENROAD) flow/top/cts.tcl > $(TOP_LOGS)/5_cts.log 2>&1 || { tail -20 $(TOP_LOGS)/5_cts.log; rm -f $@; exit 1; }
+	@if grep -E 'STA-03[0-9]+\].* not found' $(TOP_LOGS)/5_cts.log; then echo "a constraint matches nothing"; rm -f $@; exit 1; fi
+	@cat $(TOP_BUILD)/reports/5_cts_timing.txt | head -3
+
+$(TOP_BUILD)/6_groute.odb: $(TOP_BUILD)/groute.inputs
+	$(TREE_LIBS) $(TOP_OPENROAD) flow/top/groute.tcl > $(TOP_LOGS)/6_groute.log 2>&1 || { tail -20 $(TOP_LOGS)/6_groute.log; rm -f $@; exit 1; }
+	@head -3 $(TOP_BUILD)/reports/6_groute_timing.txt
 
 # Bump feed points of the IR run, written into sign-off's configuration
 top-ir-sources: $(TOP_BUILD)/3_pdn.odb

@@ -1,0 +1,45 @@
+# cayenne_top global route of the placed tree, and its timing on the route's parasitics
+source flow/common/platform.tcl
+source flow/top/settings.tcl
+set out $::env(TOP_BUILD)
+set reports $out/reports
+file mkdir $reports
+set_thread_count $threads
+
+# Views at the slow, typical and fast corners
+read_db $out/5_cts.odb
+define_corners SS TT FF
+foreach corner {SS TT FF} {
+  foreach lib [kit_liberty $corner {L R} $out/lib] { read_liberty -corner $corner $lib }
+  read_liberty -corner $corner $::env(SRAM_LIB)
+  read_liberty -corner $corner $::env(TILE_LIB_$corner)
+}
+set ::clock_tree_built 1
+set top_sdc_mode flow
+read_sdc sdc/cayenne_top.sdc
+source $kit_rc_script
+foreach pattern $dont_use_cells { set_dont_use [get_lib_cells $pattern] }
+
+# Layers
+# Signals up to M7, under the M8 and M9 power mesh. The clock keeps the tree's M4 and M5.
+set_routing_layers -signal $signal_layers -clock M4-M5
+
+# Global route
+# It stops on any overflow left after its congestion iterations.
+global_route -congestion_iterations 50 -congestion_report_file $reports/6_congestion.rpt -verbose
+write_db $out/6_groute.odb
+
+# Reports
+estimate_parasitics -global_routing
+set timing [open $reports/6_groute_timing.txt w]
+foreach corner {SS TT FF} {
+  puts $timing [format "%s setup %.1f ps (tns %.1f), hold %.1f ps (tns %.1f)" $corner \
+    [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+    [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+}
+close $timing
+report_checks -path_delay max -scenes SS -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 \
+  >> $reports/6_groute_timing.txt
+report_checks -path_delay min -scenes FF -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 \
+  >> $reports/6_groute_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_groute_electrical.txt
