@@ -291,12 +291,67 @@ The picture ``runs/top-place.png`` shows this placement (tiles, SRAM groups and 
 Sign-off's early run on it (``make top-early``) passes its lock, placement, exceptions,
 constrained and sdc checks in all four modes, which makes the verdict SIGNOFF PARTIAL.
 
+Clock tree and global route
+---------------------------
+
+The tree (``make top-cts``, ``flow/top/cts.tcl``) is built with BUFx12 on M4 and M5 estimates
+after the SRAMs' clock pins are taken off the net, so that the builder does not put them on the
+tiles' macro tree. Each SRAM then gets a buffer of its own, fed from the register tree near its
+group. The tiles are balanced against the insertion delay of a view written from the tile with
+its tree (``build/cayenne_tile/5_cts.odb``, 182 to 271 ps at SS). The view of the placed tile
+cannot serve here. Its clock pin carries 1.3 pF and a 646 ps clock-tree path, and the builder
+put 298 delay buffers ahead of the registers to match it, which moved their mean arrival to 7.2
+ns. Setup and hold are then repaired at SS and FF, and ``make top-groute`` routes globally on
+M2 to M7.
+
+The first run was made at commit ``cc5a018`` in a scratch folder, on the placement above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - After the tree and repair
+     - At global route
+   * - Registers at SS (mean, spread)
+     - 671.9 ps, -71.6 to +241.8 ps
+     -
+   * - Tile clock pins at SS, from the register mean
+     - -320.8 to -213.3 ps
+     -
+   * - SRAM clock pins at FF, from the register mean
+     - +27.4 to +273.1 ps
+     -
+   * - Setup at SS (worst, total)
+     - -337.2 ps, -38.0 ns
+     - -488.3 ps, -94.7 ns
+   * - Hold at FF (worst, total)
+     - -185.1 ps, -39.7 ns
+     - -164.3 ps, -102.9 ns
+   * - Hold buffers
+     - 1,063
+     -
+   * - Overflow, wire length
+     -
+     - 0, 966 mm
+
+Less the tile's own 245 ps, the tiles' registers sit within about 75 ps of the top's, which is
+inside the 100 ps budget. Two faults keep timing from closing, so no detailed route was run:
+
+* The SRAM branches come late, not early. Each group taps a tree net whose driver is near the
+  group, and two groups took the same level-3 net, whose input slew then reached 900 ps and
+  slowed the registers behind it. The branches need a buffer of their own at the tap and a tap
+  chosen by wire length, and then the hold buffers on the collar paths can come out.
+* The tiles' scan outputs miss their 100 ps budget outside shift by up to 488 ps. The tile ends
+  each chain on a falling-edge lockup latch, and the route from stop 3 to the west edge takes
+  the rest of the half cycle. The budget belongs to the sign-off configuration and the tile's
+  lockup to the tile, so neither was changed here.
+
 What was not run
 ----------------
 
 The figures above rest on the tile's abstract views from its placed database (no clock tree,
 ideal clock) and on the SRAM's typical-only view, so they are estimates. The tile's own tree
-adds a mean of 245 ps at SS inside it, which these views do not show. Clock tree synthesis, hold
-repair and routing of the top are not part of these stages, and no chain has been shifted in
-simulation. The IR figures use the plan's estimate, not the bench's peak-window power that
+adds a mean of 245 ps at SS inside it, which these views do not show. The tree and global route
+above are a first run and did not close. No detailed route was run, and no chain has been
+shifted in simulation. The IR figures use the plan's estimate, not the bench's peak-window power that
 sign-off's ``ir`` check will use with the same bump points.
