@@ -339,7 +339,9 @@ it. The synchronizer output is ANDed with the MBIST hold and fed to a pipeline o
 tile and one branch for the top's own core logic, all of equal depth, so every stop leaves reset in
 the same cycle. Every core flop takes a synchronous reset from this pipeline, so scan flops need no
 reset pin. The MBIST controller, the collars and the fail bits take the synchronizer output before
-the hold joins it, so they keep their state through an MBIST run.
+the hold joins it, so they keep their state through an MBIST run. Each collar takes it through a
+flop of its own placed beside it, so the long run from the west column carries no logic and the
+collars leave reset one cycle after the controller.
 
 APB crossing. The APB side holds the address, data and direction in flops and raises ``req``. The
 core side synchronizes ``req``, performs the access once on its rising edge, stores the answer in
