@@ -149,6 +149,7 @@ module cayenne_tb;
   bit         offer_pause;
   bit         one_shot [8][2];
   int         burst_left [8][2];
+  int         script [8][2][$];
   int         watch_src;
   int         watch_dest;
   int         watch_cls;
@@ -257,7 +258,13 @@ module cayenne_tb;
         if (judge && inj_valid[s][c] && inj_ready[s][c])
           scoreboard.accept(s, int'(inj_dest[s][c]), c, inj_tag[s][c], inj_data[s][c], cycle);
         if (!inj_valid[s][c] || inj_ready[s][c]) begin
-          if (judge && !offer_pause && (one_shot[s][c] || burst_left[s][c] > 0
+          if (judge && !offer_pause && script[s][c].size() > 0) begin
+            inj_valid[s][c] <= 1'b1;
+            inj_dest[s][c] <= 3'(script[s][c].pop_front());
+            inj_tag[s][c] <= next_tag[s][c];
+            inj_data[s][c] <= random_data();
+            next_tag[s][c] = next_tag[s][c] + 8'd1;
+          end else if (judge && !offer_pause && (one_shot[s][c] || burst_left[s][c] > 0
                                         || $urandom_range(99, 0) < offer_percent[s][c])) begin
             one_shot[s][c] = 0;
             if (burst_left[s][c] > 0)
@@ -636,6 +643,7 @@ module cayenne_tb;
   endtask
 
   bit mbist_go;
+  real mbist_update_ns;
 
   task automatic tap_dr(input int bits, input logic [63:0] shifted_in, output logic [63:0] shifted_out);
     bit tdo;
@@ -651,6 +659,7 @@ module cayenne_tb;
     // In Update-DR now: the new MBIST_RUN value is taken on the coming
     // falling edge, so traffic is marked for discard before it can cross.
     if (mbist_go && !tap_was_aborted) begin
+      mbist_update_ns = $realtime + 10.0;
       scoreboard.doom();
       offer_pause = 1;
       hold_watch = 1;
@@ -820,6 +829,7 @@ module cayenne_tb;
     foreach (one_shot[s, c]) begin
       one_shot[s][c] = 0;
       burst_left[s][c] = 0;
+      script[s][c].delete();
       held_valid[s][c] = 0;
       last_latency[s][c] = 0;
     end
@@ -936,6 +946,12 @@ module cayenne_tb;
       if (flow_gap(s, (s + 5) % 8, 1) > 512)
         fail($sformatf("light flow %0d to %0d starved for %0d cycles", s, (s + 5) % 8,
                        flow_gap(s, (s + 5) % 8, 1)));
+      // The heavy accumulator takes a credit nearly every cycle, so the
+      // round-robin fields alternate between it and the light one, and the
+      // light flow gets one field in 64 cycles.
+      if (flow_ejected[s][(s + 5) % 8][1] > 2000 / 64 + 2)
+        fail($sformatf("light flow %0d to %0d moved %0d flits in 2000 cycles, more than its round-robin fields carry",
+                       s, (s + 5) % 8, flow_ejected[s][(s + 5) % 8][1]));
     end
 
     drain(20000, "workload");
@@ -1001,6 +1017,211 @@ module cayenne_tb;
       end
     end
     fail($sformatf("single flit from stop %0d to stop %0d class %0d never arrived", src, dest, cls));
+  endtask
+
+  // One flit on a port that no other flow shares at its destination: the
+  // cycles it took beyond the given idle-ring latency
+  task automatic one_flit_wait(int src, int dest, int cls, longint idle, output longint extra);
+    int ejected_before;
+    ejected_before = flow_ejected[src][dest][cls];
+    dest_mask[src][cls] = 8'(1 << dest);
+    one_shot[src][cls] = 1;
+    extra = -1;
+    for (int waited = 0; waited < 400; waited++) begin
+      settle();
+      if (flow_ejected[src][dest][cls] > ejected_before) begin
+        extra = last_latency[dest][cls] - idle;
+        return;
+      end
+    end
+    fail($sformatf("flit from stop %0d to stop %0d class %0d never arrived", src, dest, cls));
+  endtask
+
+  // R3 with one or two flows into every stop, at reset sizes. With two
+  // non-empty accumulators each is served within two round-robin fields (64
+  // cycles), and with the field's ride and the credit loop a flow of 4
+  // credits never stops for more than 128 cycles.
+  task automatic return_few_flows();
+    longint worst;
+    worst = 0;
+    for (int k = 1; k < 8; k++)
+      for (int mode = 0; mode < 3; mode++) begin
+        int distance [2];
+        distance[0] = (mode == 1) ? 0 : k;
+        distance[1] = (mode == 0) ? 0 : (mode == 1) ? k : k % 7 + 1;
+        for (int s = 0; s < 8; s++)
+          for (int c = 0; c < 2; c++)
+            if (distance[c] != 0)
+              stream(s, (s + distance[c]) % 8, c, 100);
+        cycles(100);
+        window_start();
+        cycles(300);
+        settle();
+        for (int s = 0; s < 8; s++)
+          for (int c = 0; c < 2; c++)
+            if (distance[c] != 0) begin
+              longint gap;
+              gap = flow_gap(s, (s + distance[c]) % 8, c);
+              if (gap > worst)
+                worst = gap;
+              if (gap > 128)
+                fail($sformatf("flow %0d to %0d class %0d stopped for %0d cycles beside %0s", s,
+                               (s + distance[c]) % 8, c, gap,
+                               (mode == 2) ? "one other flow" : "no other flow"));
+            end
+        traffic_off();
+        cycles(60);
+      end
+    $display("one or two flows into every stop: longest gap %0d cycles", worst);
+  endtask
+
+  // R3 with a light flow on a pool of 4 beside two heavy flows of lower
+  // accumulator index. A heavy accumulator is the fullest at nearly every
+  // field, or ties with the light one and wins on its index, so the light
+  // flow lives on the round-robin fields and must still be served within
+  // the 56-field bound.
+  task automatic return_light_four();
+    longint worst;
+    foreach (target[s, d, c])
+      target[s][d][c] = 1;
+    for (int d = 0; d < 8; d++) begin
+      target[(d + 3) % 8][d][0] = 23;
+      target[(d + 4) % 8][d][0] = 23;
+      target[(d + 7) % 8][d][0] = 4;
+    end
+    apply_sizes();
+    worst = 0;
+    for (int pair = 0; pair < 4; pair++) begin
+      for (int half = 0; half < 2; half++) begin
+        int d;
+        d = (pair % 2) + 4 * (pair / 2) + 2 * half;
+        stream((d + 3) % 8, d, 0, 100);
+        stream((d + 4) % 8, d, 0, 100);
+        stream((d + 7) % 8, d, 0, 100);
+      end
+      cycles(400);
+      window_start();
+      cycles(1200);
+      settle();
+      for (int half = 0; half < 2; half++) begin
+        int d;
+        d = (pair % 2) + 4 * (pair / 2) + 2 * half;
+        if (flow_gap((d + 7) % 8, d, 0) > worst)
+          worst = flow_gap((d + 7) % 8, d, 0);
+        if (flow_gap((d + 7) % 8, d, 0) > 512)
+          fail($sformatf("light flow %0d to %0d on a pool of 4 starved for %0d cycles", (d + 7) % 8, d,
+                         flow_gap((d + 7) % 8, d, 0)));
+      end
+      traffic_off();
+      cycles(300);
+    end
+    $display("light flows of 4 credits beside two heavy ones: longest gap %0d cycles", worst);
+  endtask
+
+  // Starvation under a flood. Stop v+3 streams responses to stop v+2 on a
+  // pool of 43, which fills every slot that passes stop v except the ones
+  // stop v reserves, because those flits would pass stop v.
+  // Stop v starts starving only after its head has held a credit for 24
+  // cycles, and its reservation takes one revolution, so a lone flit waits
+  // between 47 and 54 cycles longer than on an idle ring.
+  // Counterexample D: a response head for a farther stop starves, and a
+  // request head arrives shortly before the reserved slot comes back and may
+  // take it. The response must still leave within 70 cycles.
+  // Last, stop v+4 adds self-addressed requests. It starves too, and may not
+  // take stop v's reserved slots, because its flits would pass stop v.
+  task automatic floods();
+    longint idle [2];
+    longint extra;
+    longint response_extra;
+    longint request_extra;
+    longint onset_low;
+    longint onset_high;
+    longint worst_response;
+    int request_first;
+
+    foreach (target[s, d, c])
+      target[s][d][c] = (c == 1 && s == (d + 1) % 8) ? 43 : (c == 0 && (s == d || s == (d + 7) % 8)) ? 4 : 1;
+    apply_sizes();
+    one_flit_wait(0, 1, 0, 0, idle[0]);
+    one_flit_wait(0, 3, 1, 0, idle[1]);
+    cycles(100);
+    onset_low = 1000;
+    onset_high = 0;
+    worst_response = 0;
+    request_first = 0;
+
+    for (int v = 0; v < 8; v++) begin
+      int flooder;
+      int self_sender;
+      flooder = (v + 3) % 8;
+      self_sender = (v + 4) % 8;
+      stream(flooder, (v + 2) % 8, 1, 100);
+      stream(v, (v + 1) % 8, 0, 100);
+      cycles(200);
+      window_start();
+      cycles(800);
+      settle();
+      if (flow_gap(v, (v + 1) % 8, 0) > 54)
+        fail($sformatf("stop %0d under a flood from stop %0d waited %0d cycles, bound 54", v, flooder,
+                       flow_gap(v, (v + 1) % 8, 0)));
+      if (flow_ejected[flooder][(v + 2) % 8][1] < 700)
+        fail($sformatf("flood from stop %0d moved %0d flits in 800 cycles", flooder,
+                       flow_ejected[flooder][(v + 2) % 8][1]));
+      offer_percent[v][0] = 0;
+      for (int waited = 0; waited < 1000 && (inj_valid[v][0] || scoreboard.pending[v][(v + 1) % 8][0].size() > 0);
+           waited++)
+        settle();
+
+      // lone flits, the response last so that round-robin favours the request
+      for (int trial = 0; trial < 4; trial++) begin
+        int cls;
+        cls = trial % 2;
+        cycles(100 + 3 * trial + v);
+        one_flit_wait(v, (v + 1 + 2 * cls) % 8, cls, idle[cls], extra);
+        if (extra < onset_low)
+          onset_low = extra;
+        if (extra > onset_high)
+          onset_high = extra;
+        if (extra < 47 || extra > 54)
+          fail($sformatf("lone class %0d flit of flooded stop %0d waited %0d cycles, expected 47 to 54",
+                         cls, v, extra));
+      end
+
+      for (int trial = 0; trial < 6; trial++) begin
+        int delay;
+        delay = 26 + 5 * trial + v % 5;
+        cycles(100);
+        fork
+          one_flit_wait(v, (v + 3) % 8, 1, idle[1], response_extra);
+          begin
+            cycles(delay);
+            one_flit_wait(v, (v + 1) % 8, 0, idle[0], request_extra);
+          end
+        join
+        if (response_extra > worst_response)
+          worst_response = response_extra;
+        if (request_extra + delay < response_extra)
+          request_first++;
+        if (response_extra > 70 || request_extra > 70)
+          fail($sformatf("flooded stop %0d, request offered %0d cycles after the response: waits %0d and %0d, bound 70",
+                         v, delay, request_extra, response_extra));
+      end
+
+      stream(self_sender, self_sender, 0, 100);
+      stream(v, (v + 1) % 8, 0, 100);
+      cycles(200);
+      window_start();
+      cycles(800);
+      settle();
+      if (flow_gap(v, (v + 1) % 8, 0) > 54 || flow_gap(self_sender, self_sender, 0) > 54)
+        fail($sformatf("flooded stops %0d and %0d, the second sending to itself, waited %0d and %0d cycles, bound 54",
+                       v, self_sender, flow_gap(v, (v + 1) % 8, 0), flow_gap(self_sender, self_sender, 0)));
+      traffic_off();
+      cycles(200);
+    end
+    $display("floods: lone flits waited %0d to %0d cycles, response behind a late request %0d at most, request first in %0d of 48",
+             onset_low, onset_high, worst_response, request_first);
+    drain(20000, "review, floods");
   endtask
 
   task automatic test_review();
@@ -1091,6 +1312,8 @@ module cayenne_tb;
       cycles(300);
     end
     $display("starving stops with pools of 4: longest gap %0d cycles", worst_gap);
+
+    return_few_flows();
 
     // Pools: big pools for the far streams and the heavy flow, the rest kept
     // within each destination's 64 entries.
@@ -1196,6 +1419,11 @@ module cayenne_tb;
                      flow_ejected[3][4][0]));
     if (flow_gap(1, 4, 0) > 512 || flow_gap(6, 4, 1) > 512)
       fail("a light flow into stop 4 starved");
+    // The lights get only the round-robin fields, one field in 32 cycles
+    // carrying at most a light pool of 2, so the heavy flow keeps the rest.
+    if (flow_ejected[1][4][0] + flow_ejected[6][4][1] > 2 * 2000 / 32 + 4)
+      fail($sformatf("light flows into stop 4 moved %0d flits in 2000 cycles, more than the round-robin fields carry",
+                     flow_ejected[1][4][0] + flow_ejected[6][4][1]));
     traffic_off();
     cycles(300);
 
@@ -1281,6 +1509,9 @@ module cayenne_tb;
       cycles(300);
     end
     drain(20000, "review, every stop");
+
+    return_light_four();
+    floods();
   endtask
 
   // Eject ready patterns
@@ -1344,6 +1575,48 @@ module cayenne_tb;
     drain(40000, "eject patterns");
     dests = '{0, 1, 2, 3, 4, 5, 6, 7};
     expect_pools_empty(dests, "eject patterns");
+    stale_check();
+  endtask
+
+  // Counterexample B at every stop and class. Stop s sends nine flits to
+  // stop s+2, whose agent holds both eject ports: five fill the staging and
+  // four stay in the buffer with their credits, so the pool of 4 is empty.
+  // Then head A goes to stop s+1 with a credit and entry B behind it to stop
+  // s+2, which must wait for a credit that only the agent's release frees.
+  task automatic stale_check();
+    int value;
+    foreach (ready_mode[s, c])
+      ready_mode[s][c] = READY_OFF;
+    for (int s = 0; s < 8; s++)
+      for (int c = 0; c < 2; c++) begin
+        repeat (9)
+          script[s][c].push_back((s + 2) % 8);
+        script[s][c].push_back((s + 1) % 8);
+        script[s][c].push_back((s + 2) % 8);
+      end
+    cycles(400);
+    for (int round = 0; round < 2; round++)
+      for (int s = 0; s < 8; s++)
+        for (int c = 0; c < 2; c++) begin
+          outstanding_read(s, (s + 2) % 8, c, value);
+          if (value != 4)
+            fail($sformatf("stale check: pool %0d/%0d/%0d holds %0d credits with its destination stalled, size 4",
+                           s, (s + 2) % 8, c, value));
+          if (round == 0) begin
+            outstanding_read(s, (s + 1) % 8, c, value);
+            if (value != 1)
+              fail($sformatf("stale check: head A of stop %0d class %0d did not leave (pool %0d/%0d/%0d holds %0d)",
+                             s, c, s, (s + 1) % 8, c, value));
+          end
+        end
+    foreach (ready_mode[s, c])
+      ready_mode[s][c] = READY_ON;
+    drain(20000, "stale check");
+    for (int s = 0; s < 8; s++)
+      for (int c = 0; c < 2; c++)
+        if (flow_ejected[s][(s + 2) % 8][c] < 10)
+          fail($sformatf("stale check: stop %0d class %0d delivered %0d of 10 flits to stop %0d", s, c,
+                         flow_ejected[s][(s + 2) % 8][c], (s + 2) % 8));
   endtask
 
   // Resets alone, together, mid-traffic and at their minimum length
@@ -1831,6 +2104,53 @@ module cayenne_tb;
     clear_sizes_reset();
   endtask
 
+  // R2: an APB read that is waiting in the crossing when a run starts ends
+  // with pslverr, or normally while the APB side's copy of the core reset
+  // still lags (four APB cycles after the hold reaches the core side), and
+  // the first access after the run completes. The read starts at a
+  // different time before Update-DR in each trial.
+  task automatic mbist_read_race();
+    logic [39:0] failed;
+    logic [31:0] value;
+    int waiting_refused;
+    waiting_refused = 0;
+    for (int trial = 0; trial < 6; trial++) begin
+      real start_ns;
+      real end_ns;
+      bit error;
+      bit done;
+      mbist_update_ns = 0;
+      fork
+        mbist_start();
+        begin
+          #(380.0 + 10.0 * trial + 1.0 * $urandom_range(3, 0));
+          start_ns = $realtime;
+          apb_access(0, 12'h000, 32'd0, value, error, done);
+          end_ns = $realtime;
+        end
+      join
+      if (!done)
+        fail("APB read across the start of MBIST never ended");
+      else if (!error && value !== 32'h43520001)
+        fail($sformatf("APB read across the start of MBIST returned %08h", value));
+      else if (!error && end_ns > mbist_update_ns + 60.0)
+        fail($sformatf("APB read across the start of MBIST ended normally %.1f ns after Update-DR",
+                       end_ns - mbist_update_ns));
+      if (error && start_ns < mbist_update_ns)
+        waiting_refused++;
+      cycles(900);
+      mbist_wait(failed);
+      apb_expect(12'h004, 32'd1, "first access after a run that met an APB read");
+      clear_sizes_reset();
+      scoreboard.restart();
+      hold_watch = 0;
+      offer_pause = 0;
+    end
+    if (waiting_refused == 0)
+      fail("no APB read was waiting when MBIST started");
+    $display("APB reads waiting when MBIST started and ended with pslverr: %0d of 6", waiting_refused);
+  endtask
+
   task automatic test_mbist();
     int first;
     int second;
@@ -1852,6 +2172,9 @@ module cayenne_tb;
       fail($sformatf("MBIST with a second request lasted %0d cycles against %0d", second, first));
     if (third > first + 16 || third < first - 16)
       fail($sformatf("MBIST with a TAP reset lasted %0d cycles against %0d", third, first));
+
+    traffic_off();
+    mbist_read_race();
 
     traffic_random(40, 90, 40);
     cycles(3000);
@@ -1880,11 +2203,21 @@ module cayenne_tb;
         fault = fault.substr(i, fault.len() - 1);
         break;
       end
-    if ($sscanf(fault, "u_rb%d.u_ram%d", stop, sram) != 2 || stop > 7 || sram > 4) begin
+    // u_ram<m> alone matches that SRAM in every stop
+    expected = '0;
+    if (fault.len() > 5 && fault.substr(0, 4) == "u_ram") begin
+      if ($sscanf(fault, "u_ram%d", sram) != 1 || sram > 4) begin
+        fail($sformatf("+sram_fault=%s names no receive-buffer SRAM", fault));
+        return;
+      end
+      for (int s = 0; s < 8; s++)
+        expected[5 * s + sram] = 1'b1;
+    end else if ($sscanf(fault, "u_rb%d.u_ram%d", stop, sram) != 2 || stop > 7 || sram > 4) begin
       fail($sformatf("+sram_fault=%s names no receive-buffer SRAM", fault));
       return;
+    end else begin
+      expected[5 * stop + sram] = 1'b1;
     end
-    expected = 40'd1 << (5 * stop + sram);
     mbist_start();
     cycles(900);
     mbist_wait(failed);
@@ -2110,6 +2443,76 @@ module cayenne_tb;
     apb_expect(size_address(0, 0, 0), 32'd4, "SIZE after MBIST");
     scoreboard.restart();
     hold_watch = 0;
+    offer_pause = 0;
+    size_write_race();
+  endtask
+
+  // Counterexample C. Stop 3 holds its request port, and its staging is
+  // filled first, so every later flit from stop 1 keeps its credit. In each
+  // trial the pool 1/3/0 has j credits out of j+1, is lowered to j, and a
+  // flit is offered some cycles after the write starts. The flit may still
+  // leave on the old size, but never beyond it, and once the write has
+  // ended no flit leaves while the pool is full. Raising the size to j+2
+  // then lets a held flit go, which sets up the next trial.
+  task automatic size_write_race();
+    int value;
+    int after;
+    int inserted_first;
+    int held_first;
+    int boundary;
+    clear_sizes_reset();
+    foreach (target[s, d, c])
+      target[s][d][c] = (d == 3) ? 1 : scoreboard.size[s][d][c];
+    apply_sizes();
+    ready_mode[3][0] = READY_OFF;
+    repeat (5)
+      script[1][0].push_back(3);
+    cycles(200);
+    scoreboard.settled();
+    dest_mask[1][0] = 8'b0000_1000;
+    inserted_first = 0;
+    held_first = 0;
+    boundary = -1;
+    for (int j = 0; j < 20; j++) begin
+      int delay;
+      delay = 4 * j;
+      fork
+        size_write(1, 3, 0, j);
+        begin
+          cycles(delay);
+          one_shot[1][0] = 1;
+        end
+      join
+      outstanding_read(1, 3, 0, value);
+      cycles(60);
+      outstanding_read(1, 3, 0, after);
+      if (value > j + 1)
+        fail($sformatf("size write race at %0d cycles: pool holds %0d credits, old size %0d", delay, value,
+                       j + 1));
+      if (after != value)
+        fail($sformatf("size write race at %0d cycles: a flit left after the write to %0d ended (%0d, then %0d)",
+                       delay, j, value, after));
+      if (value == j + 1) begin
+        inserted_first++;
+      end else begin
+        held_first++;
+        if (boundary < 0)
+          boundary = delay;
+      end
+      size_write(1, 3, 0, j + 2);
+      cycles(30);
+      outstanding_read(1, 3, 0, value);
+      if (value != j + 1)
+        fail($sformatf("size write race: pool holds %0d credits after raising the size, expected %0d", value,
+                       j + 1));
+    end
+    if (inserted_first == 0 || held_first == 0)
+      fail($sformatf("size write race: the sweep never crossed the write (%0d on the old size, %0d held)",
+                     inserted_first, held_first));
+    $display("size write race: %0d flits left on the old size, %0d waited, the first from an offer %0d cycles into the write",
+             inserted_first, held_first, boundary);
+    ready_mode[3][0] = READY_ON;
+    drain(20000, "size write race");
   endtask
 
   // Run selection
