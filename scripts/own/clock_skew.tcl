@@ -16,7 +16,8 @@ if {[catch {
   # Sinks
   set sinks {}
   foreach pin [get_pins [all_registers -clock core_clk -clock_pins]] {
-    if {![string match ICG* [[[$pin instance] cell] name]]} { lappend sinks $pin }
+    set cell [[[$pin instance] cell] name]
+    if {![string match ICG* $cell] && $cell ne "fakeregfile_64x64"} { lappend sinks $pin }
   }
   set sram_pins {}
   foreach sram [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64" *] {

@@ -17,12 +17,19 @@ if {[catch {
 
   own_parasitics $level
   set_propagated_clock [all_clocks]
+  # A pin's slew property reads 0 until the delays are computed, so they are computed first.
+  sta::worst_slack_cmd max
 
   # Clock network: buffers, gates, muxes and the register and SRAM clock pins
-  set pins [get_pins -hierarchical -filter "is_clock==1 && is_hierarchical==0" *]
+  # is_clock crashes sta on a hierarchical pin, so those are left out first.
+  set pins {}
+  foreach pin [get_pins -hierarchical *] {
+    if {![get_property $pin is_hierarchical] && [get_property $pin is_clock]} { lappend pins $pin }
+  }
   if {![llength $pins]} { error "no pin in the clock network" }
   set over {}
   set checked 0
+  set unmeasured 0
   set worst -1e9
   set worst_pin ""
   foreach pin $pins {
@@ -38,6 +45,12 @@ if {[catch {
     set slew [get_property $pin slew_max]
     if {![string is double -strict $slew]} { error "no slew at [get_full_name $pin]" }
     incr checked
+    # A slew of exactly zero means the delay calculator gave up on the net, as it does on an
+    # unbuffered clock net of thousands of loads, and counts as a failure.
+    if {$slew <= 0.0} {
+      incr unmeasured
+      continue
+    }
     if {$slew - $limit > $worst} {
       set worst [expr {$slew - $limit}]
       set worst_pin "[get_full_name $pin] [format %.1f $slew] ps against $limit"
@@ -52,9 +65,9 @@ if {[catch {
   foreach entry [lsort -real -decreasing -index 0 $over] { puts $report [format "%8.1f ps over %6.1f  %s" {*}$entry] }
   close $report
 
-  set verdict [expr {[llength $over] ? "FAIL" : "PASS"}]
+  set verdict [expr {[llength $over] || $unmeasured ? "FAIL" : "PASS"}]
   own_result clock_slew $name $verdict \
-    "[llength $over] of $checked clock pins over the limit, worst $worst_pin; [own_stage_note propagated]"
+    "[llength $over] of $checked clock pins over the limit, $unmeasured without a slew, worst $worst_pin; [own_stage_note propagated]"
 } message]} {
   puts "RESULT FAIL clock_slew: $message"
   exit 1

@@ -2,6 +2,7 @@
 # Runs one of the flat sta checks in every session it needs, at most THREADS at a time, and judges them all
 #   scripts/own/flat.sh flat_timing|clock_skew|clock_slew
 # OWN_STAGE=placed reads the netlists that placed_views.tcl wrote instead of the final ones.
+# OWN_ONLY=REGEX keeps the sessions whose names match it, as the bad cases under tests/cases/own do.
 
 check=$1
 out=${OWN_OUT:-build/own}
@@ -37,7 +38,7 @@ case $check in
       done
     done ;;
   *) echo "usage: $0 flat_timing|clock_skew|clock_slew"; exit 2 ;;
-esac | grep -E "${OWN_ONLY:-.}" > "$out/$check/sessions"
+esac | awk -v only="${OWN_ONLY:-.}" '$1 ~ only' > "$out/$check/sessions"
 [ -s "$out/$check/sessions" ] || fail "no session matches OWN_ONLY=$OWN_ONLY"
 
 # The sessions share the unpacked Liberty, so it is written once beforehand.
@@ -77,14 +78,17 @@ failed=$(grep -vcE '^(PASS|NONE)' "$out/$check/results")
 limited=$(grep -vc '^NONE' "$out/$check/results")
 note=$([ "$stage" = final ] && echo "final layout" || echo "PLACED stage, estimated parasitics, not the final layout")
 
-# Summary figures
+# Summary figures, from the sessions' own result lines
+result_lines() {
+  while read -r name _; do cat "$out/$check/$name.txt" 2>/dev/null; done < "$out/$check/sessions"
+}
 case $check in
   flat_timing)
-    figure=$(sed -nE 's/^\S+ (\S+) setup (-?[0-9.]+) ps.* hold (-?[0-9.]+) ps.*/\1 \2 \3/p' "$out/$check/results" |
+    figure=$(sed -nE 's/^\S+ (\S+) setup (-?[0-9.]+) ps.* hold (-?[0-9.]+) ps.*/\1 \2 \3/p' <(result_lines) |
       awk 'NR == 1 || $2 < s { s = $2; sn = $1 } NR == 1 || $3 < h { h = $3; hn = $1 }
            END { if (NR) printf "worst setup %.1f ps (%s), worst hold %.1f ps (%s)", s, sn, h, hn }') ;;
   clock_skew)
-    figure=$(sed -nE 's/^\S+ (\S+) spread (-?[0-9.]+) ps.*/\1 \2/p' "$out/$check/results" |
+    figure=$(sed -nE 's/^\S+ (\S+) spread (-?[0-9.]+) ps.*/\1 \2/p' <(result_lines) |
       awk '{ printf "%s%s %.1f ps", (NR > 1 ? ", " : "spread "), $1, $2 } END { if (NR) printf " (limit 100)" }') ;;
   clock_slew)
     if [ "$limited" = 0 ] && [ "$failed" = 0 ]; then
