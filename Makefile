@@ -10,6 +10,7 @@ all: tile-place top-place
 
 include flow/tile.mk
 include flow/tile_backend.mk
+include flow/signoff.mk
 -include flow/top.mk
 -include model/model.mk
 
