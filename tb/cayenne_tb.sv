@@ -1120,7 +1120,8 @@ module cayenne_tb;
 
   // Starvation under a flood. Stop v+3 streams responses to stop v+2 on a
   // pool of 43, which fills every slot that passes stop v except the ones
-  // stop v reserves, because those flits would pass stop v.
+  // stop v reserves, because those flits would pass stop v. Stop v sends
+  // its requests to stop v+5.
   // Stop v starts starving only after its head has held a credit for 24
   // cycles, and its reservation takes one revolution, so a lone flit waits
   // between 47 and 54 cycles longer than on an idle ring.
@@ -1128,7 +1129,9 @@ module cayenne_tb;
   // request head arrives shortly before the reserved slot comes back and may
   // take it. The response must still leave within 70 cycles.
   // Last, stop v+4 adds self-addressed requests. It starves too, and may not
-  // take stop v's reserved slots, because its flits would pass stop v.
+  // take stop v's reserved slots, because its flits would pass stop v. Stop
+  // v may not take the reserved slots of stop v+4 either, because its
+  // requests pass that stop.
   task automatic floods();
     longint idle [2];
     longint extra;
@@ -1140,9 +1143,9 @@ module cayenne_tb;
     int request_first;
 
     foreach (target[s, d, c])
-      target[s][d][c] = (c == 1 && s == (d + 1) % 8) ? 43 : (c == 0 && (s == d || s == (d + 7) % 8)) ? 4 : 1;
+      target[s][d][c] = (c == 1 && s == (d + 1) % 8) ? 43 : (c == 0 && (s == d || s == (d + 3) % 8)) ? 4 : 1;
     apply_sizes();
-    one_flit_wait(0, 1, 0, 0, idle[0]);
+    one_flit_wait(0, 5, 0, 0, idle[0]);
     one_flit_wait(0, 3, 1, 0, idle[1]);
     cycles(100);
     onset_low = 1000;
@@ -1156,19 +1159,19 @@ module cayenne_tb;
       flooder = (v + 3) % 8;
       self_sender = (v + 4) % 8;
       stream(flooder, (v + 2) % 8, 1, 100);
-      stream(v, (v + 1) % 8, 0, 100);
+      stream(v, (v + 5) % 8, 0, 100);
       cycles(200);
       window_start();
       cycles(800);
       settle();
-      if (flow_gap(v, (v + 1) % 8, 0) > 54)
+      if (flow_gap(v, (v + 5) % 8, 0) > 54)
         fail($sformatf("stop %0d under a flood from stop %0d waited %0d cycles, bound 54", v, flooder,
-                       flow_gap(v, (v + 1) % 8, 0)));
+                       flow_gap(v, (v + 5) % 8, 0)));
       if (flow_ejected[flooder][(v + 2) % 8][1] < 700)
         fail($sformatf("flood from stop %0d moved %0d flits in 800 cycles", flooder,
                        flow_ejected[flooder][(v + 2) % 8][1]));
       offer_percent[v][0] = 0;
-      for (int waited = 0; waited < 1000 && (inj_valid[v][0] || scoreboard.pending[v][(v + 1) % 8][0].size() > 0);
+      for (int waited = 0; waited < 1000 && (inj_valid[v][0] || scoreboard.pending[v][(v + 5) % 8][0].size() > 0);
            waited++)
         settle();
 
@@ -1177,7 +1180,7 @@ module cayenne_tb;
         int cls;
         cls = trial % 2;
         cycles(100 + 3 * trial + v);
-        one_flit_wait(v, (v + 1 + 2 * cls) % 8, cls, idle[cls], extra);
+        one_flit_wait(v, (v + 5 - 2 * cls) % 8, cls, idle[cls], extra);
         if (extra < onset_low)
           onset_low = extra;
         if (extra > onset_high)
@@ -1195,7 +1198,7 @@ module cayenne_tb;
           one_flit_wait(v, (v + 3) % 8, 1, idle[1], response_extra);
           begin
             cycles(delay);
-            one_flit_wait(v, (v + 1) % 8, 0, idle[0], request_extra);
+            one_flit_wait(v, (v + 5) % 8, 0, idle[0], request_extra);
           end
         join
         if (response_extra > worst_response)
@@ -1208,14 +1211,14 @@ module cayenne_tb;
       end
 
       stream(self_sender, self_sender, 0, 100);
-      stream(v, (v + 1) % 8, 0, 100);
+      stream(v, (v + 5) % 8, 0, 100);
       cycles(200);
       window_start();
       cycles(800);
       settle();
-      if (flow_gap(v, (v + 1) % 8, 0) > 54 || flow_gap(self_sender, self_sender, 0) > 54)
+      if (flow_gap(v, (v + 5) % 8, 0) > 54 || flow_gap(self_sender, self_sender, 0) > 54)
         fail($sformatf("flooded stops %0d and %0d, the second sending to itself, waited %0d and %0d cycles, bound 54",
-                       v, self_sender, flow_gap(v, (v + 1) % 8, 0), flow_gap(self_sender, self_sender, 0)));
+                       v, self_sender, flow_gap(v, (v + 5) % 8, 0), flow_gap(self_sender, self_sender, 0)));
       traffic_off();
       cycles(200);
     end
