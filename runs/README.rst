@@ -54,3 +54,48 @@ beside this file give cause and fix for the runs that decided something.
      - 0
      - 65%
      - 2026-12-24-tile-signoff.rst
+
+Placement runs of both levels, from the committed flow at 4 threads. Setup is the worst slack
+at SS with ideal clocks, 5% OCV and 27 ps of uncertainty. The top's figures rest on the tile's
+views from its placed database and the SRAM's typical view, so they are estimates. The top's
+placement is described in ``doc/top_floorplan.rst`` and the tile's budgets in
+``doc/tile_budgets.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Utilization
+     - Picture
+   * - tile
+     - 7689223
+     - placement, density 0.70
+     - +3.6
+     - 0
+     - 57.1%
+     -
+   * - tile
+     - 4614772
+     - placement, density 0.60
+     - +2.0
+     - 0
+     - 57.0%
+     - tile-place.png
+   * - top
+     - 1038e19
+     - placement, 12 tile chains
+     - -38.5
+     - -173.8
+     - 52.6%
+     -
+   * - top
+     - dd1b56c
+     - placement, scan stitched, setup repair
+     - +12.4
+     - 0
+     - 53.6%
+     - top-place.png
