@@ -86,7 +86,7 @@ placement is described in ``doc/top_floorplan.rst`` and the tile's budgets in
      - 57.0%
      - tile-place.png
    * - top
-     - 1038e19
+     - before 6043653
      - placement, 12 tile chains
      - -38.5
      - -173.8
