@@ -76,7 +76,7 @@
       "+test=reset_apb +seed=4",
       "+test=reset_tap +seed=5",
       "+test=mbist +seed=6",
-      "+test=mbist_fault +sram_fault=u_rb5.u_ram4",
+      "+test=mbist_fault +sram_fault=u_ram2",
       "+test=tap",
       "+test=apb"
     ],

@@ -131,8 +131,8 @@ Second review
        stays low until ``apb_rst_n``.
      - The APB side's copy of the core reset is taken after the MBIST hold joins the pipeline, and
        every APB access during MBIST ends with ``pslverr``.
-     - Bench ``test=mbist`` (APB transfer waiting when MBIST starts ends with ``pslverr``, the next
-       one completes)
+     - Bench ``test=mbist`` (six APB reads started 4 to 54 ns before the MBIST start: each ends,
+       those still waiting with ``pslverr``, and the next access completes)
    * - R3
      - major
      - "Fullest first" starves a one-credit pool behind a heavy stream, and "no accumulator waits

@@ -366,6 +366,13 @@ their own. Stop 0 starves, reserves its own slot, and a class 0 head for stop 1 
 cycle before the reserved slot comes back. Round-robin gives the slot to class 0, and class 1
 inserts only in the next reserved slot, after 13 cycles.
 
+Each counterexample is a bench case: the registered ``head_ok`` and the stale check in
+``test=eject`` (a head with a credit in front of an entry for an exhausted pool, at every stop and
+class), the late size write in ``test=apb`` (the offer swept across a size write), and the
+reserved slot taken by the other class in ``test=review`` (worst wait 66 cycles against 70).
+The late size write behaves in the RTL as the interface document states: one insert may still
+pass on the old size, and none after the write has completed.
+
 Left out
 --------
 
@@ -389,7 +396,8 @@ Left out
 Decisions for the specification
 -------------------------------
 
-The models needed the following rules, which the specification does not yet state.
+The models needed the following rules. The specification now states them (Rules settled by the
+protocol models), except that the RTL applies a size write one cycle later than rule 1.
 
 1. The ``head_ok`` candidates computed in the cycle a size write is applied use the written
    value for the addressed pool. Otherwise one more flit can leave a pool that was just lowered
