@@ -21,8 +21,8 @@ The top has not yet been routed.
 | Target | Required | Measured | Run and commit |
 |---|---|---|---|
 | Payload rate per link (`link_gbps`) | 288 Gb/s | 288.0 (one flit per cycle at every stop; 287.996 at the bench's 0.8889 ns period, which rounds 888.888 ps) | bench `test=workload` on RTL, 5d6342a |
-| Bench runs on RTL | all pass | 12 of 12 | `signoff --only bench`, CI run at 93ca282; `tb/run.sh` at 5d6342a |
-| Mutants caught | 26 of 30, 14 of 20 control | 24 of 30 (open), control passed | CI run at 93ca282 |
+| Bench runs on RTL | all pass | 12 of 12, 31 s together | `signoff --only bench`, CI run at 5a22763; `tb/run.sh` at 4efe4d6 |
+| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 control | CI run at 5a22763 |
 | Protocol models | no error | 3 models pass; 12 wrong variants each fail | `make model`, a7e310d |
 | Tile cells at synthesis | about 21,000 (limit 42,000) | 24,408 at `INJ_DEPTH` 3 (7,880 flops) | `make tile-synth`, 4c802ca |
 | Top's own cells | about 16,000 (limit 32,000) | 6,135 at synthesis, 19,114 placed | `make top-place`, dd1b56c |
@@ -36,8 +36,9 @@ The top has not yet been routed.
 | Tile DRC and LVS | clean | clean | tile sign-off run above |
 | SLVT share | at most 25% per level | 0% at both levels (placed) | own check, 05957eb |
 | Scan chains | at most 600 flops, within 5% | tile 14 chains of 562 to 563, top 4 of 135 to 136 | 7689223 and 6043653 |
-| Clock skew across the hierarchy | 100 ps | not measured on a clock tree yet (the top has none) | open |
-| Scan shift and MBIST on final netlists | pass | not run on final netlists yet | open |
+| Top setup and hold after a first clock tree and global route | >= 0 | -488 ps at SS, -164 ps at FF (SRAM clock branches and tile scan outputs; open) | scratch run of `flow/top/cts.tcl`, cc5a018 |
+| Clock skew across the hierarchy | 100 ps | not measured on a finished top tree | open |
+| Scan shift and MBIST on netlists | pass on final netlists | all 116 chains shift and MBIST passes on the placed netlists; final netlists not run | own checks, 8018780 |
 
 Open items are listed, each with its figure, in `signoff/pending` and `tb/pending`. The run
 table and records are in [runs/](runs/).
