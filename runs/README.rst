@@ -54,6 +54,17 @@ beside this file give cause and fix for the runs that decided something.
      - 0
      - 65%
      - 2026-12-24-tile-signoff.rst
+   * - 4
+     - 4614772
+     - committed, density 0.60
+     - sign-off
+     - -67.8
+     - -477.4
+     - -4.4
+     - 0
+     - 0
+     - 65%
+     - 2026-12-24-tile-final.rst
 
 Placement runs of both levels, from the committed flow at 4 threads. Setup is the worst slack
 at SS with ideal clocks, 5% OCV and 27 ps of uncertainty. The top's figures rest on the tile's
