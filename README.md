@@ -28,10 +28,10 @@ The top has not yet been routed.
 | Top's own cells | about 16,000 (limit 32,000) | 6,135 at synthesis, 19,114 placed | `make top-place`, dd1b56c |
 | Tile setup at SS, placed | within 5% of the period (-44 ps) | +2.0 ps | `make tile-place`, 4614772 |
 | Top setup at SS, placed | within 5% of the period (-44 ps) | +12.4 ps (tile and SRAM views are estimates) | `make top-place`, dd1b56c |
-| Tile setup and hold, routed | >= 0 | -25.0 ps at SS, -8.0 ps at FF (open) | tile sign-off run, scripts dcbb7be, netlist 7689223 |
-| Tile utilization | 58% | 57.0% placed, 64.7% routed (open) | 4614772 placed; sign-off run above |
+| Tile setup and hold, routed | >= 0 | -67.8 ps at SS, -4.4 ps at FF (open) | tile sign-off run, flow 4614772, RTL 5d6342a |
+| Tile utilization | 58% | 57.0% placed, 65.1% routed (open) | 4614772 placed; sign-off run above |
 | Top utilization | 53% | 53.6% placed | dd1b56c |
-| Static IR drop, tile | 0.4% | 0.355% (signoff `ir`) | tile sign-off run above |
+| Static IR drop, tile | 0.4% | 0.406% (signoff `ir`, open) | tile sign-off run above |
 | Static IR drop, top | 2.0% at 1.25 x peak | 1.77% at 1.25 x peak (early run, estimated loads) | `make top-ir`, dd1b56c |
 | Tile DRC and LVS | clean | clean | tile sign-off run above |
 | SLVT share | at most 25% per level | 0% at both levels (placed) | own check, 05957eb |
