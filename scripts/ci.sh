@@ -29,9 +29,9 @@ signoff_step() {
     step "$name" signoff run "$@" -j 8
 }
 
-# Function: lock, design and bench on the RTL, then mutants
-signoff_step top-function signoff/cayenne_top.toml --only lock,design,bench,mutants --out build/ci/top-function
-signoff_step tile-function signoff/cayenne_tile.toml --only lock,design --out build/ci/tile-function
+# Function: lock, design and bench on the RTL, then mutants and line and branch coverage
+signoff_step top-function signoff/cayenne_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top-function
+signoff_step tile-function signoff/cayenne_tile.toml --only lock,design,coverage --out build/ci/tile-function
 
 # Four-state check of the outputs after reset
 step xcheck bash tb/xcheck/run.sh

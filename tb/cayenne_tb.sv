@@ -1746,6 +1746,48 @@ module cayenne_tb;
     end
 
     drain(40000, "resets");
+    reset_bypass();
+  endtask
+
+  // In test_mode the tester drives both resets straight past their
+  // synchronizers, so the ports leave a core reset exactly two core cycles
+  // sooner than in functional mode, and APB answers right after its release.
+  task automatic release_to_ready(bit bypass, output int count);
+    test_mode = bypass;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    scoreboard.doom();
+    #(RESET_NS);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    scoreboard.restart();
+    count = 0;
+    do begin
+      settle();
+      count++;
+    end while (!inj_ready[0][0] && count < 40);
+    if (!inj_ready[0][0])
+      fail($sformatf("inject ready never rose after a core reset with test_mode %0d", bypass));
+    cycles(20);
+  endtask
+
+  task automatic reset_bypass();
+    int bypassed;
+    int synchronized;
+
+    release_to_ready(1, bypassed);
+    release_to_ready(0, synchronized);
+    if (synchronized - bypassed != 2)
+      fail($sformatf("core reset to inject ready took %0d cycles in test_mode and %0d without, expected 2 fewer",
+                     bypassed, synchronized));
+    $display("core reset release to inject ready: %0d cycles in test_mode, %0d in functional mode", bypassed,
+             synchronized);
+
+    test_mode = 1'b1;
+    apb_reset_pulse(RESET_NS);
+    apb_expect(12'h000, 32'h43520001, "first APB access after APB reset in test_mode");
+    test_mode = 1'b0;
+    first_access_after_core_reset(0, 1);
   endtask
 
   // From Test-Logic-Reset: IDCODE is the instruction after any TAP reset.
@@ -2295,6 +2337,27 @@ module cayenne_tb;
       if (out[15:0] !== {pattern[14:0], 1'b0})
         fail($sformatf("code %b does not act as BYPASS: shifted out %04h", codes[i], out[15:0]));
     end
+
+    // Pause-DR in the middle of an IDCODE scan: Exit2-DR goes back to
+    // Shift-DR and the scan carries on from the bit where it stopped.
+    tap_ir(4'b0001, captured);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(0, 0, tdo);
+    for (int i = 0; i < 48; i++) begin
+      tap_step(i == 11 || i == 47, pattern[i], tdo);
+      out[i] = tdo;
+      if (i == 11) begin
+        tap_step(0, 0, tdo);
+        tap_step(0, 0, tdo);
+        tap_step(1, 0, tdo);
+        tap_step(0, 0, tdo);
+      end
+    end
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    if (out[31:0] !== 32'h1CA75001 || out[47:32] !== pattern[15:0])
+      fail($sformatf("IDCODE scan paused after bit 11 shifted out %012h", out[47:0]));
 
     // TMS high for five cycles from inside a scan returns to IDCODE
     tap_ir(4'b1111, captured);
