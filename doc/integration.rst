@@ -48,6 +48,12 @@ top's own. Each tile chain ends in a lockup latch. ``SDFHx1`` has only an invert
 chain's data is inverted at every scan cell. The chain description with the cell order is written
 by the flow as part of the hand-off views.
 
+The scan outputs are valid only in shift mode (``test_mode`` and ``scan_en`` high, 10 MHz). Each
+tile chain leaves through its lockup latch, which opens on the falling edge, so outside shift a
+scan output changes late in every fast cycle and must not be sampled. The tester strobes them
+only while ``scan_en`` is high, and no logic inside the macro reads them. The constraints
+therefore time the scan outputs in shift mode only.
+
 Memory BIST is run through the TAP. Load ``MBIST_RUN`` (instruction ``1000``) with 0 and then 1,
 wait at least 1 us, then load ``MBIST_STATUS`` (``1001``) and shift out 42 bits: ``done`` first,
 then ``busy``, then the 40 fail bits. The run discards all traffic.

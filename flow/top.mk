@@ -11,29 +11,24 @@ TOP_THREADS ?= 4
 TOP_OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(TOP_THREADS) -exit
 
 # Views of the blocks: the SRAM's timing without internal power, and the tile's abstract
-# and timing models from its placed database (set TILE_VIEW_DB for another one).
+# and timing models from its final database (set TILE_VIEW_DB for another one).
 VIEWS ?= build/views
 KIT_DIR ?= /opt/orfs/flow/platforms/asap7
-TILE_VIEW_DB ?= build/cayenne_tile/4_place.odb
+TILE_VIEW_DB ?= build/cayenne_tile/final.odb
 SRAM_LEF := $(KIT_DIR)/lef/fakeregfile_64x64.lef
 SRAM_LIB := $(VIEWS)/fakeregfile_64x64.lib
 TILE_LEF := $(VIEWS)/cayenne_tile.lef
 TILE_LIB_SS := $(VIEWS)/cayenne_tile_SS.lib
 TILE_LIB_TT := $(VIEWS)/cayenne_tile_TT.lib
 TILE_LIB_FF := $(VIEWS)/cayenne_tile_FF.lib
-VIEW_SCRIPTS := flow/common/platform.tcl flow/views/cayenne_tile_views.sdc
+TILE_GDS ?= build/cayenne_tile/final.gds
+VIEW_SCRIPTS := flow/common/platform.tcl flow/common/extract.tcl flow/views/cayenne_tile_views.sdc
 
-# The tree is balanced against the tile's own insertion delay, which only a view of the
-# tile with its tree shows: the placed tile's view puts 1.3 pF and 646 ps on its clock pin.
-TILE_TREE_VIEW_DB ?= build/cayenne_tile/5_cts.odb
-TREE_VIEWS ?= build/views_tree
-TREE_LIBS := TILE_LIB_SS=$(TREE_VIEWS)/cayenne_tile_SS.lib TILE_LIB_TT=$(TREE_VIEWS)/cayenne_tile_TT.lib \
-  TILE_LIB_FF=$(TREE_VIEWS)/cayenne_tile_FF.lib
-
-export TOP_BUILD TOP_RTL SRAM_LEF SRAM_LIB TILE_LEF TILE_LIB_SS TILE_LIB_TT TILE_LIB_FF
+export TOP_BUILD TOP_RTL SRAM_LEF SRAM_LIB TILE_LEF TILE_LIB_SS TILE_LIB_TT TILE_LIB_FF TILE_GDS
 export TMPDIR ?= /tmp
 
-.PHONY: top-views top-synth top-floorplan top-pdn top-place top-ir top-ir-sources top-cts top-groute top-early sram-lib FORCE
+.PHONY: top-views top-synth top-floorplan top-pdn top-place top-ir top-ir-sources top-cts top-groute top-route top-final \
+  top-early sram-lib FORCE
 
 sram-lib: $(SRAM_LIB)
 top-views: $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_TT) $(TILE_LIB_FF) $(SRAM_LIB)
@@ -44,6 +39,8 @@ top-place: $(TOP_BUILD)/4_place.odb
 top-ir: $(TOP_BUILD)/reports/5_ir.txt
 top-cts: $(TOP_BUILD)/5_cts.odb
 top-groute: $(TOP_BUILD)/6_groute.odb
+top-route: $(TOP_BUILD)/7_route.odb
+top-final: $(TOP_BUILD)/final.gds
 
 # Checksums of a stage's inputs, of files read but not made here, and of the settings
 # that are not files
@@ -57,10 +54,10 @@ $(VIEWS)/sram.inputs: scripts/make_sram_lib.tcl $(KIT_DIR)/lib/NLDM/fakeregfile_
 	$(call top_inputs)
 # The tile's database is read, never rebuilt from here: its flow has its own targets.
 $(VIEWS)/abstract.inputs: flow/views/abstract.tcl $(VIEW_SCRIPTS) FORCE
-	@test -f $(TILE_VIEW_DB) || { echo "no placed tile at $(TILE_VIEW_DB): run make tile-place first"; exit 1; }
+	@test -f $(TILE_VIEW_DB) || { echo "no tile database at $(TILE_VIEW_DB): run make tile-final first"; exit 1; }
 	$(call top_inputs,,$(TILE_VIEW_DB))
 $(VIEWS)/liberty.inputs: flow/views/liberty.tcl $(VIEW_SCRIPTS) FORCE
-	@test -f $(TILE_VIEW_DB) || { echo "no placed tile at $(TILE_VIEW_DB): run make tile-place first"; exit 1; }
+	@test -f $(TILE_VIEW_DB) || { echo "no tile database at $(TILE_VIEW_DB): run make tile-final first"; exit 1; }
 	$(call top_inputs,,$(TILE_VIEW_DB))
 $(TOP_BUILD)/synth.inputs: $(TOP_RTL) $(SRAM_LIB) flow/top/synth.tcl $(TOP_COMMON) FORCE
 	@test -n "$(strip $(TOP_RTL))" || { echo "no RTL: set TOP_RTL or write $(TOP_DESIGN_JSON)"; exit 1; }
@@ -75,14 +72,17 @@ $(TOP_BUILD)/place.inputs: $(TOP_BUILD)/3_pdn.odb $(SRAM_LIB) $(TILE_LIB_SS) sdc
 $(TOP_BUILD)/ir.inputs: $(TOP_BUILD)/4_place.odb $(SRAM_LIB) $(TILE_LIB_TT) sdc/cayenne_top.sdc flow/top/ir.tcl \
   flow/top/bumps.tcl $(TOP_COMMON) FORCE
 	$(call top_inputs)
-$(TREE_VIEWS)/liberty.inputs: flow/views/liberty.tcl $(VIEW_SCRIPTS) FORCE
-	@test -f $(TILE_TREE_VIEW_DB) || { echo "no tile tree at $(TILE_TREE_VIEW_DB): run the tile's tree stage first"; exit 1; }
-	$(call top_inputs,,$(TILE_TREE_VIEW_DB))
-$(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/4_place.odb $(SRAM_LIB) $(TREE_VIEWS)/cayenne_tile_SS.lib \
-  $(TREE_VIEWS)/cayenne_tile_TT.lib $(TREE_VIEWS)/cayenne_tile_FF.lib sdc/cayenne_top.sdc flow/top/cts.tcl $(TOP_COMMON) FORCE
+$(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/4_place.odb $(SRAM_LIB) $(TILE_LIB_SS) $(TILE_LIB_TT) $(TILE_LIB_FF) \
+  sdc/cayenne_top.sdc flow/top/cts.tcl $(TOP_COMMON) FORCE
 	$(call top_inputs)
 $(TOP_BUILD)/groute.inputs: $(TOP_BUILD)/5_cts.odb sdc/cayenne_top.sdc flow/top/groute.tcl $(TOP_COMMON) FORCE
 	$(call top_inputs)
+$(TOP_BUILD)/route.inputs: $(TOP_BUILD)/6_groute.odb sdc/cayenne_top.sdc flow/top/route.tcl $(TOP_COMMON) FORCE
+	$(call top_inputs)
+# The tile's GDS is read, never rebuilt from here.
+$(TOP_BUILD)/finish.inputs: $(TOP_BUILD)/7_route.odb $(TILE_LEF) flow/top/finish.tcl $(TOP_COMMON) FORCE
+	@test -f $(TILE_GDS) || { echo "no tile GDS at $(TILE_GDS): run make tile-final first"; exit 1; }
+	$(call top_inputs,,$(TILE_GDS))
 
 # Views
 $(SRAM_LIB): $(VIEWS)/sram.inputs
@@ -96,10 +96,6 @@ $(TILE_LEF): $(VIEWS)/abstract.inputs
 $(VIEWS)/cayenne_tile_%.lib: $(VIEWS)/liberty.inputs
 	VIEW_DB=$(TILE_VIEW_DB) VIEW_OUT=$(VIEWS) VIEW_CORNER=$* $(TOP_OPENROAD) flow/views/liberty.tcl \
 	  > $(VIEWS)/liberty_$*.log 2>&1 || { tail -20 $(VIEWS)/liberty_$*.log; rm -f $@; exit 1; }
-
-$(TREE_VIEWS)/cayenne_tile_%.lib: $(TREE_VIEWS)/liberty.inputs
-	VIEW_DB=$(TILE_TREE_VIEW_DB) VIEW_OUT=$(TREE_VIEWS) VIEW_CORNER=$* $(TOP_OPENROAD) flow/views/liberty.tcl \
-	  > $(TREE_VIEWS)/liberty_$*.log 2>&1 || { tail -20 $(TREE_VIEWS)/liberty_$*.log; rm -f $@; exit 1; }
 
 # Stages
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/synth.inputs
@@ -123,13 +119,25 @@ $(TOP_BUILD)/reports/5_ir.txt: $(TOP_BUILD)/ir.inputs
 	@cat $@
 
 $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/cts.inputs
-	$(TREE_LIBS) $(TOP_OPENROAD) flow/top/cts.tcl > $(TOP_LOGS)/5_cts.log 2>&1 || { tail -20 $(TOP_LOGS)/5_cts.log; rm -f $@; exit 1; }
+	$(TOP_OPENROAD) flow/top/cts.tcl > $(TOP_LOGS)/5_cts.log 2>&1 || { tail -20 $(TOP_LOGS)/5_cts.log; rm -f $@; exit 1; }
 	@if grep -E 'STA-03[0-9]+\].* not found' $(TOP_LOGS)/5_cts.log; then echo "a constraint matches nothing"; rm -f $@; exit 1; fi
 	@cat $(TOP_BUILD)/reports/5_cts_timing.txt | head -3
 
 $(TOP_BUILD)/6_groute.odb: $(TOP_BUILD)/groute.inputs
-	$(TREE_LIBS) $(TOP_OPENROAD) flow/top/groute.tcl > $(TOP_LOGS)/6_groute.log 2>&1 || { tail -20 $(TOP_LOGS)/6_groute.log; rm -f $@; exit 1; }
+	$(TOP_OPENROAD) flow/top/groute.tcl > $(TOP_LOGS)/6_groute.log 2>&1 || { tail -20 $(TOP_LOGS)/6_groute.log; rm -f $@; exit 1; }
 	@head -3 $(TOP_BUILD)/reports/6_groute_timing.txt
+
+$(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/route.inputs
+	$(TOP_OPENROAD) flow/top/route.tcl > $(TOP_LOGS)/7_route.log 2>&1 || { tail -20 $(TOP_LOGS)/7_route.log; rm -f $@; exit 1; }
+	@grep 'Number of violations' $(TOP_LOGS)/7_route.log | tail -1
+
+# finish.tcl writes final.odb, final.def and final.gds in one session.
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/finish.inputs
+	TOP_FINISH_INPUT=7_route.odb $(TOP_OPENROAD) flow/top/finish.tcl > $(TOP_LOGS)/8_finish.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/8_finish.log; rm -f $@; exit 1; }
+	@grep '^stream:' $(TOP_LOGS)/8_finish.log
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb
+	@test $@ -nt $< || { echo "$@ is older than $<"; exit 1; }
 
 # Bump feed points of the IR run, written into sign-off's configuration
 top-ir-sources: $(TOP_BUILD)/3_pdn.odb

@@ -93,14 +93,18 @@ set_output_delay {*}$tck_outside -clock_fall -max 10000 [get_ports tap_tdo]
 set_output_delay {*}$tck_outside -clock_fall -min 0 [get_ports tap_tdo]
 
 # Scan
-# Outside shift the tester holds the scan ports quiet. They keep a nominal 100 ps so that
-# no port is left untimed, which leaves the rest of the cycle for the long runs from the
-# west edge to the east tiles' scan pins.
+# Outside shift the tester holds the scan inputs quiet, so they keep a nominal 100 ps.
 set scan_budget [expr {$mode eq "shift" ? 4000 : 100}]
 set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_in*}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in*}]
 set_output_delay {*}$core_outside -max $scan_budget [get_ports {scan_out*}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out*}]
+if {$mode in {flow func capture mbist}} {
+  # False path: a scan output is strobed by the tester only while scan_en is high, and no
+  # logic in the macro reads it (integration notes, Test). Outside shift it changes after
+  # the falling edge at each tile's chain-end lockup latch, late in every fast cycle.
+  set_false_path -to [get_ports {scan_out*}]
+}
 
 # Test controls, in the flow's mode
 # The tester sets test_mode before a test and holds it, and moves scan_en only with the

@@ -52,9 +52,11 @@ if {$step eq "global"} {
   # ending, and a second global route in the same session counted about 15% more
   # demand than the first. The repaired placement is therefore routed afresh in the
   # detailed step's own session.
-  repair_design
-  repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin 2
+  # The detailed step's own global route and the extracted wires read 20 to 70 ps
+  # worse than this estimate on the tile's long slot-pipe nets, so repair keeps a margin.
+  repair_design -slew_margin 15 -cap_margin 15
+  repair_timing -setup -setup_margin 25
+  repair_timing -hold -hold_margin 6
   detailed_placement
   check_placement -verbose
   write_db $out/6_groute.odb

@@ -4,10 +4,11 @@ set top cayenne_tile
 set threads 4
 
 # Floorplan
-# Scan twins and port buffers are counted from the netlist, and 5% more is left for
-# the clock tree and repair.
+# Scan twins and port buffers are counted from the netlist. The routed tile of commit
+# 4614772 held 1.18 times that area (5,412 um2 of cells and taps, 4,180 of them hold
+# buffers on the port registers), so the outline leaves that growth.
 set target_utilization 0.58
-set tree_repair_growth 1.05
+set tree_repair_growth 1.18
 set aspect_ratio 2.0
 set core_margin 1.08
 set die_width_step 0.432

@@ -40,6 +40,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Tile clock pins off the tree
+# The builder's macro tree spread the eight tile pins over 96 ps, so they get a balanced
+# tree of their own below.
+set tile_clocks {}
+foreach stop {0 1 2 3 4 5 6 7} {
+  set iterm [[$block findInst u_stop$stop] findITerm clk]
+  lappend tile_clocks $iterm
+  $iterm disconnect
+}
+
 # Tree
 set clock_buffer BUFx12_ASAP7_75t_L
 repair_clock_inverters
@@ -77,18 +87,128 @@ proc fast_arrival {pin_name} {
   return [expr {[dict get $times core_clk FF] * 1e12}]
 }
 
-# Early SRAM branches
-# Each SRAM's two clock pins (25 fF each) hang on a buffer of their own, and the five
-# buffers of a group are fed from the tree net near the group whose arrival at FF lies
-# closest to the group's collar registers less the offset. The SRAM then samples its
-# inputs early enough for its 50 ps hold. The offset is the plan's 30 ps at FF, and the
-# buffer is counted at about 20 ps.
-set sram_clock_offset 30.0
-set sram_branch_delay 20.0
-set sram_tap_radius 120.0
+proc place_buffer {name x y} {
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::clock_buffer] $name]
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc drive_net {buffer name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
+proc mean_arrival {iterms} {
+  set times [lmap iterm $iterms { fast_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Free tree net near a point whose driver's arrival at FF is closest to a time
+proc best_tap {x y wanted radius taken} {
+  set best ""
+  foreach net $::tree {
+    if {[$net getName] in $taken} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] dx dy
+      set distance [expr {hypot($dx - $x, $dy - $y) / $::dbu}]
+      if {$distance > $radius} continue
+      set arrival [fast_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set miss [expr {abs($arrival - $wanted) + 0.1 * $distance}]
+      if {$best eq "" || $miss < [lindex $best 1]} { set best [list $net $miss $arrival $dx $dy] }
+    }
+  }
+  return $best
+}
+
+proc retap {buffer net} {
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+}
+
 estimate_parasitics -placement
 set tree [tree_nets [[$block findBTerm core_clk] getNet]]
-set report_lines {}
+set register_arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+set register_times [lmap corners [dict values $register_arrivals] { expr {[dict get $corners FF] * 1e12} }]
+set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+
+# Tile tree
+# The eight pins face each other across the middle channel, so pairs, halves and the whole
+# row are joined at the midpoints along it: three levels of equal wire. The tile's own
+# latency at FF is the mean of its view's clock-tree paths, and its pins must lead the
+# top's registers by that much.
+set view [open $::env(TILE_LIB_FF)]
+set view_text [read $view]
+close $view
+set paths [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;\s*timing_sense[^;]*;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $view_text]
+if {[llength $paths] == 0} {
+  set paths [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $view_text]
+}
+if {[llength $paths] != 4} { error "cts: no clock-tree paths in $::env(TILE_LIB_FF)" }
+set tile_latency [expr {([lindex $paths 1] + [lindex $paths 3]) / 2.0}]
+set pins {}
+foreach iterm $tile_clocks {
+  lassign [$iterm getAvgXY] ok x y
+  lappend pins [list $x $y $iterm]
+}
+set pins [lsort -integer -index 0 $pins]
+set channel_y [expr {[tcl::mathop::+ {*}[lmap pin $pins { lindex $pin 1 }]] / 8.0}]
+set level {}
+foreach {left right} $pins {
+  set x [expr {([lindex $left 0] + [lindex $right 0]) / 2.0}]
+  set buffer [place_buffer "tile_clock_buffer_3_[llength $level]" $x $channel_y]
+  set net [drive_net $buffer "tile_clock_3_[llength $level]"]
+  [lindex $left 2] connect $net
+  [lindex $right 2] connect $net
+  lappend level [list $x $buffer]
+}
+foreach depth {2 1} {
+  set upper {}
+  foreach {left right} $level {
+    set x [expr {([lindex $left 0] + [lindex $right 0]) / 2.0}]
+    set buffer [place_buffer "tile_clock_buffer_${depth}_[llength $upper]" $x $channel_y]
+    set net [drive_net $buffer "tile_clock_${depth}_[llength $upper]"]
+    [[lindex $left 1] findITerm A] connect $net
+    [[lindex $right 1] findITerm A] connect $net
+    lappend upper [list $x $buffer]
+  }
+  set level $upper
+}
+lassign [lindex $level 0] tile_root_x tile_root
+
+# Tap of the tile tree, chosen again twice once the tree's own delay is seen
+set tile_target [expr {$register_mean - $tile_latency}]
+set taken {}
+set tap [best_tap $tile_root_x $channel_y [expr {$tile_target - 100.0}] 300.0 $taken]
+if {$tap eq ""} { error "cts: no tree net within 300 um of the tile tree's root" }
+[$tile_root findITerm A] connect [lindex $tap 0]
+for {set pass 0} {$pass < 2} {incr pass} {
+  estimate_parasitics -placement
+  set error [expr {[mean_arrival $tile_clocks] - $tile_target}]
+  if {abs($error) < 5.0} break
+  set tap [best_tap $tile_root_x $channel_y [expr {[fast_arrival [$tile_root getName]/A] - $error}] 300.0 $taken]
+  retap $tile_root [lindex $tap 0]
+}
+lappend taken [[[$tile_root findITerm A] getNet] getName]
+estimate_parasitics -placement
+set tile_times [lmap iterm $tile_clocks { fast_arrival "[[$iterm getInst] getName]/clk" }]
+set report_lines [list [format "tiles: pins %.1f to %.1f ps at FF against %.1f (registers %.1f less the view's %.1f), tap %s" \
+  [tcl::mathfunc::min {*}$tile_times] [tcl::mathfunc::max {*}$tile_times] $tile_target $register_mean $tile_latency \
+  [[[$tile_root findITerm A] getNet] getName]]]
+
+# Early SRAM branches
+# Each group gets a branch of its own: a buffer on a tree net near the group, then one
+# buffer for each SRAM's two clock pins (25 fF each). The tap is the tree net, not taken
+# by another group, whose arrival at FF lies closest to the group's collar registers less
+# the offset and the two buffers. The SRAM then samples its inputs early enough for its
+# 50 ps hold. The offset is the plan's 30 ps at FF, and a buffer with its wire is counted at 45 ps.
+set sram_clock_offset 30.0
+set sram_buffer_delay 45.0
+set sram_tap_radius 350.0
+set groups [dict create]
 dict for {stop iterms} $sram_clocks {
   set collar_times {}
   foreach inst [$block getInsts] {
@@ -97,8 +217,7 @@ dict for {stop iterms} $sram_clocks {
     }
   }
   if {![llength $collar_times]} { error "cts: no registers in collar $stop" }
-  set collar_mean [expr {[tcl::mathop::+ {*}$collar_times] / [llength $collar_times]}]
-  set target [expr {$collar_mean - $sram_clock_offset - $sram_branch_delay}]
+  set target [expr {[tcl::mathop::+ {*}$collar_times] / [llength $collar_times] - $sram_clock_offset}]
 
   # Centre of the group's clock pins
   set rams [dict create]
@@ -113,34 +232,50 @@ dict for {stop iterms} $sram_clocks {
   set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
   set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
 
-  set best ""
-  foreach net $tree {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      lassign [[$iterm getInst] getLocation] dx dy
-      if {hypot($dx - $x, $dy - $y) > $sram_tap_radius * $dbu} continue
-      set arrival [fast_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} { set best [list $net $arrival] }
-    }
-  }
-  if {$best eq ""} { error "cts: no tree net within $sram_tap_radius um of SRAM group $stop" }
+  set tap [best_tap $x $y [expr {$target - 2 * $sram_buffer_delay}] $sram_tap_radius $taken]
+  if {$tap eq ""} { error "cts: no free tree net within $sram_tap_radius um of SRAM group $stop" }
+  lappend taken [[lindex $tap 0] getName]
 
-  # One buffer a SRAM, in the pin room on its west side
+  # Group buffer halfway from the tap's driver to the group, then one buffer a SRAM in the
+  # pin room on its west side
+  set group_buffer [place_buffer "sram_clock_buffer_$stop" [expr {([lindex $tap 3] + $x) / 2}] [expr {([lindex $tap 4] + $y) / 2}]]
+  [$group_buffer findITerm A] connect [lindex $tap 0]
+  set group_net [drive_net $group_buffer "sram_clock_$stop"]
   set index 0
   dict for {ram pins} $rams {
     set box [$ram getBBox]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] "sram_clock_buffer_${stop}_$index"]
-    $buffer setLocation [expr {[$box xMin] - round(3.0 * $dbu)}] [expr {([$box yMin] + [$box yMax]) / 2}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [lindex $best 0]
-    set branch [odb::dbNet_create $block "sram_clock_${stop}_$index"]
-    $branch setSigType CLOCK
-    [$buffer findITerm Y] connect $branch
+    set buffer [place_buffer "sram_clock_buffer_${stop}_$index" [expr {[$box xMin] - 3.0 * $dbu}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    [$buffer findITerm A] connect $group_net
+    set branch [drive_net $buffer "sram_clock_${stop}_$index"]
     foreach iterm $pins { $iterm connect $branch }
     incr index
   }
-  lappend report_lines [format "group %d: collar mean %.1f ps at FF, tap %s at %.1f ps" $stop $collar_mean \
-    [[lindex $best 0] getName] [lindex $best 1]]
+  dict set groups $stop [list $group_buffer $target $x $y $iterms]
+}
+
+# Second look at the taps
+# The branch's own delay is only known once it is built, so each group moves to the tap
+# whose arrival is earlier or later by the error seen at its SRAM pins, twice over.
+for {set pass 0} {$pass < 2} {incr pass} {
+  estimate_parasitics -placement
+  dict for {stop group} $groups {
+    lassign $group group_buffer target x y iterms
+    set error [expr {[mean_arrival $iterms] - $target}]
+    if {abs($error) < 5.0} continue
+    set old_tap [[$group_buffer findITerm A] getNet]
+    set others [lsearch -all -inline -not -exact $taken [$old_tap getName]]
+    set tap [best_tap $x $y [expr {[fast_arrival "[$group_buffer getName]/A"] - $error}] $sram_tap_radius $others]
+    if {$tap eq "" || [lindex $tap 0] eq $old_tap} continue
+    set taken [concat $others [list [[lindex $tap 0] getName]]]
+    retap $group_buffer [lindex $tap 0]
+    $group_buffer setLocation [expr {round(([lindex $tap 3] + $x) / 2)}] [expr {round(([lindex $tap 4] + $y) / 2)}]
+  }
+}
+estimate_parasitics -placement
+dict for {stop group} $groups {
+  lassign $group group_buffer target x y iterms
+  lappend report_lines [format "group %d: SRAM pins %.1f ps at FF against %.1f, tap %s" $stop \
+    [mean_arrival $iterms] $target [[[$group_buffer findITerm A] getNet] getName]]
 }
 global_connect
 

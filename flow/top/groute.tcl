@@ -1,10 +1,20 @@
-# cayenne_top global route of the placed tree, and its timing on the route's parasitics
+# cayenne_top global route of the placed tree, repair on its parasitics, detailed placement
 source flow/common/platform.tcl
 source flow/top/settings.tcl
 set out $::env(TOP_BUILD)
 set reports $out/reports
 file mkdir $reports
 set_thread_count $threads
+
+proc report_corners {file_name} {
+  set report [open $file_name w]
+  foreach corner {SS TT FF} {
+    puts $report [format "%s setup %.1f ps (tns %.1f), hold %.1f ps (tns %.1f)" $corner \
+      [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+      [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+  }
+  close $report
+}
 
 # Views at the slow, typical and fast corners
 read_db $out/5_cts.odb
@@ -27,19 +37,30 @@ set_routing_layers -signal $signal_layers -clock M4-M5
 # Global route
 # It stops on any overflow left after its congestion iterations.
 global_route -congestion_iterations 50 -congestion_report_file $reports/6_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners $reports/6_groute_before_repair.txt
+
+# Repair on global-route parasitics
+# The detailed step routes the repaired placement afresh, and extracted wires read worse
+# than this estimate on long nets, so repair keeps a margin.
+set route_setup_margin 20
+set route_hold_margin 6
+set hold_cells {HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -setup_margin $route_setup_margin
+foreach pattern $hold_cells { unset_dont_use [get_lib_cells $pattern] }
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 20
+foreach pattern $hold_cells { set_dont_use [get_lib_cells $pattern] }
+detailed_placement
+check_placement -verbose
 write_db $out/6_groute.odb
 
 # Reports
 estimate_parasitics -global_routing
-set timing [open $reports/6_groute_timing.txt w]
-foreach corner {SS TT FF} {
-  puts $timing [format "%s setup %.1f ps (tns %.1f), hold %.1f ps (tns %.1f)" $corner \
-    [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
-    [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
-}
-close $timing
+report_corners $reports/6_groute_timing.txt
 report_checks -path_delay max -scenes SS -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 \
   >> $reports/6_groute_timing.txt
 report_checks -path_delay min -scenes FF -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 \
   >> $reports/6_groute_timing.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_groute_electrical.txt
+report_design_area

@@ -1,5 +1,6 @@
-# Liberty timing model of the placed cayenne_tile at one corner, one corner a session
+# Liberty timing model of cayenne_tile at one corner, one corner a session
 source flow/common/platform.tcl
+source flow/common/extract.tcl
 
 set corner $::env(VIEW_CORNER)
 if {![dict exists $corner_names $corner]} { error "liberty: unknown corner $corner" }
@@ -22,6 +23,16 @@ if {$clock_loads <= 64} {
   puts "liberty: clk drives $clock_loads pins directly, no tree yet, so the view's clock is ideal"
 }
 source $kit_rc_script
-estimate_parasitics -placement
+
+# Routed wires are extracted, with the kit's via resistances, and placed ones estimated.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed} {
+  extract_routed
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name cayenne_tile_$corner -cell_name cayenne_tile $::env(VIEW_OUT)/cayenne_tile_$corner.lib
