@@ -43,9 +43,15 @@ proc run_checks {} {
   check {$aspect >= 1.8 && $aspect <= 2.2} outline/aspect [format "%.2f x %.2f um, %.2f:1 east-west" $width $height $aspect]
 
   # Utilization
-  # The band is 58% plus or minus 3 points, at every stage from placement on. The
-  # outline leaves 5% of the cell area for the clock tree and repair, about 3
-  # points, so a placed tile reads a little under 58% and a routed one near it.
+  # The band is 58% plus or minus 3 points on a routed tile. The outline leaves the
+  # growth that the tree, repair and hold buffers brought in a routed run, so a placed
+  # tile is held to 58% less that growth, with the same band.
+  check {$target_utilization == 0.58} settings/utilization [format "target %.0f%%, growth %.2f" [expr {$target_utilization * 100}] $tree_repair_growth]
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} { set routed 1; break }
+  }
+  set target [expr {$routed ? $target_utilization : $target_utilization / $tree_repair_growth}]
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set cell_area 0.0
   foreach inst [$block getInsts] {
@@ -55,8 +61,9 @@ proc run_checks {} {
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   set utilization [expr {$cell_area / $core_area}]
-  check {$utilization >= 0.55 && $utilization <= 0.61} utilization \
-    [format "%.1f%% (band 55%% to 61%%, cells and taps over the core)" [expr {$utilization * 100}]]
+  check {abs($utilization - $target) <= 0.03} utilization \
+    [format "%.1f%% (%s, band %.1f%% to %.1f%%, cells and taps over the core)" [expr {$utilization * 100}] \
+      [expr {$routed ? "routed" : "placed"}] [expr {($target - 0.03) * 100}] [expr {($target + 0.03) * 100}]]
 
   # Threshold voltage mix
   set logic_cells 0
