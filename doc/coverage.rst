@@ -109,6 +109,115 @@ machine. The top's function step runs it beside the mutants, so that step grew b
 
 CI itself runs ``signoff`` with 8 threads, and its time was not measured for this change.
 
+Mutants
+-------
+
+The ``mutants`` check of ``signoff`` changes one bit of the RTL at a time (an operator, condition,
+constant or register inverted or stuck, or a reset lost) and runs all twelve cases on each mutant.
+It draws 30 mutants over all modules and 20 more in control logic, and the bench must catch at least
+26 and 14 of them. A mutant is caught when a case fails or hangs. One that a proof shows to change no
+output is replaced by another draw. The top level is run with::
+
+    signoff run signoff/cayenne_top.toml --only mutants -j 4
+
+and ``mutants/mutants.csv`` in the run's folder lists every mutant with its verdict.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Bench
+     - All modules
+     - Control
+     - Survivors
+   * - 8834c5e
+     - 27 of 30
+     - 18 of 20
+     - 1, 11, 22, 94, 108
+   * - with the three checks below
+     - 29 of 30
+     - 19 of 20
+     - 11, 94
+
+Three survivors are answered by new checks, and two change nothing that the ports can show. The
+numbers are those of ``mutants.csv`` for the default draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 1
+     - ``cayenne_return_acc.v:56``, stop 5. Accumulator 8 (source 4, requests) reads as empty
+       when it holds exactly 4.
+     - ``test=review``, light pool freed at once
+   * - 11
+     - ``cayenne_slot_counter.v:15``, stop 7. Bit 0 of the registered stop number stuck at 1.
+     - Equivalent, see below
+   * - 22
+     - ``cayenne_insert_ctrl.v:70``, stop 6. Bit 2 of the request head's ring distance stuck at 1
+       where it is compared with the distance to the slot's owner.
+     - ``test=review``, flits beside a starving stop
+   * - 94
+     - ``cayenne_cfg.v:106``. The load condition of ``cfg_pool`` inverted.
+     - Equivalent, see below
+   * - 108
+     - ``cayenne_reset.v:56``. The flop that resets collar 6 stuck at 1.
+     - ``test=mbist_fault``, capture right after a core reset
+
+Light pool freed at once. Mutant 1 only matters at a round-robin return field, since the fullest
+choice compares values and never looks at the empty flags. The old light-flow case ran flit for flit
+the same with the mutant, so there the light accumulator was never at exactly 4 when a round-robin
+field could take it. The new case holds both eject ports of stop ``d`` while stop ``d+3`` fills the buffer with 30
+requests and 30 responses (pools of 30), and stop ``d+7`` queues four requests behind them on a pool
+of 4, with a fifth waiting for a credit. After release the reads alternate between the classes, so
+both heavy accumulators keep growing and the light one sits at exactly 4 until a round-robin field
+takes it. The fifth flit must arrive within 322 cycles of the release (the derivation is beside the
+case in the bench). On the RTL it takes 130 to 170 cycles at every stop. With the mutant, stop 5
+never returns the four credits while the heavy stream runs, and the case fails with
+``light pool 4/5/0 held behind two heavy accumulators: 4 of 5 flits in 1000 cycles, bound 322``.
+
+Flits beside a starving stop. Under the flood of the starvation cases, stop ``v+6`` streams
+requests to the flooding stop and starves, so its reserved slots are the only free ones that pass
+stop ``v+4``. A flit from ``v+4`` to ``v+5`` leaves the ring before that owner and may use them.
+Eight lone flits (four per class) are sent from ``v+4``. A flit that had to wait for its own stop to
+starve and reserve would take 47 cycles or more beyond the idle latency, so the quickest of each
+class must be faster. On the RTL the quickest flit of each class waits 5 cycles at most. Mutant 22 makes stop 6 see its request for stop 7
+as five stops away, past the owner at distance 2, and the case fails with ``class 0 flits from stop
+6 to 7 never took a slot reserved by stop 0: quickest waited 48 cycles``. Each flit must also stay
+within the starvation bound of 54 cycles.
+
+Capture right after a core reset. MBIST_STATUS masks the fail bits with ``done`` as seen in TCK, and
+every run clears the fail bits as it starts, so a collar that misses a core reset is invisible to
+any later capture. The fail bits, however, reach the TAP without a synchronizer, while ``done`` goes
+through two TCK flops. The case lowers ``core_rst_n`` 5 ns after the TCK edge that enters
+Select-DR-Scan, so the capture two edges later still reads ``done`` as 1 and must read every fail
+bit as 0. Note that this capture reads like a clean run. With collar 6 never reset, the case fails
+with ``core reset left fail bits 0100000000 beside the lagging done``.
+
+Mutant 11 is equivalent. Stop 7's ``stop_id`` is tied to 7, so the ``stop`` flop loads 1 into bit 0
+on the first core edge and holds it. The two designs differ only before that edge. Every legal start
+holds ``core_rst_n`` low for at least 40 ns with the clock running, and that reset clears or
+overwrites every state that the first cycle can reach. The proof in ``signoff`` starts from zeros
+under any inputs, a released reset included, so it cannot rely on that reset.
+
+Mutant 94 is equivalent. ``cfg_pool`` then loads ``request_pool`` in every cycle except the one in
+which the core side starts an access. The APB side loads ``request_pool`` on the edge that raises
+``req`` and holds it until the answer returns, and the core side sees ``req`` two core edges later
+through its synchronizer. The value loaded one cycle before the access is therefore the same, and a
+tile uses ``cfg_pool`` only in the cycle of ``cfg_valid``.
+
+Each check was run once on a copy of the RTL under ``build/`` with its mutant planted. Only the case
+named above failed, and the eleven others passed. The same bench passes all twelve cases on the
+unchanged RTL.
+
+The new cases add about 28,000 core cycles to ``test=review`` (132,334 to 165,606) and a capture to
+``test=mbist_fault`` (4,232 to 5,244). The twelve cases took 31.0 to 32.4 s in all over three runs, against 29.7 and 34.1 s
+for the previous bench on the same machine, whose load moves these figures by a few seconds. The
+mutants check took 1024 s before the change and 811 s after it, at 4 threads.
+
 Exclusions
 ----------
 

@@ -1118,6 +1118,75 @@ module cayenne_tb;
     $display("light flows of 4 credits beside two heavy ones: longest gap %0d cycles", worst);
   endtask
 
+  // R3 with the light pool's four credits freed back to back. Stop d holds
+  // both eject ports while stop d+3 fills its buffer with 30 requests and
+  // 30 responses on pools of 30, and stop d+7 adds four requests on a pool
+  // of 4 behind them, with a fifth waiting for a credit. Once the ports
+  // open, the reads alternate between the classes, so both heavy
+  // accumulators keep growing and the light one, which holds exactly 4,
+  // is left to the round-robin fields.
+  // Bound on the fifth flit, counted from the release: the light entries
+  // are read within 70 cycles (34 requests alternating with responses),
+  // the light accumulator waits at most 12 fields (three non-empty
+  // accumulators, every fourth field round-robin), 104 cycles with the
+  // first, and the field reaches stop d+7 in 23. The fifth flit then needs
+  // at most 54 cycles beyond the idle 11 for a slot through the heavy
+  // stream, and 60 behind the heavy requests in the buffer: 322 in all.
+  localparam int LIGHT_HELD_CYCLES = 322;
+
+  task automatic return_light_held();
+    longint worst;
+    worst = 0;
+    foreach (target[s, d, c])
+      target[s][d][c] = 0;
+    for (int d = 0; d < 8; d++) begin
+      target[(d + 3) % 8][d][0] = 30;
+      target[(d + 3) % 8][d][1] = 30;
+      target[(d + 7) % 8][d][0] = 4;
+    end
+    apply_sizes();
+    for (int d = 0; d < 8; d++) begin
+      int heavy;
+      int light;
+      int ejected_first;
+      longint released;
+      longint waited;
+      heavy = (d + 3) % 8;
+      light = (d + 7) % 8;
+      ready_mode[d][0] = READY_OFF;
+      ready_mode[d][1] = READY_OFF;
+      stream(heavy, d, 0, 100);
+      stream(heavy, d, 1, 100);
+      cycles(100);
+      repeat (5)
+        script[light][0].push_back(d);
+      cycles(250);
+      settle();
+      ejected_first = flow_ejected[light][d][0];
+      released = cycle;
+      ready_mode[d][0] = READY_ON;
+      ready_mode[d][1] = READY_ON;
+      waited = -1;
+      for (int i = 0; i < 1000; i++) begin
+        settle();
+        if (flow_ejected[light][d][0] >= ejected_first + 5) begin
+          waited = cycle - released;
+          break;
+        end
+      end
+      if (waited < 0 || waited > LIGHT_HELD_CYCLES)
+        fail($sformatf("light pool %0d/%0d/0 held behind two heavy accumulators: %0d of 5 flits in %0d cycles, bound %0d",
+                       light, d, flow_ejected[light][d][0] - ejected_first, waited < 0 ? 1000 : waited,
+                       LIGHT_HELD_CYCLES));
+      if (waited > worst)
+        worst = waited;
+      traffic_off();
+      cycles(300);
+    end
+    $display("light pool of 4 freed at once beside two heavy accumulators: fifth flit after %0d cycles at most",
+             worst);
+  endtask
+
   // Starvation under a flood. Stop v+3 streams responses to stop v+2 on a
   // pool of 43, which fills every slot that passes stop v except the ones
   // stop v reserves, because those flits would pass stop v. Stop v sends
@@ -1134,6 +1203,9 @@ module cayenne_tb;
   // requests pass that stop.
   task automatic floods();
     longint idle [2];
+    longint near_idle [2];
+    longint quickest [2];
+    longint ride_worst;
     longint extra;
     longint response_extra;
     longint request_extra;
@@ -1147,11 +1219,14 @@ module cayenne_tb;
     apply_sizes();
     one_flit_wait(0, 5, 0, 0, idle[0]);
     one_flit_wait(0, 3, 1, 0, idle[1]);
+    one_flit_wait(0, 1, 0, 0, near_idle[0]);
+    one_flit_wait(0, 1, 1, 0, near_idle[1]);
     cycles(100);
     onset_low = 1000;
     onset_high = 0;
     worst_response = 0;
     request_first = 0;
+    ride_worst = 0;
 
     for (int v = 0; v < 8; v++) begin
       int flooder;
@@ -1190,6 +1265,38 @@ module cayenne_tb;
                          cls, v, extra));
       end
 
+      // Stop v+6 streams requests to the flooder and starves, so its
+      // reserved slots are the only free ones that pass stop v+4. A flit
+      // from v+4 to v+5 leaves the ring before their owner and may take
+      // them. A flit that waited for its own reservation would take 47
+      // cycles at least, as above, so the quickest of four must be faster.
+      stream((v + 6) % 8, (v + 3) % 8, 0, 100);
+      cycles(150);
+      for (int cls = 0; cls < 2; cls++)
+        quickest[cls] = 1000;
+      for (int trial = 0; trial < 8; trial++) begin
+        int cls;
+        cls = trial % 2;
+        cycles(40 + 7 * trial);
+        one_flit_wait((v + 4) % 8, (v + 5) % 8, cls, near_idle[cls], extra);
+        if (extra < quickest[cls])
+          quickest[cls] = extra;
+        if (extra > 54)
+          fail($sformatf("class %0d flit from stop %0d to %0d beside starving stop %0d waited %0d cycles, bound 54",
+                         cls, (v + 4) % 8, (v + 5) % 8, (v + 6) % 8, extra));
+      end
+      for (int cls = 0; cls < 2; cls++) begin
+        if (quickest[cls] >= 47)
+          fail($sformatf("class %0d flits from stop %0d to %0d never took a slot reserved by stop %0d: quickest waited %0d cycles",
+                         cls, (v + 4) % 8, (v + 5) % 8, (v + 6) % 8, quickest[cls]));
+        if (quickest[cls] > ride_worst)
+          ride_worst = quickest[cls];
+      end
+      offer_percent[(v + 6) % 8][0] = 0;
+      for (int waited = 0; waited < 1000 && (inj_valid[(v + 6) % 8][0]
+                                          || scoreboard.pending[(v + 6) % 8][(v + 3) % 8][0].size() > 0); waited++)
+        settle();
+
       for (int trial = 0; trial < 6; trial++) begin
         int delay;
         delay = 26 + 5 * trial + v % 5;
@@ -1224,6 +1331,7 @@ module cayenne_tb;
     end
     $display("floods: lone flits waited %0d to %0d cycles, response behind a late request %0d at most, request first in %0d of 48",
              onset_low, onset_high, worst_response, request_first);
+    $display("floods: the quickest of four flits beside a starving stop waited %0d cycles at most", ride_worst);
     drain(20000, "review, floods");
   endtask
 
@@ -1514,6 +1622,7 @@ module cayenne_tb;
     drain(20000, "review, every stop");
 
     return_light_four();
+    return_light_held();
     floods();
   endtask
 
@@ -2270,8 +2379,35 @@ module cayenne_tb;
       fail($sformatf("MBIST with %s stuck: fail bits %010h, expected %010h", fault, failed, expected));
     $display("MBIST with %s stuck: fail bits %010h", fault, failed);
 
-    // a core reset clears done and the fail bits
-    core_reset_pulse(RESET_NS);
+    // A core reset clears the fail bits within a few core cycles, while done
+    // reaches TCK through a two-flop synchronizer. A capture two TCK edges
+    // after the reset falls still shows done, so it must show every fail bit
+    // cleared. Later captures mask the fail bits with done and cannot tell
+    // whether a collar was reset.
+    fork
+      begin
+        bit tdo;
+        logic [41:0] status;
+        tap_step(1, 0, tdo);
+        tap_step(0, 0, tdo);
+        tap_step(0, 0, tdo);
+        for (int i = 0; i < 42; i++) begin
+          tap_step(i == 41, 0, tdo);
+          status[i] = tdo;
+        end
+        tap_step(1, 0, tdo);
+        tap_step(0, 0, tdo);
+        if (status[0] !== 1'b1)
+          fail($sformatf("capture right after a core reset missed the done lag: status %011h", status));
+        else if (status[41:2] !== '0)
+          fail($sformatf("core reset left fail bits %010h beside the lagging done", status[41:2]));
+      end
+      begin
+        @(posedge tap_tck);
+        #5;
+        core_reset_pulse(RESET_NS);
+      end
+    join
     cycles(20);
     mbist_status(done, busy, failed);
     if (done || busy || failed != 0)
