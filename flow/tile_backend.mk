@@ -3,11 +3,12 @@
 
 TILE_BACKEND_COMMON := flow/common/platform.tcl flow/tile/settings.tcl sdc/cayenne_tile.sdc
 
-.PHONY: tile-cts tile-groute tile-route tile-final tile-signoff
+.PHONY: tile-cts tile-groute tile-route tile-eco tile-final tile-signoff
 
 tile-cts: $(TILE_BUILD)/5_cts.odb
 tile-groute: $(TILE_BUILD)/6_groute.odb
 tile-route: $(TILE_BUILD)/7_route.odb
+tile-eco: $(TILE_BUILD)/7_eco.odb
 tile-final: $(TILE_BUILD)/final.gds
 
 # Checksums of a stage's inputs
@@ -17,7 +18,9 @@ $(TILE_BUILD)/groute.inputs: $(TILE_BUILD)/5_cts.odb flow/tile/route.tcl $(TILE_
 	$(tile_inputs)
 $(TILE_BUILD)/route.inputs: $(TILE_BUILD)/6_groute.odb flow/tile/route.tcl $(TILE_BACKEND_COMMON) FORCE
 	$(tile_inputs)
-$(TILE_BUILD)/finish.inputs: $(TILE_BUILD)/7_route.odb flow/tile/finish.tcl $(TILE_BACKEND_COMMON) FORCE
+$(TILE_BUILD)/eco.inputs: $(TILE_BUILD)/7_route.odb flow/tile/eco.tcl flow/common/extract.tcl $(TILE_BACKEND_COMMON) FORCE
+	$(tile_inputs)
+$(TILE_BUILD)/finish.inputs: $(TILE_BUILD)/7_eco.odb flow/tile/finish.tcl $(TILE_BACKEND_COMMON) FORCE
 	$(tile_inputs)
 
 # Stages
@@ -33,6 +36,11 @@ $(TILE_BUILD)/6_groute.odb: $(TILE_BUILD)/groute.inputs
 $(TILE_BUILD)/7_route.odb: $(TILE_BUILD)/route.inputs
 	TILE_ROUTE_STEP=detailed openroad -no_init -exit flow/tile/route.tcl > $(TILE_LOGS)/7_route.log 2>&1 || { tail -20 $(TILE_LOGS)/7_route.log; exit 1; }
 	@grep 'Number of violations' $(TILE_LOGS)/7_route.log | tail -1
+
+# Repair on the routed database's extracted parasitics, then incremental routing
+$(TILE_BUILD)/7_eco.odb: $(TILE_BUILD)/eco.inputs
+	openroad -no_init -exit flow/tile/eco.tcl > $(TILE_LOGS)/7_eco.log 2>&1 || { tail -20 $(TILE_LOGS)/7_eco.log; exit 1; }
+	@cat $(TILE_BUILD)/reports/7_eco_timing.txt
 
 # finish.tcl writes final.odb, final.def and final.gds in one session.
 $(TILE_BUILD)/final.odb: $(TILE_BUILD)/finish.inputs

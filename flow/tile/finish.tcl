@@ -6,7 +6,7 @@ set reports $out/reports
 file mkdir $reports
 set_thread_count $threads
 
-read_db $out/7_route.odb
+read_db $out/7_eco.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

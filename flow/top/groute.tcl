@@ -36,9 +36,11 @@ set_routing_layers -signal $signal_layers -clock M4-M5
 
 # Global route
 # It stops on any overflow left after its congestion iterations. Layers are assigned by
-# resistance, since the first global route left runs of 300 um and more on M2 and M3,
-# which made the reset tree and the scan hops between tile columns miss by 110 to 130 ps.
-global_route -congestion_iterations 50 -congestion_report_file $reports/6_congestion.rpt -resistance_aware -verbose
+# resistance only in the detailed step: here, repair_design's incremental reroute stopped
+# with a heap underflow (GRT-0183) on one of its own new nets when they were. Repair
+# therefore sees the long runs on M2 and M3 and buffers them more than the final
+# route needs.
+global_route -congestion_iterations 50 -congestion_report_file $reports/6_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners $reports/6_groute_before_repair.txt
 

@@ -4,7 +4,9 @@ source flow/top/settings.tcl
 set out $::env(TOP_BUILD)
 set reports $out/reports
 file mkdir $reports
-set_thread_count $threads
+# The detailed route of the top runs at 8 threads, twice the other stages, since at 4 its
+# first iteration alone took half an hour.
+set_thread_count 8
 
 read_db $out/6_groute.odb
 define_corners SS TT FF

@@ -30,7 +30,11 @@ foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
 if {$routed} {
+  # extract_parasitics fills the database but not the timer, so the result goes through
+  # a SPEF, as a view without wires read 150 ps too fast on the tile's slot pipe.
   extract_routed
+  write_spef $::env(VIEW_OUT)/cayenne_tile_$corner.spef
+  read_spef $::env(VIEW_OUT)/cayenne_tile_$corner.spef
 } else {
   estimate_parasitics -placement
 }
