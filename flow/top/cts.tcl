@@ -207,7 +207,7 @@ set report_lines [list [format "tiles: pins %.1f to %.1f ps at FF against %.1f (
 # 50 ps hold. The offset is the plan's 30 ps at FF, and a buffer with its wire is counted at 45 ps.
 set sram_clock_offset 30.0
 set sram_buffer_delay 45.0
-set sram_tap_radius 350.0
+set sram_tap_radius 200.0
 set groups [dict create]
 dict for {stop iterms} $sram_clocks {
   set collar_times {}
