@@ -218,6 +218,91 @@ The new cases add about 28,000 core cycles to ``test=review`` (132,334 to 165,60
 for the previous bench on the same machine, whose load moves these figures by a few seconds. The
 mutants check took 1024 s before the change and 811 s after it, at 4 threads.
 
+Mutants in the tile
+-------------------
+
+The tile's check draws its mutants from the tile's RTL and runs the same twelve cases, with the tile
+at stop 0 (the bench instance named in ``designs/cayenne_tile.json``). The mutated tile is
+simulated as Yosys reads it, without the RTL's assertions. It is run with::
+
+    signoff run signoff/cayenne_tile.toml --only mutants -j 4
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Bench
+     - All modules
+     - Control
+     - Survivors
+   * - c223bf2
+     - 29 of 30
+     - 19 of 20
+     - 17, 97
+   * - with the case below
+     - 29 of 30
+     - 20 of 20
+     - 17
+
+The draw is the same in both rows. The check took 307 s before the change and 259 s after it, at
+4 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 17
+     - ``cayenne_slot_pipe.v:110``. Bit 4 of the value that clears ``s2_crd`` inverted, so a
+       consumed credit field, and the first field after reset, leaves the tile as ``0x10`` instead
+       of empty.
+     - Equivalent at the top's ports, see below
+   * - 97
+     - ``cayenne_insert_ctrl.v:125``. The condition that sets the reservation toggle stuck at 1,
+       so a starving stop reserves every slot it owns instead of every second one.
+     - ``test=review``, starving without a credit
+
+Starving without a credit. Under the earlier floods a stop starves for 24 to 31 cycles at a time
+before its first reservation comes back, so mutant 97 adds one reservation in each episode. That
+costs the flood a slot and delays one return field, which the bounds of those cases allow. The new
+case keeps a stop starving for as long as it needs. A head that has started starving keeps its
+timer when its credit goes, because the timer clears only on an insert (specification, Rules
+settled by the protocol models). Stop ``v+7`` streams requests to ``v+1`` on a pool of 48, which
+fills every slot that passes stop ``v`` except the ones ``v`` reserves, since those flits pass ``v``
+and the ownership rule keeps them out. Stop ``v`` offers one request for ``v+5``, and a size write
+lowers that pool to 0 after the head has started starving and before its reservation comes back.
+The stream then loses exactly the slots that stop ``v`` reserves, one in 16, and takes 750 slots in
+the 800 cycles measured. A write that lands before the onset or after the insert leaves the stream
+all 800 slots, and the case tries the next of three offsets (4, -8 and 16 cycles from the offer to
+the write). A sweep on the RTL found the write in time from -12 to 20 cycles at every stop, and the
+first offset starves all eight. Any other count fails, and so does a stop that never starves in
+three tries. With mutant 97 the stream gets 700 slots, and the case fails with ``stream 7 to 1 past
+stop 0, starving with its pool at 0, took 700 of 800 slots: expected 750 (every second owned slot
+reserved) or 800``. In the check's own run of the mutant the case failed in the same way at all
+eight stops.
+
+Mutant 17 is equivalent at the top's ports. The field ``0x10`` has a count of 0, so no stop
+consumes it, and it is not ``0x80``, so no stop takes it for a reservation. It rides on to the
+slot's owner, which rewrites the field in S2 as it does for every owned slot. The mutant only
+changes the ring links between stop 0 and that owner, inside ``cayenne_top``, and ``signoff`` does
+not let the bench reach inside the design. The slot pipe's own assertion, that an owned field is
+empty or a reservation when it comes back to its owner, does catch it in an RTL simulation. With
+the mutant planted at stop 0 in a copy of the RTL, all twelve cases stop at 72 ns on that assertion
+in ``u_stop7``. Built with ``--no-assert``, the same copy passes all twelve, and every case prints
+exactly what it prints on the unchanged RTL. The mutants check simulates without assertions, so
+no top-level case can answer this mutant. A bench around the tile alone could, by watching
+``ring_out_crd``.
+
+Mutant 97 was also planted at stop 0 in a copy of the RTL under ``build/``. Only ``test=review``
+failed there, and the eleven other cases passed. With the offsets moved to 40, 50 and 60 cycles,
+which land after the insert, the case failed at every stop with ``stop 7 never starved with its
+pool lowered to 0 in 3 tries`` and the like. The new case adds 25,408 core cycles to
+``test=review`` (165,606 to 191,014). Run alternately on the same machine, the twelve cases took
+27.1 and 28.3 s with the previous bench and 29.4 and 29.9 s with this one, and ``tb/run.sh`` then
+reported 29.6 s over the twelve.
+
 Exclusions
 ----------
 

@@ -1335,6 +1335,91 @@ module cayenne_tb;
     drain(20000, "review, floods");
   endtask
 
+  // A starving stop whose head then loses its credit stays starving, because
+  // its timer clears only on an insert, and it goes on reserving every second
+  // slot it owns. Stop v+7 streams requests to v+1 on a pool of 48 and fills
+  // every slot that passes stop v, except v's reserved ones, which its flits
+  // may not take because they pass v. Stop v offers one request for v+5, and
+  // its pool is lowered to 0 after that head has started starving and before
+  // its reservation comes back. The stream then loses exactly one slot in 16.
+  // A write that lands before the onset or after the insert leaves it every
+  // slot, so the next offset is tried. Counting the offset from the offer to
+  // the start of the write, it lands in time from -12 to 20 cycles at every
+  // stop.
+  localparam int STARVE_WINDOW = 800;
+
+  task automatic starving_without_credit();
+    int write_after [3] = '{4, -8, 16};
+    int tries;
+
+    foreach (target[s, d, c])
+      target[s][d][c] = 0;
+    for (int d = 0; d < 8; d++) begin
+      target[(d + 6) % 8][d][0] = 48;
+      target[(d + 3) % 8][d][0] = 4;
+    end
+    apply_sizes();
+
+    tries = 0;
+    for (int v = 0; v < 8; v++) begin
+      int upstream;
+      int far;
+      bit starved;
+      bit wrong;
+      upstream = (v + 7) % 8;
+      far = (v + 5) % 8;
+      stream(upstream, (v + 1) % 8, 0, 100);
+      cycles(200);
+      starved = 0;
+      wrong = 0;
+      for (int trial = 0; trial < 3 && !starved && !wrong; trial++) begin
+        int passed;
+        tries++;
+
+        // offer and lower the pool, the write first for a negative offset
+        dest_mask[v][0] = 8'(1 << far);
+        if (write_after[trial] < 0)
+          fork
+            size_write(v, far, 0, 0);
+            begin
+              cycles(-write_after[trial]);
+              one_shot[v][0] = 1;
+            end
+          join
+        else begin
+          one_shot[v][0] = 1;
+          cycles(write_after[trial]);
+          size_write(v, far, 0, 0);
+        end
+        cycles(100);
+
+        window_start();
+        cycles(STARVE_WINDOW);
+        settle();
+        passed = flow_ejected[upstream][(v + 1) % 8][0];
+        if (passed >= STARVE_WINDOW * 15 / 16 - 2 && passed <= STARVE_WINDOW * 15 / 16 + 2)
+          starved = 1;
+        else if (passed < STARVE_WINDOW - 2) begin
+          wrong = 1;
+          fail($sformatf("stream %0d to %0d past stop %0d, starving with its pool at 0, took %0d of %0d slots: expected %0d (every second owned slot reserved) or %0d",
+                         upstream, (v + 1) % 8, v, passed, STARVE_WINDOW, STARVE_WINDOW * 15 / 16,
+                         STARVE_WINDOW));
+        end
+
+        // the held request leaves on its own reservation
+        size_write(v, far, 0, 4);
+        for (int waited = 0; waited < 1000 && (inj_valid[v][0] || scoreboard.waiting(v, far, 0) > 0); waited++)
+          settle();
+      end
+      if (!starved && !wrong)
+        fail($sformatf("stop %0d never starved with its pool lowered to 0 in 3 tries", v));
+      traffic_off();
+      cycles(200);
+    end
+    $display("starving without a credit: %0d tries over 8 stops", tries);
+    drain(20000, "review, starving without a credit");
+  endtask
+
   task automatic test_review();
     longint base_latency;
     longint worst_gap;
@@ -1624,6 +1709,7 @@ module cayenne_tb;
     return_light_four();
     return_light_held();
     floods();
+    starving_without_credit();
   endtask
 
   // Eject ready patterns
