@@ -419,3 +419,11 @@ Tile size. The tile holds about 6,000 flops (three ring stages of 280 bits, two 
 queues of ``INJ_DEPTH`` entries of 268 bits, 272-bit SRAM write and read registers, eject staging
 and output registers, 16 pools, 16 accumulators and 64 list entries), so its area follows
 ``INJ_DEPTH``.
+
+RTL freeze
+----------
+
+The RTL described here is frozen at commit ``418604d``. Both levels were routed from it, and
+the tile's sign-off run, coverage and the mutation checks called for no change to it. Any later
+change to ``rtl/`` or ``sim/`` needs a reason from a report, a review finding or a failing test,
+and its commit names that reason.

@@ -32,8 +32,8 @@ buffers.
      - Size
      - Note
    * - Tile (``cayenne_tile``)
-     - 130.896 x 66.960 um
-     - from the placed tile's abstract (``INJ_DEPTH`` 3)
+     - 137.376 x 71.280 um
+     - from the routed tile's abstract (``INJ_DEPTH`` 3)
    * - SRAM (``fakeregfile_64x64``)
      - 8.36 x 28.0 um
      - platform LEF
@@ -44,23 +44,24 @@ buffers.
      - 9.94 um, 10.78 um
      - at most 12 um
    * - Edge zone (SRAM group, collar, agent wires)
-     - 54.0 um
+     - 56.16 um
      - SRAMs 6.48 um from the tile
    * - Die
-     - 610.848 x 252.720 um
+     - 636.768 x 265.680 um
      - core 1.08 um inside the die
    * - Macro area
-     - 79,482 um2
+     - 87,700 um2
      - 8 tiles and 40 SRAMs
    * - Top cells at synthesis
-     - 685 um2 (6,135 cells)
-     - 788 um2 with growth
+     - 688 um2 (6,166 cells)
+     - 791 um2 with growth
    * - Utilization
-     - 52.6%
+     - 52.9%
      - tiles, SRAMs and grown top cells over the core
 
 The plan's 110 x 55 um tile gave a die of about 530 x 210 um. The tile came out larger once
-``INJ_DEPTH`` was set, and the die grew with it.
+``INJ_DEPTH`` was set, and again when its outline was sized for its routed growth, and the die
+grew with it (figures from the floorplan at ``c4b3ff2``).
 
 Macro and pin placement
 -----------------------
@@ -291,60 +292,60 @@ The picture ``runs/top-place.png`` shows this placement (tiles, SRAM groups and 
 Sign-off's early run on it (``make top-early``) passes its lock, placement, exceptions,
 constrained and sdc checks in all four modes, which makes the verdict SIGNOFF PARTIAL.
 
-Clock tree and global route
----------------------------
+Clock tree and routing
+----------------------
 
-The tree (``make top-cts``, ``flow/top/cts.tcl``) is built with BUFx12 on M4 and M5 estimates
-after the SRAMs' clock pins are taken off the net, so that the builder does not put them on the
-tiles' macro tree. Each SRAM then gets a buffer of its own, fed from the register tree near its
-group. The tiles are balanced against the insertion delay of a view written from the tile with
-its tree (``build/cayenne_tile/5_cts.odb``, 182 to 271 ps at SS). The view of the placed tile
-cannot serve here. Its clock pin carries 1.3 pF and a 646 ps clock-tree path, and the builder
-put 298 delay buffers ahead of the registers to match it, which moved their mean arrival to 7.2
-ns. Setup and hold are then repaired at SS and FF, and ``make top-groute`` routes globally on
-M2 to M7.
+The tree (``make top-cts``, ``flow/top/cts.tcl``) is built with BUFx12 on M4 and M5 estimates.
+Before the builder runs, the tiles' and the SRAMs' clock pins are taken off the net, so it builds
+the register tree alone. Its own macro tree had spread the eight tile pins over 96 ps.
 
-The first run was made at commit ``cc5a018`` in a scratch folder, on the placement above.
+The tiles then get a tree of their own. Their clock pins face each other across the middle
+channel, so pairs, halves and the whole row are joined at the midpoints along the channel, three
+levels of equal wire. The root of that tree taps the register tree where the tile pins come out
+ahead of the top's registers by the tile's own latency, which is the mean of the minimum and
+maximum clock-tree paths in its view. The tap is chosen again twice once the tree's own delay
+is seen. Each SRAM group gets a branch too: a buffer on a tree net within 200 um, then one
+buffer for each SRAM's two clock pins. Its target is 30 ps at FF ahead of its collar's registers,
+so that the SRAM samples its inputs early enough for its 50 ps hold.
+
+Global routing runs with resistance-aware layer assignment in the detailed step. The first global
+route left runs of 300 um and more on M2 and M3, and the reset tree and the scan hops between
+tile columns missed setup by 110 to 130 ps; with the layers assigned by resistance the same
+placement read -43 ps before repair instead of -305 ps. In the repair step itself the option
+made ``repair_design``'s incremental reroute stop with a heap underflow (GRT-0183), so repair
+there sees the slower layers and buffers more than the final route needs.
+
+The turned tiles sit on the M5 and M4 tracks, which leaves their M3 pins 6 nm off the M3 tracks,
+since no position puts both vertical layers on track. The detailed router found no access point
+for them (DRT-0073 on ``u_stop4/cfg_pool[0]``). The route stage therefore adds a second M3 track
+pattern at the pins' own phase after the global route, and pin access then passes. It runs at 8
+threads, since at 4 the first iteration alone took half an hour.
+
+The run at ``c4b3ff2`` gave these clock figures after the tree and repair (registers are the
+top's own 512).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - After the tree and repair
-     - At global route
-   * - Registers at SS (mean, spread)
-     - 671.9 ps, -71.6 to +241.8 ps
-     -
-   * - Tile clock pins at SS, from the register mean
-     - -320.8 to -213.3 ps
-     -
-   * - SRAM clock pins at FF, from the register mean
-     - +27.4 to +273.1 ps
-     -
-   * - Setup at SS (worst, total)
-     - -337.2 ps, -38.0 ns
-     - -488.3 ps, -94.7 ns
-   * - Hold at FF (worst, total)
-     - -185.1 ps, -39.7 ns
-     - -164.3 ps, -102.9 ns
-   * - Hold buffers
-     - 1,063
-     -
-   * - Overflow, wire length
-     -
-     - 0, 966 mm
+     - SS
+     - FF
+   * - Register mean, spread
+     - 615.7 ps, -58.2 to +102.8 ps
+     - 397.1 ps, -54.4 to +102.3 ps
+   * - Tile clock pins from the register mean
+     - -186.3 to -185.8 ps
+     - -106.0 to -105.4 ps
+   * - SRAM clock pins from the register mean
+     - -132.3 to +43.7 ps
+     - -88.7 to +32.7 ps
 
-Less the tile's own 245 ps, the tiles' registers sit within about 75 ps of the top's, which is
-inside the 100 ps budget. Two faults keep timing from closing, so no detailed route was run:
-
-* The SRAM branches come late, not early. Each group taps a tree net whose driver is near the
-  group, and two groups took the same level-3 net, whose input slew then reached 900 ps and
-  slowed the registers behind it. The branches need a buffer of their own at the tap and a tap
-  chosen by wire length, and then the hold buffers on the collar paths can come out.
-* The tiles' scan outputs miss their 100 ps budget outside shift by up to 488 ps. The tile ends
-  each chain on a falling-edge lockup latch, and the route from stop 3 to the west edge takes
-  the rest of the half cycle. The budget belongs to the sign-off configuration and the tile's
-  lockup to the tile, so neither was changed here.
+The tile pins agree to 1 ps. Their tap came out 115 ps later than its target at FF, because no
+tree net within 300 um of the tiles' root arrives early enough, so the tiles' registers sit
+about 45 ps after the top's (the view gives 150.6 ps of latency at FF). Hold repair then has to
+delay the agent inputs into the tiles (worst -80 ps at global route, 4,803 endpoints). Three SRAM
+groups are 50 to 65 ps later than their target for the same reason. A tap nearer the clock
+entry, with the wire on M5 and M6, is the next change.
 
 What was not run
 ----------------

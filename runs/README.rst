@@ -65,6 +65,28 @@ beside this file give cause and fix for the runs that decided something.
      - 0
      - 65%
      - 2026-12-24-tile-final.rst
+   * - 5
+     - 9547cc3
+     - committed, outline for 1.18 growth
+     - sign-off
+     - -20.9
+     - -26.4
+     - -12.7
+     - 0
+     - 0
+     - 57.7%
+     - 2026-12-25-tile-outline.rst
+   * - 6
+     - c4b3ff2
+     - run 5 with its repair ECO
+     - sign-off
+     - -8.8
+     - -26.9
+     - +2.3
+     - 0
+     - 0
+     - 58.2%
+     - 2026-12-25-tile-outline.rst
 
 Placement runs of both levels, from the committed flow at 4 threads. Setup is the worst slack
 at SS with ideal clocks, 5% OCV and 27 ps of uncertainty. The top's figures rest on the tile's
@@ -110,3 +132,10 @@ placement is described in ``doc/top_floorplan.rst`` and the tile's budgets in
      - 0
      - 53.6%
      - top-place.png
+   * - top
+     - c4b3ff2
+     - placement on the routed tile's views (die 636.8 x 265.7 um)
+     - +49.1
+     - 0
+     - 52.9% at the floorplan
+     -

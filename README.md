@@ -7,41 +7,51 @@ only against a credit for the flit's destination and class, so destinations neve
 The ring is one hardened tile, `cayenne_tile`, placed eight times under `cayenne_top`, which adds
 the 40 receive-buffer SRAMs, the two wrap hops, memory BIST, an IEEE 1149.1 TAP and an APB slave.
 
-![Placed tile](runs/tile-place.png)
+![Routed tile](runs/2026-12-25-tile-outline.png)
 
-The placed tile (130.9 x 67.0 um): ring in on the west, out on the east, agent and buffer pins on
-the north edge.
+The routed tile (137.4 x 71.3 um): ring in on the west, out on the east, agent and buffer pins on
+the north edge, configuration, scan and clock on the south edge.
 
 ## Status
 
-The design is not signed off. Both levels are synthesized at full size and placed on their
-designed floorplans, and the tile has been routed to GDS once and run through `signoff` in full.
-The top has not yet been routed.
+The design is not signed off. The tile is routed to GDS from the committed flow, with its repair
+ECO, and has run through `signoff` in full: only five endpoints miss setup, by up to 8.8 ps. The
+top is placed, has its clock tree and is in routing; `signoff` has not yet run on it, and the
+project's own checks have not run on the final netlists. The RTL is frozen at `418604d`
+(see below).
 
 | Target | Required | Measured | Run and commit |
 |---|---|---|---|
-| Payload rate per link (`link_gbps`) | 288 Gb/s | 288.0 (one flit per cycle at every stop; 287.996 at the bench's 0.8889 ns period, which rounds 888.888 ps) | bench `test=workload` on RTL, 5d6342a |
-| Bench runs on RTL | all pass | 12 of 12, 31 s together | `signoff --only bench`, CI run at 5a22763; `tb/run.sh` at 4efe4d6 |
-| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 control | CI run at 5a22763 |
+| Payload rate per link (`link_gbps`) | 288 Gb/s | 288.0 (one flit per cycle at every stop; 287.996 at the bench's 0.8889 ns period) | tile sign-off run at c4b3ff2 |
+| Bench runs on RTL | all pass | 12 of 12, about 30 s together | `tb/run.sh` at bf121dd |
+| Line and branch coverage | 90% | top 100% and 100%, tile 100% and 100% | coverage check, 502bf5f (doc/coverage.rst) |
+| Mutants caught | 26 of 30, 14 of 20 control | top 29 of 30 and 19 of 20 (c223bf2); tile 29 of 30 and 20 of 20 (bf121dd); survivors argued equivalent in doc/coverage.rst | `signoff --only mutants` |
 | Protocol models | no error | 3 models pass; 12 wrong variants each fail | `make model`, a7e310d |
-| Tile cells at synthesis | about 21,000 (limit 42,000) | 24,408 at `INJ_DEPTH` 3 (7,880 flops) | `make tile-synth`, 4c802ca |
-| Top's own cells | about 16,000 (limit 32,000) | 6,135 at synthesis, 19,114 placed | `make top-place`, dd1b56c |
-| Tile setup at SS, placed | within 5% of the period (-44 ps) | +2.0 ps | `make tile-place`, 4614772 |
-| Top setup at SS, placed | within 5% of the period (-44 ps) | +12.4 ps (tile and SRAM views are estimates) | `make top-place`, dd1b56c |
-| Tile setup and hold, routed | >= 0 | -67.8 ps at SS, -4.4 ps at FF (open) | tile sign-off run, flow 4614772, RTL 5d6342a |
-| Tile utilization | 58% | 57.0% placed, 65.1% routed (open) | 4614772 placed; sign-off run above |
-| Top utilization | 53% | 53.6% placed | dd1b56c |
-| Static IR drop, tile | 0.4% | 0.406% (signoff `ir`, open) | tile sign-off run above |
-| Static IR drop, top | 2.0% at 1.25 x peak | 1.77% at 1.25 x peak (early run, estimated loads) | `make top-ir`, dd1b56c |
-| Tile DRC and LVS | clean | clean | tile sign-off run above |
+| Tile cells at synthesis | about 21,000 (limit 42,000) | 24,383 at `INJ_DEPTH` 3 (7,880 flops) | tile sign-off run at c4b3ff2 |
+| Top's own cells | about 16,000 (limit 32,000) | 6,166 at synthesis, 19,158 placed | `make top-place`, c4b3ff2 |
+| Tile setup, routed, worst over modes | >= 0 | -8.8 ps at SS on 5 endpoints (open); TT +102.6, FF +154.2 ps | tile sign-off run at c4b3ff2 |
+| Tile hold, routed | >= 0 | +2.3 ps at FF, +7.2 ps at TT, +16.6 ps at SS | same |
+| Tile slew, capacitance | within Liberty and SDC limits | no pin over | same |
+| Tile utilization | 58% | 58.2% routed (5,440 um2 over 9,346 um2) | same; outline from run 4's routed growth of 1.18 |
+| Static IR drop, tile | 0.4% | 0.279% | same; runs/2026-12-25-tile-outline.rst |
+| Tile DRC, LVS, equivalence, gate-level bench | clean | clean | same |
+| Tile power, clock skew | | 22.7 mW in the peak window; skew 52.1 ps, worst port register 29.4 ps from the mean | same |
+| Top setup at SS, placed | within 5% of the period (-44 ps) | +49.1 ps (estimate on the tile's views) | `make top-place`, c4b3ff2 |
+| Top utilization | 53% | 52.9% with growth at the floorplan | c4b3ff2 |
+| Static IR drop, top | 2.0% at 1.25 x peak | 1.77% at 1.25 x peak (early run on the old die, estimated loads) | `make top-ir`, dd1b56c |
+| Clock skew across the hierarchy | 100 ps | tile pins within 1 ps of each other; tile registers about 45 ps after the top's at FF (estimate after the tree) | `make top-cts`, c4b3ff2 |
 | SLVT share | at most 25% per level | 0% at both levels (placed) | own check, 05957eb |
 | Scan chains | at most 600 flops, within 5% | tile 14 chains of 562 to 563, top 4 of 135 to 136 | 7689223 and 6043653 |
-| Top setup and hold after a first clock tree and global route | >= 0 | -488 ps at SS, -164 ps at FF (SRAM clock branches and tile scan outputs; open) | scratch run of `flow/top/cts.tcl`, cc5a018 |
-| Clock skew across the hierarchy | 100 ps | not measured on a finished top tree | open |
 | Scan shift and MBIST on netlists | pass on final netlists | all 116 chains shift and MBIST passes on the placed netlists; final netlists not run | own checks, 8018780 |
 
-Open items are listed, each with its figure, in `signoff/pending` and `tb/pending`. The run
-table and records are in [runs/](runs/).
+Open items are listed, each with its figure, in `signoff/pending`. The run table and records are
+in [runs/](runs/).
+
+## RTL freeze
+
+The RTL is frozen at commit `418604d`, the last change to `rtl/` and `sim/`. The runs since then
+(routing of both levels, the tile's ECO, coverage and mutants) called for no RTL change. A later
+RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
 
 ## Documents
 
@@ -53,7 +63,8 @@ table and records are in [runs/](runs/).
 | [doc/design_review.rst](doc/design_review.rst) | Review findings, their fixes and the tests that cover them |
 | [doc/models.rst](doc/models.rst) | The Murphi models of the protocol and the tile pipeline |
 | [doc/tile_budgets.rst](doc/tile_budgets.rst) | The tile's port budgets, derived from the top floorplan |
-| [doc/top_floorplan.rst](doc/top_floorplan.rst) | The top's floorplan, power grid, early IR run and budgets |
+| [doc/top_floorplan.rst](doc/top_floorplan.rst) | The top's floorplan, power grid, early IR run, budgets, clock tree and routing |
+| [doc/coverage.rst](doc/coverage.rst) | Line and branch coverage, mutants and their survivors |
 | [runs/](runs/) | Run table and run records |
 
 ## Tools
@@ -68,10 +79,12 @@ Verilator 5, Icarus Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-script
 | Command | What it does |
 |---|---|
 | `.ci/run` | The test command: installs what it needs, then runs `make ci` |
-| `make ci` | Lock, design, bench and mutants on the RTL; the four-state check; the tile through placement with its early sign-off run and floorplan check; the top's netlist with its early sign-off run |
+| `make ci` | Lock, design, bench, mutants and coverage on the RTL; the four-state check; the tile through placement with its early sign-off run and floorplan check; the top's netlist with its early sign-off run |
 | `make bench` | The bench on the RTL through `signoff` |
 | `bash tb/run.sh` | The bench directly in Verilator, one line per run |
 | `make tile-place`, `make top-place`, `make top-ir` | The flow of each level through placement, and the top's early IR run |
+| `make tile-final`, `make top-final` | Each level to its final database and GDS (the tile through its ECO stage `make tile-eco`); the top reads the tile's final views |
+| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each, then the project's own checks on the final layout |
 | `make model` | The Murphi models (outside CI; about one minute) |
 | `make model-wrong` | The models' deliberately wrong variants, each of which must fail |
 
