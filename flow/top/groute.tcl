@@ -52,6 +52,9 @@ set route_hold_margin 6
 set hold_cells {HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin $route_setup_margin
+# Hold is repaired on placement estimates: on global-route parasitics every delay cell
+# reroutes its nets at once, and 4,803 endpoints had not finished after 40 minutes.
+estimate_parasitics -placement
 foreach pattern $hold_cells { unset_dont_use [get_lib_cells $pattern] }
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 20
 foreach pattern $hold_cells { set_dont_use [get_lib_cells $pattern] }
