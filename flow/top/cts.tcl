@@ -180,16 +180,20 @@ foreach depth {2 1} {
 lassign [lindex $level 0] tile_root_x tile_root
 
 # Tap of the tile tree, chosen again twice once the tree's own delay is seen
+# The tap may lie anywhere back to the clock entry on the west edge, about 320 um from the
+# tree's root: within 300 um no net came early enough, and the tiles' registers sat 45 ps
+# after the top's at FF.
+set tile_tap_radius 450.0
 set tile_target [expr {$register_mean - $tile_latency}]
 set taken {}
-set tap [best_tap $tile_root_x $channel_y [expr {$tile_target - 100.0}] 300.0 $taken]
-if {$tap eq ""} { error "cts: no tree net within 300 um of the tile tree's root" }
+set tap [best_tap $tile_root_x $channel_y [expr {$tile_target - 100.0}] $tile_tap_radius $taken]
+if {$tap eq ""} { error "cts: no tree net within $tile_tap_radius um of the tile tree's root" }
 [$tile_root findITerm A] connect [lindex $tap 0]
 for {set pass 0} {$pass < 2} {incr pass} {
   estimate_parasitics -placement
   set error [expr {[mean_arrival $tile_clocks] - $tile_target}]
   if {abs($error) < 5.0} break
-  set tap [best_tap $tile_root_x $channel_y [expr {[fast_arrival [$tile_root getName]/A] - $error}] 300.0 $taken]
+  set tap [best_tap $tile_root_x $channel_y [expr {[fast_arrival [$tile_root getName]/A] - $error}] $tile_tap_radius $taken]
   retap $tile_root [lindex $tap 0]
 }
 lappend taken [[[$tile_root findITerm A] getNet] getName]

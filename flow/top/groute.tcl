@@ -56,7 +56,7 @@ repair_timing -setup -setup_margin $route_setup_margin
 # reroutes its nets at once, and 4,803 endpoints had not finished after 40 minutes.
 estimate_parasitics -placement
 foreach pattern $hold_cells { unset_dont_use [get_lib_cells $pattern] }
-repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 20
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 40
 foreach pattern $hold_cells { set_dont_use [get_lib_cells $pattern] }
 detailed_placement
 check_placement -verbose
