@@ -344,8 +344,9 @@ The tile pins agree to 1 ps. Their tap came out 115 ps later than its target at 
 tree net within 300 um of the tiles' root arrives early enough, so the tiles' registers sit
 about 45 ps after the top's (the view gives 150.6 ps of latency at FF). Hold repair then has to
 delay the agent inputs into the tiles (worst -80 ps at global route, 4,803 endpoints). Three SRAM
-groups are 50 to 65 ps later than their target for the same reason. A tap nearer the clock
-entry, with the wire on M5 and M6, is the next change.
+groups are 50 to 65 ps later than their target for the same reason. Letting the tiles' tap lie
+anywhere back to the clock entry (450 um) chose the same net in the run at ``542e735``, so the
+tap choice itself, which weighs distance at 0.1 ps a micron, is the next thing to look at.
 
 What was not run
 ----------------
