@@ -345,8 +345,11 @@ tree net within 300 um of the tiles' root arrives early enough, so the tiles' re
 about 45 ps after the top's (the view gives 150.6 ps of latency at FF). Hold repair then has to
 delay the agent inputs into the tiles (worst -80 ps at global route, 4,803 endpoints). Three SRAM
 groups are 50 to 65 ps later than their target for the same reason. Letting the tiles' tap lie
-anywhere back to the clock entry (450 um) chose the same net in the run at ``542e735``, so the
-tap choice itself, which weighs distance at 0.1 ps a micron, is the next thing to look at.
+anywhere back to the clock entry (450 um) chose the same net in the run at ``542e735``. That net
+is already on the entry's trunk (driven by ``wire16412``, 80 um from the west edge), so no
+earlier tap exists: the tiles' own tree, with its 250 um feed to the middle of the channel and
+its three levels of long wire, is slower than the register tree by about 115 ps at FF. The next
+change is to delay the register tree's root by that difference, or to buffer the tiles' feed.
 
 What was not run
 ----------------
