@@ -197,6 +197,33 @@ for {set pass 0} {$pass < 2} {incr pass} {
   retap $tile_root [lindex $tap 0]
 }
 lappend taken [[[$tile_root findITerm A] getNet] getName]
+
+# Register tree held back for the tiles
+# Even from the trunk at the clock entry the tiles' tree is about 115 ps slower at FF than the
+# register tree, so clock buffers go in front of the register tree's root, one at a time,
+# until the tiles' registers meet the top's.
+set register_root [$block findInst clkbuf_0_core_clk]
+if {$register_root eq "NULL"} { error "cts: no root buffer clkbuf_0_core_clk of the register tree" }
+set delay_buffers 0
+while {1} {
+  estimate_parasitics -placement
+  set register_times [lmap corners [dict values [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]] {
+    expr {[dict get $corners FF] * 1e12}
+  }]
+  set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+  set tile_target [expr {$register_mean - $tile_latency}]
+  set error [expr {[mean_arrival $tile_clocks] - $tile_target}]
+  if {$error < 10.0 || $delay_buffers == 12} break
+  set input [$register_root findITerm A]
+  set feed [$input getNet]
+  lassign [$register_root getLocation] x y
+  set buffer [place_buffer "register_tree_delay_$delay_buffers" $x $y]
+  [$buffer findITerm A] connect $feed
+  $input disconnect
+  $input connect [drive_net $buffer "register_tree_delay_$delay_buffers"]
+  incr delay_buffers
+}
+puts "cts: $delay_buffers buffers ahead of the register tree, tiles [format %+.1f $error] ps from their target at FF"
 estimate_parasitics -placement
 set tile_times [lmap iterm $tile_clocks { fast_arrival "[[$iterm getInst] getName]/clk" }]
 set report_lines [list [format "tiles: pins %.1f to %.1f ps at FF against %.1f (registers %.1f less the view's %.1f), tap %s" \
