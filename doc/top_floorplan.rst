@@ -348,8 +348,10 @@ groups are 50 to 65 ps later than their target for the same reason. Letting the 
 anywhere back to the clock entry (450 um) chose the same net in the run at ``542e735``. That net
 is already on the entry's trunk (driven by ``wire16412``, 80 um from the west edge), so no
 earlier tap exists: the tiles' own tree, with its 250 um feed to the middle of the channel and
-its three levels of long wire, is slower than the register tree by about 115 ps at FF. The next
-change is to delay the register tree's root by that difference, or to buffer the tiles' feed.
+its three levels of long wire, is slower than the register tree by about 115 ps at FF. The tree
+stage therefore puts clock buffers ahead of the register tree's root (``clkbuf_0_core_clk``) until
+the tiles' registers meet the top's. In a run of that stage at ``c01d586`` five buffers brought
+the tiles to -1.3 ps from their target at FF. The routing run above predates it.
 
 What was not run
 ----------------

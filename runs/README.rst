@@ -139,3 +139,10 @@ placement is described in ``doc/top_floorplan.rst`` and the tile's budgets in
      - 0
      - 52.9% at the floorplan
      -
+   * - top
+     - 542e735
+     - global route after repair, tree before the register-tree delay
+     - -231.3
+     - -34,746
+     - 55%
+     - 2026-12-25-top-route.rst
