@@ -54,7 +54,15 @@ brought the tiles to -1.3 ps from their target at FF::
 
    cts: 5 buffers ahead of the register tree, tiles -1.3 ps from their target at FF
 
+The same scratch run went on through the global-route stage. Hold at FF before repair fell
+from -80.1 ps (-199.3 ns in all) to -43.8 ps (-20.3 ns), and the tree stage's own repair left
+setup at -44.0 ps and hold at +2.4 ps (1,682 hold buffers). After the global-route repair, setup
+still read -172.7 ps at SS and hold -43.8 ps at FF, with repair seeing the slower layers, so the
+tree change alone does not close the top.
+
 The committed run above was not restarted for it. Its detailed route (8 threads, M3 tracks at
 phase 0.015 um) started from a global route that read -181.1 ps at SS and -27.3 ps at FF, and
-was in its first iteration at the time of this record. No detailed-route result, GDS or sign-off
-run of the top exists yet.
+went from 40,224 violations after its first pass to 353 at the seventh iteration and 5 at the
+fourteenth (about an hour at 8 threads), where it stood at the time of this record. No finished
+detailed route, GDS or sign-off run of the top exists yet. The half-pitch M3 pattern, 6 nm from
+the regular one, may be part of the slow end of the route, and was not examined.
