@@ -1,0 +1,121 @@
+# Repair rounds of the ECO stages of the tile and the top: extraction, repair, legalization
+# of new and changed cells, routing and reports (see flow/common/eco.tcl).
+
+# Parasitics before repair
+# Repair estimates the nets that it changes from placement and keeps the extracted
+# values on every other net, so the estimate is made first and the SPEF read over it.
+estimate_parasitics -placement
+extract $out/7_route.odb 7_eco_before
+set figures [misses]
+elapsed "extraction before repair"
+
+set slew_index 0
+set cells_before [llength [[ord::get_db_block] getInsts]]
+for {set round 1} {$round <= $max_rounds && ![clean $figures]} {incr round} {
+  set before [connections]
+  if {$round > 1} { dict with later_margins {} }
+  global_route -start_incremental
+
+  # Slew and capacitance, by the level's own step, then the pins that repair_design leaves
+  design_repair
+  add_slew_buffers
+  elapsed "round $round repair_design"
+
+  # Setup, then hold
+  repair_timing -setup -setup_margin $setup_margin
+  elapsed "round $round setup repair"
+  foreach pattern $hold_cells { unset_dont_use [get_lib_cells $pattern] }
+  repair_timing -hold -hold_margin $hold_margin
+  foreach pattern $hold_cells { set_dont_use [get_lib_cells $pattern] }
+
+  # Hold endpoints left by repair (RSZ-0064) get one delay cell in front of them.
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    puts [format "eco: delay cell at %s (hold %.1f ps)" [get_full_name $pin] [get_property $path slack]]
+    insert_buffer -buffer_cell $hold_buffer -load_pins $pin
+  }
+  elapsed "round $round hold repair"
+
+  # Legalize added and resized cells only
+  set after [connections]
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [lindex [dict get $after $name] 0]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  elapsed "round $round detailed placement"
+
+  # Nets to route again
+  set changed_cells 0
+  set nets [dict create]
+  dict for {name view} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $view} continue
+    incr changed_cells
+    foreach {pin net} [lindex $view 1] { dict set nets $net 1 }
+    if {[dict exists $before $name]} { foreach {pin net} [lindex [dict get $before $name] 1] { dict set nets $net 1 } }
+  }
+  dict for {name view} $before {
+    if {[dict exists $after $name]} continue
+    incr changed_cells
+    foreach {pin net} [lindex $view 1] { dict set nets $net 1 }
+  }
+  set cleared 0
+  foreach name [dict keys $nets] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  set summary [format "round %d: %d cells added, removed or changed (%d locked), %d nets cleared for routing" \
+    $round $changed_cells [llength $locked] $cleared]
+  puts "eco: $summary"
+
+  # Route
+  global_route -end_incremental -congestion_report_file $reports/7_eco_round${round}_congestion.rpt -verbose
+  elapsed "round $round incremental global route"
+  route $round $cleared
+  if {![design_is_routed]} { error "eco: round $round left nets unrouted" }
+  set violations [detailed_route_num_drvs]
+  if {$violations != 0} { error "eco: round $round ended with $violations routing violations" }
+  elapsed "round $round detailed route"
+
+  # Parasitics after the round
+  write_db $out/7_eco_round$round.odb
+  extract $out/7_eco_round$round.odb 7_eco_round$round
+  set previous $figures
+  set figures [misses]
+  set report [open $reports/7_eco_round${round}_timing.txt a]
+  puts $report $summary
+  close $report
+  elapsed "round $round extraction"
+
+  # A round that made the worst miss larger ends the repair.
+  if {[dict get $figures setup] < min(0, [dict get $previous setup]) ||
+      [dict get $figures hold] < min(0, [dict get $previous hold]) ||
+      [dict get $figures slew] > [dict get $previous slew] ||
+      [dict get $figures capacitance] > [dict get $previous capacitance]} {
+    puts "eco: round $round did not converge, no further round"
+    break
+  }
+}
+if {![clean $figures]} { puts "eco: misses remain: $figures" }
+write_db $out/7_eco.odb
+
+# Reports
+report_corners $reports/7_eco_timing.txt
+set report [open $reports/7_eco_timing.txt a]
+puts $report [format "cells %d before, %d after" $cells_before [llength [[ord::get_db_block] getInsts]]]
+close $report
+report_checks -path_delay max -scenes SS -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 \
+  >> $reports/7_eco_timing.txt
+report_checks -path_delay min -scenes FF -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 \
+  >> $reports/7_eco_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_eco_electrical.txt
+report_design_area
+elapsed "reports"
