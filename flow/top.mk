@@ -27,7 +27,7 @@ VIEW_SCRIPTS := flow/common/platform.tcl flow/common/extract.tcl flow/views/caye
 export TOP_BUILD TOP_RTL SRAM_LEF SRAM_LIB TILE_LEF TILE_LIB_SS TILE_LIB_TT TILE_LIB_FF TILE_GDS
 export TMPDIR ?= /tmp
 
-.PHONY: top-views top-synth top-floorplan top-pdn top-place top-ir top-ir-sources top-cts top-groute top-route top-final \
+.PHONY: top-views top-synth top-floorplan top-pdn top-place top-ir top-ir-sources top-cts top-groute top-route top-eco top-final \
   top-early sram-lib FORCE
 
 sram-lib: $(SRAM_LIB)
@@ -40,6 +40,7 @@ top-ir: $(TOP_BUILD)/reports/5_ir.txt
 top-cts: $(TOP_BUILD)/5_cts.odb
 top-groute: $(TOP_BUILD)/6_groute.odb
 top-route: $(TOP_BUILD)/7_route.odb
+top-eco: $(TOP_BUILD)/7_eco.odb
 top-final: $(TOP_BUILD)/final.gds
 
 # Checksums of a stage's inputs, of files read but not made here, and of the settings
@@ -67,7 +68,7 @@ $(TOP_BUILD)/floorplan.inputs: $(TOP_BUILD)/1_synth.v $(TILE_LEF) $(SRAM_LEF) fl
 $(TOP_BUILD)/pdn.inputs: $(TOP_BUILD)/2_floorplan.odb flow/top/pdn.tcl $(TOP_COMMON) FORCE
 	$(call top_inputs)
 $(TOP_BUILD)/place.inputs: $(TOP_BUILD)/3_pdn.odb $(SRAM_LIB) $(TILE_LIB_SS) sdc/cayenne_top.sdc flow/top/place.tcl \
-  flow/common/scan.tcl flow/common/scan_top.tcl flow/common/checks.tcl $(TOP_COMMON) FORCE
+  flow/common/scan.tcl flow/common/scan_top.tcl flow/common/checks.tcl flow/top/macro_loads.tcl $(TOP_COMMON) FORCE
 	$(call top_inputs)
 $(TOP_BUILD)/ir.inputs: $(TOP_BUILD)/4_place.odb $(SRAM_LIB) $(TILE_LIB_TT) sdc/cayenne_top.sdc flow/top/ir.tcl \
   flow/top/bumps.tcl $(TOP_COMMON) FORCE
@@ -79,8 +80,11 @@ $(TOP_BUILD)/groute.inputs: $(TOP_BUILD)/5_cts.odb sdc/cayenne_top.sdc flow/top/
 	$(call top_inputs)
 $(TOP_BUILD)/route.inputs: $(TOP_BUILD)/6_groute.odb sdc/cayenne_top.sdc flow/top/route.tcl $(TOP_COMMON) FORCE
 	$(call top_inputs)
+$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/7_route.odb $(SRAM_LIB) $(TILE_LIB_SS) $(TILE_LIB_TT) $(TILE_LIB_FF) \
+  sdc/cayenne_top.sdc flow/top/eco.tcl flow/common/eco.tcl flow/common/eco_rounds.tcl flow/common/extract.tcl $(TOP_COMMON) FORCE
+	$(call top_inputs)
 # The tile's GDS is read, never rebuilt from here.
-$(TOP_BUILD)/finish.inputs: $(TOP_BUILD)/7_route.odb $(TILE_LEF) flow/top/finish.tcl $(TOP_COMMON) FORCE
+$(TOP_BUILD)/finish.inputs: $(TOP_BUILD)/7_eco.odb $(TILE_LEF) flow/top/finish.tcl $(TOP_COMMON) FORCE
 	@test -f $(TILE_GDS) || { echo "no tile GDS at $(TILE_GDS): run make tile-final first"; exit 1; }
 	$(call top_inputs,,$(TILE_GDS))
 
@@ -131,9 +135,14 @@ $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/route.inputs
 	$(TOP_OPENROAD) flow/top/route.tcl > $(TOP_LOGS)/7_route.log 2>&1 || { tail -20 $(TOP_LOGS)/7_route.log; rm -f $@; exit 1; }
 	@grep 'Number of violations' $(TOP_LOGS)/7_route.log | tail -1
 
+# Repair on the routed database's extracted parasitics, then routing of the changed nets
+$(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/eco.inputs
+	$(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_LOGS)/7_eco.log 2>&1 || { tail -20 $(TOP_LOGS)/7_eco.log; rm -f $@; exit 1; }
+	@cat $(TOP_BUILD)/reports/7_eco_timing.txt | head -4
+
 # finish.tcl writes final.odb, final.def and final.gds in one session.
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/finish.inputs
-	TOP_FINISH_INPUT=7_route.odb $(TOP_OPENROAD) flow/top/finish.tcl > $(TOP_LOGS)/8_finish.log 2>&1 \
+	TOP_FINISH_INPUT=7_eco.odb $(TOP_OPENROAD) flow/top/finish.tcl > $(TOP_LOGS)/8_finish.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/8_finish.log; rm -f $@; exit 1; }
 	@grep '^stream:' $(TOP_LOGS)/8_finish.log
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb

@@ -18,9 +18,12 @@ foreach corner {SS TT FF} {
 set top_sdc_mode flow
 read_sdc sdc/cayenne_top.sdc
 source $kit_rc_script
-# The kit's clock estimate is 51 ohm/um, and the trunks run on M5 at 19.
-set_wire_rc -clock -layer M5
-set clock_layers M4-M5
+# The kit's clock estimate is 51 ohm/um; the tree runs on M6 and M7 at 12.
+# On M4 and M5 (19 to 20 ohm/um) the tree's level nets over the SRAM groups, about
+# 140 x 75 um with nine leaf buffers, read 436 ps of slew at SS after global route,
+# against the library's 320; on M6 and M7 none of the register tree's pins was over.
+set_wire_rc -clock -layer M6
+set clock_layers M6-M7
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach pattern $dont_use_cells { set_dont_use [get_lib_cells $pattern] }
 set block [ord::get_db_block]
@@ -56,6 +59,38 @@ repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable \
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+
+# Leaf buffers beside their registers
+# The builder left some leaf buffers at their branch point, far from the registers they
+# drive: tap_tck's leaf for seven TAP registers north of the upper tile row sat in the
+# middle channel, 75 um away across a tile, and its net read 452 ps of slew at SS after
+# global route. A leaf buffer more than 20 um from the centre of its registers moves
+# there; its own input net then carries the distance with a single load.
+set leaf_distance 20.0
+set moved_leaves 0
+foreach net [$block getNets] {
+  set driver ""
+  set xs {}
+  set ys {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ![$master isSequential]} { set leaf 0; break }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { set leaf 0; break }
+    lappend xs $x
+    lappend ys $y
+  }
+  if {!$leaf || $driver eq "" || ![llength $xs] || ![string match clkbuf_* [$driver getName]]} continue
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  lassign [$driver getLocation] driver_x driver_y
+  if {hypot($x - $driver_x, $y - $driver_y) / $dbu <= $leaf_distance} continue
+  $driver setLocation [expr {round($x)}] [expr {round($y)}]
+  incr moved_leaves
+}
+puts "cts: $moved_leaves leaf buffers moved to their registers"
 
 # Nets of the core clock tree, from the port down through its buffers
 proc tree_nets {root} {
@@ -124,6 +159,41 @@ proc best_tap {x y wanted radius taken} {
   return $best
 }
 
+# Clock buffers on the straight line from a net's driver to one of its loads, at most
+# max_length um apart; the load then hangs at the end of the chain. Returns their number.
+proc repeat_to {load max_length prefix} {
+  set net [$load getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver ne ""} {
+    lassign [$driver getLocation] x0 y0
+  } else {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] != 1} { error "cts: net [$net getName] has no single driver" }
+    set box [[lindex $bterms 0] getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+  }
+  lassign [[$load getInst] getLocation] x1 y1
+  set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($::dbu)}]
+  set count [expr {int(ceil($length / $max_length)) - 1}]
+  if {$count <= 0} { return 0 }
+  $load disconnect
+  set feed $net
+  for {set index 1} {$index <= $count} {incr index} {
+    set name "${prefix}_[incr ::repeater_index]"
+    set buffer [place_buffer $name [expr {$x0 + ($x1 - $x0) * $index / ($count + 1.0)}] \
+      [expr {$y0 + ($y1 - $y0) * $index / ($count + 1.0)}]]
+    [$buffer findITerm A] connect $feed
+    set feed [drive_net $buffer $name]
+  }
+  $load connect $feed
+  return $count
+}
+set repeater_index 0
+
 proc retap {buffer net} {
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect $net
@@ -179,32 +249,43 @@ foreach depth {2 1} {
 }
 lassign [lindex $level 0] tile_root_x tile_root
 
-# Tap of the tile tree, chosen again twice once the tree's own delay is seen
-# The tap may lie anywhere back to the clock entry on the west edge, about 320 um from the
-# tree's root: within 300 um no net came early enough, and the tiles' registers sat 45 ps
-# after the top's at FF.
-set tile_tap_radius 450.0
-set tile_target [expr {$register_mean - $tile_latency}]
-set taken {}
-set tap [best_tap $tile_root_x $channel_y [expr {$tile_target - 100.0}] $tile_tap_radius $taken]
-if {$tap eq ""} { error "cts: no tree net within $tile_tap_radius um of the tile tree's root" }
-[$tile_root findITerm A] connect [lindex $tap 0]
-for {set pass 0} {$pass < 2} {incr pass} {
-  estimate_parasitics -placement
-  set error [expr {[mean_arrival $tile_clocks] - $tile_target}]
-  if {abs($error) < 5.0} break
-  set tap [best_tap $tile_root_x $channel_y [expr {[fast_arrival [$tile_root getName]/A] - $error}] $tile_tap_radius $taken]
-  retap $tile_root [lindex $tap 0]
+# Tap of the tile tree
+# The tile tree hangs on the net that feeds the core clock tree's roots, so that clock
+# buffers put ahead of those roots below delay the top's registers and not the tiles.
+# The builder gives the core clock two roots on that feed, clkbuf_regs_0_core_clk for the
+# registers and clkbuf_0_core_clk for its other sinks; buffers ahead of the second alone
+# (40 of them) left the tiles 67.8 ps after their target at FF. Long wires of the tile
+# tree, its feed of about 300 um from the clock entry above all, then get buffers at most
+# 150 um apart on the straight line to each far load (the resizer puts the fastest
+# repeater distance on M6 at 178 um). repair_clock_nets did that for every clock net, and
+# one of its repeaters then drove eight leaf buffers of the register tree across a tile
+# row, whose pins read 462 ps of slew at SS after global route.
+set register_roots {}
+foreach name {clkbuf_0_core_clk clkbuf_regs_0_core_clk} {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} { lappend register_roots $inst }
 }
+if {![llength $register_roots]} { error "cts: no root buffer of the core clock's tree" }
+set root_feeds [lsort -unique [lmap root $register_roots { [[$root findITerm A] getNet] getName }]]
+if {[llength $root_feeds] != 1} { error "cts: the core clock's roots sit on different nets: $root_feeds" }
+set taken {}
+[$tile_root findITerm A] connect [[[lindex $register_roots 0] findITerm A] getNet]
+set tile_repeaters 0
+set tile_loads [list [$tile_root findITerm A]]
+foreach inst [$block getInsts] {
+  if {[string match tile_clock_buffer_2_* [$inst getName]]} { lappend tile_loads [$inst findITerm A] }
+}
+foreach load $tile_loads { incr tile_repeaters [repeat_to $load 150.0 tile_clock_repeater] }
+puts "cts: $tile_repeaters repeaters on the tile tree"
+estimate_parasitics -placement
 lappend taken [[[$tile_root findITerm A] getNet] getName]
 
 # Register tree held back for the tiles
-# Even from the trunk at the clock entry the tiles' tree is about 115 ps slower at FF than the
-# register tree, so clock buffers go in front of the register tree's root, one at a time,
-# until the tiles' registers meet the top's.
-set register_root [$block findInst clkbuf_0_core_clk]
-if {$register_root eq "NULL"} { error "cts: no root buffer clkbuf_0_core_clk of the register tree" }
+# Even from the trunk at the clock entry the tiles' tree is slower at FF than the
+# register tree, so clock buffers go in front of the tree's roots until the tiles'
+# registers meet the top's: one, then as many at once as its delay says are missing.
 set delay_buffers 0
+set step 1
 while {1} {
   estimate_parasitics -placement
   set register_times [lmap corners [dict values [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]] {
@@ -213,15 +294,28 @@ while {1} {
   set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
   set tile_target [expr {$register_mean - $tile_latency}]
   set error [expr {[mean_arrival $tile_clocks] - $tile_target}]
-  if {$error < 10.0 || $delay_buffers == 12} break
-  set input [$register_root findITerm A]
-  set feed [$input getNet]
-  lassign [$register_root getLocation] x y
-  set buffer [place_buffer "register_tree_delay_$delay_buffers" $x $y]
-  [$buffer findITerm A] connect $feed
-  $input disconnect
-  $input connect [drive_net $buffer "register_tree_delay_$delay_buffers"]
-  incr delay_buffers
+  if {$error < 10.0 || $delay_buffers >= 40} break
+  # After the first buffer, as many at once as the delay of one buffer says are missing
+  if {$delay_buffers > 0} {
+    set per_buffer [expr {($last_error - $error) / $step}]
+    set step [expr {$per_buffer > 1.0 ? max(1, int(($error - 5.0) / $per_buffer)) : 1}]
+    set step [expr {min($step, 40 - $delay_buffers)}]
+  }
+  set last_error $error
+  for {set index 0} {$index < $step} {incr index} {
+    set feed [[[lindex $register_roots 0] findITerm A] getNet]
+    lassign [[lindex $register_roots 0] getLocation] x y
+    set buffer [place_buffer "register_tree_delay_$delay_buffers" $x $y]
+    [$buffer findITerm A] connect $feed
+    set delayed [drive_net $buffer "register_tree_delay_$delay_buffers"]
+    foreach root $register_roots {
+      set input [$root findITerm A]
+      if {[$input getNet] ne $feed} { error "cts: root [$root getName] left its feed" }
+      $input disconnect
+      $input connect $delayed
+    }
+    incr delay_buffers
+  }
 }
 puts "cts: $delay_buffers buffers ahead of the register tree, tiles [format %+.1f $error] ps from their target at FF"
 estimate_parasitics -placement
@@ -318,14 +412,11 @@ estimate_parasitics -placement
 write_db $out/5_1_tree.odb
 
 # Repair
-# Delay cells give hold delay in one cell instead of three buffers, so the two largest
-# are freed for this step only.
-set hold_margin 4
-set hold_cells {HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+# Setup only. Hold is repaired once, on global-route parasitics: on this tree, placement
+# estimates read 5,384 hold misses at FF (worst -179.6 ps, nearly all at the tiles' inputs)
+# where global route read 66 (worst -69.1 ps), and repairing them here put thousands of
+# delay cells on paths that did not need them.
 repair_timing -setup -setup_margin $setup_margin
-foreach pattern $hold_cells { unset_dont_use [get_lib_cells $pattern] }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
-foreach pattern $hold_cells { set_dont_use [get_lib_cells $pattern] }
 
 # Detailed placement
 detailed_placement

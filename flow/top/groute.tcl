@@ -31,8 +31,8 @@ source $kit_rc_script
 foreach pattern $dont_use_cells { set_dont_use [get_lib_cells $pattern] }
 
 # Layers
-# Signals up to M7, under the M8 and M9 power mesh. The clock keeps the tree's M4 and M5.
-set_routing_layers -signal $signal_layers -clock M4-M5
+# Signals up to M7, under the M8 and M9 power mesh. The clock keeps the tree's M6 and M7.
+set_routing_layers -signal $signal_layers -clock M6-M7
 
 # Global route
 # It stops on any overflow left after its congestion iterations. Layers are assigned by
@@ -48,13 +48,15 @@ report_corners $reports/6_groute_before_repair.txt
 # The detailed step routes the repaired placement afresh, and extracted wires read worse
 # than this estimate on long nets, so repair keeps a margin.
 set route_setup_margin 20
-set route_hold_margin 6
+set route_hold_margin 10
 set hold_cells {HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin $route_setup_margin
-# Hold is repaired on placement estimates: on global-route parasitics every delay cell
-# reroutes its nets at once, and 4,803 endpoints had not finished after 40 minutes.
-estimate_parasitics -placement
+# Hold on the same parasitics. Every delay cell reroutes its nets at once, which is slow
+# for thousands of endpoints (4,803 had not finished after 40 minutes when the tree ran on
+# M4 and M5 and the tree stage had repaired hold on placement estimates), but with the
+# tree on M6 and M7 global route reads about 70 misses. Delay cells give hold delay in one
+# cell instead of three buffers, so the two largest are freed for this step only.
 foreach pattern $hold_cells { unset_dont_use [get_lib_cells $pattern] }
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 40
 foreach pattern $hold_cells { set_dont_use [get_lib_cells $pattern] }

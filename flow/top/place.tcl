@@ -3,6 +3,7 @@ source flow/common/platform.tcl
 source flow/common/scan_top.tcl
 source flow/common/checks.tcl
 source flow/top/settings.tcl
+source flow/top/macro_loads.tcl
 set out $::env(TOP_BUILD)
 set reports $out/reports
 file mkdir $reports
@@ -42,6 +43,9 @@ repair_tie_fanout [lindex $tie_high 0]/[lindex $tie_high 1]
 repair_tie_fanout [lindex $tie_low 0]/[lindex $tie_low 1]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+# Eight SRAM data pins (40 fF) a buffer
+lassign [split_macro_loads $block fakeregfile_* 8 BUFx4f_ASAP7_75t_R $sram_pin_room] split_nets split_buffers
+puts "place: $split_buffers buffers on $split_nets nets with more than 8 SRAM input pins"
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 write_db $out/4_2_repaired.odb

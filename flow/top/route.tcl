@@ -19,7 +19,7 @@ set ::clock_tree_built 1
 set top_sdc_mode flow
 read_sdc sdc/cayenne_top.sdc
 source $kit_rc_script
-set_routing_layers -signal $signal_layers -clock M4-M5
+set_routing_layers -signal $signal_layers -clock M6-M7
 
 # Global route, which must be free of overflow
 global_route -congestion_iterations 50 -congestion_report_file $reports/7_congestion.rpt -resistance_aware -verbose
