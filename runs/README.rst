@@ -87,6 +87,50 @@ beside this file give cause and fix for the runs that decided something.
      - 0
      - 58.2%
      - 2026-12-25-tile-outline.rst
+   * - 7
+     - uncommitted, before b43c384
+     - run 6's routed database, ECO setup margin 30 ps
+     - ECO
+     - -4.3
+     - -4.3
+     - +4.1
+     - 0
+     - 0
+     - not read
+     - 2026-12-25-tile-eco.rst
+   * - 8
+     - uncommitted, before b43c384
+     - same, setup margin 50 ps, hold 8 ps
+     - ECO
+     - +3.4
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - not read
+     - 2026-12-25-tile-eco.rst
+   * - 9
+     - uncommitted, before b43c384
+     - same, a second round
+     - ECO
+     - +12.8
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - not read
+     - 2026-12-25-tile-eco.rst
+   * - 10
+     - b43c384
+     - same, slew buffers
+     - sign-off, SIGNOFF PASS
+     - +7.1
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 58.2%
+     - 2026-12-25-tile-eco.rst
 
 Placement runs of both levels, from the committed flow at 4 threads. Setup is the worst slack
 at SS with ideal clocks, 5% OCV and 27 ps of uncertainty. The top's figures rest on the tile's
