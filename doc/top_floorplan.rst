@@ -295,18 +295,42 @@ constrained and sdc checks in all four modes, which makes the verdict SIGNOFF PA
 Clock tree and routing
 ----------------------
 
-The tree (``make top-cts``, ``flow/top/cts.tcl``) is built with BUFx12 on M4 and M5 estimates.
-Before the builder runs, the tiles' and the SRAMs' clock pins are taken off the net, so it builds
-the register tree alone. Its own macro tree had spread the eight tile pins over 96 ps.
+Placement (``flow/top/place.tcl``) gives every net that drives more than eight SRAM input pins
+one buffer for each eight pins, placed in the pin room west of the SRAM
+(``flow/top/macro_loads.tcl``). Synthesis shares one AND gate between the 48 constant data bits
+of each collar's fifth SRAM (pattern and select), and ``repair_design`` had strung six buffers
+along the pin edge for its 240 fF of pins: that path took 868 ps at SS and missed setup by
+172.7 ps after global route. Clock nets are left to the tree stage.
 
-The tiles then get a tree of their own. Their clock pins face each other across the middle
-channel, so pairs, halves and the whole row are joined at the midpoints along the channel, three
-levels of equal wire. The root of that tree taps the register tree where the tile pins come out
-ahead of the top's registers by the tile's own latency, which is the mean of the minimum and
-maximum clock-tree paths in its view. The tap is chosen again twice once the tree's own delay
-is seen. Each SRAM group gets a branch too: a buffer on a tree net within 200 um, then one
-buffer for each SRAM's two clock pins. Its target is 30 ps at FF ahead of its collar's registers,
-so that the SRAM samples its inputs early enough for its 50 ps hold.
+The tree (``make top-cts``, ``flow/top/cts.tcl``) is built with BUFx12 on M6 and M7 (12 ohm/um
+against 19 to 20 on M4 and M5). On M4 and M5 the register tree's level nets over the SRAM groups,
+about 140 x 75 um with nine leaf buffers, read 436 ps of slew at SS after global route, against
+the library's 320 ps. Before the builder runs, the tiles' and the SRAMs' clock pins are taken off
+the net, so it builds the register tree alone; its own macro tree had spread the eight tile pins
+over 96 ps. A leaf buffer more than 20 um from the centre of its registers then moves there: one
+of ``tap_tck``'s leaves sat in the middle channel, 75 um across a tile from its seven registers,
+and its net read 452 ps of slew at SS after global route.
+
+The tiles get a tree of their own. Their clock pins face each other across the middle channel,
+so pairs, halves and the whole row are joined at the midpoints along the channel, three levels
+of equal wire. The tree hangs on the net that feeds the core clock's two roots
+(``clkbuf_regs_0_core_clk`` for the registers, ``clkbuf_0_core_clk`` for the builder's other
+sinks), and clock buffers go in front of both roots until the tile pins lead the top's registers
+by the tile's own latency, the mean of the minimum and maximum clock-tree paths in its view
+(151.6 ps at FF). A first version tapped the tree net whose arrival fitted best and delayed
+``clkbuf_0_core_clk`` alone; that net lay below the roots, and 40 buffers left the tiles 67.8 ps
+after their target. Wires of the tile tree longer than 150 um get repeaters on the straight line
+to their load (none were needed in the committed run); ``repair_clock_nets``, which did that for
+every clock net, gave one repeater eight leaf buffers across a tile row. Each SRAM group gets a
+branch too: a buffer on a tree net within 200 um, then one buffer for each SRAM's two clock
+pins, aimed 30 ps at FF ahead of its collar's registers so that the SRAM samples its inputs early
+enough for its 50 ps hold.
+
+The tree stage repairs setup only. Hold is repaired once, in the global-route stage, on its
+parasitics: on one tree placement estimates read 5,384 hold misses at FF (worst -179.6 ps,
+nearly all at the tiles' inputs) where global route read 66 (worst -69.1 ps). Repaired on
+placement estimates, the earlier run put 6,324 delay cells in and still read -45.3 ps at global
+route.
 
 Global routing runs with resistance-aware layer assignment in the detailed step. The first global
 route left runs of 300 um and more on M2 and M3, and the reset tree and the scan hops between
@@ -321,8 +345,12 @@ for them (DRT-0073 on ``u_stop4/cfg_pool[0]``). The route stage therefore adds a
 pattern at the pins' own phase after the global route, and pin access then passes. It runs at 8
 threads, since at 4 the first iteration alone took half an hour.
 
-The run at ``c4b3ff2`` gave these clock figures after the tree and repair (registers are the
-top's own 512).
+An ECO stage (``make top-eco``, ``flow/top/eco.tcl``, with the procedures it shares with the
+tile's in ``flow/common/eco.tcl``) repairs on extracted parasitics of the routed top and routes
+only the nets it changed, every net afresh only if that leaves a violation.
+
+The run at ``5d44d0a`` gave these figures (registers are the top's own 512; setup in the flow's
+own mode, where ``scan_en`` is free, so that the scan hops are timed at the functional period).
 
 .. list-table::
    :header-rows: 1
@@ -330,28 +358,33 @@ top's own 512).
    * - Item
      - SS
      - FF
-   * - Register mean, spread
-     - 615.7 ps, -58.2 to +102.8 ps
-     - 397.1 ps, -54.4 to +102.3 ps
+   * - Register mean, spread after the tree
+     - 678.5 ps, -46.1 to +87.2 ps
+     - 411.1 ps, -35.2 to +63.8 ps
    * - Tile clock pins from the register mean
-     - -186.3 to -185.8 ps
-     - -106.0 to -105.4 ps
+     - -295.3 to -294.8 ps
+     - -180.2 to -179.7 ps
    * - SRAM clock pins from the register mean
-     - -132.3 to +43.7 ps
-     - -88.7 to +32.7 ps
+     - -116.4 to +37.8 ps
+     - -68.1 to +28.2 ps
+   * - Global route before repair: setup, hold
+     - -228.4 ps, -175.0 ps
+     - -55.2 ps, -214.4 ps
+   * - Global route after repair: setup, hold
+     - -107.0 ps, +35.1 ps
+     - +44.2 ps, +10.0 ps
+   * - Resistance-aware global route of the detailed step
+     - -52.5 ps, +35.9 ps
+     - +144.5 ps, +7.3 ps
 
-The tile pins agree to 1 ps. Their tap came out 115 ps later than its target at FF, because no
-tree net within 300 um of the tiles' root arrives early enough, so the tiles' registers sit
-about 45 ps after the top's (the view gives 150.6 ps of latency at FF). Hold repair then has to
-delay the agent inputs into the tiles (worst -80 ps at global route, 4,803 endpoints). Three SRAM
-groups are 50 to 65 ps later than their target for the same reason. Letting the tiles' tap lie
-anywhere back to the clock entry (450 um) chose the same net in the run at ``542e735``. That net
-is already on the entry's trunk (driven by ``wire16412``, 80 um from the west edge), so no
-earlier tap exists: the tiles' own tree, with its 250 um feed to the middle of the channel and
-its three levels of long wire, is slower than the register tree by about 115 ps at FF. The tree
-stage therefore puts clock buffers ahead of the register tree's root (``clkbuf_0_core_clk``) until
-the tiles' registers meet the top's. In a run of that stage at ``c01d586`` five buffers brought
-the tiles to -1.3 ps from their target at FF. The routing run above predates it.
+The setup misses at global route are scan hops from a chain-end lockup latch, which launches
+on the falling edge, to the next chain's first flop across the die (-107.0 ps); they are timed
+only in the flow's own mode, since sign-off's modes hold ``scan_en`` at 1 with a 10 ns period or
+at 0. The others are the MBIST controller's address and read enable to stop 4's collar, where
+hold repair put delay cells on the shared part of nets whose near ends needed hold (-81 ps with
+two HB4 cells). Six leaf buffers of the register tree read up to 503 ps of slew at SS after
+global route: their net, after one of the builder's own wire repeaters, crosses the lower tile
+row. The tile pins sit 28 ps ahead of their target at FF once the tree is legalized.
 
 What was not run
 ----------------

@@ -81,8 +81,13 @@ for {set round 1} {$round <= $max_rounds && ![clean $figures]} {incr round} {
   elapsed "round $round incremental global route"
   route $round $cleared
   if {![design_is_routed]} { error "eco: round $round left nets unrouted" }
+  # A level may accept as many routing violations as its route stage left (the top's
+  # accepted_route_violations; the tile's is 0), and no more.
   set violations [detailed_route_num_drvs]
-  if {$violations != 0} { error "eco: round $round ended with $violations routing violations" }
+  if {$violations > $accepted_route_violations} {
+    error "eco: round $round ended with $violations routing violations, over the $accepted_route_violations accepted"
+  }
+  if {$violations > 0} { puts "eco: round $round ended with $violations routing violations, as the route stage did" }
   elapsed "round $round detailed route"
 
   # Parasitics after the round

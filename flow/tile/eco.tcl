@@ -79,4 +79,5 @@ set hold_cells {HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set hold_buffer HB4xp67_ASAP7_75t_R
 set slew_buffer BUFx4f_ASAP7_75t_R
 set max_rounds 2
+set accepted_route_violations 0
 source flow/common/eco_rounds.tcl

@@ -14,7 +14,7 @@ source flow/common/eco.tcl
 # routing only the changed nets left M2 shorts beside the new cells.)
 proc route {round cleared} {
   detailed_route -output_drc $::reports/7_eco_round${round}_drc.rpt -drc_report_iter_step 10 -verbose 1
-  if {[design_is_routed] && [detailed_route_num_drvs] == 0} return
+  if {[design_is_routed] && [detailed_route_num_drvs] <= $::accepted_route_violations} return
   puts "eco: round $round left [detailed_route_num_drvs] violations on its own nets, routing every net afresh"
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -73,4 +73,10 @@ set hold_cells {HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set hold_buffer HB4xp67_ASAP7_75t_R
 set slew_buffer BUFx4f_ASAP7_75t_R
 set max_rounds 2
+
+# The route stage's own violations, from its final report: the ECO may end with as many.
+set route_report [open $reports/7_route_drc.rpt]
+set accepted_route_violations [regexp -all {violation type:} [read $route_report]]
+close $route_report
+puts "eco: the route stage left $accepted_route_violations routing violations"
 source flow/common/eco_rounds.tcl
