@@ -187,7 +187,7 @@ proc repeat_to {load max_length prefix} {
     set buffer [place_buffer $name [expr {$x0 + ($x1 - $x0) * $index / ($count + 1.0)}] \
       [expr {$y0 + ($y1 - $y0) * $index / ($count + 1.0)}]]
     [$buffer findITerm A] connect $feed
-    set feed [drive_net $buffer $name]
+    set feed [drive_net $buffer ${name}_net]
   }
   $load connect $feed
   return $count
@@ -307,7 +307,7 @@ while {1} {
     lassign [[lindex $register_roots 0] getLocation] x y
     set buffer [place_buffer "register_tree_delay_$delay_buffers" $x $y]
     [$buffer findITerm A] connect $feed
-    set delayed [drive_net $buffer "register_tree_delay_$delay_buffers"]
+    set delayed [drive_net $buffer "register_tree_delay_${delay_buffers}_net"]
     foreach root $register_roots {
       set input [$root findITerm A]
       if {[$input getNet] ne $feed} { error "cts: root [$root getName] left its feed" }

@@ -10,6 +10,19 @@ read_db $out/$::env(TOP_FINISH_INPUT)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# A net named like a cell cannot stand in the Verilog netlist (Yosys stops on it), so such a
+# net gets _net appended. The tree stage of 5d44d0a named the nets of its register-tree delay
+# buffers after the buffers.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] eq "NULL"} continue
+  set name "[$net getName]_net"
+  if {[$block findNet $name] ne "NULL"} { error "finish: cannot rename net [$net getName], $name exists" }
+  $net rename $name
+  incr renamed
+}
+puts "finish: $renamed nets renamed apart from their cells"
+
 # Fill
 # Each gap takes fill of its neighbours' threshold voltage, so the RVT twins of the
 # platform's list are added.
@@ -50,7 +63,8 @@ write_def $out/final.def
 # KLayout reads the DEF with the platform's layer map and the LEFs by absolute path. Cells
 # stay instances of the kit's GDS and the tile of its own final GDS. The SRAM model has no
 # layout, so it is the only cell left empty, as a black box.
-set lefs [list $tech_lef {*}[lmap tag {L R} { dict get $cell_lefs $tag }] $::env(SRAM_LEF) $::env(TILE_LEF)]
+# KLayout reads LEF paths from the DEF's folder, so every path is made absolute.
+set lefs [lmap lef [list $tech_lef {*}[lmap tag {L R} { dict get $cell_lefs $tag }] $::env(SRAM_LEF) $::env(TILE_LEF)] { file normalize $lef }]
 set kit_gds [lmap tag {L R} { dict get $cell_gds $tag }]
 set stream [open $out/stream.py w]
 puts $stream {import pya
@@ -95,7 +109,7 @@ final.write(out_file)
 print("stream: %d cells" % final.cells())}
 close $stream
 set stream_log [exec klayout -b -rd tech_file=$kit_dir/KLayout/asap7.lyt -rd lef_files=[join $lefs] \
-  -rd kit_gds=[join $kit_gds] -rd block=cayenne_tile -rd block_gds=$::env(TILE_GDS) -rd black_boxes=fakeregfile_64x64 -rd in_def=$out/final.def -rd design=$top \
+  -rd kit_gds=[join $kit_gds] -rd block=cayenne_tile -rd block_gds=[file normalize $::env(TILE_GDS)] -rd black_boxes=fakeregfile_64x64 -rd in_def=$out/final.def -rd design=$top \
   -rd out_file=$out/final.gds -r $out/stream.py 2>@1]
 puts $stream_log
 if {[regexp -line {^Warning: (Cannot|Unable|.*not found).*$} $stream_log problem]} { error "stream: $problem" }
