@@ -104,6 +104,14 @@ if {$mode in {flow func capture mbist}} {
   # logic in the macro reads it (integration notes, Test). Outside shift it changes after
   # the falling edge at each tile's chain-end lockup latch, late in every fast cycle.
   set_false_path -to [get_ports {scan_out*}]
+  # False path: a scan input reaches only scan-data pins (SI), which scan_en at 0 deselects,
+  # so outside shift it moves no register. The tiles' timing views keep their scan_in arcs
+  # whatever scan_en holds, which timed these inputs at the functional period into the
+  # tiles' chains (-79.2 ps at SS in func on the first routed top). Proof for func and mbist
+  # (test_mode 0): sign-off's equiv check matches every register's next state of the final
+  # netlist with scan_en and test_mode at 0 to the RTL's, which has no scan_in. In capture
+  # test_mode is 1 and the same scan_en selects SI; that mode rests on this argument only.
+  set_false_path -from [get_ports {scan_in*}]
 }
 
 # Test controls, in the flow's mode
@@ -143,6 +151,24 @@ set crossings [list \
   tap_tck core_clk $core_period \
   apb_clk tap_tck $apb_period \
   tap_tck apb_clk $apb_period]
+# In shift, every core and APB flop is a scan flop that takes SI, so a crossing between
+# core_clk and apb_clk into a D pin carries no shift data; the scan hops between the two
+# clocks run from lockup latches to SI pins and stay timed. The scan cells' Liberty times D
+# whatever scan_en holds, which read -550 ps of hold at SS into the APB crossing's
+# registers on the first routed top.
+if {$mode eq "shift"} {
+  foreach {launch capture} {apb_clk core_clk core_clk apb_clk} {
+    set scan_data {}
+    foreach cell [all_registers -clock [get_clocks $capture] -edge_triggered] {
+      if {![string match SDF* [get_property $cell ref_name]]} continue
+      foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] eq "D"} { lappend scan_data $pin }
+      }
+    }
+    if {![llength $scan_data]} { error "cayenne_top.sdc: no scan cell clocked by $capture" }
+    set_false_path -from [get_clocks $launch] -to $scan_data
+  }
+}
 foreach {launch capture bound} $crossings {
   # In shift every scanned domain is clocked in phase by the tester, so core_clk and
   # apb_clk are timed as one clock there and only the TAP stays asynchronous.

@@ -110,6 +110,33 @@ proc scan_first_stage {inst} {
   return [regexp {u_[A-Za-z0-9_]*sync[\\./]+first_stage} [$inst getName]]
 }
 
+# A synchronizer's first stage must feed its second stage and nothing else that scan_en
+# leaves live, so it may not end a chain or stand before a lockup latch (whose D input is
+# always live). Each such first stage changes places with the nearest cell before it of the
+# same clock and branch that is not a first stage. A run is a list of stitching entries
+# {inst leg strip across clock branch rank}.
+proc scan_guard_first_stages {run} {
+  set count [llength $run]
+  for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
+    set cell [lindex $run $index]
+    if {![scan_first_stage [lindex $cell 0]]} continue
+    set next [lindex $run [expr {$index + 1}]]
+    if {[llength $next] && [lindex $next 4] eq [lindex $cell 4] && [lindex $next 5] eq [lindex $cell 5]} continue
+    set partner -1
+    for {set earlier [expr {$index - 1}]} {$earlier >= 0} {incr earlier -1} {
+      set other [lindex $run $earlier]
+      if {[lindex $other 4] ne [lindex $cell 4] || [lindex $other 5] ne [lindex $cell 5]} break
+      if {![scan_first_stage [lindex $other 0]]} { set partner $earlier; break }
+    }
+    if {$partner < 0} {
+      error "scan: first stage [[lindex $cell 0] getName] has no cell of its clock and branch to follow it"
+    }
+    set run [lreplace $run $partner $partner $cell]
+    set run [lreplace $run $index $index $other]
+  }
+  return $run
+}
+
 # Stitch the top's scan cells into chains along the route above, cut into runs of equal
 # length. A lockup latch goes between consecutive cells on different clocks or branches,
 # clocked like the cell before it and placed beside it, so the next cell sees the data
@@ -142,16 +169,12 @@ proc scan_top_stitch {block chain_count first_port latch_master band report_file
   set cells [lsort -integer -index 6 $cells]
   set cells [lsort -integer -index 1 $cells]
 
-  # Chains of equal length, none ending on a first stage
+  # Chains of equal length, no first stage at a chain's end or before a lockup latch
   set total [llength $cells]
   set chains {}
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set run [lrange $cells [expr {$chain * $total / $chain_count}] [expr {($chain + 1) * $total / $chain_count - 1}]]
-    set last [expr {[llength $run] - 1}]
-    while {$last >= 0 && [scan_first_stage [lindex $run $last 0]]} { incr last -1 }
-    if {$last < 0} { error "scan: chain $chain holds only synchronizer first stages" }
-    set run [concat [lreplace $run $last $last] [list [lindex $run $last]]]
-    lappend chains $run
+    lappend chains [scan_guard_first_stages $run]
   }
 
   set latch [find_master $latch_master]
