@@ -104,14 +104,15 @@ if {$mode in {flow func capture mbist}} {
   # logic in the macro reads it (integration notes, Test). Outside shift it changes after
   # the falling edge at each tile's chain-end lockup latch, late in every fast cycle.
   set_false_path -to [get_ports {scan_out*}]
-  # False path: a scan input reaches only scan-data pins (SI), which scan_en at 0 deselects,
+  # False path for setup: a scan input reaches only scan-data pins (SI), which scan_en at 0 deselects,
   # so outside shift it moves no register. The tiles' timing views keep their scan_in arcs
   # whatever scan_en holds, which timed these inputs at the functional period into the
   # tiles' chains (-79.2 ps at SS in func on the first routed top). Proof for func and mbist
   # (test_mode 0): sign-off's equiv check matches every register's next state of the final
   # netlist with scan_en and test_mode at 0 to the RTL's, which has no scan_in. In capture
   # test_mode is 1 and the same scan_en selects SI; that mode rests on this argument only.
-  set_false_path -from [get_ports {scan_in*}]
+  # Setup only: a clocked port keeps its hold check.
+  set_false_path -setup -from [get_ports {scan_in*}]
 }
 
 # Test controls, in the flow's mode
@@ -152,7 +153,8 @@ set crossings [list \
   apb_clk tap_tck $apb_period \
   tap_tck apb_clk $apb_period]
 # In shift, every core and APB flop is a scan flop that takes SI, so a crossing between
-# core_clk and apb_clk into a D pin carries no shift data; the scan hops between the two
+# core_clk and apb_clk into a D pin carries no shift data, and its hold check is dropped (setup
+# stays, at the shift period); the scan hops between the two
 # clocks run from lockup latches to SI pins and stay timed. The scan cells' Liberty times D
 # whatever scan_en holds, which read -550 ps of hold at SS into the APB crossing's
 # registers on the first routed top.
@@ -166,7 +168,7 @@ if {$mode eq "shift"} {
       }
     }
     if {![llength $scan_data]} { error "cayenne_top.sdc: no scan cell clocked by $capture" }
-    set_false_path -from [get_clocks $launch] -to $scan_data
+    set_false_path -hold -from [get_clocks $launch] -to $scan_data
   }
 }
 foreach {launch capture bound} $crossings {

@@ -22,7 +22,7 @@ for {set round 1} {$round <= $max_rounds && ![clean $figures]} {incr round} {
   elapsed "round $round repair_design"
 
   # Setup, then hold
-  repair_timing -setup -setup_margin $setup_margin
+  if {$repair_setup} { repair_timing -setup -setup_margin $setup_margin }
   elapsed "round $round setup repair"
   foreach pattern $hold_cells { unset_dont_use [get_lib_cells $pattern] }
   repair_timing -hold -hold_margin $hold_margin

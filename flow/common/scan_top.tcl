@@ -113,8 +113,12 @@ proc scan_first_stage {inst} {
 # A synchronizer's first stage must feed its second stage and nothing else that scan_en
 # leaves live, so it may not end a chain or stand before a lockup latch (whose D input is
 # always live). Each such first stage changes places with the nearest cell before it of the
-# same clock and branch that is not a first stage. A run is a list of stitching entries
-# {inst leg strip across clock branch rank}.
+# same clock and branch that is not a first stage. Where its clock and branch have no such
+# cell (the APB side's two first stages sat alone in the stop0 branch), and its clock is
+# not the core clock, whose tree has the branches, it moves in front of the nearest cell of
+# its clock in the chain that is not a first stage and takes that cell's branch: apb_clk
+# has a small tree of its own, and the branch only marks where a cell lies. A run is a
+# list of stitching entries {inst leg strip across clock branch rank}.
 proc scan_guard_first_stages {run} {
   set count [llength $run]
   for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
@@ -128,11 +132,28 @@ proc scan_guard_first_stages {run} {
       if {[lindex $other 4] ne [lindex $cell 4] || [lindex $other 5] ne [lindex $cell 5]} break
       if {![scan_first_stage [lindex $other 0]]} { set partner $earlier; break }
     }
-    if {$partner < 0} {
+    if {$partner >= 0} {
+      set run [lreplace $run $partner $partner $cell]
+      set run [lreplace $run $index $index $other]
+      continue
+    }
+    if {[lindex $cell 4] eq "core_clk"} {
       error "scan: first stage [[lindex $cell 0] getName] has no cell of its clock and branch to follow it"
     }
-    set run [lreplace $run $partner $partner $cell]
-    set run [lreplace $run $index $index $other]
+    set best -1
+    for {set other_index 0} {$other_index < $count} {incr other_index} {
+      set other [lindex $run $other_index]
+      if {$other_index == $index || [lindex $other 4] ne [lindex $cell 4] || [scan_first_stage [lindex $other 0]]} continue
+      if {$best < 0 || abs($other_index - $index) < abs($best - $index)} { set best $other_index }
+    }
+    if {$best < 0} { error "scan: first stage [[lindex $cell 0] getName] has no cell of its clock in its chain" }
+    set moved [lreplace $cell 5 5 [lindex $run $best 5]]
+    set run [lreplace $run $index $index]
+    if {$best > $index} { incr best -1 }
+    set run [linsert $run $best $moved]
+    puts "scan: [[lindex $cell 0] getName] moved in front of [[lindex $run [expr {$best + 1}] 0] getName]"
+    # The cells from here on have shifted; start again from the end.
+    set index $count
   }
   return $run
 }

@@ -80,4 +80,5 @@ set hold_buffer HB4xp67_ASAP7_75t_R
 set slew_buffer BUFx4f_ASAP7_75t_R
 set max_rounds 2
 set accepted_route_violations 0
+set repair_setup 1
 source flow/common/eco_rounds.tcl

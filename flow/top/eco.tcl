@@ -73,6 +73,9 @@ set hold_cells {HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set hold_buffer HB4xp67_ASAP7_75t_R
 set slew_buffer BUFx4f_ASAP7_75t_R
 set max_rounds 2
+# No setup repair: on the routed top (5d44d0a) it stopped with GRT-0703 (no routed segment
+# at a pin) in its incremental global route, while slew and hold repair ran through.
+set repair_setup 0
 
 # The route stage's own violations, from its final report: the ECO may end with as many.
 set route_report [open $reports/7_route_drc.rpt]
