@@ -798,6 +798,10 @@ module cayenne_tb;
   // Start of every run
 
   task automatic start_up();
+    // The RTL's assertions hold from the first reset on. In a gate-level run of the top the
+    // reset pipeline's flops start at random or all ones, so the tiles' models can see rst_n
+    // high with arbitrary state before the pipeline clears; the assertions wait for it.
+    $assertoff;
     core_rst_n = 1'b0;
     apb_rst_n = 1'b0;
     tap_trst_n = 1'b0;
@@ -852,6 +856,7 @@ module cayenne_tb;
     most_refusals = 0;
 
     #(RESET_NS + 10.0);
+    $asserton;
     core_rst_n = 1'b1;
     apb_rst_n = 1'b1;
     tap_trst_n = 1'b1;
