@@ -111,8 +111,9 @@ if {$mode in {flow func capture mbist}} {
   # (test_mode 0): sign-off's equiv check matches every register's next state of the final
   # netlist with scan_en and test_mode at 0 to the RTL's, which has no scan_in. In capture
   # test_mode is 1 and the same scan_en selects SI; that mode rests on this argument only.
-  # Setup only: a clocked port keeps its hold check.
-  set_false_path -setup -from [get_ports {scan_in*}]
+  # Setup only, since a clocked port keeps its hold check, and only into core_clk: the
+  # scan inputs into apb_clk cells cross clocks and keep the crossing's bound.
+  set_false_path -setup -from [get_ports {scan_in*}] -to [get_clocks core_clk]
 }
 
 # Test controls, in the flow's mode
@@ -133,12 +134,15 @@ set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock apb_clk 0 [get_ports apb_rst_n]
 set_input_delay -clock tap_tck 0 [get_ports tap_trst_n]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
+# No hold check on the asynchronous core reset.
 set_false_path -hold -from [get_ports core_rst_n]
 # Same reason, released into apb_clk.
 set_max_delay -ignore_clock_latency $apb_period -from [get_ports apb_rst_n]
+# No hold check on the asynchronous APB reset.
 set_false_path -hold -from [get_ports apb_rst_n]
 # Same reason, tap_trst_n into tap_tck.
 set_max_delay -ignore_clock_latency $tck_period -from [get_ports tap_trst_n]
+# No hold check on the asynchronous TAP reset.
 set_false_path -hold -from [get_ports tap_trst_n]
 
 # Clock crossings
@@ -168,6 +172,7 @@ if {$mode eq "shift"} {
       }
     }
     if {![llength $scan_data]} { error "cayenne_top.sdc: no scan cell clocked by $capture" }
+    # Shift: no hold check from the other scanned clock into a scan cell's D pin (see above).
     set_false_path -hold -from [get_clocks $launch] -to $scan_data
   }
 }
