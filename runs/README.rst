@@ -190,3 +190,17 @@ placement is described in ``doc/top_floorplan.rst`` and the tile's budgets in
      - -34,746
      - 55%
      - 2026-12-25-top-route.rst
+   * - top
+     - 5d44d0a
+     - global route after repair (flow mode), top run 1
+     - -107.0
+     - -2,143.5
+     - 54%
+     - 2026-12-25-top-signoff.rst
+   * - top
+     - 5d44d0a, finish 9c501ce
+     - sign-off, top run 1: SIGNOFF FAIL, 19 passed (func setup at SS)
+     - -79.2
+     - -532.6
+     - 53.96%
+     - 2026-12-25-top-signoff.rst
