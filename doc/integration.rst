@@ -52,7 +52,10 @@ The scan outputs are valid only in shift mode (``test_mode`` and ``scan_en`` hig
 tile chain leaves through its lockup latch, which opens on the falling edge, so outside shift a
 scan output changes late in every fast cycle and must not be sampled. The tester strobes them
 only while ``scan_en`` is high, and no logic inside the macro reads them. The constraints
-therefore time the scan outputs in shift mode only.
+therefore time the scan outputs in shift mode only. Likewise the scan inputs have no setup
+requirement into the core clock outside shift: with ``scan_en`` low every scan cell takes its
+functional input, so the value on ``scan_in`` moves no register. They keep their hold
+requirement in every mode, and their setup into the APB clock's cells.
 
 Memory BIST is run through the TAP. Load ``MBIST_RUN`` (instruction ``1000``) with 0 and then 1,
 wait at least 1 us, then load ``MBIST_STATUS`` (``1001``) and shift out 42 bits: ``done`` first,

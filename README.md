@@ -14,11 +14,11 @@ the north edge, configuration, scan and clock on the south edge.
 
 ## Status
 
-The design is not signed off. The tile is routed to GDS from the committed flow, with its repair
-ECO, and has run through `signoff` in full: only five endpoints miss setup, by up to 8.8 ps. The
-top is placed, has its clock tree and is in routing; `signoff` has not yet run on it, and the
-project's own checks have not run on the final netlists. The RTL is frozen at `418604d`
-(see below).
+The tile is signed off: `signoff run signoff/cayenne_tile.toml` gave SIGNOFF PASS on tile run 10
+(flow b43c384, RTL 418604d), with its figures in `runs/signoff.csv`. The top is routed to GDS
+and has run through `signoff` in full once; it is not signed off, and its misses stand in
+`signoff/pending`. The project's own checks on the final netlists are listed below with their
+state. The RTL is frozen at `418604d` (see below).
 
 | Target | Required | Measured | Run and commit |
 |---|---|---|---|
@@ -30,16 +30,19 @@ project's own checks have not run on the final netlists. The RTL is frozen at `4
 | Protocol models | no error | 3 models pass; 12 wrong variants each fail | `make model`, a7e310d |
 | Tile cells at synthesis | about 21,000 (limit 42,000) | 24,383 at `INJ_DEPTH` 3 (7,880 flops) | tile sign-off run at c4b3ff2 |
 | Top's own cells | about 16,000 (limit 32,000) | 6,166 at synthesis, 19,158 placed | `make top-place`, c4b3ff2 |
-| Tile setup, routed, worst over modes | >= 0 | -8.8 ps at SS on 5 endpoints (open); TT +102.6, FF +154.2 ps | tile sign-off run at c4b3ff2 |
-| Tile hold, routed | >= 0 | +2.3 ps at FF, +7.2 ps at TT, +16.6 ps at SS | same |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | tile run 10, b43c384; runs/2026-12-25-tile-eco.rst |
+| Tile setup, routed, worst over modes | >= 0 | +7.1 ps at SS, +104.4 at TT, +158.3 at FF | same |
+| Tile hold, routed | >= 0 | +6.8 ps at FF, +13.2 ps at TT, +22.1 ps at SS | same |
 | Tile slew, capacitance | within Liberty and SDC limits | no pin over | same |
-| Tile utilization | 58% | 58.2% routed (5,440 um2 over 9,346 um2) | same; outline from run 4's routed growth of 1.18 |
-| Static IR drop, tile | 0.4% | 0.279% | same; runs/2026-12-25-tile-outline.rst |
+| Tile utilization | 58% | 58.2% routed (5,438.5 um2 over 9,346.1 um2) | same; outline from run 4's routed growth of 1.18 |
+| Static IR drop, tile | 0.4% | 0.284% (1.99 mV) | same |
 | Tile DRC, LVS, equivalence, gate-level bench | clean | clean | same |
-| Tile power, clock skew | | 22.7 mW in the peak window; skew 52.1 ps, worst port register 29.4 ps from the mean | same |
-| Top setup at SS, placed | within 5% of the period (-44 ps) | +49.1 ps (estimate on the tile's views) | `make top-place`, c4b3ff2 |
-| Top utilization | 53% | 52.9% with growth at the floorplan | c4b3ff2 |
-| Static IR drop, top | 2.0% at 1.25 x peak | 1.77% at 1.25 x peak (early run on the old die, estimated loads) | `make top-ir`, dd1b56c |
+| Tile power, clock skew | | 22.8 mW in the peak window; skew 53.0 ps, worst port register 30.4 ps from the mean | same |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 19 checks passed; misses in `signoff/pending`, each with its answer | top run 1, 5d44d0a; runs/2026-12-25-top-signoff.rst |
+| Top setup and hold, routed, worst over modes | >= 0 | setup -79.2 ps at SS (scan inputs into the tiles, func; answered in the SDC since), hold -550.3 ps at SS (shift, APB crossing; answered since); all other modes and corners met | same |
+| Top slew, DRC, LVS, routing | clean | 3 slew pins (worst 425.7 ps against 320); DRC and LVS pass; 2 M6 spacing markers from the router | same |
+| Top utilization | 53% | 53.96% (tiles, SRAMs and top cells over the core) | top run 1 sign-off |
+| Static IR drop, top | 2.0% at 1.25 x peak | 1.44% (10.05 mV) at the bump points with sign-off's peak-window power (245.97 mW); static drop scales with current, so 1.80% at 1.25 x that power (computed, not run) | top run 1 sign-off |
 | Clock skew across the hierarchy | 100 ps | tile pins within 1 ps of each other; tile registers about 45 ps after the top's at FF (estimate after the tree) | `make top-cts`, c4b3ff2 |
 | SLVT share | at most 25% per level | 0% at both levels (placed) | own check, 05957eb |
 | Scan chains | at most 600 flops, within 5% | tile 14 chains of 562 to 563, top 4 of 135 to 136 | 7689223 and 6043653 |
