@@ -171,7 +171,8 @@ if {$mode eq "shift"} {
         if {[get_property $pin lib_pin_name] eq "D"} { lappend scan_data $pin }
       }
     }
-    if {![llength $scan_data]} { error "cayenne_top.sdc: no scan cell clocked by $capture" }
+    # A netlist from before scan insertion has no scan cell, and nothing to except.
+    if {![llength $scan_data]} continue
     # Shift: no hold check from the other scanned clock into a scan cell's D pin (see above).
     set_false_path -hold -from [get_clocks $launch] -to $scan_data
   }
