@@ -389,9 +389,13 @@ row. The tile pins sit 28 ps ahead of their target at FF once the tree is legali
 What was not run
 ----------------
 
-The figures above rest on the tile's abstract views from its placed database (no clock tree,
-ideal clock) and on the SRAM's typical-only view, so they are estimates. The tile's own tree
-adds a mean of 245 ps at SS inside it, which these views do not show. The tree and global route
-above are a first run and did not close. No detailed route was run, and no chain has been
-shifted in simulation. The IR figures use the plan's estimate, not the bench's peak-window power that
-sign-off's ``ir`` check will use with the same bump points.
+The figures of the tree and routing above are the flow's own, in its flow mode and on the
+tiles' Liberty views; sign-off's figures for the routed top are in the run record of top run 1
+(``runs/2026-12-25-top-signoff.rst``). The SRAM has a typical view only, so paths that touch it
+are estimates. The top's ECO stage has run on top run 1's routed database only as a trial
+(without setup repair, which stopped with GRT-0703); that top's final database comes from its
+route stage. Flat timing across the hierarchy (the project's own check) reads the tiles' input
+hold buffers, driven through long top-level wires with slow edges, far slower than the tiles'
+views do (550 ps in one HB4 cell): -184.8 ps at SS on ``cfg_wdata`` into ``u_stop4``, where
+sign-off's worst path by the views was -79.2 ps. The views carry no slew limit for the tiles'
+inputs (the SS view has no max_transition), so the top's repair did not sharpen those edges.
