@@ -116,5 +116,87 @@ The sign-off's late checks (exceptions, constrained, sdc, levels) read the const
 files as they stood when they ran, while the fixes above were being written; the verdicts above
 are the tool's own, and a second full run is needed on the rebuilt top.
 
-Top run 2 (flow ``623c26e`` and the SDC of ``39d9f7b`` from its ECO stage on) rebuilds the top
-from synthesis on the views of tile run 10 with these fixes.
+Top run 2: run 1 with the ECO and the fixes of sign-off's configuration
+-----------------------------------------------------------------------
+
+A rebuild of the top from synthesis with the fixes above (flow ``623c26e``) reached its
+global-route repair and was stopped: before repair it read -145.4 ps of setup at SS and
+-208.6 ps of hold at FF on 5,293 endpoints, worse than run 1, with SRAM group 1 clocked 117 ps
+after its target at FF, and its hold repair on global-route parasitics had not ended after
+19 minutes. Top run 2 is therefore run 1's routed database through the ECO stage of ``623c26e``
+(slew and hold repair, no setup repair, its 103 changed nets routed incrementally; the stage ran
+from a copy of the committed script while the SDC stood at ``bf808a3``), then finish, and
+``signoff run signoff/cayenne_top.toml -j 8`` in full (42 minutes) with the constraints of
+``39d9f7b``, the configuration of ``0ce592a`` and the bench of ``cba52e1``. It read the
+pending list written for run 1, so each item fixed since shows as a failed pending row::
+
+   FAIL  structure    7 of 8 items passed, 55 s
+           fail pending/*: nothing fails under the pending row cayenne_top:structure:*: remove the row
+   OPEN  crossings    9 of 13 items passed, 70 s
+           fail unlisted/func: 112 crossings with no [[crossing]] entry: scan_in[111] (asynchronous) to u_stop7.scan_in[13] (core_clk). ...
+           fail synchroniser/request: core_reset_n to u_apb.u_core_reset_sync.first_stage: stage 1 of 2 (u_apb.u_core_reset_sync.first_stage) must feed one flip-flop of its own clock and nothing else, and feeds scan_lockup_112_2, u_apb.core_up
+   FAIL  slack        81 of 85 items passed, 346 s
+           fail pending/hold/shift/*: nothing fails under the pending row cayenne_top:slack:hold/shift/*: remove the row
+           fail setup/func/SS: -0.036452 ns (at least 0), stop2_ej_rsp_ready to u_stop2/ej_rsp_ready; 20 of 13102 endpoints miss, by 0.3164 ns in all
+   FAIL  electrical   25 of 26 items passed, 346 s
+           fail pending/slew/*: nothing fails under the pending row cayenne_top:electrical:slew/*: remove the row
+   FAIL  gatesim      24 of 25 items passed, 719 s
+           fail pending/*: nothing fails under the pending row cayenne_top:gatesim:*: remove the row
+   PASS  ir           2 of 2 items passed, 828 s
+   OPEN  routing      5 of 6 items passed, 1445 s
+           fail rules/Metal_Spacing/M6: 2 in .../routing/violations.txt: inst:u_stop0 and ring_data[135] at 41.022 170.000 um, inst:u_stop7 and ring_data[135] at 41.034 92.176 um
+   FAIL  clocks       31 of 36 items passed, 2034 s
+           fail pending/port_skew/*: nothing fails under the pending row cayenne_top:clocks:port_skew/*: remove the row
+           fail slew/func/TT: 60.69 ps (at most 60), u_tap.dr_shift[32]$_DFFE_PP_/CLK; 1 of 627 pins over
+   FAIL  exceptions   3 of 4 items passed, 2035 s
+   FAIL  constrained  33 of 34 items passed, 2040 s
+   PASS  sdc          40 of 40 items passed, 2061 s
+   PASS  mutants      2 of 2 items passed, 2324 s
+   PASS  drc          3 of 3 items passed, 2506 s
+   FAIL  levels       1 of 2 items passed, 0 s
+   OPEN  record       0 of 1 items passed, 0 s
+   figures: ... cell_area_um2=1977.6 wire_length_um=9.2604e+05 power_mw=245.97 period_ns=0.88889 setup_slack_ns=-0.036452 hold_slack_ns=0.008206 timed_endpoints=70017 exceptions=17 excepted_endpoints=1783
+   SIGNOFF FAIL cayenne_top (not signed off): 19 passed; failed: gatesim, structure, slack, clocks, electrical, constrained, exceptions, levels; open: crossings, routing, record; not applicable: frozen, antenna, rebuilt, faults
+
+Beyond the stale pending rows, four misses are left: setup -36.5 ps at SS into the tiles'
+agent inputs (``stop2_ej_rsp_ready``, 20 endpoints, in func, capture and mbist), one TAP clock
+pin 0.69 ps over the 60 ps clock slew limit at TT, the two M6 spacing markers, and the first
+stage before a lockup latch in run 1's chains (the stitcher avoids it since ``623c26e``, for
+the next build). The scan inputs, asynchronous to the crossings check once their setup is a
+false path, are listed as a static crossing since ``d9ba4fd``; ``--only crossings`` then left
+the first-stage miss alone. Hold is met at every corner (+8.2 ps at FF), and no slew or
+capacitance pin is over. Utilization 53.97%, IR drop 1.44% (10.05 mV), 245.97 mW, 21,617 placed
+cells; the top's own registers spread 164.8 ps.
+
+The project's own checks on the final layouts (``make own-checks OWN_STAGE=final``, one run
+while the top's layout folder changed from run 1 to run 2, then flat timing and skew again):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Layout
+     - Result
+   * - Flat timing, every mode, SS and FF
+     - run 2
+     - FAIL: setup -187.6 ps at SS in func (``cfg_wdata[4]`` to ``u_stop4/size_value[4]``, 550 ps
+       in the tile's input hold buffer behind a slow edge), hold -15.5 ps at FF
+       (``stop6_ej_req_ready`` into ``u_stop6``); 8 of 8 sessions fail
+   * - Clock skew across the hierarchy
+     - run 2
+     - FAIL: 198.7 ps at SS, 140.8 ps at FF (limit 100 ps)
+   * - Clock slew against the SDC
+     - run 1
+     - PASS: no SDC sets a clock-path transition limit
+   * - SLVT share
+     - run 1
+     - PASS: 0% at both levels
+   * - Utilization
+     - run 1
+     - PASS: tile 58.6%, top 54.0%
+   * - Scan shift through every chain
+     - run 1 (the ECO changes no chain)
+     - PASS: tile 14 of 14 chains, top 116 of 116
+   * - MBIST March C- through the TAP
+     - run 2
+     - PASS: 646 cycles a run, three runs

@@ -204,3 +204,10 @@ placement is described in ``doc/top_floorplan.rst`` and the tile's budgets in
      - -532.6
      - 53.96%
      - 2026-12-25-top-signoff.rst
+   * - top
+     - run 1 with the ECO of 623c26e
+     - sign-off, top run 2: SIGNOFF FAIL, 19 passed; open crossings, routing, record
+     - -36.5
+     - -316.4
+     - 53.97%
+     - 2026-12-25-top-signoff.rst

@@ -16,9 +16,14 @@ the north edge, configuration, scan and clock on the south edge.
 
 The tile is signed off: `signoff run signoff/cayenne_tile.toml` gave SIGNOFF PASS on tile run 10
 (flow b43c384, RTL 418604d), with its figures in `runs/signoff.csv`. The top is routed to GDS
-and has run through `signoff` in full once; it is not signed off, and its misses stand in
-`signoff/pending`. The project's own checks on the final netlists are listed below with their
-state. The RTL is frozen at `418604d` (see below).
+and has run through `signoff` in full twice; it is not signed off, and its misses stand in
+`signoff/pending`. The top's final database was made by running its ECO and finish stages by
+hand on top run 1's route; its placement predates the latest constraints, scan stitcher and
+tile views, so `make top-final` rebuilds it from synthesis. `make signoff` has not been run from
+a clean checkout, so its wall time is not known; the stages of this session took about 25 min
+(tile ECO), 1 h 30 min (top, placement to finish) and 25 and 42 min (the two sign-off runs).
+The project's own checks on the final netlists are listed below with their state. The RTL is
+frozen at `418604d` (see below).
 
 | Target | Required | Measured | Run and commit |
 |---|---|---|---|
@@ -38,15 +43,17 @@ state. The RTL is frozen at `418604d` (see below).
 | Static IR drop, tile | 0.4% | 0.284% (1.99 mV) | same |
 | Tile DRC, LVS, equivalence, gate-level bench | clean | clean | same |
 | Tile power, clock skew | | 22.8 mW in the peak window; skew 53.0 ps, worst port register 30.4 ps from the mean | same |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 19 checks passed; misses in `signoff/pending`, each with its answer | top run 1, 5d44d0a; runs/2026-12-25-top-signoff.rst |
-| Top setup and hold, routed, worst over modes | >= 0 | setup -79.2 ps at SS (scan inputs into the tiles, func; answered in the SDC since), hold -550.3 ps at SS (shift, APB crossing; answered since); all other modes and corners met | same |
-| Top slew, DRC, LVS, routing | clean | 3 slew pins (worst 425.7 ps against 320); DRC and LVS pass; 2 M6 spacing markers from the router | same |
-| Top utilization | 53% | 53.96% (tiles, SRAMs and top cells over the core) | top run 1 sign-off |
-| Static IR drop, top | 2.0% at 1.25 x peak | 1.44% (10.05 mV) at the bump points with sign-off's peak-window power (245.97 mW); static drop scales with current, so 1.80% at 1.25 x that power (computed, not run) | top run 1 sign-off |
-| Clock skew across the hierarchy | 100 ps | tile pins within 1 ps of each other; tile registers about 45 ps after the top's at FF (estimate after the tree) | `make top-cts`, c4b3ff2 |
-| SLVT share | at most 25% per level | 0% at both levels (placed) | own check, 05957eb |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 19 checks passed; left: setup -36.5 ps at SS, one clock pin 0.69 ps over its slew limit, two M6 spacing markers, one synchronizer first stage before a lockup latch (all in `signoff/pending`) | top run 2 (run 1 with its ECO); runs/2026-12-25-top-signoff.rst |
+| Top setup and hold, routed, worst over modes | >= 0 | setup -36.5 ps at SS (agent inputs into the tiles, func, capture, mbist; 20 endpoints), TT and FF met; hold +8.2 ps at FF, met everywhere | same |
+| Top slew, DRC, LVS, routing | clean | no slew or capacitance pin over; DRC and LVS pass; 2 M6 spacing markers from the router | same |
+| Top utilization | 53% | 53.97% (tiles, SRAMs and top cells over the core) | top run 2 sign-off |
+| Static IR drop, top | 2.0% at 1.25 x peak | 1.44% (10.05 mV) at the bump points with sign-off's peak-window power (245.97 mW); static drop scales with current, so 1.80% at 1.25 x that power (computed, not run) | top run 2 sign-off |
+| Clock skew across the hierarchy | 100 ps | 198.7 ps at SS, 140.8 ps at FF (open; the top's own registers spread 164.8 ps) | own check on top run 2 |
+| Flat timing across the hierarchy | >= 0 | setup -187.6 ps at SS (func, into a tile's input hold buffer), hold -15.5 ps at FF (open) | own check on top run 2 |
+| SLVT share | at most 25% per level | 0% at both levels | own check on the final layouts (top run 1) |
+| Utilization, own check | tile 58%, top 53% | tile 58.6%, top 54.0% (within their tolerances) | same |
 | Scan chains | at most 600 flops, within 5% | tile 14 chains of 562 to 563, top 4 of 135 to 136 | 7689223 and 6043653 |
-| Scan shift and MBIST on netlists | pass on final netlists | all 116 chains shift and MBIST passes on the placed netlists; final netlists not run | own checks, 8018780 |
+| Scan shift and MBIST on netlists | pass on final netlists | all 116 chains shift (top run 1's netlist; the ECO changes no chain); MBIST March C- passes through the TAP (top run 2) | own checks on the final layouts |
 
 Open items are listed, each with its figure, in `signoff/pending`. The run table and records are
 in [runs/](runs/).
