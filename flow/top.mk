@@ -84,7 +84,7 @@ $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/7_route.odb $(SRAM_LIB) $(TILE_LIB_SS) $(T
   sdc/cayenne_top.sdc flow/top/eco.tcl flow/common/eco.tcl flow/common/eco_rounds.tcl flow/common/extract.tcl $(TOP_COMMON) FORCE
 	$(call top_inputs)
 # The tile's GDS is read, never rebuilt from here.
-$(TOP_BUILD)/finish.inputs: $(TOP_BUILD)/7_route.odb $(TILE_LEF) flow/top/finish.tcl $(TOP_COMMON) FORCE
+$(TOP_BUILD)/finish.inputs: $(TOP_BUILD)/7_eco.odb $(TILE_LEF) flow/top/finish.tcl $(TOP_COMMON) FORCE
 	@test -f $(TILE_GDS) || { echo "no tile GDS at $(TILE_GDS): run make tile-final first"; exit 1; }
 	$(call top_inputs,,$(TILE_GDS))
 
@@ -135,17 +135,15 @@ $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/route.inputs
 	$(TOP_OPENROAD) flow/top/route.tcl > $(TOP_LOGS)/7_route.log 2>&1 || { tail -20 $(TOP_LOGS)/7_route.log; rm -f $@; exit 1; }
 	@grep 'Number of violations' $(TOP_LOGS)/7_route.log | tail -1
 
-# Repair on the routed database's extracted parasitics, then routing of the changed nets.
-# Not in the chain to final.odb: on the routed top (5d44d0a) its setup repair stopped with
-# GRT-0703 (no routed segment at a pin) in the incremental global route, so finish reads the
-# route stage's database.
+# Repair of slew, capacitance and hold on the routed database's extracted parasitics, then
+# routing of the changed nets
 $(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/eco.inputs
 	$(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_LOGS)/7_eco.log 2>&1 || { tail -20 $(TOP_LOGS)/7_eco.log; rm -f $@; exit 1; }
 	@cat $(TOP_BUILD)/reports/7_eco_timing.txt | head -4
 
 # finish.tcl writes final.odb, final.def and final.gds in one session.
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/finish.inputs
-	TOP_FINISH_INPUT=7_route.odb $(TOP_OPENROAD) flow/top/finish.tcl > $(TOP_LOGS)/8_finish.log 2>&1 \
+	TOP_FINISH_INPUT=7_eco.odb $(TOP_OPENROAD) flow/top/finish.tcl > $(TOP_LOGS)/8_finish.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/8_finish.log; rm -f $@; exit 1; }
 	@grep '^stream:' $(TOP_LOGS)/8_finish.log
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb
