@@ -158,6 +158,24 @@ proc scan_guard_first_stages {run} {
   return $run
 }
 
+# A chain starts on a core clock cell. Its scan input is timed against the core clock's
+# mean register arrival, and outside shift a first cell on apb_clk kept the crossing's
+# bound of one core period from that arrival: 961.7 ps of input delay against 888.9 ps at
+# SS, -164.2 ps on global route of the top built at 623c26e, whose chain 112 began on the
+# APB core-reset synchronizer. Where the run begins on another clock, its first core clock
+# cell that is not a first stage moves to the front.
+proc scan_core_first {run} {
+  if {[lindex $run 0 4] eq "core_clk"} { return $run }
+  for {set index 1} {$index < [llength $run]} {incr index} {
+    set cell [lindex $run $index]
+    if {[lindex $cell 4] eq "core_clk" && ![scan_first_stage [lindex $cell 0]]} {
+      puts "scan: [[lindex $cell 0] getName] moved to the start of its chain"
+      return [linsert [lreplace $run $index $index] 0 $cell]
+    }
+  }
+  error "scan: a chain has no core clock cell to start it"
+}
+
 # Stitch the top's scan cells into chains along the route above, cut into runs of equal
 # length. A lockup latch goes between consecutive cells on different clocks or branches,
 # clocked like the cell before it and placed beside it, so the next cell sees the data
@@ -190,12 +208,15 @@ proc scan_top_stitch {block chain_count first_port latch_master band report_file
   set cells [lsort -integer -index 6 $cells]
   set cells [lsort -integer -index 1 $cells]
 
-  # Chains of equal length, no first stage at a chain's end or before a lockup latch
+  # Chains of equal length, each starting on the core clock, no first stage at a chain's
+  # end or before a lockup latch
   set total [llength $cells]
   set chains {}
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set run [lrange $cells [expr {$chain * $total / $chain_count}] [expr {($chain + 1) * $total / $chain_count - 1}]]
-    lappend chains [scan_guard_first_stages $run]
+    set run [scan_guard_first_stages [scan_core_first $run]]
+    if {[lindex $run 0 4] ne "core_clk"} { error "scan: chain $chain starts on [lindex $run 0 4]" }
+    lappend chains $run
   }
 
   set latch [find_master $latch_master]

@@ -55,6 +55,7 @@ foreach stop {0 1 2 3 4 5 6 7} {
 
 # Tree
 set clock_buffer BUFx12_ASAP7_75t_L
+source flow/top/clock_balance.tcl
 repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable \
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load
@@ -65,7 +66,10 @@ set_propagated_clock [all_clocks]
 # drive: tap_tck's leaf for seven TAP registers north of the upper tile row sat in the
 # middle channel, 75 um away across a tile, and its net read 452 ps of slew at SS after
 # global route. A leaf buffer more than 20 um from the centre of its registers moves
-# there; its own input net then carries the distance with a single load.
+# there; its own input net then carries the distance with a single load. Buffers that
+# repair_clock_nets put in count as well: one such, 40 um above ten TAP registers spread
+# over 77 um, gave u_tap.dr_shift[32]/CLK 60.69 ps of slew at TT on top run 2 (limit 60).
+# A leaf drives clock pins (CLK) of registers only.
 set leaf_distance 20.0
 set moved_leaves 0
 foreach net [$block getNets] {
@@ -76,13 +80,13 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
     set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || ![$master isSequential]} { set leaf 0; break }
+    if {[$master isBlock] || ![$master isSequential] || [[$iterm getMTerm] getName] ne "CLK"} { set leaf 0; break }
     lassign [$iterm getAvgXY] found x y
     if {!$found} { set leaf 0; break }
     lappend xs $x
     lappend ys $y
   }
-  if {!$leaf || $driver eq "" || ![llength $xs] || ![string match clkbuf_* [$driver getName]]} continue
+  if {!$leaf || $driver eq "" || ![llength $xs] || ![string match BUF* [[$driver getMaster] getName]]} continue
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   lassign [$driver getLocation] driver_x driver_y
@@ -114,34 +118,10 @@ proc tree_nets {root} {
   return $nets
 }
 
-proc fast_arrival {pin_name} {
-  sta::worst_slack_cmd max
-  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
-  set times [::clock_arrival::at_vertex $vertex rise]
-  if {![dict exists $times core_clk FF]} { error "cts: no core_clk arrival at $pin_name" }
-  return [expr {[dict get $times core_clk FF] * 1e12}]
-}
-
-proc place_buffer {name x y} {
-  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::clock_buffer] $name]
-  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
-
-proc drive_net {buffer name} {
-  set net [odb::dbNet_create $::block $name]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  return $net
-}
-
-proc mean_arrival {iterms} {
-  set times [lmap iterm $iterms { fast_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
-# Free tree net near a point whose driver's arrival at FF is closest to a time
+# Free tree net near a point whose driver's arrival at FF is closest to a time. A tap
+# that is early can be held back by clock buffers (below) and one that is late cannot, so
+# lateness weighs 25 times as much as earliness; SRAM group 1 of the top built at 623c26e
+# took a near tap 117 ps late at FF.
 proc best_tap {x y wanted radius taken} {
   set best ""
   foreach net $::tree {
@@ -152,7 +132,8 @@ proc best_tap {x y wanted radius taken} {
       set distance [expr {hypot($dx - $x, $dy - $y) / $::dbu}]
       if {$distance > $radius} continue
       set arrival [fast_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set miss [expr {abs($arrival - $wanted) + 0.1 * $distance}]
+      set late [expr {$arrival - $wanted}]
+      set miss [expr {($late > 0 ? 5.0 * $late : -0.2 * $late) + 0.1 * $distance}]
       if {$best eq "" || $miss < [lindex $best 1]} { set best [list $net $miss $arrival $dx $dy] }
     }
   }
@@ -210,15 +191,7 @@ set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $registe
 # row are joined at the midpoints along it: three levels of equal wire. The tile's own
 # latency at FF is the mean of its view's clock-tree paths, and its pins must lead the
 # top's registers by that much.
-set view [open $::env(TILE_LIB_FF)]
-set view_text [read $view]
-close $view
-set paths [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;\s*timing_sense[^;]*;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $view_text]
-if {[llength $paths] == 0} {
-  set paths [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $view_text]
-}
-if {[llength $paths] != 4} { error "cts: no clock-tree paths in $::env(TILE_LIB_FF)" }
-set tile_latency [expr {([lindex $paths 1] + [lindex $paths 3]) / 2.0}]
+set tile_latency [tile_view_latency FF]
 set pins {}
 foreach iterm $tile_clocks {
   lassign [$iterm getAvgXY] ok x y
@@ -280,6 +253,15 @@ puts "cts: $tile_repeaters repeaters on the tile tree"
 estimate_parasitics -placement
 lappend taken [[[$tile_root findITerm A] getNet] getName]
 
+# Early leaves held back
+# The builder's tree spread the top's registers over 167 ps at FF on placement estimates
+# (361 to 528 ps on the top built at 623c26e) and over 248 ps at SS after global route,
+# while the skew across the hierarchy may be 100 ps with the SRAMs' early branches in it.
+# Early leaves get clock buffers in front of them (flow/top/clock_balance.tcl); the global
+# route stage does the same again on its parasitics.
+set padding_buffers [balance_leaves cts {estimate_parasitics -placement} {} {}]
+puts "cts: $padding_buffers padding buffers in front of early leaves"
+
 # Register tree held back for the tiles
 # Even from the trunk at the clock entry the tiles' tree is slower at FF than the
 # register tree, so clock buffers go in front of the tree's roots until the tiles'
@@ -317,7 +299,16 @@ while {1} {
     incr delay_buffers
   }
 }
-puts "cts: $delay_buffers buffers ahead of the register tree, tiles [format %+.1f $error] ps from their target at FF"
+# Tiles held back where the padded register tree now arrives after them
+set tile_delay_buffers 0
+for {set pass 0} {$pass < 4 && $error < -10.0} {incr pass} {
+  set count [expr {max(1, int(round(-$error / $leaf_buffer_delay)))}]
+  delay_ahead $tile_root $count tile_delay
+  incr tile_delay_buffers $count
+  estimate_parasitics -placement
+  set error [expr {[mean_arrival $tile_clocks] - $tile_target}]
+}
+puts "cts: $delay_buffers buffers ahead of the register tree, $tile_delay_buffers ahead of the tile tree, tiles [format %+.1f $error] ps from their target at FF"
 estimate_parasitics -placement
 set tile_times [lmap iterm $tile_clocks { fast_arrival "[[$iterm getInst] getName]/clk" }]
 set report_lines [list [format "tiles: pins %.1f to %.1f ps at FF against %.1f (registers %.1f less the view's %.1f), tap %s" \
@@ -394,6 +385,18 @@ for {set pass 0} {$pass < 2} {incr pass} {
     set taken [concat $others [list [[lindex $tap 0] getName]]]
     retap $group_buffer [lindex $tap 0]
     $group_buffer setLocation [expr {round(([lindex $tap 3] + $x) / 2)}] [expr {round(([lindex $tap 4] + $y) / 2)}]
+  }
+}
+# Early groups held back
+# A group still more than 10 ps early after its second look gets clock buffers in front
+# of its group buffer, as the early leaves do.
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  dict for {stop group} $groups {
+    lassign $group group_buffer target x y iterms
+    set error [expr {[mean_arrival $iterms] - $target}]
+    if {$error >= -10.0} continue
+    delay_ahead $group_buffer [expr {max(1, int(round(-$error / $leaf_buffer_delay)))}] sram_delay
   }
 }
 estimate_parasitics -placement

@@ -59,6 +59,17 @@ proc slew_nets {} {
   }
 }
 
+# Constraints after each SPEF
+# The SDC counts the port budgets from the register nearest the core clock's mean
+# arrival, chosen when it is read; read before any parasitics it may choose a register far
+# from the mean on the routed tree (see the global route stage), so it is read again after
+# every extraction that the rounds read.
+rename read_spef read_spef_alone
+proc read_spef {args} {
+  read_spef_alone {*}$args
+  read_sdc sdc/cayenne_top.sdc
+}
+
 # Repair rounds
 # Steiner estimates of the changed nets read shorter than their routes, so repair keeps
 # margins; the routes of the nets it does not touch stay as they are, so the margins are

@@ -24,15 +24,40 @@ foreach corner {SS TT FF} {
   read_liberty -corner $corner $::env(SRAM_LIB)
   read_liberty -corner $corner $::env(TILE_LIB_$corner)
 }
-set ::clock_tree_built 1
-set top_sdc_mode flow
-read_sdc sdc/cayenne_top.sdc
 source $kit_rc_script
 foreach pattern $dont_use_cells { set_dont_use [get_lib_cells $pattern] }
 
 # Layers
 # Signals up to M7, under the M8 and M9 power mesh. The clock keeps the tree's M6 and M7.
 set_routing_layers -signal $signal_layers -clock M6-M7
+
+# M6 beside the tiles
+# The tiles draw their M6 up to their edges. On top run 1 the detailed router left two M6
+# spacing markers where the wrap net ring_data[135] ran along the west edges of u_stop0
+# and u_stop7 (41.02 um). An M6 routing blockage 0.3 um wide around each tile keeps the
+# top's M6 wires off its edges; the tiles' pins are on M4 and M5, below it.
+set tile_m6_gap 0.3
+set block [ord::get_db_block]
+set m6 [[ord::get_db_tech] findLayer M6]
+set gap [expr {round($tile_m6_gap * [$block getDbUnitsPerMicron])}]
+set tile_blockages 0
+foreach inst [$block getInsts] {
+  if {![string match u_stop* [$inst getName]] || ![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  foreach rect [list \
+    [list [expr {$x0 - $gap}] [expr {$y0 - $gap}] $x0 [expr {$y1 + $gap}]] \
+    [list $x1 [expr {$y0 - $gap}] [expr {$x1 + $gap}] [expr {$y1 + $gap}]] \
+    [list $x0 [expr {$y0 - $gap}] $x1 $y0] \
+    [list $x0 $y1 $x1 [expr {$y1 + $gap}]]] {
+    odb::dbObstruction_create $block $m6 {*}$rect
+    incr tile_blockages
+  }
+}
+if {$tile_blockages != 32} { error "groute: $tile_blockages M6 blockages beside the tiles, not 32" }
 
 # Global route
 # It stops on any overflow left after its congestion iterations. Layers are assigned by
@@ -42,6 +67,119 @@ set_routing_layers -signal $signal_layers -clock M6-M7
 # route needs.
 global_route -congestion_iterations 50 -congestion_report_file $reports/6_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# Constraints, read once the parasitics are known
+# The SDC counts the port budgets from the register nearest the core clock's mean
+# arrival, chosen when it is read. Read before any parasitics, it chose a register that
+# global route put 163 ps after the mean at SS, which read -145.4 ps of setup at the
+# tiles' eject-ready inputs on the top built at 623c26e, against -93.7 and +5.8 ps on
+# placement estimates before and after reading it again.
+set ::clock_tree_built 1
+set top_sdc_mode flow
+read_sdc sdc/cayenne_top.sdc
+
+# Clock balance on global-route parasitics
+# Placement estimates of the tree fall short of its global routes: on a trial build of
+# this flow without this step, leaves within 17 ps of each other on placement estimates
+# spread the registers over 158 ps at FF after global route (a level net of the register tree read 93.6 ps where the estimate read 27.6, its
+# route 57% longer than the estimate's). The early leaves, the tile tree and the SRAM
+# groups are therefore held back again here, each pass routing its new nets
+# incrementally. Late ones cannot be brought forward.
+set clock_buffer BUFx12_ASAP7_75t_L
+set dbu [$block getDbUnitsPerMicron]
+source flow/top/clock_balance.tcl
+set gr_begin {global_route -start_incremental}
+set gr_end {detailed_placement; global_route -end_incremental}
+set balance_buffers [balance_leaves groute {estimate_parasitics -global_routing} $gr_begin $gr_end]
+
+# Tiles: their registers (clock pin and the view's latency) against the top's register
+# mean, averaged over SS and FF
+set tile_root [$block findInst tile_clock_buffer_1_0]
+if {$tile_root eq "NULL"} { error "groute: no tile_clock_buffer_1_0, the tile tree's root" }
+set tile_pins [lmap stop {0 1 2 3 4 5 6 7} { [$block findInst u_stop$stop] findITerm clk }]
+proc tile_error {} {
+  set errors [lmap corner {SS FF} {
+    expr {[mean_arrival $::tile_pins $corner] + [tile_view_latency $corner] - [register_mean $corner]}
+  }]
+  return [expr {([lindex $errors 0] + [lindex $errors 1]) / 2.0}]
+}
+set tile_buffers 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  estimate_parasitics -global_routing
+  set error [tile_error]
+  puts [format "groute: tiles %+.1f ps from the top's registers (SS and FF averaged)" $error]
+  if {$error >= -10.0} break
+  # Three quarters of the gap at a time: 13 buffers for -200.9 ps left the tiles 35.9 ps late
+  set count [expr {max(1, int(round(-0.75 * $error / $leaf_buffer_delay)))}]
+  eval $gr_begin
+  delay_ahead $tile_root $count tile_delay
+  eval $gr_end
+  incr tile_buffers $count
+}
+
+# SRAM groups: their clock pins 30 ps before their collar's registers at FF, as the
+# clock tree stage placed them
+proc sram_groups {} {
+  set groups {}
+  foreach stop {0 1 2 3 4 5 6 7} {
+    set pins {}
+    set collar {}
+    foreach inst [$::block getInsts] {
+      set name [$inst getName]
+      if {[string match "u_rb$stop.*" $name] && [[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+        lappend pins [$inst findITerm wclk] [$inst findITerm rclk]
+      } elseif {[string match "u_collar$stop.*" $name] && [string match SDF* [[$inst getMaster] getName]]} {
+        lappend collar [$inst findITerm CLK]
+      }
+    }
+    set buffer [$::block findInst sram_clock_buffer_$stop]
+    if {![llength $pins] || ![llength $collar] || $buffer eq "NULL"} { error "groute: SRAM group $stop incomplete" }
+    lappend groups $stop $buffer $pins $collar
+  }
+  return $groups
+}
+set sram_offset 30.0
+set sram_buffers 0
+set groups [sram_groups]
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -global_routing
+  set padding {}
+  foreach {stop buffer pins collar} $groups {
+    set error [expr {[mean_arrival $pins FF] - ([mean_arrival $collar FF] - $sram_offset)}]
+    if {$error < -10.0} { lappend padding $buffer [expr {max(1, int(round(-0.75 * $error / $leaf_buffer_delay)))}] }
+  }
+  if {![llength $padding]} break
+  eval $gr_begin
+  foreach {buffer count} $padding {
+    delay_ahead $buffer $count sram_delay
+    incr sram_buffers $count
+  }
+  eval $gr_end
+}
+
+# A full global route of the balanced design: repair_design stopped with EST-0104
+# (inconsistent parasitics state) after the incremental passes.
+global_route -congestion_iterations 50 -congestion_report_file $reports/6_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# Clock figures after the balance
+set lines [list "groute: $balance_buffers buffers before early leaves, $tile_buffers before the tile tree, $sram_buffers before SRAM groups"]
+set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+foreach corner {SS FF} {
+  set times [lmap corners [dict values $arrivals] { expr {[dict get $corners $corner] * 1e12} }]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  lappend lines [format "%s registers %d, mean %.1f ps, earliest %+.1f, latest %+.1f; tiles' registers %+.1f" $corner \
+    [llength $times] $mean [expr {[tcl::mathfunc::min {*}$times] - $mean}] [expr {[tcl::mathfunc::max {*}$times] - $mean}] \
+    [expr {[mean_arrival $tile_pins $corner] + [tile_view_latency $corner] - $mean}]]
+  foreach {stop buffer pins collar} $groups {
+    lappend lines [format "%s group %d: SRAM pins %+.1f ps from the register mean, %+.1f from their collar's" $corner $stop \
+      [expr {[mean_arrival $pins $corner] - $mean}] [expr {[mean_arrival $pins $corner] - [mean_arrival $collar $corner]}]]
+  }
+}
+set channel [open $reports/6_groute_clock.txt w]
+puts $channel [join $lines \n]
+close $channel
+puts [join $lines \n]
 report_corners $reports/6_groute_before_repair.txt
 
 # Repair on global-route parasitics

@@ -15,15 +15,16 @@ foreach corner {SS TT FF} {
   read_liberty -corner $corner $::env(SRAM_LIB)
   read_liberty -corner $corner $::env(TILE_LIB_$corner)
 }
-set ::clock_tree_built 1
-set top_sdc_mode flow
-read_sdc sdc/cayenne_top.sdc
 source $kit_rc_script
 set_routing_layers -signal $signal_layers -clock M6-M7
 
 # Global route, which must be free of overflow
 global_route -congestion_iterations 50 -congestion_report_file $reports/7_congestion.rpt -resistance_aware -verbose
 estimate_parasitics -global_routing
+# Constraints once the parasitics are known, as in the global route stage
+set ::clock_tree_built 1
+set top_sdc_mode flow
+read_sdc sdc/cayenne_top.sdc
 set report [open $reports/7_groute_timing.txt w]
 foreach corner {SS TT FF} {
   puts $report [format "%s setup %.1f ps (tns %.1f), hold %.1f ps (tns %.1f)" $corner \

@@ -1,0 +1,173 @@
+# Clock balance of the top: procedures of the clock tree stage and of the global route
+# stage, which set block, dbu and clock_buffer before sourcing this file. Arrivals are
+# the core clock's at a corner's rising edge, in ps.
+
+proc arrival_at {pin_name corner} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise]
+  if {![dict exists $times core_clk $corner]} { error "clock: no core_clk arrival at $pin_name at $corner" }
+  return [expr {[dict get $times core_clk $corner] * 1e12}]
+}
+
+proc fast_arrival {pin_name} {
+  return [arrival_at $pin_name FF]
+}
+
+proc mean_arrival {iterms {corner FF}} {
+  set times [lmap iterm $iterms { arrival_at "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $corner }]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Mean arrival over the core clock's registers of the top
+proc register_mean {corner} {
+  set times [lmap corners [dict values [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]] {
+    expr {[dict get $corners $corner] * 1e12}
+  }]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# The tile's own latency at a corner: the mean of its view's clock-tree paths
+proc tile_view_latency {corner} {
+  set view [open $::env(TILE_LIB_$corner)]
+  set view_text [read $view]
+  close $view
+  set paths [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;\s*timing_sense[^;]*;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $view_text]
+  if {[llength $paths] == 0} {
+    set paths [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $view_text]
+  }
+  if {[llength $paths] != 4} { error "clock: no clock-tree paths in $::env(TILE_LIB_$corner)" }
+  return [expr {([lindex $paths 1] + [lindex $paths 3]) / 2.0}]
+}
+
+proc place_buffer {name x y} {
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::clock_buffer] $name]
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc drive_net {buffer name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
+# Clock buffers in front of an instance's input, at its place, each on a net of its own
+proc delay_ahead {inst count prefix} {
+  lassign [$inst getLocation] x y
+  set input [$inst findITerm A]
+  for {set index 0} {$index < $count} {incr index} {
+    set feed [$input getNet]
+    # Names stay free of the buffers that an earlier stage put in
+    set name "${prefix}_[incr ::delay_index]"
+    while {[$::block findInst $name] ne "NULL"} { set name "${prefix}_[incr ::delay_index]" }
+    set buffer [place_buffer $name $x $y]
+    [$buffer findITerm A] connect $feed
+    $input disconnect
+    $input connect [drive_net $buffer ${name}_net]
+  }
+}
+if {![info exists delay_index]} { set delay_index 0 }
+
+# Leaf buffers of the register tree and the mean arrival of their registers at a corner.
+# A leaf drives clock pins (CLK) of registers only.
+proc leaf_means {corner} {
+  sta::worst_slack_cmd max
+  set means {}
+  foreach net [$::block getNets] {
+    set driver ""
+    set pins {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ![$master isSequential] || [[$iterm getMTerm] getName] ne "CLK"} { set leaf 0; break }
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    if {!$leaf || $driver eq "" || ![llength $pins]} continue
+    if {![string match BUF* [[$driver getMaster] getName]]} continue
+    set times {}
+    foreach pin $pins {
+      set vertex [lindex [[sta::find_pin $pin] vertices] 0]
+      set arrivals [::clock_arrival::at_vertex $vertex rise]
+      if {![dict exists $arrivals core_clk $corner]} { set times {}; break }
+      lappend times [expr {[dict get $arrivals core_clk $corner] * 1e12}]
+    }
+    if {![llength $times]} continue
+    lappend means [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $driver [llength $times]]
+  }
+  return [lsort -real -index 0 $means]
+}
+
+# Early leaves held back
+# Each leaf buffer whose registers arrive more than leaf_tolerance before the leaf at the
+# leaf_percentile of all leaves (by register count) gets clock buffers in front of it, at
+# its place, as many at once as the gap over the delay of one buffer: measured on the
+# first pass and counted at 20 ps before it, so that the first pass falls short rather
+# than over. The target is set on the first pass: the leaves after it are never padded
+# and keep their arrivals, and a few late sinks would otherwise hold back the whole tree.
+# SS and FF are averaged, since the buffers and the tree's wires scale differently
+# between them. estimate makes the parasitics; begin and end go round each pass's edits.
+# Returns the number of buffers.
+set leaf_tolerance 10.0
+set leaf_percentile 0.9
+set leaf_buffer_delay 20.0
+proc balance_leaves {stage estimate begin end} {
+  set buffers 0
+  set first_gaps {}
+  for {set pass 0} {$pass < 6} {incr pass} {
+    eval $estimate
+    set slow [dict create]
+    foreach leaf [leaf_means SS] { dict set slow [lindex $leaf 1] [lindex $leaf 0] }
+    set means {}
+    foreach leaf [leaf_means FF] {
+      lassign $leaf time driver count
+      if {![dict exists $slow $driver]} { error "$stage: leaf [$driver getName] has no core_clk arrival at SS" }
+      lappend means [list [expr {($time + [dict get $slow $driver]) / 2.0}] $driver $count]
+    }
+    set means [lsort -real -index 0 $means]
+    if {![llength $means]} { error "$stage: no leaf buffer of the core clock's registers found" }
+    if {$pass == 0} {
+      set total [tcl::mathop::+ {*}[lmap leaf $means { lindex $leaf 2 }]]
+      set seen 0
+      foreach leaf $means {
+        incr seen [lindex $leaf 2]
+        if {$seen >= $::leaf_percentile * $total} { set target [lindex $leaf 0]; break }
+      }
+    }
+    if {$pass == 1 && [llength $first_gaps]} {
+      set gains {}
+      foreach {driver before count} $first_gaps {
+        foreach leaf $means {
+          if {[lindex $leaf 1] eq $driver} { lappend gains [expr {([lindex $leaf 0] - $before) / $count}] }
+        }
+      }
+      set gains [lsort -real $gains]
+      if {[llength $gains]} { set ::leaf_buffer_delay [expr {max(3.0, [lindex $gains [expr {[llength $gains] / 2}]])}] }
+      puts [format "%s: %.1f ps a padding buffer (SS and FF averaged)" $stage $::leaf_buffer_delay]
+    }
+    set early {}
+    foreach leaf $means {
+      lassign $leaf time driver
+      set gap [expr {$target - $time}]
+      if {$gap > $::leaf_tolerance} { lappend early $leaf }
+    }
+    puts [format "%s: pass %d, leaves %.1f to %.1f ps (SS and FF averaged), target %.1f, %d leaves to pad" \
+      $stage $pass [lindex $means 0 0] [lindex $means end 0] $target [llength $early]]
+    if {![llength $early]} break
+    eval $begin
+    set first_gaps {}
+    foreach leaf $early {
+      lassign $leaf time driver
+      set gap [expr {$target - $time}]
+      set count [expr {max(1, int(round(($gap - $::leaf_tolerance / 2.0) / $::leaf_buffer_delay)))}]
+      delay_ahead $driver $count leaf_delay
+      lappend first_gaps $driver $time $count
+      incr buffers $count
+    }
+    eval $end
+  }
+  return $buffers
+}
