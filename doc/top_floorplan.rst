@@ -326,6 +326,33 @@ branch too: a buffer on a tree net within 200 um, then one buffer for each SRAM'
 pins, aimed 30 ps at FF ahead of its collar's registers so that the SRAM samples its inputs early
 enough for its 50 ps hold.
 
+The builder's tree alone spread the top's registers over 167 ps at FF on placement estimates,
+while the skew across the hierarchy may be 100 ps with the SRAMs' early branches in it. Leaf
+buffers whose registers arrive early therefore get clock buffers in front of them, at their
+place (``flow/top/clock_balance.tcl``): every leaf more than 10 ps before the leaf at the 90th
+percentile of the registers, averaged over SS and FF, as many buffers as the gap over one
+buffer's delay (about 15 to 18 ps), in passes until none is early. The leaves after that
+percentile are left as they are, so a few late sinks do not hold back the whole tree. On
+placement estimates the leaves then lay within 17 ps; global route, whose routes of the long
+level nets ran up to 57% longer than the estimate (93.6 ps on one net the estimate put at 27.6),
+spread them over 166 ps again. The global-route stage therefore pads the early leaves once more
+on its own parasitics, routing each pass's new nets incrementally, then holds back the tile tree
+until the tiles' registers (clock pin plus the view's latency) meet the top's register mean
+averaged over SS and FF, and the SRAM groups until their pins lead their collar's registers by
+30 ps at FF; a full global route follows, since ``repair_design`` stopped with EST-0104
+(inconsistent parasitics state) after the incremental passes. SRAM branches prefer an early
+tap, which buffers can hold back, over a late one, which nothing can bring forward: a near tap
+had left group 1 117 ps late at FF.
+
+Leaf buffers that ``repair_clock_nets`` put in move to their registers too: one, 40 um above
+ten TAP registers spread over 77 um, gave ``u_tap.dr_shift[32]/CLK`` 60.69 ps of slew at TT in
+top run 2, against 60 ps.
+
+The SDC counts the top's port budgets from the register nearest the core clock's mean arrival,
+chosen when it is read. The global-route, route and ECO stages read it once their parasitics
+exist: read before them, it chose a register that global route put 163 ps after the mean, and
+the tiles' eject-ready inputs read -145.4 ps of setup that the repair could not remove.
+
 The tree stage repairs setup only. Hold is repaired once, in the global-route stage, on its
 parasitics: on one tree placement estimates read 5,384 hold misses at FF (worst -179.6 ps,
 nearly all at the tiles' inputs) where global route read 66 (worst -69.1 ps). Repaired on

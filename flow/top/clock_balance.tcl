@@ -71,26 +71,32 @@ proc delay_ahead {inst count prefix} {
 }
 if {![info exists delay_index]} { set delay_index 0 }
 
-# Leaf buffers of the register tree and the mean arrival of their registers at a corner.
-# A leaf drives clock pins (CLK) of registers only.
+# The buffer that drives a net whose loads are all clock pins (CLK) of registers, and
+# those pins; an empty list for any other net
+proc leaf_of {net} {
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [[$iterm getMTerm] getName] ne "CLK"} { return {} }
+    lappend sinks $iterm
+  }
+  if {$driver eq "" || ![llength $sinks] || ![string match BUF* [[$driver getMaster] getName]]} { return {} }
+  return [list $driver $sinks]
+}
+
+# Leaf buffers of the register tree and the mean arrival of their registers at a corner
 proc leaf_means {corner} {
   sta::worst_slack_cmd max
   set means {}
   foreach net [$::block getNets] {
-    set driver ""
-    set pins {}
-    set leaf 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
-      set master [[$iterm getInst] getMaster]
-      if {[$master isBlock] || ![$master isSequential] || [[$iterm getMTerm] getName] ne "CLK"} { set leaf 0; break }
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    if {!$leaf || $driver eq "" || ![llength $pins]} continue
-    if {![string match BUF* [[$driver getMaster] getName]]} continue
+    set leaf [leaf_of $net]
+    if {![llength $leaf]} continue
+    lassign $leaf driver sinks
     set times {}
-    foreach pin $pins {
-      set vertex [lindex [[sta::find_pin $pin] vertices] 0]
+    foreach iterm $sinks {
+      set vertex [lindex [[sta::find_pin "[[$iterm getInst] getName]/CLK"] vertices] 0]
       set arrivals [::clock_arrival::at_vertex $vertex rise]
       if {![dict exists $arrivals core_clk $corner]} { set times {}; break }
       lappend times [expr {[dict get $arrivals core_clk $corner] * 1e12}]
@@ -99,6 +105,36 @@ proc leaf_means {corner} {
     lappend means [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $driver [llength $times]]
   }
   return [lsort -real -index 0 $means]
+}
+
+# Leaves with their registers' mean arrival averaged over SS and FF, earliest first
+proc averaged_leaves {stage} {
+  set slow [dict create]
+  foreach leaf [leaf_means SS] { dict set slow [lindex $leaf 1] [lindex $leaf 0] }
+  set means {}
+  foreach leaf [leaf_means FF] {
+    lassign $leaf time driver count
+    if {![dict exists $slow $driver]} { error "$stage: leaf [$driver getName] has no core_clk arrival at SS" }
+    lappend means [list [expr {($time + [dict get $slow $driver]) / 2.0}] $driver $count]
+  }
+  if {![llength $means]} { error "$stage: no leaf buffer of the core clock's registers found" }
+  return [lsort -real -index 0 $means]
+}
+
+# Arrival of the leaf at the leaf_percentile of the registers
+proc leaf_target {means} {
+  set total [tcl::mathop::+ {*}[lmap leaf $means { lindex $leaf 2 }]]
+  set seen 0
+  foreach leaf $means {
+    incr seen [lindex $leaf 2]
+    if {$seen >= $::leaf_percentile * $total} { return [lindex $leaf 0] }
+  }
+  return [lindex $means end 0]
+}
+
+# Buffers in front of an early leaf: the gap less half the tolerance over one buffer's delay
+proc leaf_padding {gap} {
+  return [expr {max(1, int(round(($gap - $::leaf_tolerance / 2.0) / $::leaf_buffer_delay)))}]
 }
 
 # Early leaves held back
@@ -119,24 +155,8 @@ proc balance_leaves {stage estimate begin end} {
   set first_gaps {}
   for {set pass 0} {$pass < 6} {incr pass} {
     eval $estimate
-    set slow [dict create]
-    foreach leaf [leaf_means SS] { dict set slow [lindex $leaf 1] [lindex $leaf 0] }
-    set means {}
-    foreach leaf [leaf_means FF] {
-      lassign $leaf time driver count
-      if {![dict exists $slow $driver]} { error "$stage: leaf [$driver getName] has no core_clk arrival at SS" }
-      lappend means [list [expr {($time + [dict get $slow $driver]) / 2.0}] $driver $count]
-    }
-    set means [lsort -real -index 0 $means]
-    if {![llength $means]} { error "$stage: no leaf buffer of the core clock's registers found" }
-    if {$pass == 0} {
-      set total [tcl::mathop::+ {*}[lmap leaf $means { lindex $leaf 2 }]]
-      set seen 0
-      foreach leaf $means {
-        incr seen [lindex $leaf 2]
-        if {$seen >= $::leaf_percentile * $total} { set target [lindex $leaf 0]; break }
-      }
-    }
+    set means [averaged_leaves $stage]
+    if {$pass == 0} { set target [leaf_target $means] }
     if {$pass == 1 && [llength $first_gaps]} {
       set gains {}
       foreach {driver before count} $first_gaps {
@@ -161,8 +181,7 @@ proc balance_leaves {stage estimate begin end} {
     set first_gaps {}
     foreach leaf $early {
       lassign $leaf time driver
-      set gap [expr {$target - $time}]
-      set count [expr {max(1, int(round(($gap - $::leaf_tolerance / 2.0) / $::leaf_buffer_delay)))}]
+      set count [leaf_padding [expr {$target - $time}]]
       delay_ahead $driver $count leaf_delay
       lappend first_gaps $driver $time $count
       incr buffers $count

@@ -73,20 +73,18 @@ set_propagated_clock [all_clocks]
 set leaf_distance 20.0
 set moved_leaves 0
 foreach net [$block getNets] {
-  set driver ""
+  set leaf [leaf_of $net]
+  if {![llength $leaf]} continue
+  lassign $leaf driver sinks
   set xs {}
   set ys {}
-  set leaf 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || ![$master isSequential] || [[$iterm getMTerm] getName] ne "CLK"} { set leaf 0; break }
+  foreach iterm $sinks {
     lassign [$iterm getAvgXY] found x y
-    if {!$found} { set leaf 0; break }
+    if {!$found} { set xs {}; break }
     lappend xs $x
     lappend ys $y
   }
-  if {!$leaf || $driver eq "" || ![llength $xs] || ![string match BUF* [[$driver getMaster] getName]]} continue
+  if {![llength $xs]} continue
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   lassign [$driver getLocation] driver_x driver_y

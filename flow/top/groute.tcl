@@ -78,47 +78,20 @@ set ::clock_tree_built 1
 set top_sdc_mode flow
 read_sdc sdc/cayenne_top.sdc
 
-# Clock balance on global-route parasitics
+# Clock figures on global-route parasitics
 # Placement estimates of the tree fall short of its global routes: on a trial build of
-# this flow without this step, leaves within 17 ps of each other on placement estimates
-# spread the registers over 158 ps at FF after global route (a level net of the register tree read 93.6 ps where the estimate read 27.6, its
-# route 57% longer than the estimate's). The early leaves, the tile tree and the SRAM
-# groups are therefore held back again here, each pass routing its new nets
-# incrementally. Late ones cannot be brought forward.
+# this flow, leaves within 17 ps of each other on placement estimates spread the registers
+# over 158 ps at FF after global route (a level net of the register tree read 93.6 ps
+# where the estimate read 27.6, its route 57% longer than the estimate's). Padding the
+# early leaves again in this stage, between global routes, brought that to 85 ps, but
+# repair_design then stopped with EST-0104 (inconsistent parasitics state) in the same
+# session, so this stage only reports the tree.
 set clock_buffer BUFx12_ASAP7_75t_L
 set dbu [$block getDbUnitsPerMicron]
 source flow/top/clock_balance.tcl
-set gr_begin {global_route -start_incremental}
-set gr_end {detailed_placement; global_route -end_incremental}
-set balance_buffers [balance_leaves groute {estimate_parasitics -global_routing} $gr_begin $gr_end]
-
-# Tiles: their registers (clock pin and the view's latency) against the top's register
-# mean, averaged over SS and FF
-set tile_root [$block findInst tile_clock_buffer_1_0]
-if {$tile_root eq "NULL"} { error "groute: no tile_clock_buffer_1_0, the tile tree's root" }
 set tile_pins [lmap stop {0 1 2 3 4 5 6 7} { [$block findInst u_stop$stop] findITerm clk }]
-proc tile_error {} {
-  set errors [lmap corner {SS FF} {
-    expr {[mean_arrival $::tile_pins $corner] + [tile_view_latency $corner] - [register_mean $corner]}
-  }]
-  return [expr {([lindex $errors 0] + [lindex $errors 1]) / 2.0}]
-}
-set tile_buffers 0
-for {set pass 0} {$pass < 4} {incr pass} {
-  estimate_parasitics -global_routing
-  set error [tile_error]
-  puts [format "groute: tiles %+.1f ps from the top's registers (SS and FF averaged)" $error]
-  if {$error >= -10.0} break
-  # Three quarters of the gap at a time: 13 buffers for -200.9 ps left the tiles 35.9 ps late
-  set count [expr {max(1, int(round(-0.75 * $error / $leaf_buffer_delay)))}]
-  eval $gr_begin
-  delay_ahead $tile_root $count tile_delay
-  eval $gr_end
-  incr tile_buffers $count
-}
 
-# SRAM groups: their clock pins 30 ps before their collar's registers at FF, as the
-# clock tree stage placed them
+# SRAM groups: clock pins and their collar's registers
 proc sram_groups {} {
   set groups {}
   foreach stop {0 1 2 3 4 5 6 7} {
@@ -138,32 +111,9 @@ proc sram_groups {} {
   }
   return $groups
 }
-set sram_offset 30.0
-set sram_buffers 0
 set groups [sram_groups]
-for {set pass 0} {$pass < 3} {incr pass} {
-  estimate_parasitics -global_routing
-  set padding {}
-  foreach {stop buffer pins collar} $groups {
-    set error [expr {[mean_arrival $pins FF] - ([mean_arrival $collar FF] - $sram_offset)}]
-    if {$error < -10.0} { lappend padding $buffer [expr {max(1, int(round(-0.75 * $error / $leaf_buffer_delay)))}] }
-  }
-  if {![llength $padding]} break
-  eval $gr_begin
-  foreach {buffer count} $padding {
-    delay_ahead $buffer $count sram_delay
-    incr sram_buffers $count
-  }
-  eval $gr_end
-}
 
-# A full global route of the balanced design: repair_design stopped with EST-0104
-# (inconsistent parasitics state) after the incremental passes.
-global_route -congestion_iterations 50 -congestion_report_file $reports/6_congestion.rpt -verbose
-estimate_parasitics -global_routing
-
-# Clock figures after the balance
-set lines [list "groute: $balance_buffers buffers before early leaves, $tile_buffers before the tile tree, $sram_buffers before SRAM groups"]
+set lines {}
 set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
 foreach corner {SS FF} {
   set times [lmap corners [dict values $arrivals] { expr {[dict get $corners $corner] * 1e12} }]
