@@ -335,14 +335,20 @@ buffer's delay (about 15 to 18 ps), in passes until none is early. The leaves af
 percentile are left as they are, so a few late sinks do not hold back the whole tree. On
 placement estimates the leaves then lay within 17 ps; global route, whose routes of the long
 level nets ran up to 57% longer than the estimate (93.6 ps on one net the estimate put at 27.6),
-spread them over 166 ps again. The global-route stage therefore pads the early leaves once more
-on its own parasitics, routing each pass's new nets incrementally, then holds back the tile tree
-until the tiles' registers (clock pin plus the view's latency) meet the top's register mean
-averaged over SS and FF, and the SRAM groups until their pins lead their collar's registers by
-30 ps at FF; a full global route follows, since ``repair_design`` stopped with EST-0104
-(inconsistent parasitics state) after the incremental passes. SRAM branches prefer an early
-tap, which buffers can hold back, over a late one, which nothing can bring forward: a near tap
-had left group 1 117 ps late at FF.
+spread the registers over 158 ps at FF again. The tree stage therefore ends by routing the
+design globally, with the global-route stage's layers and M6 blockages, and padding again on
+those parasitics in passes that each end with detailed placement and a full global route:
+the early leaves as before, the tile tree until the tiles' registers (clock pin plus the view's
+latency) meet the top's register mean averaged over SS and FF, and each SRAM group until its
+pins lead its collar's registers by 30 ps at FF, both by three quarters of their gap at a time.
+The global-route stage routes the same placement afresh and reports the tree
+(``reports/6_groute_clock.txt``). The passes run in the tree stage because ``repair_design``
+stopped with EST-0104 (inconsistent parasitics state) after them in the same session, and
+with full routes because incremental ones routed the clock nets differently from a full route
+of the same placement (registers over 78 ps at FF on them, 131 ps on the full route that
+followed). SRAM branches prefer an early tap, which
+buffers can hold back, over a late one, which nothing can bring forward: a near tap had left
+group 1 117 ps late at FF.
 
 Leaf buffers that ``repair_clock_nets`` put in move to their registers too: one, 40 um above
 ten TAP registers spread over 77 um, gave ``u_tap.dr_shift[32]/CLK`` 60.69 ps of slew at TT in

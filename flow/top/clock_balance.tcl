@@ -190,3 +190,85 @@ proc balance_leaves {stage estimate begin end} {
   }
   return $buffers
 }
+
+# The tiles' clock pins
+proc tile_clock_pins {} {
+  lmap stop {0 1 2 3 4 5 6 7} { [$::block findInst u_stop$stop] findITerm clk }
+}
+
+# The tiles' registers (clock pin and the view's latency) against the top's register
+# mean, averaged over SS and FF
+proc tile_error {tile_pins} {
+  set errors [lmap corner {SS FF} {
+    expr {[mean_arrival $tile_pins $corner] + [tile_view_latency $corner] - [register_mean $corner]}
+  }]
+  return [expr {([lindex $errors 0] + [lindex $errors 1]) / 2.0}]
+}
+
+# SRAM groups: stop, group buffer, clock pins and the collar's register clock pins
+proc sram_groups {} {
+  set groups {}
+  foreach stop {0 1 2 3 4 5 6 7} {
+    set pins {}
+    set collar {}
+    foreach inst [$::block getInsts] {
+      set name [$inst getName]
+      if {[string match "u_rb$stop.*" $name] && [[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+        lappend pins [$inst findITerm wclk] [$inst findITerm rclk]
+      } elseif {[string match "u_collar$stop.*" $name] && [string match SDF* [[$inst getMaster] getName]]} {
+        lappend collar [$inst findITerm CLK]
+      }
+    }
+    set buffer [$::block findInst sram_clock_buffer_$stop]
+    if {![llength $pins] || ![llength $collar] || $buffer eq "NULL"} { error "clock: SRAM group $stop incomplete" }
+    lappend groups $stop $buffer $pins $collar
+  }
+  return $groups
+}
+
+# Balance on global-route parasitics
+# Passes on a routed design, each ending with detailed placement and a full global route:
+# the early leaves as above (target set on the first pass), then the tile tree until the
+# tiles' registers meet the top's register mean averaged over SS and FF, and each SRAM
+# group until its pins lead its collar's registers by sram_offset at FF, both by three
+# quarters of their gap at a time (13 buffers for the tiles' -200.9 ps at once left them
+# 35.9 ps late). Incremental global routes between the passes routed the clock nets
+# differently from a full route of the same placement (registers over 78 ps at FF on
+# them, 131 ps on the full route that followed). Returns the buffer counts.
+set sram_offset 30.0
+proc balance_on_global_route {stage tile_root route} {
+  set tile_pins [tile_clock_pins]
+  set groups [sram_groups]
+  set counts [dict create leaf_delay 0 tile_delay 0 sram_delay 0]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    estimate_parasitics -global_routing
+    set means [averaged_leaves $stage]
+    if {$pass == 0} { set target [leaf_target $means] }
+    set edits {}
+    foreach leaf $means {
+      lassign $leaf time driver
+      set gap [expr {$target - $time}]
+      if {$gap > $::leaf_tolerance} { lappend edits $driver [leaf_padding $gap] leaf_delay }
+    }
+    set tile_gap [tile_error $tile_pins]
+    if {$tile_gap < -10.0} {
+      lappend edits $tile_root [expr {max(1, int(round(-0.75 * $tile_gap / $::leaf_buffer_delay)))}] tile_delay
+    }
+    foreach {stop buffer pins collar} $groups {
+      set error [expr {[mean_arrival $pins FF] - ([mean_arrival $collar FF] - $::sram_offset)}]
+      if {$error < -10.0} {
+        lappend edits $buffer [expr {max(1, int(round(-0.75 * $error / $::leaf_buffer_delay)))}] sram_delay
+      }
+    }
+    puts [format "%s: global-route pass %d, leaves %.1f to %.1f ps (SS and FF averaged, target %.1f), tiles %+.1f ps, %d edits" \
+      $stage $pass [lindex $means 0 0] [lindex $means end 0] $target $tile_gap [expr {[llength $edits] / 3}]]
+    if {![llength $edits]} break
+    foreach {inst count prefix} $edits {
+      delay_ahead $inst $count $prefix
+      dict incr counts $prefix $count
+    }
+    detailed_placement
+    eval $route
+  }
+  return $counts
+}

@@ -422,6 +422,22 @@ repair_timing -setup -setup_margin $setup_margin
 # Detailed placement
 detailed_placement
 optimize_mirroring
+
+# Balance on global-route parasitics
+# Placement estimates of the tree fall short of its global routes: leaves within 17 ps of
+# each other here spread the top's registers over 158 ps at FF after global route in a
+# trial build (a level net of the register tree read 93.6 ps where the estimate read 27.6,
+# its route 57% longer than the estimate's). The tree is therefore routed globally, with
+# the global-route stage's layers and blockages, and padded again on those parasitics
+# (flow/top/clock_balance.tcl). The global-route stage routes the same placement afresh.
+source flow/top/blockages.tcl
+tile_m6_blockages
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set route_command {global_route -congestion_iterations 50}
+eval $route_command
+set balance [balance_on_global_route cts $tile_root $route_command]
+puts "cts: on global route, [dict get $balance leaf_delay] buffers before early leaves,\
+  [dict get $balance tile_delay] before the tile tree, [dict get $balance sram_delay] before SRAM groups"
 check_placement -verbose
 write_db $out/5_cts.odb
 

@@ -31,33 +31,10 @@ foreach pattern $dont_use_cells { set_dont_use [get_lib_cells $pattern] }
 # Signals up to M7, under the M8 and M9 power mesh. The clock keeps the tree's M6 and M7.
 set_routing_layers -signal $signal_layers -clock M6-M7
 
-# M6 beside the tiles
-# The tiles draw their M6 up to their edges. On top run 1 the detailed router left two M6
-# spacing markers where the wrap net ring_data[135] ran along the west edges of u_stop0
-# and u_stop7 (41.02 um). An M6 routing blockage 0.3 um wide around each tile keeps the
-# top's M6 wires off its edges; the tiles' pins are on M4 and M5, below it.
-set tile_m6_gap 0.3
+# M6 beside the tiles (flow/top/blockages.tcl), made by the tree stage
 set block [ord::get_db_block]
-set m6 [[ord::get_db_tech] findLayer M6]
-set gap [expr {round($tile_m6_gap * [$block getDbUnitsPerMicron])}]
-set tile_blockages 0
-foreach inst [$block getInsts] {
-  if {![string match u_stop* [$inst getName]] || ![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set x0 [$box xMin]
-  set y0 [$box yMin]
-  set x1 [$box xMax]
-  set y1 [$box yMax]
-  foreach rect [list \
-    [list [expr {$x0 - $gap}] [expr {$y0 - $gap}] $x0 [expr {$y1 + $gap}]] \
-    [list $x1 [expr {$y0 - $gap}] [expr {$x1 + $gap}] [expr {$y1 + $gap}]] \
-    [list $x0 [expr {$y0 - $gap}] $x1 $y0] \
-    [list $x0 $y1 $x1 [expr {$y1 + $gap}]]] {
-    odb::dbObstruction_create $block $m6 {*}$rect
-    incr tile_blockages
-  }
-}
-if {$tile_blockages != 32} { error "groute: $tile_blockages M6 blockages beside the tiles, not 32" }
+source flow/top/blockages.tcl
+tile_m6_blockages
 
 # Global route
 # It stops on any overflow left after its congestion iterations. Layers are assigned by
@@ -82,35 +59,14 @@ read_sdc sdc/cayenne_top.sdc
 # Placement estimates of the tree fall short of its global routes: on a trial build of
 # this flow, leaves within 17 ps of each other on placement estimates spread the registers
 # over 158 ps at FF after global route (a level net of the register tree read 93.6 ps
-# where the estimate read 27.6, its route 57% longer than the estimate's). Padding the
-# early leaves again in this stage, between global routes, brought that to 85 ps, but
-# repair_design then stopped with EST-0104 (inconsistent parasitics state) in the same
-# session, so this stage only reports the tree.
+# where the estimate read 27.6, its route 57% longer than the estimate's). The tree stage
+# therefore ends with padding passes on global-route parasitics; here repair_design
+# stopped with EST-0104 (inconsistent parasitics state) after such passes in the same
+# session, so this stage only reports the tree, on a global route of the same placement.
 set clock_buffer BUFx12_ASAP7_75t_L
 set dbu [$block getDbUnitsPerMicron]
 source flow/top/clock_balance.tcl
-set tile_pins [lmap stop {0 1 2 3 4 5 6 7} { [$block findInst u_stop$stop] findITerm clk }]
-
-# SRAM groups: clock pins and their collar's registers
-proc sram_groups {} {
-  set groups {}
-  foreach stop {0 1 2 3 4 5 6 7} {
-    set pins {}
-    set collar {}
-    foreach inst [$::block getInsts] {
-      set name [$inst getName]
-      if {[string match "u_rb$stop.*" $name] && [[$inst getMaster] getName] eq "fakeregfile_64x64"} {
-        lappend pins [$inst findITerm wclk] [$inst findITerm rclk]
-      } elseif {[string match "u_collar$stop.*" $name] && [string match SDF* [[$inst getMaster] getName]]} {
-        lappend collar [$inst findITerm CLK]
-      }
-    }
-    set buffer [$::block findInst sram_clock_buffer_$stop]
-    if {![llength $pins] || ![llength $collar] || $buffer eq "NULL"} { error "groute: SRAM group $stop incomplete" }
-    lappend groups $stop $buffer $pins $collar
-  }
-  return $groups
-}
+set tile_pins [tile_clock_pins]
 set groups [sram_groups]
 
 set lines {}
