@@ -419,6 +419,47 @@ two HB4 cells). Six leaf buffers of the register tree read up to 503 ps of slew 
 global route: their net, after one of the builder's own wire repeaters, crosses the lower tile
 row. The tile pins sit 28 ps ahead of their target at FF once the tree is legalized.
 
+Top runs 3 and 4 share one placement (bit for bit: ``make signoff`` at ``edd2adc`` built it,
+and run 4 took it as it was) and differ in the tree stage: run 3 pads the early leaves on
+placement estimates only, run 4 (flow ``352420d``) pads again on global-route parasitics in the
+tree stage. Figures from each stage's own reports, in the flow's own mode (``scan_en`` free),
+with clock arrivals from the global-route stage's own full route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 3
+     - Run 4
+   * - Buffers padding the tree
+     - 102 before leaves on placement estimates
+     - 102 on placement estimates, then 341 before leaves, 10 before the tile tree and 57
+       before SRAM groups on global route
+   * - Top's registers from their mean after global route, SS / FF
+     - -72.5 to +103.5 / -66.3 to +92.3 ps
+     - -22.8 to +119.7 / -37.4 to +81.1 ps
+   * - Tiles' registers (clock pin and view latency) from that mean, SS / FF
+     - -114.0 / -79.5 ps
+     - -5.2 / -12.8 ps
+   * - SRAM pins from their collar's registers at FF (aim -30)
+     - -4.7 to -118.0 ps
+     - -32.2 to -63.6 ps
+   * - Global route before repair: setup SS, hold FF
+     - -243.2 ps (TNS -9,377.7), -103.8 ps (TNS -62,703.9)
+     - -244.8 ps (TNS -1,244.2), -49.8 ps (TNS -5,822.4)
+   * - Hold endpoints repaired, delay cells
+     - 1,981, 2,919
+     - 744, 744
+   * - Global route after repair: setup SS, hold FF
+     - -74.6 ps (``u_stop2/ej_rsp_ready``), +10.0 ps
+     - -87.8 ps (a scan hop into ``u_collar4``, flow mode only), +8.2 ps
+
+Both detailed routes ran on past 50 iterations with 5 and 6 markers left, against 2 on top
+run 1; the markers lie where the ring's wrap nets meet the new M6 blockages beside the tiles'
+west and east edges (``ring_data[109]`` and ``ring_data[128]`` at x 40.7 um, ``ring_data[1204]``
+at x 621.1 um) and one M2 spacing at ``u_stop4``. The blockages moved the router's trouble
+rather than removing it.
+
 What was not run
 ----------------
 

@@ -211,3 +211,24 @@ placement is described in ``doc/top_floorplan.rst`` and the tile's budgets in
      - -316.4
      - 53.97%
      - 2026-12-25-top-signoff.rst
+   * - tile
+     - e42cab5 (make signoff in a clean clone)
+     - sign-off: SIGNOFF PASS, 26 passed; the same layout as tile run 10
+     - +7.1
+     - 0
+     - 58.2%
+     - 2026-12-25-make-signoff.rst
+   * - top
+     - edd2adc (make signoff in a clean clone), top run 3
+     - global route after repair (flow mode); detailed route unfinished at the record
+     - -74.6
+     - -1,588.5
+     - not read
+     - 2026-12-25-make-signoff.rst
+   * - top
+     - 352420d, top run 4 (run 3's placement)
+     - global route after repair (flow mode); detailed route unfinished at the record
+     - -87.8
+     - -114.7
+     - not read
+     - 2026-12-25-make-signoff.rst

@@ -15,19 +15,21 @@ the north edge, configuration, scan and clock on the south edge.
 ## Status
 
 The tile is signed off: `signoff run signoff/cayenne_tile.toml` gave SIGNOFF PASS on tile run 10
-(flow b43c384, RTL 418604d), with its figures in `runs/signoff.csv`. The top is routed to GDS
-and has run through `signoff` in full twice; it is not signed off, and its misses stand in
-`signoff/pending`. The top's final database was made by running its ECO and finish stages by
-hand on top run 1's route; its placement predates the latest constraints, scan stitcher and
-tile views, so `make top-final` rebuilds it from synthesis. `make signoff` has not been run from
-a clean checkout, so its wall time is not known; the stages of this session took about 25 min
-(tile ECO), 1 h 30 min (top, placement to finish) and 25 and 42 min (the two sign-off runs).
-The project's own checks on the final netlists are listed below with their state. The RTL is
-frozen at `418604d` (see below).
+(flow b43c384, RTL 418604d), with its figures in `runs/signoff.csv`, and `make signoff` rebuilt it
+from a clean checkout to the same layout and the same verdict (77 min for its stages, 17 min for
+its sign-off at `-j 8`; runs/2026-12-25-make-signoff.rst). The top is not signed off. It was
+routed to GDS and run through `signoff` in full twice (top runs 1 and 2, whose final database
+came from stages run by hand on run 1's route); its misses from those runs stand in
+`signoff/pending`. The same `make signoff` (top run 3, flow edd2adc) and a trial with the clock
+tree padded on global-route parasitics (top run 4, flow 352420d) had both reached the top's
+detailed route, which was still iterating on its last 5 and 6 markers at the time of this
+status, so neither has a final database or a sign-off run yet and the wall time of a whole
+`make signoff` is not known. The project's own checks on the final netlists are listed below
+with their state, from top run 2. The RTL is frozen at `418604d` (see below).
 
 | Target | Required | Measured | Run and commit |
 |---|---|---|---|
-| CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in 16 min 29 s ("ci: 10 passed, 0 failed"), beside a sign-off run | 2bf00b5 |
+| CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in about 16 min ("ci: 10 passed, 0 failed"), beside two top builds | edd2adc |
 | Payload rate per link (`link_gbps`) | 288 Gb/s | 288.0 (one flit per cycle at every stop; 287.996 at the bench's 0.8889 ns period) | tile sign-off run at c4b3ff2 |
 | Bench runs on RTL | all pass | 12 of 12, about 30 s together | `tb/run.sh` at bf121dd |
 | Line and branch coverage | 90% | top 100% and 100%, tile 100% and 100% | coverage check, 502bf5f (doc/coverage.rst) |
@@ -35,7 +37,7 @@ frozen at `418604d` (see below).
 | Protocol models | no error | 3 models pass; 12 wrong variants each fail | `make model`, a7e310d |
 | Tile cells at synthesis | about 21,000 (limit 42,000) | 24,383 at `INJ_DEPTH` 3 (7,880 flops) | tile sign-off run at c4b3ff2 |
 | Top's own cells | about 16,000 (limit 32,000) | 6,166 at synthesis, 19,158 placed | `make top-place`, c4b3ff2 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | tile run 10, b43c384; runs/2026-12-25-tile-eco.rst |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed; the same from `make signoff` in a clean clone (lock not applicable there) | tile run 10, b43c384; runs/2026-12-25-tile-eco.rst; make signoff at edd2adc, runs/2026-12-25-make-signoff.rst |
 | Tile setup, routed, worst over modes | >= 0 | +7.1 ps at SS, +104.4 at TT, +158.3 at FF | same |
 | Tile hold, routed | >= 0 | +6.8 ps at FF, +13.2 ps at TT, +22.1 ps at SS | same |
 | Tile slew, capacitance | within Liberty and SDC limits | no pin over | same |
