@@ -336,7 +336,7 @@ percentile are left as they are, so a few late sinks do not hold back the whole 
 placement estimates the leaves then lay within 17 ps; global route, whose routes of the long
 level nets ran up to 57% longer than the estimate (93.6 ps on one net the estimate put at 27.6),
 spread the registers over 158 ps at FF again. The tree stage therefore ends by routing the
-design globally, with the global-route stage's layers and M6 blockages, and padding again on
+design globally, with the global-route stage's layers, and padding again on
 those parasitics in passes that each end with detailed placement and a full global route:
 the early leaves as before, the tile tree until the tiles' registers (clock pin plus the view's
 latency) meet the top's register mean averaged over SS and FF, and each SRAM group until its
@@ -458,7 +458,9 @@ Both detailed routes ran on past 50 iterations with 5 and 6 markers left, agains
 run 1; the markers lie where the ring's wrap nets meet the new M6 blockages beside the tiles'
 west and east edges (``ring_data[109]`` and ``ring_data[128]`` at x 40.7 um, ``ring_data[1204]``
 at x 621.1 um) and one M2 spacing at ``u_stop4``. The blockages moved the router's trouble
-rather than removing it.
+rather than removing it, and the route's last iterations ran on one thread for over an hour
+each, so they were taken out of the flow again (after ``352420d``); the two markers of top
+run 1 are open.
 
 What was not run
 ----------------

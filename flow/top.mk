@@ -74,10 +74,10 @@ $(TOP_BUILD)/ir.inputs: $(TOP_BUILD)/4_place.odb $(SRAM_LIB) $(TILE_LIB_TT) sdc/
   flow/top/bumps.tcl $(TOP_COMMON) FORCE
 	$(call top_inputs)
 $(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/4_place.odb $(SRAM_LIB) $(TILE_LIB_SS) $(TILE_LIB_TT) $(TILE_LIB_FF) \
-  sdc/cayenne_top.sdc flow/top/cts.tcl flow/top/clock_balance.tcl flow/top/blockages.tcl $(TOP_COMMON) FORCE
+  sdc/cayenne_top.sdc flow/top/cts.tcl flow/top/clock_balance.tcl $(TOP_COMMON) FORCE
 	$(call top_inputs)
 $(TOP_BUILD)/groute.inputs: $(TOP_BUILD)/5_cts.odb $(TILE_LIB_SS) $(TILE_LIB_FF) sdc/cayenne_top.sdc flow/top/groute.tcl \
-  flow/top/clock_balance.tcl flow/top/blockages.tcl $(TOP_COMMON) FORCE
+  flow/top/clock_balance.tcl $(TOP_COMMON) FORCE
 	$(call top_inputs)
 $(TOP_BUILD)/route.inputs: $(TOP_BUILD)/6_groute.odb sdc/cayenne_top.sdc flow/top/route.tcl $(TOP_COMMON) FORCE
 	$(call top_inputs)

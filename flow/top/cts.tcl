@@ -428,10 +428,8 @@ optimize_mirroring
 # each other here spread the top's registers over 158 ps at FF after global route in a
 # trial build (a level net of the register tree read 93.6 ps where the estimate read 27.6,
 # its route 57% longer than the estimate's). The tree is therefore routed globally, with
-# the global-route stage's layers and blockages, and padded again on those parasitics
+# the global-route stage's layers, and padded again on those parasitics
 # (flow/top/clock_balance.tcl). The global-route stage routes the same placement afresh.
-source flow/top/blockages.tcl
-tile_m6_blockages
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set route_command {global_route -congestion_iterations 50}
 eval $route_command

@@ -31,10 +31,7 @@ foreach pattern $dont_use_cells { set_dont_use [get_lib_cells $pattern] }
 # Signals up to M7, under the M8 and M9 power mesh. The clock keeps the tree's M6 and M7.
 set_routing_layers -signal $signal_layers -clock M6-M7
 
-# M6 beside the tiles (flow/top/blockages.tcl), made by the tree stage
 set block [ord::get_db_block]
-source flow/top/blockages.tcl
-tile_m6_blockages
 
 # Global route
 # It stops on any overflow left after its congestion iterations. Layers are assigned by
