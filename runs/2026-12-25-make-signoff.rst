@@ -83,8 +83,11 @@ and the global-route stage 10 min; the figures of both runs at global route are 
 document (Clock tree and routing). After the global-route stage's own route the top's registers
 lay -37.4 to +81.1 ps from their mean at FF and the tiles' registers -12.8 ps from it, against
 -66.3 to +92.3 ps and -79.5 ps in run 3; 744 hold endpoints needed delay cells, against 1,981.
-Its detailed route too was in its 51st iteration, with 6 markers, at the time of this record.
+Its detailed route reached its 51st iteration with 6 markers at 15:48 and was still at 20% of
+it, on one thread, at 16:31, when it was stopped: its flow had by then been changed again (the
+blockages below), and no sign-off of it could have ended within the session.
 
 Both routes left their last markers where the ring's wrap nets meet the M6 blockages that
 ``69f105d`` put beside the tiles (x 40.7 and 621.1 um), so the blockages did not answer top run
-2's two M6 markers. Neither run has reached its ECO, finish or sign-off in this record.
+2's two M6 markers; they were taken out of the flow after ``352420d``. Neither run has reached its
+ECO, finish or sign-off in this record.

@@ -227,7 +227,7 @@ placement is described in ``doc/top_floorplan.rst`` and the tile's budgets in
      - 2026-12-25-make-signoff.rst
    * - top
      - 352420d, top run 4 (run 3's placement)
-     - global route after repair (flow mode); detailed route unfinished at the record
+     - global route after repair (flow mode); detailed route stopped in its 51st iteration
      - -87.8
      - -114.7
      - not read

@@ -21,10 +21,11 @@ its sign-off at `-j 8`; runs/2026-12-25-make-signoff.rst). The top is not signed
 routed to GDS and run through `signoff` in full twice (top runs 1 and 2, whose final database
 came from stages run by hand on run 1's route); its misses from those runs stand in
 `signoff/pending`. The same `make signoff` (top run 3, flow edd2adc) and a trial with the clock
-tree padded on global-route parasitics (top run 4, flow 352420d) had both reached the top's
-detailed route, which was still iterating on its last 5 and 6 markers at the time of this
-status, so neither has a final database or a sign-off run yet and the wall time of a whole
-`make signoff` is not known. The project's own checks on the final netlists are listed below
+tree padded on global-route parasitics (top run 4, flow 352420d) both reached the top's
+detailed route, whose last iterations ran on one thread for over an hour each against M6
+blockages added beside the tiles (since taken out again); run 4 was stopped there and run 3
+was still routing at the time of this status, so neither has a final database or a sign-off
+run and the wall time of a whole `make signoff` is not known. The project's own checks on the final netlists are listed below
 with their state, from top run 2. The RTL is frozen at `418604d` (see below).
 
 | Target | Required | Measured | Run and commit |
