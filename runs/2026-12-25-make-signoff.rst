@@ -91,3 +91,19 @@ Both routes left their last markers where the ring's wrap nets meet the M6 block
 ``69f105d`` put beside the tiles (x 40.7 and 621.1 um), so the blockages did not answer top run
 2's two M6 markers; they were taken out of the flow after ``352420d``. Neither run has reached its
 ECO, finish or sign-off in this record.
+
+Top run 5: the committed flow without the blockages
+---------------------------------------------------
+
+Top run 5 took the same placement through the flow of ``ef38182`` (tree padded on
+global-route parasitics, no M6 blockages) by the stage scripts, from 16:32. The tree stage took
+22 min (393 buffers before early leaves, 12 before the tile tree, 73 before SRAM groups on
+global route) and the global-route stage 14 min. On the global-route stage's own route the
+top's registers lay -35.1 to +78.1 ps from their mean at FF (-39.0 to +120.5 ps at SS) and the
+tiles' registers +3.7 ps (+21.8 ps at SS), but SRAM group 6 came out 57.5 ps after its collar's
+registers at FF, where the tree stage's route had it 30 ps before them: the two global routes
+of the same placement differ on its branch. Before repair setup read -298.9 ps at SS and hold
+-130.3 ps at FF on 912 endpoints; after it, -144.3 ps of setup at SS on a scan hop into
+``u_collar4`` (the flow's own mode, where ``scan_en`` is free) and -6.8 ps of hold at FF at
+``u_stop1/ej_req_ready``, with 1,337 delay cells. Its detailed route started at 17:08 and had
+6,894 markers after its third iteration at 17:42.
