@@ -101,8 +101,8 @@ global-route parasitics, no M6 blockages) by the stage scripts, from 16:32. The 
 global route) and the global-route stage 14 min. On the global-route stage's own route the
 top's registers lay -35.1 to +78.1 ps from their mean at FF (-39.0 to +120.5 ps at SS) and the
 tiles' registers +3.7 ps (+21.8 ps at SS), but SRAM group 6 came out 57.5 ps after its collar's
-registers at FF, where the tree stage's route had it 30 ps before them: the two global routes
-of the same placement differ on its branch. Before repair setup read -298.9 ps at SS and hold
+registers at FF; padding holds back early branches only, and the tree stage's passes do not
+report the groups' arrivals, so where it turned late is not known. Before repair setup read -298.9 ps at SS and hold
 -130.3 ps at FF on 912 endpoints; after it, -144.3 ps of setup at SS on a scan hop into
 ``u_collar4`` (the flow's own mode, where ``scan_en`` is free) and -6.8 ps of hold at FF at
 ``u_stop1/ej_req_ready``, with 1,337 delay cells. Its detailed route started at 17:08 and had
