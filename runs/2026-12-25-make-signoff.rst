@@ -105,5 +105,12 @@ registers at FF; padding holds back early branches only, and the tree stage's pa
 report the groups' arrivals, so where it turned late is not known. Before repair setup read -298.9 ps at SS and hold
 -130.3 ps at FF on 912 endpoints; after it, -144.3 ps of setup at SS on a scan hop into
 ``u_collar4`` (the flow's own mode, where ``scan_en`` is free) and -6.8 ps of hold at FF at
-``u_stop1/ej_req_ready``, with 1,337 delay cells. Its detailed route started at 17:08 and had
-6,894 markers after its third iteration at 17:42.
+``u_stop1/ej_req_ready``, with 1,337 delay cells. Its route stage took 65 min (17:08 to 18:13)
+and left 1 marker, the M6 spacing of top run 1 where ``ring_data[135]`` meets the west edge of
+``u_stop7`` (41.0 um); without the blockages the route's last iterations were skipped as in
+run 1. The ECO stage then stopped with a segmentation fault after 2 min: on the extracted
+parasitics ``repair_timing -hold`` put in 3,503 delay cells and left ``u_stop1/ej_req_ready``
+at -77.3 ps of hold, and ``insert_buffer``, which puts one more delay cell in front of each
+such endpoint, crashed in ``odb::dbBlock::makeNewInstName`` (the tile's ECO had met the same
+crash on a slew net and makes that buffer in the database instead). Run 5 has no final
+database; its ECO stage is the next work, with the delay cell made as the slew buffer is.
