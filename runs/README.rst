@@ -232,3 +232,10 @@ placement is described in ``doc/top_floorplan.rst`` and the tile's budgets in
      - -114.7
      - not read
      - 2026-12-25-make-signoff.rst
+   * - top
+     - ef38182, top run 5 (run 3's placement)
+     - route: 1 marker in 65 min; the ECO stage crashed in insert_buffer
+     - -144.3 (global route, flow mode)
+     - -251.2
+     - not read
+     - 2026-12-25-make-signoff.rst

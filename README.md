@@ -24,8 +24,10 @@ came from stages run by hand on run 1's route); its misses from those runs stand
 tree padded on global-route parasitics (top run 4, flow 352420d) both reached the top's
 detailed route, whose last iterations ran on one thread for over an hour each against M6
 blockages added beside the tiles (since taken out again); run 4 was stopped there and run 3
-was still routing at the time of this status, so neither has a final database or a sign-off
-run and the wall time of a whole `make signoff` is not known. The project's own checks on the final netlists are listed below
+was still routing at the time of this status. Top run 5, the current flow without the
+blockages, routed in 65 min with one marker, but its ECO stage crashed in `insert_buffer`. No
+top run of this flow has a final database or a sign-off run, and the wall time of a whole
+`make signoff` is not known. The project's own checks on the final netlists are listed below
 with their state, from top run 2. The RTL is frozen at `418604d` (see below).
 
 | Target | Required | Measured | Run and commit |
