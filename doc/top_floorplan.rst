@@ -381,9 +381,37 @@ for them (DRT-0073 on ``u_stop4/cfg_pool[0]``). The route stage therefore adds a
 pattern at the pins' own phase after the global route, and pin access then passes. It runs at 8
 threads, since at 4 the first iteration alone took half an hour.
 
+The global-route and route stages read the SDC before their global route as well as after it.
+Global route treats as clock nets only those that the timer knows for clocks, and without an SDC
+it routed the tree like any signal. On top run 5 it put 46 um of the level net
+``clknet_1_0_0_core_clk`` on M2, which read 120 ps at SS where the extracted detailed route
+reads 64 ps, and half of the register tree was late by that much on the estimate that the
+tree stage had balanced against; with the SDC read first the same net went on M4. Dumps of
+every clock arrival on the same database, global route against extraction, located it
+(figures in the run record of top run 5).
+
+A clock correction stage (``make top-clock``, ``flow/top/clock_eco.tcl``) runs between the route
+and the ECO, on extracted parasitics of the routed top. Each tile whose registers (clock pin
+plus the view's latency) come more than half a buffer before the latest tile's gets clock
+buffers in front of its clock pin; the tiles together then lose buffers from the delay chain
+ahead of the tile tree's root when late against the top's register mean, averaged over SS and
+FF, or gain buffers there when early; SRAM groups early against their collar by more than
+10 ps past the 30 ps aim get buffers ahead of their group buffer, as in the tree stage. Only
+the changed nets are routed again, and ``reports/7_clock.txt`` gives the tree before and after
+the edits, each on its own extraction. On top run 5 the tiles came +68.8 ps after the top's
+registers at SS and +45.6 ps at FF on the routed layout after +6.0 ps in the tree stage, with
+the tile pins themselves 41 ps apart at SS, where global route had put them within 1 ps.
+
 An ECO stage (``make top-eco``, ``flow/top/eco.tcl``, with the procedures it shares with the
-tile's in ``flow/common/eco.tcl``) repairs on extracted parasitics of the routed top and routes
-only the nets it changed, every net afresh only if that leaves a violation.
+tile's in ``flow/common/eco.tcl``) repairs on extracted parasitics of the corrected top and
+routes only the nets it changed, every net afresh only if that leaves a violation. A macro
+that keeps its master has only its changed pins' nets routed again: on top run 5 the delay
+cells at the tiles' inputs sent all of those tiles' nets, 20,297 in all, back to the router.
+Hold endpoints that ``repair_timing`` leaves get a chain of delay cells made in the database,
+one at a time until hold is met with the round's margin, setup at SS falls under 50 ps or six
+cells are in; ``insert_buffer`` stopped there with a segmentation fault on top run 5, at
+``u_stop1/ej_req_ready`` (-77.3 ps at SS, which ``repair_timing`` had left whole after 3,503
+delay cells elsewhere).
 
 The run at ``5d44d0a`` gave these figures (registers are the top's own 512; setup in the flow's
 own mode, where ``scan_en`` is free, so that the scan hops are timed at the functional period).

@@ -27,7 +27,7 @@ VIEW_SCRIPTS := flow/common/platform.tcl flow/common/extract.tcl flow/views/caye
 export TOP_BUILD TOP_RTL SRAM_LEF SRAM_LIB TILE_LEF TILE_LIB_SS TILE_LIB_TT TILE_LIB_FF TILE_GDS
 export TMPDIR ?= /tmp
 
-.PHONY: top-views top-synth top-floorplan top-pdn top-place top-ir top-ir-sources top-cts top-groute top-route top-eco top-final \
+.PHONY: top-views top-synth top-floorplan top-pdn top-place top-ir top-ir-sources top-cts top-groute top-route top-clock top-eco top-final \
   top-early sram-lib FORCE
 
 sram-lib: $(SRAM_LIB)
@@ -40,6 +40,7 @@ top-ir: $(TOP_BUILD)/reports/5_ir.txt
 top-cts: $(TOP_BUILD)/5_cts.odb
 top-groute: $(TOP_BUILD)/6_groute.odb
 top-route: $(TOP_BUILD)/7_route.odb
+top-clock: $(TOP_BUILD)/7_clock.odb
 top-eco: $(TOP_BUILD)/7_eco.odb
 top-final: $(TOP_BUILD)/final.gds
 
@@ -81,7 +82,11 @@ $(TOP_BUILD)/groute.inputs: $(TOP_BUILD)/5_cts.odb $(TILE_LIB_SS) $(TILE_LIB_FF)
 	$(call top_inputs)
 $(TOP_BUILD)/route.inputs: $(TOP_BUILD)/6_groute.odb sdc/cayenne_top.sdc flow/top/route.tcl $(TOP_COMMON) FORCE
 	$(call top_inputs)
-$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/7_route.odb $(SRAM_LIB) $(TILE_LIB_SS) $(TILE_LIB_TT) $(TILE_LIB_FF) \
+$(TOP_BUILD)/clock.inputs: $(TOP_BUILD)/7_route.odb $(SRAM_LIB) $(TILE_LIB_SS) $(TILE_LIB_TT) $(TILE_LIB_FF) \
+  sdc/cayenne_top.sdc flow/top/clock_eco.tcl flow/top/clock_balance.tcl flow/common/eco.tcl flow/common/extract.tcl \
+  $(TOP_COMMON) FORCE
+	$(call top_inputs)
+$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/7_clock.odb $(SRAM_LIB) $(TILE_LIB_SS) $(TILE_LIB_TT) $(TILE_LIB_FF) \
   sdc/cayenne_top.sdc flow/top/eco.tcl flow/common/eco.tcl flow/common/eco_rounds.tcl flow/common/extract.tcl $(TOP_COMMON) FORCE
 	$(call top_inputs)
 # The tile's GDS is read, never rebuilt from here.
@@ -135,6 +140,12 @@ $(TOP_BUILD)/6_groute.odb: $(TOP_BUILD)/groute.inputs
 $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/route.inputs
 	$(TOP_OPENROAD) flow/top/route.tcl > $(TOP_LOGS)/7_route.log 2>&1 || { tail -20 $(TOP_LOGS)/7_route.log; rm -f $@; exit 1; }
 	@grep 'Number of violations' $(TOP_LOGS)/7_route.log | tail -1
+
+# Clock correction on the routed tree's extracted parasitics: tiles against the top's
+# registers and early SRAM groups, routing only the changed nets
+$(TOP_BUILD)/7_clock.odb: $(TOP_BUILD)/clock.inputs
+	$(TOP_OPENROAD) flow/top/clock_eco.tcl > $(TOP_LOGS)/7_clock.log 2>&1 || { tail -20 $(TOP_LOGS)/7_clock.log; rm -f $@; exit 1; }
+	@grep '^clock: ' $(TOP_LOGS)/7_clock.log
 
 # Repair of slew, capacitance and hold on the routed database's extracted parasitics, then
 # routing of the changed nets

@@ -75,6 +75,12 @@ proc slew_nets {} {
   return $nets
 }
 
+# One delay cell in front of a hold endpoint that repair left; a level may define its own.
+proc hold_delay_cells {pin_name slack} {
+  puts [format "eco: delay cell at %s (hold %.1f ps)" $pin_name $slack]
+  insert_buffer -buffer_cell $::hold_buffer -load_pins [get_pins $pin_name]
+}
+
 proc clean {figures} {
   expr {[dict get $figures setup] >= 0 && [dict get $figures hold] >= 0 &&
         [dict get $figures slew] == 0 && [dict get $figures capacitance] == 0}

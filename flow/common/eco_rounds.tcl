@@ -4,8 +4,10 @@
 # Parasitics before repair
 # Repair estimates the nets that it changes from placement and keeps the extracted
 # values on every other net, so the estimate is made first and the SPEF read over it.
+# The level's script may name another routed database in eco_input.
+if {![info exists eco_input]} { set eco_input 7_route.odb }
 estimate_parasitics -placement
-extract $out/7_route.odb 7_eco_before
+extract $out/$eco_input 7_eco_before
 set figures [misses]
 elapsed "extraction before repair"
 
@@ -28,12 +30,13 @@ for {set round 1} {$round <= $max_rounds && ![clean $figures]} {incr round} {
   repair_timing -hold -hold_margin $hold_margin
   foreach pattern $hold_cells { set_dont_use [get_lib_cells $pattern] }
 
-  # Hold endpoints left by repair (RSZ-0064) get one delay cell in front of them.
-  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    puts [format "eco: delay cell at %s (hold %.1f ps)" [get_full_name $pin] [get_property $path slack]]
-    insert_buffer -buffer_cell $hold_buffer -load_pins $pin
-  }
+  # Hold endpoints left by repair (RSZ-0064) get delay cells in front of them, by the
+  # level's hold_delay_cells. Their names and slacks are read first, since a change to
+  # the netlist leaves the paths found before it invalid.
+  set endpoints [lmap path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    list [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }]
+  foreach endpoint $endpoints { hold_delay_cells {*}$endpoint }
   elapsed "round $round hold repair"
 
   # Legalize added and resized cells only
@@ -57,6 +60,18 @@ for {set round 1} {$round <= $max_rounds && ![clean $figures]} {incr round} {
   dict for {name view} $after {
     if {[dict exists $before $name] && [dict get $before $name] eq $view} continue
     incr changed_cells
+    # A macro that keeps its master has only its changed pins' nets routed again: a delay
+    # cell at one of a tile's inputs would otherwise reroute the tile's thousand other nets.
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [lindex $view 0] &&
+        [[[ord::get_db] findMaster [lindex $view 0]] isBlock]} {
+      set old [lindex [dict get $before $name] 1]
+      foreach {pin net} [lindex $view 1] {
+        if {[dict exists $old $pin] && [dict get $old $pin] eq $net} continue
+        dict set nets $net 1
+        if {[dict exists $old $pin]} { dict set nets [dict get $old $pin] 1 }
+      }
+      continue
+    }
     foreach {pin net} [lindex $view 1] { dict set nets $net 1 }
     if {[dict exists $before $name]} { foreach {pin net} [lindex [dict get $before $name] 1] { dict set nets $net 1 } }
   }

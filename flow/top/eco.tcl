@@ -24,7 +24,9 @@ proc route {round cleared} {
 }
 
 # Views at the slow, typical and fast corners
-read_db $out/7_route.odb
+# The routed database after the clock correction (flow/top/clock_eco.tcl)
+set eco_input 7_clock.odb
+read_db $out/$eco_input
 define_corners SS TT FF
 foreach corner {SS TT FF} {
   foreach lib [kit_liberty $corner {L R} $out/lib] { read_liberty -corner $corner $lib }
@@ -59,6 +61,66 @@ proc slew_nets {} {
   }
 }
 
+# Delay cells at the hold endpoints that repair leaves
+# The common step puts one delay cell in front of each hold endpoint that repair_timing
+# leaves (RSZ-0064), with insert_buffer. On the routed top built at ef38182 that command
+# stopped with a segmentation fault (in odb's makeNewInstName) at the first of them, the
+# tile pin u_stop1/ej_req_ready at -77.3 ps, so the top makes its cells in the database,
+# as add_slew_buffers makes its buffers. repair_timing had left that miss whole after 3,503
+# delay cells elsewhere, and one cell gives about 50 ps of it, so each endpoint gets a
+# chain, one cell at a time, until its hold is met with the round's margin or it has six
+# cells. A cell after which setup at SS reads negative is taken out again and ends the
+# chain: in a trial on that top one cell took up to 90 ps of setup at the tiles'
+# eject-ready inputs, whose window is narrower than the misses.
+set hold_index 0
+# Worst slack of the paths to a pin (min or max; max at SS only); a pin without such a
+# path has no check of that kind and reads 1e9.
+proc pin_slack {pin_name side} {
+  if {$side eq "max"} {
+    set paths [find_timing_paths -path_delay max -scene SS -to $pin_name]
+  } else {
+    set paths [find_timing_paths -path_delay min -to $pin_name]
+  }
+  if {![llength $paths]} { return 1e9 }
+  return [get_property [lindex $paths 0] slack]
+}
+proc hold_delay_cells {pin_name slack} {
+  set master [[ord::get_db] findMaster $::hold_buffer]
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  if {$iterm eq "NULL"} { error "eco: $pin_name is no cell pin" }
+  set cells 0
+  set hold $slack
+  set setup [pin_slack $pin_name max]
+  while {$hold < $::hold_margin && $cells < 6} {
+    set net [$iterm getNet]
+    set name "eco_hold_cell_[incr ::hold_index]"
+    set cell [odb::dbInst_create [ord::get_db_block] $master $name]
+    set driven [odb::dbNet_create [ord::get_db_block] "${name}_net"]
+    $iterm disconnect
+    $iterm connect $driven
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $driven
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set new_setup [pin_slack $pin_name max]
+    if {$new_setup < 0} {
+      $iterm disconnect
+      $iterm connect $net
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $driven
+      puts [format "eco: a delay cell at %s would leave setup at SS at %.1f ps, taken out" $pin_name $new_setup]
+      break
+    }
+    incr cells
+    set setup $new_setup
+    set hold [pin_slack $pin_name min]
+  }
+  puts [format "eco: %d delay cells at %s (hold %.1f ps before, %.1f after; setup at SS %.1f after)" \
+    $cells $pin_name $slack $hold $setup]
+}
+
 # Constraints after each SPEF
 # The SDC counts the port budgets from the register nearest the core clock's mean
 # arrival, chosen when it is read; read before any parasitics it may choose a register far
@@ -88,9 +150,11 @@ set max_rounds 2
 # at a pin) in its incremental global route, while slew and hold repair ran through.
 set repair_setup 0
 
-# The route stage's own violations, from its final report: the ECO may end with as many.
-set route_report [open $reports/7_route_drc.rpt]
-set accepted_route_violations [regexp -all {violation type:} [read $route_report]]
-close $route_report
-puts "eco: the route stage left $accepted_route_violations routing violations"
+# The routing violations that the route stage left, as the clock correction counted them
+# after its own routing: the ECO may end with as many.
+set channel [open $reports/7_clock_violations.txt]
+set accepted_route_violations [string trim [read $channel]]
+close $channel
+if {![string is integer -strict $accepted_route_violations]} { error "eco: no violation count in 7_clock_violations.txt" }
+puts "eco: the route and clock stages left $accepted_route_violations routing violations"
 source flow/common/eco_rounds.tcl

@@ -39,6 +39,13 @@ set block [ord::get_db_block]
 # with a heap underflow (GRT-0183) on one of its own new nets when they were. Repair
 # therefore sees the long runs on M2 and M3 and buffers them more than the final
 # route needs.
+# The SDC is read before it too, since global route takes the clock nets that the timer
+# knows for clock nets: without clocks it put 46 um of a level net of the register tree
+# (clknet_1_0_0_core_clk) on M2 on the top built at ef38182, which read 120 ps at SS
+# where the tree stage's route, made with clocks, reads less.
+set ::clock_tree_built 1
+set top_sdc_mode flow
+read_sdc sdc/cayenne_top.sdc
 global_route -congestion_iterations 50 -congestion_report_file $reports/6_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
@@ -48,8 +55,6 @@ estimate_parasitics -global_routing
 # global route put 163 ps after the mean at SS, which read -145.4 ps of setup at the
 # tiles' eject-ready inputs on the top built at 623c26e, against -93.7 and +5.8 ps on
 # placement estimates before and after reading it again.
-set ::clock_tree_built 1
-set top_sdc_mode flow
 read_sdc sdc/cayenne_top.sdc
 
 # Clock figures on global-route parasitics

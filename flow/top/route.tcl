@@ -19,11 +19,13 @@ source $kit_rc_script
 set_routing_layers -signal $signal_layers -clock M6-M7
 
 # Global route, which must be free of overflow
-global_route -congestion_iterations 50 -congestion_report_file $reports/7_congestion.rpt -resistance_aware -verbose
-estimate_parasitics -global_routing
-# Constraints once the parasitics are known, as in the global route stage
+# Constraints before it, so that it routes the clock nets as clock nets (see the global
+# route stage), and again once the parasitics are known
 set ::clock_tree_built 1
 set top_sdc_mode flow
+read_sdc sdc/cayenne_top.sdc
+global_route -congestion_iterations 50 -congestion_report_file $reports/7_congestion.rpt -resistance_aware -verbose
+estimate_parasitics -global_routing
 read_sdc sdc/cayenne_top.sdc
 set report [open $reports/7_groute_timing.txt w]
 foreach corner {SS TT FF} {

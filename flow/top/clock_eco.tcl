@@ -1,0 +1,236 @@
+# cayenne_top clock correction on the routed tree's extracted parasitics, before the ECO
+#
+# The tree stage balances the tiles against the top's registers on global-route
+# parasitics, and those read the tree differently from its detailed route. On the top
+# built at ef38182 the tree stage left the tiles +6.0 ps from their target, yet on the
+# routed and extracted layout the tiles' registers came +68.8 ps after the top's at SS and
+# +45.6 ps at FF: global route had put 46 um of one level net of the register tree
+# (clknet_1_0_0_core_clk) on M2, which read 120 ps where the extracted route reads 64, and
+# half of the register tree was late by that much on its estimate. The tiles' eject-ready
+# inputs then missed hold by up to 77.3 ps at SS with about 60 ps of setup slack, a window
+# that delay cells cannot meet, and the ECO's repair left them.
+#
+# This stage measures the tree on extracted parasitics and corrects it where it is cheap:
+# - each tile whose registers come more than half a buffer before the latest tile's gets
+#   clock buffers in front of its clock pin, until the tiles agree;
+# - the tiles as a whole then lose buffers from the delay chain ahead of the tile tree's
+#   root (tile_delay_*, put in by the tree stage) when late, or gain buffers there when
+#   early, until their mean is within half a buffer of the top's register mean;
+# - SRAM groups early against their collar by more than the tree stage's tolerance get
+#   buffers in front of their group buffer, as the tree stage pads them.
+# Only the nets these edits change are routed again. The errors before and after, each on
+# its own extraction, are in reports/7_clock.txt.
+source flow/common/platform.tcl
+source flow/top/settings.tcl
+set out $::env(TOP_BUILD)
+set reports $out/reports
+file mkdir $reports
+# Detailed routing runs at 8 threads, as in the route stage.
+set_thread_count 8
+source flow/common/eco.tcl
+
+read_db $out/7_route.odb
+define_corners SS TT FF
+foreach corner {SS TT FF} {
+  foreach lib [kit_liberty $corner {L R} $out/lib] { read_liberty -corner $corner $lib }
+  read_liberty -corner $corner $::env(SRAM_LIB)
+  read_liberty -corner $corner $::env(TILE_LIB_$corner)
+}
+set ::clock_tree_built 1
+set top_sdc_mode flow
+read_sdc sdc/cayenne_top.sdc
+source $kit_rc_script
+foreach pattern $dont_use_cells { set_dont_use [get_lib_cells $pattern] }
+set_routing_layers -signal $signal_layers -clock M6-M7
+elapsed "read"
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_buffer BUFx12_ASAP7_75t_L
+source flow/top/clock_balance.tcl
+set tile_pins [tile_clock_pins]
+
+# The SDC counts its port budgets from a register chosen on the parasitics it is read
+# with, so it is read again after each SPEF (as in the ECO stage).
+rename read_spef read_spef_alone
+proc read_spef {args} {
+  read_spef_alone {*}$args
+  read_sdc sdc/cayenne_top.sdc
+}
+
+# Delay of one clock buffer in a chain, averaged over SS and FF, from the chain ahead of
+# the tile tree's root as routed
+proc chain_of {root} {
+  set chain {}
+  set inst $root
+  while 1 {
+    set net [[$inst findITerm A] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || ![string match tile_delay_* [$driver getName]] || [llength [$net getITerms]] != 2} break
+    lappend chain $driver
+    set inst $driver
+  }
+  return $chain
+}
+
+proc buffer_delay {chain} {
+  set delays {}
+  foreach buffer $chain {
+    set name [$buffer getName]
+    set sum 0.0
+    foreach corner {SS FF} {
+      set sum [expr {$sum + [arrival_at $name/Y $corner] - [arrival_at $name/A $corner]}]
+    }
+    lappend delays [expr {$sum / 2.0}]
+  }
+  if {![llength $delays]} { return $::leaf_buffer_delay }
+  return [expr {[lindex [lsort -real $delays] [expr {[llength $delays] / 2}]]}]
+}
+
+# Figures: each tile's error against the register mean, averaged over SS and FF, and each
+# SRAM group's error against its collar at FF (the tree stage's measure)
+proc tile_errors {} {
+  set errors {}
+  foreach pin $::tile_pins {
+    lappend errors [expr {([mean_arrival [list $pin] SS] + [tile_view_latency SS] - [register_mean SS] +
+                           [mean_arrival [list $pin] FF] + [tile_view_latency FF] - [register_mean FF]) / 2.0}]
+  }
+  return $errors
+}
+
+proc report_clock {title} {
+  set lines [list $title]
+  foreach corner {SS FF} {
+    set mean [register_mean $corner]
+    lappend lines [format "%s registers' mean %.1f ps; tiles' registers %s" $corner $mean \
+      [join [lmap pin $::tile_pins {
+        format "%+.1f" [expr {[mean_arrival [list $pin] $corner] + [tile_view_latency $corner] - $mean}]
+      }] " "]]
+    foreach {stop buffer pins collar} [sram_groups] {
+      lappend lines [format "%s SRAM group %d: %+.1f ps from the register mean, %+.1f from its collar's" $corner $stop \
+        [expr {[mean_arrival $pins $corner] - $mean}] [expr {[mean_arrival $pins $corner] - [mean_arrival $collar $corner]}]]
+    }
+  }
+  set channel [open $::reports/7_clock.txt a]
+  puts $channel [join $lines \n]
+  close $channel
+  puts [join $lines \n]
+}
+
+file delete $reports/7_clock.txt
+estimate_parasitics -placement
+extract $out/7_route.odb 7_clock_before
+report_clock "Routed tree (7_route.odb), extracted"
+
+# Edits
+set tile_root [$block findInst tile_clock_buffer_1_0]
+if {$tile_root eq "NULL"} { error "clock: no tile tree root tile_clock_buffer_1_0" }
+set chain [chain_of $tile_root]
+set step [buffer_delay $chain]
+puts [format "clock: %d buffers ahead of the tile tree's root, %.1f ps each (SS and FF averaged)" [llength $chain] $step]
+
+set before [connections]
+global_route -start_incremental
+set edits {}
+set errors [tile_errors]
+set latest [tcl::mathfunc::max {*}$errors]
+foreach pin $tile_pins error $errors {
+  set count [expr {int(round(($latest - $error) / $step))}]
+  if {$count == 0} continue
+  set tile [$pin getInst]
+  for {set index 0} {$index < $count} {incr index} {
+    set name "tile_pad_[incr ::delay_index]"
+    while {[$block findInst $name] ne "NULL"} { set name "tile_pad_[incr ::delay_index]" }
+    lassign [$pin getAvgXY] found x y
+    set buffer [place_buffer $name $x $y]
+    [$buffer findITerm A] connect [$pin getNet]
+    $pin disconnect
+    $pin connect [drive_net $buffer ${name}_net]
+  }
+  lappend edits [format "%s: %d buffers ahead of its clock pin (%.1f ps before the latest tile)" [$tile getName] $count [expr {$latest - $error}]]
+}
+set mean_error [expr {$latest}]
+set count [expr {int(round($mean_error / $step))}]
+if {$count > 0} {
+  if {$count > [llength $chain]} { error "clock: the tiles are $mean_error ps late, over the $step ps each of [llength $chain] chain buffers" }
+  # The chain's last buffers, next to the root, go: the root takes their input net.
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [lindex $chain $index]
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $buffer} { $iterm disconnect; $iterm connect $input }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  lappend edits [format "tile tree: %d buffers taken out of its root's delay chain (tiles %.1f ps late)" $count $mean_error]
+} elseif {$count < 0} {
+  delay_ahead $tile_root [expr {-$count}] tile_delay
+  lappend edits [format "tile tree: %d buffers added to its root's delay chain (tiles %.1f ps early)" [expr {-$count}] [expr {-$mean_error}]]
+}
+foreach {stop buffer pins collar} [sram_groups] {
+  set error [expr {[mean_arrival $pins FF] - ([mean_arrival $collar FF] - $sram_offset)}]
+  if {$error < -$leaf_tolerance} {
+    set count [expr {max(1, int(round(-$error / $step)))}]
+    delay_ahead $buffer $count sram_delay
+    lappend edits [format "SRAM group %d: %d buffers ahead of its group buffer (%.1f ps early at FF)" $stop $count [expr {-$error}]]
+  }
+}
+foreach line $edits { puts "clock: $line" }
+set channel [open $reports/7_clock.txt a]
+puts $channel "Edits"
+foreach line $edits { puts $channel "  $line" }
+close $channel
+
+# Legalize the new buffers only, clear the changed nets and route them
+set after [connections]
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+# Nets of the pins that changed, pin by pin: a tile's clock pin changes its net and the
+# tile's thousand other pins keep theirs.
+set nets [dict create]
+dict for {name view} $after {
+  set old [expr {[dict exists $before $name] ? [lindex [dict get $before $name] 1] : {}}]
+  foreach {pin net} [lindex $view 1] {
+    if {![dict exists $old $pin] || [dict get $old $pin] ne $net} {
+      dict set nets $net 1
+      if {[dict exists $old $pin]} { dict set nets [dict get $old $pin] 1 }
+    }
+  }
+}
+set cleared 0
+foreach name [dict keys $nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
+}
+puts "clock: [llength $edits] edits, $cleared nets cleared for routing"
+global_route -end_incremental -congestion_report_file $reports/7_clock_congestion.rpt -verbose
+detailed_route -output_drc $reports/7_clock_drc.rpt -drc_report_iter_step 10 -verbose 1
+if {![design_is_routed]} { error "clock: nets left unrouted" }
+# As many routing violations as the route stage left, and no more
+set route_report [open $reports/7_route_drc.rpt]
+set accepted [regexp -all {violation type:} [read $route_report]]
+close $route_report
+if {[detailed_route_num_drvs] > $accepted} {
+  error "clock: [detailed_route_num_drvs] routing violations, over the route stage's $accepted"
+}
+set channel [open $reports/7_clock_violations.txt w]
+puts $channel [detailed_route_num_drvs]
+close $channel
+write_db $out/7_clock.odb
+elapsed "edits and routing"
+
+extract $out/7_clock.odb 7_clock_after
+report_clock "Corrected tree (7_clock.odb), extracted"
+elapsed "reports"
