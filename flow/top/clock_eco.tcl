@@ -216,12 +216,21 @@ foreach name [dict keys $nets] {
 }
 puts "clock: [llength $edits] edits, $cleared nets cleared for routing"
 global_route -end_incremental -congestion_report_file $reports/7_clock_congestion.rpt -verbose
-detailed_route -output_drc $reports/7_clock_drc.rpt -drc_report_iter_step 10 -verbose 1
-if {![design_is_routed]} { error "clock: nets left unrouted" }
-# As many routing violations as the route stage left, and no more
+# As many routing violations as the route stage left, and no more; where the changed nets
+# leave more, every net is routed afresh, as in the ECO stage.
 set route_report [open $reports/7_route_drc.rpt]
 set accepted [regexp -all {violation type:} [read $route_report]]
 close $route_report
+detailed_route -output_drc $reports/7_clock_drc.rpt -drc_report_iter_step 10 -verbose 1
+if {![design_is_routed] || [detailed_route_num_drvs] > $accepted} {
+  puts "clock: [detailed_route_num_drvs] routing violations on the changed nets, routing every net afresh"
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+  }
+  detailed_route -output_drc $reports/7_clock_drc.rpt -drc_report_iter_step 10 -verbose 1
+}
+if {![design_is_routed]} { error "clock: nets left unrouted" }
 if {[detailed_route_num_drvs] > $accepted} {
   error "clock: [detailed_route_num_drvs] routing violations, over the route stage's $accepted"
 }
