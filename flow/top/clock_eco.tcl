@@ -11,6 +11,8 @@
 # that delay cells cannot meet, and the ECO's repair left them.
 #
 # This stage measures the tree on extracted parasitics and corrects it where it is cheap:
+# - each register (or latch) whose clock pin shares a net with clock buffers gets a clock
+#   buffer of its own beside it;
 # - each tile whose registers come more than half a buffer before the latest tile's gets
 #   clock buffers in front of its clock pin, until the tiles agree;
 # - the tiles as a whole then lose buffers from the delay chain ahead of the tile tree's
@@ -133,6 +135,41 @@ puts [format "clock: %d buffers ahead of the tile tree's root, %.1f ps each (SS 
 set before [connections]
 global_route -start_incremental
 set edits {}
+
+# Registers on level nets
+# A register whose clock pin sits on a net that also feeds clock buffers hangs on a level
+# wire of the tree: on top run 6 u_reset.tile_branch[6].first shared a repeater's net with
+# five leaf buffers, 100 um from the repeater, and read 83.8 ps of clock slew at TT (limit
+# 60 ps) and a latency 122 ps under the register mean at SS; the scan hop into it from a
+# lockup latch 238 ps later in the tree missed setup by 15.1 ps at SS. Each such register
+# gets a clock buffer of its own beside it.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set registers {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} continue
+    if {[$master isSequential]} {
+      lappend registers $iterm
+    } elseif {[string match BUF* [$master getName]]} {
+      incr buffers
+    }
+  }
+  if {$buffers == 0} continue
+  foreach pin $registers {
+    set name "register_leaf_[incr ::delay_index]"
+    while {[$block findInst $name] ne "NULL"} { set name "register_leaf_[incr ::delay_index]" }
+    lassign [$pin getAvgXY] found x y
+    set buffer [place_buffer $name $x $y]
+    [$buffer findITerm A] connect $net
+    $pin disconnect
+    $pin connect [drive_net $buffer ${name}_net]
+    lappend edits [format "%s: a clock buffer of its own (its clock net %s also feeds %d clock buffers)" \
+      [[$pin getInst] getName] [$net getName] $buffers]
+  }
+}
 set errors [tile_errors]
 set latest [tcl::mathfunc::max {*}$errors]
 foreach pin $tile_pins error $errors {
