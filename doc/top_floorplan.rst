@@ -387,8 +387,12 @@ it routed the tree like any signal. On top run 5 it put 46 um of the level net
 ``clknet_1_0_0_core_clk`` on M2, which read 120 ps at SS where the extracted detailed route
 reads 64 ps, and half of the register tree was late by that much on the estimate that the
 tree stage had balanced against; with the SDC read first the same net went on M4. Dumps of
-every clock arrival on the same database, global route against extraction, located it
-(figures in the run record of top run 5).
+every clock arrival on the same database, global route against extraction, located it. On
+top run 6, the first build with the SDC read first, the global-route stage read the tiles'
+registers 1.5 ps before the top's register mean at SS and 2.6 ps at FF, and the registers
+from -22.4 to +80.6 ps at SS, where top run 5 had read +21.8 ps and -39.0 to +120.5 ps; its
+detailed route ended with no marker in 54 min, and the routed and extracted tree still put
+the tiles 7.8 to 41.6 ps after the register mean at SS.
 
 A clock correction stage (``make top-clock``, ``flow/top/clock_eco.tcl``) runs between the route
 and the ECO, on extracted parasitics of the routed top. Each tile whose registers (clock pin
@@ -407,11 +411,33 @@ tile's in ``flow/common/eco.tcl``) repairs on extracted parasitics of the correc
 routes only the nets it changed, every net afresh only if that leaves a violation. A macro
 that keeps its master has only its changed pins' nets routed again: on top run 5 the delay
 cells at the tiles' inputs sent all of those tiles' nets, 20,297 in all, back to the router.
-Hold endpoints that ``repair_timing`` leaves get a chain of delay cells made in the database,
-one at a time until hold is met with the round's margin, setup at SS falls under 50 ps or six
-cells are in; ``insert_buffer`` stopped there with a segmentation fault on top run 5, at
-``u_stop1/ej_req_ready`` (-77.3 ps at SS, which ``repair_timing`` had left whole after 3,503
-delay cells elsewhere).
+Hold endpoints that ``repair_timing`` leaves get a chain of at most six cells made in the
+database, each sized up a ladder (BUFx2 in LVT and RVT, then HB3 and HB4 in both) until hold
+is met with the round's margin; a size after which setup at SS reads negative goes back one
+step and ends the chain. ``insert_buffer`` stopped there with a segmentation fault on top run
+5, at ``u_stop1/ej_req_ready`` (-77.3 ps at SS, which ``repair_timing`` had left whole after
+3,503 delay cells elsewhere).
+
+On top run 6 the stage put one or two buffers before each of ``u_stop2`` to ``u_stop5``, took
+two buffers out of the chain and one buffer each before SRAM groups 0, 2, 4 and 5; the tiles
+then read -9.8 to +7.1 ps from the register mean at SS and +2.6 to +9.5 ps at FF, and every
+SRAM group's pins led their collar's registers by 28.1 to 36.8 ps at FF (aim 30). It took 15
+min, its route again without a marker.
+
+The clock correction and the ladder were first tried on top run 5's routed database at ``633d3fe``
+and ``ea6372e``. The stage put two buffers before each of ``u_stop2`` to ``u_stop5``, took four
+of the twelve buffers out of the tile tree's delay chain (17.8 ps each, SS and FF averaged)
+and one buffer each before SRAM groups 2 and 7, and routed the changed nets in 36 min at 3
+threads with the route stage's one marker. On the new extraction the tiles' registers read
+-6.6 to +14.0 ps from the top's register mean at SS and +0.1 to +10.7 ps at FF, against +47.8
+to +88.3 and +28.1 to +61.6 ps before. The ECO that followed found 641 hold endpoints where
+the uncorrected tree had given 3,962 (TNS -6,631.9 against -63,341.6 ps at FF). The tiles'
+eject-ready inputs still missed hold by 1.2 to 11.9 ps with 27 to 52 ps of setup at SS: the
+tile's view asks a window of 231 ps there at SS (hold 175.3 ps, setup 55.9 ps at
+``ej_req_ready``), and the port's budget, the clock paths' derates without reconvergence
+credit (the budget's reference register shares only the tree's trunk with the tile pin) and
+the uncertainties leave less. The ladder brought them to -3.6 to +8.9 ps with setup at +3.1 ps
+or more; the rest needs a shorter hold at the tile's pins, from the tile.
 
 The run at ``5d44d0a`` gave these figures (registers are the top's own 512; setup in the flow's
 own mode, where ``scan_en`` is free, so that the scan hops are timed at the functional period).
@@ -497,12 +523,15 @@ What was not run
 ----------------
 
 The figures of the tree and routing above are the flow's own, in its flow mode and on the
-tiles' Liberty views; sign-off's figures for the routed top are in the run record of top run 1
-(``runs/2026-12-25-top-signoff.rst``). The SRAM has a typical view only, so paths that touch it
-are estimates. The top's ECO stage has run on top run 1's routed database only as a trial
-(without setup repair, which stopped with GRT-0703); that top's final database comes from its
-route stage. Flat timing across the hierarchy (the project's own check) reads the tiles' input
-hold buffers, driven through long top-level wires with slow edges, far slower than the tiles'
-views do (550 ps in one HB4 cell): -184.8 ps at SS on ``cfg_wdata`` into ``u_stop4``, where
-sign-off's worst path by the views was -79.2 ps. The views carry no slew limit for the tiles'
+tiles' Liberty views; sign-off's figures for the routed top are in the run records of top run 1
+(``runs/2026-12-25-top-signoff.rst``) and top run 6 (``runs/2026-12-25-top-run-6.rst``). The
+SRAM has a typical view only, so paths that touch it are estimates. The top's ECO stage runs
+without setup repair, which stopped with GRT-0703 on top run 1; on top run 6 setup at SS was
+-14.4 ps before it, on a scan hop that the flow's own mode times at the functional period.
+Flat timing across the hierarchy (the project's own check) reads the tiles' input hold cells,
+driven through long top-level wires with slow edges, far slower than the tiles' views do: on
+top run 6, 448.5 ps in one HB4 cell and -137.4 ps at SS on ``cfg_wdata[0]`` into ``u_stop4``,
+where sign-off by the views passed that path. The views carry no slew limit for the tiles'
 inputs (the SS view has no max_transition), so the top's repair did not sharpen those edges.
+The tiles' eject-ready inputs keep a narrow hold window at SS (see the ECO above); on top run
+6 the tree's correction left them met.

@@ -239,3 +239,17 @@ placement is described in ``doc/top_floorplan.rst`` and the tile's budgets in
      - -251.2
      - not read
      - 2026-12-25-make-signoff.rst
+   * - tile
+     - 980e0ec (make signoff in a clean clone, top run 6)
+     - sign-off: SIGNOFF PASS, 26 passed; a route that did not repeat tile run 10's
+     - +0.9
+     - 0
+     - 58.5%
+     - 2026-12-25-top-run-6.rst
+   * - top
+     - 633d3fe, ECO script ea6372e (make signoff in a clean clone), top run 6
+     - sign-off: SIGNOFF FAIL, 24 passed; open slack, clocks, record; two stale pending rows
+     - -15.1
+     - -15.1
+     - 53.9%
+     - 2026-12-25-top-run-6.rst

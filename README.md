@@ -14,25 +14,23 @@ the north edge, configuration, scan and clock on the south edge.
 
 ## Status
 
-The tile is signed off: `signoff run signoff/cayenne_tile.toml` gave SIGNOFF PASS on tile run 10
-(flow b43c384, RTL 418604d), with its figures in `runs/signoff.csv`, and `make signoff` rebuilt it
-from a clean checkout to the same layout and the same verdict (77 min for its stages, 17 min for
-its sign-off at `-j 8`; runs/2026-12-25-make-signoff.rst). The top is not signed off. It was
-routed to GDS and run through `signoff` in full twice (top runs 1 and 2, whose final database
-came from stages run by hand on run 1's route); its misses from those runs stand in
-`signoff/pending`. The same `make signoff` (top run 3, flow edd2adc) and a trial with the clock
-tree padded on global-route parasitics (top run 4, flow 352420d) both reached the top's
-detailed route, whose last iterations ran on one thread for over an hour each against M6
-blockages added beside the tiles (since taken out again); run 4 was stopped there and run 3
-was still routing at the time of this status. Top run 5, the current flow without the
-blockages, routed in 65 min with one marker, but its ECO stage crashed in `insert_buffer`. No
-top run of this flow has a final database or a sign-off run, and the wall time of a whole
-`make signoff` is not known. The project's own checks on the final netlists are listed below
-with their state, from top run 2. The RTL is frozen at `418604d` (see below).
+`make signoff THREADS=8` has rebuilt both levels from a clean checkout to GDS and run
+`signoff` on each and the project's own checks after them: 238 min of wall time (top run 6,
+runs/2026-12-25-top-run-6.rst; the tile's steps at 980e0ec, the top's at 633d3fe with the ECO
+script of ea6372e). The tile passed sign-off again (SIGNOFF PASS, setup +0.9 ps at SS), though
+its route did not repeat tile run 10's, which stays the signed-off reference (flow b43c384, RTL
+418604d, its figures in `runs/signoff.csv`). The top reached SIGNOFF FAIL with 24 checks
+passed and no routing marker: two pending rows of top run 2 no longer matched a miss, and
+one register on a level net of the clock tree read 83.8 ps of clock slew (limit 60) with a
+15.1 ps setup miss at SS on the scan hop into it. The clock correction stage of 1b2d306 now gives such a register a clock buffer of its own (not yet through sign-off). Of the project's own checks, scan
+shift, MBIST through the TAP, SLVT share and utilization pass; flat timing across the
+hierarchy and clock skew across it (128.7 ps at SS) fail, and stand in `signoff/pending`. The
+RTL is frozen at `418604d` (see below).
 
 | Target | Required | Measured | Run and commit |
 |---|---|---|---|
 | CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in about 16 min ("ci: 10 passed, 0 failed"), beside two top builds | edd2adc |
+| `make signoff` from a clean checkout | both levels to GDS, `signoff` on each, own checks | 238 min wall time (tile stages 53 min, tile sign-off 13 min, top stages 117 min, top sign-off 32 min, own checks 23 min); verdict FAIL (top sign-off and two own checks) | top run 6; runs/2026-12-25-top-run-6.rst |
 | Payload rate per link (`link_gbps`) | 288 Gb/s | 288.0 (one flit per cycle at every stop; 287.996 at the bench's 0.8889 ns period) | tile sign-off run at c4b3ff2 |
 | Bench runs on RTL | all pass | 12 of 12, about 30 s together | `tb/run.sh` at bf121dd |
 | Line and branch coverage | 90% | top 100% and 100%, tile 100% and 100% | coverage check, 502bf5f (doc/coverage.rst) |
@@ -40,7 +38,7 @@ with their state, from top run 2. The RTL is frozen at `418604d` (see below).
 | Protocol models | no error | 3 models pass; 12 wrong variants each fail | `make model`, a7e310d |
 | Tile cells at synthesis | about 21,000 (limit 42,000) | 24,383 at `INJ_DEPTH` 3 (7,880 flops) | tile sign-off run at c4b3ff2 |
 | Top's own cells | about 16,000 (limit 32,000) | 6,166 at synthesis, 19,158 placed | `make top-place`, c4b3ff2 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed; the same from `make signoff` in a clean clone (lock not applicable there) | tile run 10, b43c384; runs/2026-12-25-tile-eco.rst; make signoff at edd2adc, runs/2026-12-25-make-signoff.rst |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed; again from `make signoff` in a clean clone (top run 6: setup +0.9 ps at SS, a route that did not repeat run 10's; lock not applicable there) | tile run 10, b43c384; runs/2026-12-25-tile-eco.rst; top run 6 at 980e0ec, runs/2026-12-25-top-run-6.rst |
 | Tile setup, routed, worst over modes | >= 0 | +7.1 ps at SS, +104.4 at TT, +158.3 at FF | same |
 | Tile hold, routed | >= 0 | +6.8 ps at FF, +13.2 ps at TT, +22.1 ps at SS | same |
 | Tile slew, capacitance | within Liberty and SDC limits | no pin over | same |
@@ -48,17 +46,17 @@ with their state, from top run 2. The RTL is frozen at `418604d` (see below).
 | Static IR drop, tile | 0.4% | 0.284% (1.99 mV) | same |
 | Tile DRC, LVS, equivalence, gate-level bench | clean | clean | same |
 | Tile power, clock skew | | 22.8 mW in the peak window; skew 53.0 ps, worst port register 30.4 ps from the mean | same |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 19 checks passed; left: setup -36.5 ps at SS, one clock pin 0.69 ps over its slew limit, two M6 spacing markers, one synchronizer first stage before a lockup latch (all in `signoff/pending`) | top run 2 (run 1 with its ECO); runs/2026-12-25-top-signoff.rst |
-| Top setup and hold, routed, worst over modes | >= 0 | setup -36.5 ps at SS (agent inputs into the tiles, func, capture, mbist; 20 endpoints), TT and FF met; hold +8.2 ps at FF, met everywhere | same |
-| Top slew, DRC, LVS, routing | clean | no slew or capacitance pin over; DRC and LVS pass; 2 M6 spacing markers from the router | same |
-| Top utilization | 53% | 53.97% (tiles, SRAMs and top cells over the core) | top run 2 sign-off |
-| Static IR drop, top | 2.0% at 1.25 x peak | 1.44% (10.05 mV) at the bump points with sign-off's peak-window power (245.97 mW); static drop scales with current, so 1.80% at 1.25 x that power (computed, not run) | top run 2 sign-off |
-| Clock skew across the hierarchy | 100 ps | 198.7 ps at SS, 140.8 ps at FF (open; the top's own registers spread 164.8 ps) | own check on top run 2 |
-| Flat timing across the hierarchy | >= 0 | setup -187.6 ps at SS (func, into a tile's input hold buffer), hold -15.5 ps at FF (open) | own check on top run 2 |
-| SLVT share | at most 25% per level | 0% at both levels | own check on the final layouts (top run 1) |
-| Utilization, own check | tile 58%, top 53% | tile 58.6%, top 54.0% (within their tolerances) | same |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed; left: setup -15.1 ps at SS and 83.8 ps of clock slew at one register on a level net of the tree, two stale pending rows, no csv row | top run 6, make signoff (633d3fe); runs/2026-12-25-top-run-6.rst |
+| Top setup and hold, routed, worst over modes | >= 0 | setup -15.1 ps at SS (one scan hop, func, capture, mbist), +95.9 at TT, +156.6 at FF; hold +3.7 ps at FF, +15.9 at TT, +26.2 at SS, met in every mode | same |
+| Top slew, DRC, LVS, routing | clean | no data slew or capacitance pin over; one clock pin at 83.8 ps (limit 60); DRC and LVS pass; no routing marker | same |
+| Top utilization | 53% | 53.9% (tiles, SRAMs and top cells over the core) | own check on top run 6 |
+| Static IR drop, top | 2.0% at 1.25 x peak | 1.37% (9.59 mV) on VDD, 1.19% on VSS, at the bump points with sign-off's peak-window power (247.1 mW); static drop scales with current, so 1.71% at 1.25 x that power (computed, not run) | top run 6, make signoff (633d3fe); runs/2026-12-25-top-run-6.rst |
+| Clock skew across the hierarchy | 100 ps | 128.7 ps at SS, 86.4 ps at FF (open) | own check on top run 6 |
+| Flat timing across the hierarchy | >= 0 | setup -137.4 ps at SS (func, `cfg_wdata[0]` into a tile's input hold cell on a slow edge), hold -3.2 ps at FF (open) | own check on top run 6 |
+| SLVT share | at most 25% per level | 0% at both levels | own check on top run 6 |
+| Utilization, own check | tile 58%, top 53% | tile 58.5%, top 53.9% (within their tolerances) | own check on top run 6 |
 | Scan chains | at most 600 flops, within 5% | tile 14 chains of 562 to 563, top 4 of 135 to 136 | 7689223 and 6043653 |
-| Scan shift and MBIST on netlists | pass on final netlists | all 116 chains shift (top run 1's netlist; the ECO changes no chain); MBIST March C- passes through the TAP (top run 2) | own checks on the final layouts |
+| Scan shift and MBIST on netlists | pass on final netlists | tile 14 of 14 chains alone, top 116 of 116; MBIST March C- passes through the TAP | own checks on top run 6 |
 
 Open items are listed, each with its figure, in `signoff/pending`. The run table and records are
 in [runs/](runs/).
