@@ -50,7 +50,7 @@ read before the first move), and the top's stages at ``633d3fe`` with the ECO sc
    * - ECO
      - 16 min
      - before it setup -14.4 ps at SS, hold -7.3 ps at FF on 17 endpoints; after one round
-       (13 delay cells by repair, 5 slew buffers) setup -15.1 ps at SS on a scan hop (flow mode
+       (49 buffers on 58 nets for slew with the repair's margin, 13 delay cells) setup -15.1 ps at SS on a scan hop (flow mode
        only), hold +1.1 ps at FF, no slew pin over, no marker
    * - Finish
      - 1 min
@@ -275,3 +275,132 @@ Top run 5 (flow ``ef38182``) had routed with one marker, and its ECO crashed
 * The same tree routed again with the SDC read first (global-route and route stages of
   ``633d3fe`` at 4 and 6 threads) left 2 markers, the M6 spacing of top runs 1 and 5 where
   ``ring_data[133]`` meets the west edges of ``u_stop7`` and ``u_stop0``.
+
+Top run 7: the top from the clock correction on, at 1b2d306
+------------------------------------------------------------
+
+Top run 6's one failing register (``u_reset.tile_branch[6].first``, clock pin on a level net)
+led to a change in the clock correction stage (``1b2d306``): a register whose clock pin shares a
+net with clock buffers gets a clock buffer of its own. A copy of run 6's clean clone, moved to
+``1cdf0f4`` (that change and the pending rows), ran ``make build/cayenne_top/final.gds
+TILE_VIEW_DB=build/cayenne_tile/final.odb THREADS=8`` from 22:40:39: make found every stage up
+to the route unchanged and ran the clock correction (15 min), the ECO (15 min) and the finish
+(1 min) again, on run 6's routed database and run 6's tile.
+
+* Clock correction: the same edits as in run 6 and the register's own buffer; tiles' registers
+  -10.6 to +6.3 ps from the register mean at SS and +2.1 to +9.0 ps at FF; SRAM groups 28.2 to
+  36.8 ps ahead of their collars at FF; routed with no marker.
+* ECO: before it setup +3.9 ps at SS and hold -7.3 ps at FF on 17 endpoints; one round with 49
+  buffers on 58 nets for slew (with the repair's margin) and 13 delay cells left setup +5.9 ps at SS, hold +1.6 ps at FF, no slew pin over
+  and no marker, and the rounds ended there with nothing left to repair.
+
+The first ``signoff run signoff/cayenne_top.toml -j 8 --record`` on it (1,894 s) ran in a copy
+that left out run 6's ``build/signoff``, so the tile's own sign-off run was missing::
+
+   signoff 1.6d: cayenne_top (block, asap7); logs in build/signoff/cayenne_top
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 13 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 36 s
+   PASS  crossings    14 of 14 items passed, 54 s
+   PASS  design       14 of 14 items passed, 62 s
+   PASS  equiv        6 of 6 items passed, 73 s
+   PASS  grid         7 of 7 items passed, 163 s
+   PASS  placement    4 of 4 items passed, 194 s
+   PASS  coverage     3 of 3 items passed, 200 s
+   PASS  parasitics   3 of 3 items passed, 224 s
+   PASS  bench        17 of 17 items passed, 229 s
+   PASS  slack        84 of 84 items passed, 229 s
+   PASS  electrical   25 of 25 items passed, 229 s
+   PASS  corners      17 of 17 items passed, 230 s
+   PASS  macros       11 of 11 items passed, 343 s
+   PASS  lvs          7 of 7 items passed, 385 s
+   PASS  power        5 of 5 items passed, 428 s
+   PASS  gatesim      24 of 24 items passed, 432 s
+   PASS  rtl          6 of 6 items passed, 456 s
+   PASS  ir           2 of 2 items passed, 790 s
+   PASS  routing      6 of 6 items passed, 816 s
+   PASS  clocks       35 of 35 items passed, 1476 s
+   PASS  exceptions   3 of 3 items passed, 1477 s
+   PASS  constrained  33 of 33 items passed, 1478 s
+   PASS  sdc          40 of 40 items passed, 1490 s
+   PASS  mutants      2 of 2 items passed, 1798 s
+   PASS  drc          3 of 3 items passed, 1890 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail cayenne_tile: no run of its own has judged this GDS; see 'signoff help levels'
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: bench_link_gbps=288 bench_peak_start_ns=10085 bench_peak_end_ns=12752 bench_cycles=20997 synth_cells=6166 die_area_um2=1.6918e+05 core_area_um2=1.6723e+05 cell_area_um2=1815.4 wire_length_um=9.2455e+05 power_mw=65.053 period_ns=0.88889 setup_slack_ns=0.005884 hold_slack_ns=0.003271 timed_endpoints=70014 exceptions=17 excepted_endpoints=1774 max_delays_ns=30.889
+   SIGNOFF FAIL cayenne_top (not signed off): 27 passed; failed: levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Every check but ``levels`` passed, and ``levels`` failed only for the missing tile run. Without
+that run the power check counted no tile (65.05 mW against 247.1 mW on run 6) and so did the
+IR run (1.09% against 1.37%), so these two figures and the row that ``--record`` wrote were
+not kept; the own checks, which read the tile's netlist from that run's folder, stopped on the
+missing file. Worst slack by mode and corner in it (ps): setup +5.9 (SS), +112.2 (TT), +170.4
+(FF) in func, capture and mbist, above +4,137 in shift; hold +26.4 (SS), +16.0 (TT), +3.3 (FF)
+in every mode. Clock slew 41.3 ps at most (limit 60), the top's own registers within 141.2 ps.
+
+With run 6's tile sign-off folder copied in (the same tile GDS and RTL), the full run again,
+``signoff run signoff/cayenne_top.toml -j 8 --record`` (1,875 s)::
+
+   signoff 1.6d: cayenne_top (block, asap7); logs in build/signoff/cayenne_top
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 16 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 28 s
+   PASS  placement    4 of 4 items passed, 43 s
+   PASS  design       14 of 14 items passed, 54 s
+   PASS  equiv        6 of 6 items passed, 75 s
+   PASS  grid         7 of 7 items passed, 185 s
+   PASS  crossings    14 of 14 items passed, 185 s
+   PASS  parasitics   3 of 3 items passed, 207 s
+   PASS  corners      17 of 17 items passed, 210 s
+   PASS  slack        84 of 84 items passed, 210 s
+   PASS  electrical   25 of 25 items passed, 210 s
+   PASS  power        5 of 5 items passed, 223 s
+   PASS  coverage     3 of 3 items passed, 236 s
+   PASS  bench        17 of 17 items passed, 310 s
+   PASS  lvs          7 of 7 items passed, 352 s
+   PASS  macros       11 of 11 items passed, 512 s
+   PASS  ir           2 of 2 items passed, 569 s
+   PASS  rtl          6 of 6 items passed, 693 s
+   PASS  gatesim      24 of 24 items passed, 723 s
+   PASS  routing      6 of 6 items passed, 925 s
+   PASS  exceptions   3 of 3 items passed, 1454 s
+   PASS  clocks       35 of 35 items passed, 1455 s
+   PASS  constrained  33 of 33 items passed, 1456 s
+   PASS  sdc          40 of 40 items passed, 1470 s
+   PASS  mutants      2 of 2 items passed, 1673 s
+   PASS  drc          3 of 3 items passed, 1865 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: bench_link_gbps=288 bench_peak_start_ns=10085 bench_peak_end_ns=12752 bench_cycles=20997 synth_cells=6166 die_area_um2=1.6918e+05 core_area_um2=1.6723e+05 cell_area_um2=1815.4 wire_length_um=9.2455e+05 power_mw=247.15 period_ns=0.88889 setup_slack_ns=0.005884 hold_slack_ns=0.003271 timed_endpoints=70014 exceptions=17 excepted_endpoints=1774 max_delays_ns=30.889
+   SIGNOFF PASS cayenne_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. image:: 2026-12-25-top-run-7.png
+
+This is the top's first SIGNOFF PASS; ``--record`` wrote its figures to ``runs/signoff.csv``.
+Worst slack as in the first run (setup +5.9 ps at SS, hold +3.3 ps at FF); static IR drop
+1.43% (9.98 mV) on VDD and 1.19% on VSS at the bump points, 247.15 mW, clock slew 41.3 ps at
+most, the top's own registers within 141.2 ps. The layout was made by ``make`` from committed
+files (``1cdf0f4``) but not by one ``make signoff`` from a clean checkout: its stages up to the
+route are top run 6's, and its tile is run 6's.
+
+The own checks on it (``make own-checks OWN_STAGE=final``, reading the first run's folder for
+the top's netlist, 1,640 s)::
+
+   flat_timing: FAIL worst setup -139.3 ps (func_SS), worst hold -3.5 ps (func_FF); 7 of 8 sessions failed, final layout, 350 s
+   clock_skew: FAIL spread SS 129.2 ps, FF 86.7 ps (limit 100); 1 of 2 sessions failed, final layout, 155 s
+   clock_slew: PASS no SDC sets set_max_transition -clock_path (read sdc/cayenne_tile.sdc in func, shift, capture and sdc/cayenne_top.sdc in func, shift, capture, mbist, at SS and FF); 14 sessions, final layout, 29 s
+   vt_share: PASS SLVT tile 0.0% (0 of 34325), top 0.0% (0 of 19869), at most 25%, fill, decap, taps and macros not counted; final databases
+   utilization: PASS tile 58.5% (55% to 61%), top 53.9% (51% to 55%), fill and decap not counted; final databases
+   scan_shift: PASS tile 14 of 14 chains shifted alone, top 116 of 116 chains; tile chains 562 to 563 cells, top's own chains from build/cayenne_top/reports/scan_chains.txt; final netlists
+   mbist_gates: PASS +test=mbist +seed=6, runs of 646 646 646 cycles, build 431 s, run 37 s; final netlists

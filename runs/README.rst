@@ -253,3 +253,10 @@ placement is described in ``doc/top_floorplan.rst`` and the tile's budgets in
      - -15.1
      - 53.9%
      - 2026-12-25-top-run-6.rst
+   * - top
+     - 1cdf0f4, top run 7 (run 6 from the clock correction on)
+     - sign-off: SIGNOFF PASS, 28 passed
+     - +5.9
+     - 0
+     - 53.9%
+     - 2026-12-25-top-run-6.rst

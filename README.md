@@ -14,22 +14,27 @@ the north edge, configuration, scan and clock on the south edge.
 
 ## Status
 
-`make signoff THREADS=8` has rebuilt both levels from a clean checkout to GDS and run
-`signoff` on each and the project's own checks after them: 238 min of wall time (top run 6,
-runs/2026-12-25-top-run-6.rst; the tile's steps at 980e0ec, the top's at 633d3fe with the ECO
-script of ea6372e). The tile passed sign-off again (SIGNOFF PASS, setup +0.9 ps at SS), though
-its route did not repeat tile run 10's, which stays the signed-off reference (flow b43c384, RTL
-418604d, its figures in `runs/signoff.csv`). The top reached SIGNOFF FAIL with 24 checks
-passed and no routing marker: two pending rows of top run 2 no longer matched a miss, and
-one register on a level net of the clock tree read 83.8 ps of clock slew (limit 60) with a
-15.1 ps setup miss at SS on the scan hop into it. The clock correction stage of 1b2d306 now gives such a register a clock buffer of its own (not yet through sign-off). Of the project's own checks, scan
-shift, MBIST through the TAP, SLVT share and utilization pass; flat timing across the
-hierarchy and clock skew across it (128.7 ps at SS) fail, and stand in `signoff/pending`. The
-RTL is frozen at `418604d` (see below).
+Both levels are signed off. The tile: SIGNOFF PASS on tile run 10 (flow b43c384, RTL 418604d)
+and again from a clean checkout in top run 6. The top: SIGNOFF PASS, 28 checks passed, on top
+run 7 (flow 1cdf0f4), with its figures in `runs/signoff.csv`; its stages up to the route are
+those of top run 6 and its tile is run 6's tile (runs/2026-12-25-top-run-6.rst).
+
+`make signoff THREADS=8` rebuilt both levels from a clean checkout to GDS and ran `signoff` on
+each and the project's own checks after them in 238 min of wall time (top run 6; the tile's
+steps at 980e0ec, the top's at 633d3fe with the ECO script of ea6372e). The tile passed sign-off
+again (setup +0.9 ps at SS; its route did not repeat tile run 10's exactly). The top reached
+SIGNOFF FAIL with 24 checks passed and no routing marker: two pending rows no longer matched a
+miss, and one register on a level net of the clock tree read 83.8 ps of clock slew (limit 60)
+with a 15.1 ps setup miss at SS on the scan hop into it. The clock correction stage of 1b2d306
+gives such a register a clock buffer of its own; top run 7 ran `make` from that stage on and
+passed. Of the project's own checks, scan shift, MBIST through the TAP, SLVT share and
+utilization pass; flat timing across the hierarchy (-139.3 ps) and clock skew across it
+(129.2 ps at SS) fail, and stand in `signoff/pending`. The RTL is frozen at `418604d` (see
+below).
 
 | Target | Required | Measured | Run and commit |
 |---|---|---|---|
-| CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in about 16 min ("ci: 10 passed, 0 failed"), beside two top builds | edd2adc |
+| CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in 876 s ("ci: 10 passed, 0 failed"), beside a top build | 1cdf0f4 |
 | `make signoff` from a clean checkout | both levels to GDS, `signoff` on each, own checks | 238 min wall time (tile stages 53 min, tile sign-off 13 min, top stages 117 min, top sign-off 32 min, own checks 23 min); verdict FAIL (top sign-off and two own checks) | top run 6; runs/2026-12-25-top-run-6.rst |
 | Payload rate per link (`link_gbps`) | 288 Gb/s | 288.0 (one flit per cycle at every stop; 287.996 at the bench's 0.8889 ns period) | tile sign-off run at c4b3ff2 |
 | Bench runs on RTL | all pass | 12 of 12, about 30 s together | `tb/run.sh` at bf121dd |
@@ -46,17 +51,17 @@ RTL is frozen at `418604d` (see below).
 | Static IR drop, tile | 0.4% | 0.284% (1.99 mV) | same |
 | Tile DRC, LVS, equivalence, gate-level bench | clean | clean | same |
 | Tile power, clock skew | | 22.8 mW in the peak window; skew 53.0 ps, worst port register 30.4 ps from the mean | same |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed; left: setup -15.1 ps at SS and 83.8 ps of clock slew at one register on a level net of the tree, two stale pending rows, no csv row | top run 6, make signoff (633d3fe); runs/2026-12-25-top-run-6.rst |
-| Top setup and hold, routed, worst over modes | >= 0 | setup -15.1 ps at SS (one scan hop, func, capture, mbist), +95.9 at TT, +156.6 at FF; hold +3.7 ps at FF, +15.9 at TT, +26.2 at SS, met in every mode | same |
-| Top slew, DRC, LVS, routing | clean | no data slew or capacitance pin over; one clock pin at 83.8 ps (limit 60); DRC and LVS pass; no routing marker | same |
-| Top utilization | 53% | 53.9% (tiles, SRAMs and top cells over the core) | own check on top run 6 |
-| Static IR drop, top | 2.0% at 1.25 x peak | 1.37% (9.59 mV) on VDD, 1.19% on VSS, at the bump points with sign-off's peak-window power (247.1 mW); static drop scales with current, so 1.71% at 1.25 x that power (computed, not run) | top run 6, make signoff (633d3fe); runs/2026-12-25-top-run-6.rst |
-| Clock skew across the hierarchy | 100 ps | 128.7 ps at SS, 86.4 ps at FF (open) | own check on top run 6 |
-| Flat timing across the hierarchy | >= 0 | setup -137.4 ps at SS (func, `cfg_wdata[0]` into a tile's input hold cell on a slow edge), hold -3.2 ps at FF (open) | own check on top run 6 |
-| SLVT share | at most 25% per level | 0% at both levels | own check on top run 6 |
-| Utilization, own check | tile 58%, top 53% | tile 58.5%, top 53.9% (within their tolerances) | own check on top run 6 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (top run 6 by one `make signoff`: SIGNOFF FAIL, 24 passed) | top run 7, make from the clock stage at 1cdf0f4 on run 6; runs/2026-12-25-top-run-6.rst |
+| Top setup and hold, routed, worst over modes | >= 0 | setup +5.9 ps at SS, +112.2 at TT, +170.4 at FF (func, capture, mbist; shift above +4,137); hold +26.4 ps at SS, +16.0 at TT, +3.3 at FF in every mode | same |
+| Top slew, DRC, LVS, routing | clean | no slew or capacitance pin over (clock pins 41.3 ps at most); DRC and LVS pass; no routing marker | same |
+| Top utilization | 53% | 53.9% (tiles, SRAMs and top cells over the core) | own check on top run 7 |
+| Static IR drop, top | 2.0% at 1.25 x peak | 1.43% (9.98 mV) on VDD, 1.19% on VSS, at the bump points with sign-off's peak-window power (247.15 mW); static drop scales with current, so 1.78% at 1.25 x that power (computed, not run) | same |
+| Clock skew across the hierarchy | 100 ps | 129.2 ps at SS, 86.7 ps at FF (open; 128.7 and 86.4 on run 6) | own check on top run 7 |
+| Flat timing across the hierarchy | >= 0 | setup -139.3 ps at SS (func, `cfg_wdata[0]` into a tile's input hold cell on a slow edge), hold -3.5 ps at FF (open; -137.4 and -3.2 on run 6) | own check on top run 7 |
+| SLVT share | at most 25% per level | 0% at both levels | own checks on top runs 6 and 7 |
+| Utilization, own check | tile 58%, top 53% | tile 58.5%, top 53.9% (within their tolerances) | own checks on top runs 6 and 7 |
 | Scan chains | at most 600 flops, within 5% | tile 14 chains of 562 to 563, top 4 of 135 to 136 | 7689223 and 6043653 |
-| Scan shift and MBIST on netlists | pass on final netlists | tile 14 of 14 chains alone, top 116 of 116; MBIST March C- passes through the TAP | own checks on top run 6 |
+| Scan shift and MBIST on netlists | pass on final netlists | tile 14 of 14 chains alone, top 116 of 116; MBIST March C- passes through the TAP | own checks on top runs 6 and 7 |
 
 Open items are listed, each with its figure, in `signoff/pending`. The run table and records are
 in [runs/](runs/).
