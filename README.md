@@ -12,6 +12,12 @@ the 40 receive-buffer SRAMs, the two wrap hops, memory BIST, an IEEE 1149.1 TAP 
 The routed tile (137.4 x 71.3 um): ring in on the west, out on the east, agent and buffer pins on
 the north edge, configuration, scan and clock on the south edge.
 
+![Signed-off top](runs/2026-12-25-top-run-7.png)
+
+The signed-off top (636.8 x 265.7 um, top run 7): eight tiles in two rows, each stop's five
+SRAMs between its tile and the die edge, the TAP, APB slave, MBIST controller and clock entry
+in the west column.
+
 ## Status
 
 Both levels are signed off. The tile: SIGNOFF PASS on tile run 10 (flow b43c384, RTL 418604d)
