@@ -40,7 +40,7 @@ below).
 
 | Target | Required | Measured | Run and commit |
 |---|---|---|---|
-| CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in 876 s ("ci: 10 passed, 0 failed"), beside a top build | 1cdf0f4 |
+| CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in 844 s ("ci: 10 passed, 0 failed") | 5103d3f |
 | `make signoff` from a clean checkout | both levels to GDS, `signoff` on each, own checks | 238 min wall time (tile stages 53 min, tile sign-off 13 min, top stages 117 min, top sign-off 32 min, own checks 23 min); verdict FAIL (top sign-off and two own checks) | top run 6; runs/2026-12-25-top-run-6.rst |
 | Payload rate per link (`link_gbps`) | 288 Gb/s | 288.0 (one flit per cycle at every stop; 287.996 at the bench's 0.8889 ns period) | tile sign-off run at c4b3ff2 |
 | Bench runs on RTL | all pass | 12 of 12, about 30 s together | `tb/run.sh` at bf121dd |
