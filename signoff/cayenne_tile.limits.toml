@@ -25,3 +25,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.027]
+
+# Outline at RTL freeze: routed cell area 5,438 um2 at 58% utilization, with the core margin
+[[goal]]
+figure = "die_area_um2"
+max = 9830.0

@@ -77,3 +77,8 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_link_gbps"        # FIGURE link_gbps from the peak-load workload
 min = 288.0
+
+# Outline at RTL freeze: tiles, SRAMs and top cells (90,140 um2) at 53% utilization, with the core margin
+[[goal]]
+figure = "die_area_um2"
+max = 172100.0
