@@ -4,7 +4,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 THREADS ?= 4
 
-.PHONY: all ci bench xcheck model signoff clean
+.PHONY: all ci bench xcheck model signoff clean handoff-test
 
 all: tile-place top-place
 
@@ -20,6 +20,10 @@ bench:
 
 xcheck:
 	bash tb/xcheck/run.sh
+
+# Scan chain list generator on its good and bad netlists
+handoff-test:
+	bash tests/cases/handoff/run.sh build/handoff_test
 
 # Continuous integration
 ci:
