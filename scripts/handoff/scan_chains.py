@@ -551,9 +551,10 @@ def write_reports(out, chains):
                             later[0]["instance"] if later else exit_port,
                             later[0]["clock"] if later else "",
                             len(earlier)])
+        places = [row[-1] for row in lockups if row[0] == index]
         rows.append({"chain": index, "scan_in": port, "scan_out": exit_port, "cells": length,
                      "lockups": len(latches),
-                     "lockup_after": " ".join(str(row[-1]) for row in lockups if row[0] == index),
+                     "lockup_after": " ".join("end" if place == length else str(place) for place in places),
                      "tiles": " ".join(in_order(element["tile"] for element in scan if element["tile"])) or "none",
                      "units": " ".join(in_order(unit_of(element) for element in scan)),
                      "clocks": " ".join(in_order(element["clock"] for element in scan)),
@@ -578,8 +579,8 @@ def write_reports(out, chains):
 
 def write_table(path, rows):
     # RST simple table, one line a chain
-    headers = ["Chain", "scan_in", "scan_out", "Cells", "Lockups", "Lockup after cell", "Clocks", "Passes",
-               "Flush"]
+    headers = ["Chain", "scan_in", "scan_out", "Cells", "Lockups", "Lockup after cell", "Clocks",
+               "Tile or top units", "Flush"]
     lines = [[str(row["chain"]), row["scan_in"], row["scan_out"], str(row["cells"]), str(row["lockups"]),
               row["lockup_after"].replace(" ", ", ") or "none", row["clocks"].replace(" ", ", "),
               (row["tiles"] if row["tiles"] != "none" else row["units"]).replace(" ", ", "), row["flush"]]
