@@ -1,28 +1,439 @@
 Integration notes
 =================
 
-``cayenne_top`` is delivered as a hard macro with its GDS, LEF, Liberty views (slow, typical and
-fast), netlist, SPEF and the SDC for each mode. Twelve copies serve the twelve compute clusters.
-Each copy is independent: it shares no signal with another except the clocks, the resets and the
-test controls.
+``cayenne_top`` is delivered as a hard macro of 636.768 x 265.680 um. Twelve copies serve the
+twelve compute clusters. Each copy is independent: it shares no signal with another except the
+clocks, the resets and the test controls. The hand-off views are the GDS, the DEF and netlist of
+the final layout, its extracted parasitics and the SDC for each mode (``func``, ``shift``,
+``capture`` and ``mbist``, all in ``sdc/cayenne_top.sdc``). An abstract (LEF) and timing views
+(Liberty) of the whole block are not built by the flow yet (risks document, Hand-off views).
 
-Placement and power
--------------------
+Figures below come from the signed-off layout of top run 7 (flow ``1cdf0f4``), whose tile is the
+one built and signed off in top run 6 (``980e0ec``). They are kept in tables so that a later run
+can replace them. A figure marked *estimate* rests on the SRAM's typical-only view, or on the
+tile's abstract and timing views in place of its layout.
 
-The macro's agent pins are on its north edge (stops 0 to 3) and south edge (stops 4 to 7), in stop
-order, and every other pin is on its west edge. Signal pins use layers up to M7. M8 and M9 inside
-the macro carry only power, and the chip's VDD and VSS bumps must sit over it in a checkerboard at
-a 50 um pitch, because the block's static IR budget (2.0% at the top and 0.4% in each tile, 2.4% at
-peak power in all) assumes feeds at that pitch under every bump pad.
+Outline and pins
+----------------
 
-Clocks and resets
------------------
+The eight tiles sit in two rows of four. Stops 0 to 3 form the north row from west to east, and
+stops 4 to 7 the south row from east to west, turned by 180 degrees, so stop 4 lies under stop 3
+and stop 7 under stop 0. Each stop's five SRAMs lie between its tile and the die edge. The west
+column holds the TAP, the APB slave, the MBIST controller, the reset synchronizers and the clock
+entry, and the east column only the east wrap of the ring.
 
-``core_clk`` runs at 1.125 GHz in function and 10 MHz in scan shift. ``apb_clk`` (100 MHz) and
-``tap_tck`` (50 MHz at most) are asynchronous to it and to each other. Every reset may be asserted
-at any time without regard to any clock, and must be held low for at least 40 ns with
-``core_clk`` and ``apb_clk`` running. ``tap_trst_n`` is not synchronized, as IEEE 1149.1
-expects.
+A stop's agent pins sit on the die edge straight above (north row) or below (south row) its
+tile's own pins, alternating between M5 and M7 on every second track. Every other signal pin is
+on the west edge, on M4 and M6, grouped from north to south as APB, TAP, clocks and resets, test
+controls, ``scan_in`` and ``scan_out``. The east edge has no pin. Positions are in um from the
+die's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 28 28
+
+   * - Pins
+     - Edge
+     - Along the edge
+     - Layers
+   * - ``stop0_*``, ``stop1_*``, ``stop2_*``, ``stop3_*``
+     - north
+     - x 41.6 to 177.8, 188.9 to 325.1, 336.2 to 472.5, 483.9 to 620.2
+     - M5, M7
+   * - ``stop4_*``, ``stop5_*``, ``stop6_*``, ``stop7_*``
+     - south
+     - x 484.0 to 620.3, 336.3 to 472.5, 188.9 to 325.2, 41.6 to 177.9
+     - M5, M7
+   * - APB, TAP, clocks, resets, ``test_mode``, ``scan_en``
+     - west
+     - y 165.4 to 182.8
+     - M4, M6
+   * - ``scan_in[115:0]``, ``scan_out[115:0]``
+     - west
+     - y 143.1 to 165.1 and 120.8 to 142.9
+     - M4, M6
+   * - ``VDD``, ``VSS``
+     - top
+     - the M9 straps over the whole die
+     - M9
+
+Inside the macro, signals are routed on M2 to M7 and the standard-cell rails use M1 and M2. M8
+and M9 carry power only, as a mesh over the whole die. The chip should treat M1 to M9 as blocked
+over the outline and connect only at the edge pins and, for power, at the bumps. The macro was
+routed on the kit's tracks counted from its own origin, so the chip should place it where those
+tracks coincide with its own, for example on the steps used for the tiles inside it (0.432 um in
+x, 2.16 um in y) in R0. No placement in a chip has been tried.
+
+Ports and timing budgets
+------------------------
+
+Each budget is the time the chip may spend outside the macro. An input budget runs from the
+launching edge to the macro's pin (``-max``), and the input must not change before that edge
+(``-min`` 0). An output budget is what the chip needs between the macro's pin and its capturing
+edge. Every input is assumed driven by ``BUFx2_ASAP7_75t_R`` and every output loaded with 10 fF.
+The budgets count from the clock as it reaches the macro's registers (see Clocks below), so the
+chip's flops on these paths must see the same clock latency, or absorb the difference in their
+own budget. ``func``, ``capture`` and ``mbist`` use the same budgets, and the agent ports keep
+them in ``shift`` against the 10 ns clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 20 16 24
+
+   * - Ports
+     - Dir
+     - Budget max, min (ps)
+     - Counted from
+     - Modes
+   * - ``stop<n>_inj_*_valid``, ``_dest``, ``_tag``, ``_data``
+     - in
+     - 356, 0
+     - ``core_clk`` rise
+     - all
+   * - ``stop<n>_inj_*_ready``
+     - out
+     - 356, 0
+     - ``core_clk`` rise
+     - all
+   * - ``stop<n>_ej_*_ready``
+     - in
+     - 400, 0
+     - ``core_clk`` rise
+     - all
+   * - ``stop<n>_ej_*_valid``, ``_src``, ``_tag``, ``_data``
+     - out
+     - 400, 0
+     - ``core_clk`` rise
+     - all
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
+     - in
+     - 5,000, 0
+     - ``apb_clk`` rise
+     - all
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 5,000, 0
+     - ``apb_clk`` rise
+     - all
+   * - ``tap_tms``, ``tap_tdi``
+     - in
+     - 10,000, 0
+     - ``tap_tck`` rise
+     - all
+   * - ``tap_tdo``
+     - out
+     - 10,000, 0
+     - ``tap_tck`` fall
+     - all
+   * - ``scan_in``
+     - in
+     - 4,000, 0
+     - ``core_clk`` rise
+     - ``shift``; in the other modes no setup requirement, hold kept
+   * - ``scan_out``
+     - out
+     - 4,000, 0
+     - ``core_clk`` rise
+     - ``shift``; not timed in the other modes, where it must not be sampled
+   * - ``test_mode``, ``scan_en``
+     - in
+     - static
+     -
+     - held for a whole mode; ``scan_en`` changes only at the shift period
+   * - ``core_rst_n``, ``apb_rst_n``, ``tap_trst_n``
+     - in
+     - asynchronous
+     -
+     - see Resets
+
+TDO changes on the falling edge of ``tap_tck``. The timing of the macro assumes that the tester
+strobes TDO just before its next change, at the following falling edge, so the TAP's output
+budget (10 ns) counts from the falling edge. Outside shift, ``scan_out`` changes late in every
+fast cycle, because each tile chain leaves through a lockup latch that opens on the falling edge,
+and no logic in the macro reads ``scan_in``, so neither is timed there (test document, Scan).
+
+Sign-off met every budget on top run 7. The worst slack of each group against its budget, in
+``func`` (``shift`` for the scan ports):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - Inject inputs (*estimate*)
+     - +34.7
+     - +14.7
+   * - Inject ready (*estimate*)
+     - +158.3
+     - +122.1
+   * - Eject ready (*estimate*)
+     - +19.7
+     - +8.7
+   * - Eject outputs (*estimate*)
+     - +51.1
+     - +81.7
+   * - APB inputs, outputs
+     - +4,436.8, +4,746.8
+     - +20.9, +69.5
+   * - ``tap_tms``, ``tap_tdi``, ``tap_tdo``
+     - +9,513.3, +9,536.7, +9,620.4
+     - not reported, not reported, +144.9
+   * - ``scan_in``, ``scan_out`` (``shift``)
+     - +4,605.2, +84.2
+     - +50.8, +123.2
+
+Every agent port ends or starts in a tile, and the top times it against the tile's timing view,
+which is why those rows are estimates. The
+project's own flat timing check, which reads the tiles' netlists instead, does not pass on top
+run 7 (risks document, Timing across the hierarchy).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 58
+
+   * - Clock
+     - Period
+     - Relation
+   * - ``core_clk``
+     - 888.888 ps (1.125 GHz), 10 ns in ``shift``
+     - main clock of the ring, the registers and MBIST
+   * - ``apb_clk``
+     - 10 ns (100 MHz)
+     - asynchronous to the others, except in ``shift``, where it runs in phase with ``core_clk``
+   * - ``tap_tck``
+     - 20 ns (50 MHz at most)
+     - asynchronous to the others
+
+Every clock is timed with 27 ps of setup and 10 ps of hold uncertainty and 5% on-chip variation on
+cells and wires, 10% on the SRAM. Every crossing between the clocks goes through a two-flop
+synchronizer or carries data held stable by a handshake, and is bounded by the faster clock's
+period.
+
+The chip's tree must deliver ``core_clk`` so that its own flops on the agent paths see the same
+latency as the macro's registers, or absorb the difference. The macro's latency from its
+``core_clk`` pin, on the final layout of top run 7 (sign-off's clock arrival at each register,
+midway between early and late), is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Latency from the pin (ps)
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``, budget reference (register nearest the mean)
+     - 756.2
+     - 571.1
+     - 467.6
+   * - ``core_clk``, the top's own registers, mean and range
+     - 755.5 (703.1 to 801.1)
+     - 570.6 (529.9 to 605.1)
+     - 467.2 (432.4 to 501.4)
+   * - ``core_clk``, the tiles' registers
+     - 727.0 to 790.8
+     - not measured
+     - 448.5 to 495.4
+   * - ``core_clk``, SRAM clock pins
+     - 671.9 to 739.0
+     - not measured
+     - 414.7 to 454.6
+   * - ``apb_clk``, budget reference, mean of its registers
+     - 107.2, 107.1
+     - 75.3, 75.3
+     - 57.7, 57.7
+   * - ``tap_tck``, budget reference, mean of its 72 registers
+     - 358.6, 358.6
+     - 273.1, 272.7
+     - 223.3, 223.4
+
+The tiles' and SRAMs' rows come from the project's own clock skew check, which reads the tiles'
+netlists and extraction with the top's at SS and FF. Across both levels the registers spread over
+129.2 ps at SS and 86.7 ps at FF (risks document).
+
+Resets
+------
+
+Each reset is asserted asynchronously, at any time and without regard to any clock, and must be
+held low for at least 40 ns with ``core_clk`` and ``apb_clk`` running. That covers the
+synchronizers, the core reset pipeline and the handshake of the APB crossing. ``core_rst_n`` and
+``apb_rst_n`` are released through two-flop synchronizers (bypassed in test mode), and
+``tap_trst_n`` directly, as IEEE 1149.1 expects. The constraints give each release a bound of one
+period of the clock it releases into and no hold check. After release, the first access may come
+in the next cycle of its clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - What it clears
+   * - ``core_rst_n``
+     - Every stop and the top's core logic: flits in the ring, queues and receive buffers are
+       lost, pool sizes return to 4, outstanding counts to 0, and ``STATUS.SIZES_RESET`` is set.
+       The MBIST controller, ``done`` and the fail bits are cleared. Inject ``ready`` and eject
+       ``valid`` fall within four core cycles and stay low until at least the second cycle after
+       release. An APB transfer that waits, or starts, during the reset ends with
+       ``apb_pslverr``. The TAP is not affected.
+   * - ``apb_rst_n``
+     - The APB side of the register slave, and ``apb_pready`` is low. A transfer that has reached
+       the core side completes there and its answer is dropped. Traffic, sizes and the TAP are not
+       affected.
+   * - ``tap_trst_n``
+     - The TAP goes to Test-Logic-Reset and the MBIST request is cleared. A run in progress
+       continues and its result stays readable. Traffic and APB are not affected.
+
+Power
+-----
+
+The macro's supply pins are its M9 straps, 1.6 um wide at a 6.0 um pitch, over an M8 mesh of the
+same size. The chip's VDD and VSS bumps sit over them in a checkerboard at a 50 um pitch, centred
+on the die: 13 columns at x = 18.384 + 50 i and 5 rows at y = 32.84 + 50 j (i from 0 to 12, j
+from 0 to 4, um from the die's lower left corner), VDD where i + j is even (33 bumps) and VSS
+where it is odd (32 bumps). Each bump, with a 16 um pad, feeds the straps of its net under the
+pad at three points along each strap, 267 points for VDD and 258 for VSS. Sign-off's IR run
+feeds the grid at exactly these points, so a different bump plan needs a new IR run.
+
+Peak power is taken over the peak-load window of the workload (10,085.5 to 12,752.2 ns) at TT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Part
+     - Peak power (mW)
+     - Run
+   * - One tile
+     - 22.76
+     - tile of top run 6
+   * - Eight tiles
+     - 182.1
+     - counted from the tile's own run
+   * - 40 SRAMs (*estimate*, typical view and 1.0 mW each set for sign-off)
+     - 48.3
+     - top run 7
+   * - The top's own cells
+     - 16.7
+     - top run 7
+   * - Block
+     - 247.15
+     - top run 7
+
+The static IR budget is 2.4% of the supply at peak power (3.0% at 1.25 times peak), shared
+between the top's grid (2.0%) and each tile's own grid (0.4%). Static drop scales with current,
+so the figures at 1.25 times peak are the measured ones times 1.25 (computed, not run). The top's
+run treats the tiles as abstracts, so the two drops add where a tile's worst node lies under the
+top's worst, which the sum below assumes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 26 20
+
+   * - Level
+     - Share at peak
+     - Share at 1.25x
+     - Measured at peak
+     - At 1.25x (computed)
+   * - Top (*estimate*, SRAM power, tiles as abstracts)
+     - 2.0%
+     - 2.5%
+     - 1.43% (9.98 mV) VDD, 1.19% VSS, top run 7
+     - 1.78% VDD, 1.49% VSS
+   * - Tile
+     - 0.4%
+     - 0.5%
+     - 0.285% (1.99 mV), tile of top run 6
+     - 0.36%
+   * - Sum
+     - 2.4%
+     - 3.0%
+     - 1.71%
+     - 2.14%
+
+Cell count
+----------
+
+The plan put the tile at 21,000 cells and the top's own logic at 16,000 at synthesis, about
+184,000 over the whole ring. Synthesis gave 24,383 for the tile (``INJ_DEPTH`` 3) and 6,166 for
+the top, 201,230 in all. The final netlists hold far more, counted by cause from each cell's master
+and the name the flow gives it (``scripts/handoff/cell_counts.py`` on the final netlists of top
+run 7; fill, tap and decap cells are not in the netlists, and the 8 tiles and 40 SRAMs are macros):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 16 14 22
+
+   * - Cause
+     - Tile
+     - Eight tiles
+     - Top
+     - Block
+   * - Logic
+     - 16,469
+     - 131,752
+     - 5,548
+     - 137,300 (46.6%)
+   * - Scan flops (every core and APB flop)
+     - 7,880
+     - 63,040
+     - 541
+     - 63,581 (21.6%)
+   * - Other flops (TAP, reset synchronizers)
+     - 0
+     - 0
+     - 76
+     - 76
+   * - Lockup latches
+     - 14
+     - 112
+     - 10
+     - 122
+   * - Clock gates
+     - 19
+     - 152
+     - 0
+     - 152
+   * - Clock tree buffers
+     - 903
+     - 7,224
+     - 427
+     - 7,651 (2.6%)
+   * - Hold buffers
+     - 5,096
+     - 40,768
+     - 220
+     - 40,988 (13.9%)
+   * - Repair buffers (slew, capacitance, long wires, setup)
+     - 1,692
+     - 13,536
+     - 1,596
+     - 15,132 (5.1%)
+   * - Port buffers
+     - 2,251
+     - 18,008
+     - 8,820
+     - 26,828 (9.1%)
+   * - Tie cells
+     - 1
+     - 8
+     - 2,631
+     - 2,639 (0.9%)
+   * - Total as placed
+     - 34,325
+     - 274,600
+     - 19,869
+     - 294,469
+
+The tile grew by 9,942 cells (41%) from synthesis, mostly hold buffers, port buffers and repair
+buffers. The top grew by 13,703 (3.2 times), mostly port buffers on its 8,932 signal pins and one
+tie cell for every constant SRAM pin (2,560 write mask bits). The corrected plan is therefore about 34,300
+cells for the tile and 19,900 for the top as placed, about 294,500 over the ring, 1.6 times the
+planned 184,000. Both levels stay under their limits (42,000 and 32,000).
 
 Software
 --------
@@ -42,25 +453,10 @@ destination).
 Test
 ----
 
-Scan uses ``test_mode``, ``scan_en`` and 116 chains, all on the west edge. Shift runs at 10 MHz.
-Chains 0 to 111 are the tiles' (stop ``n`` has chains ``14n`` to ``14n+13``) and 112 to 115 are the
-top's own. Each tile chain ends in a lockup latch. ``SDFHx1`` has only an inverted output, so a
-chain's data is inverted at every scan cell. The chain description with the cell order is written
-by the flow as part of the hand-off views.
-
-The scan outputs are valid only in shift mode (``test_mode`` and ``scan_en`` high, 10 MHz). Each
-tile chain leaves through its lockup latch, which opens on the falling edge, so outside shift a
-scan output changes late in every fast cycle and must not be sampled. The tester strobes them
-only while ``scan_en`` is high, and no logic inside the macro reads them. The constraints
-therefore time the scan outputs in shift mode only. Likewise the scan inputs have no setup
-requirement into the core clock outside shift: with ``scan_en`` low every scan cell takes its
-functional input, so the value on ``scan_in`` moves no register. They keep their hold
-requirement in every mode, and their setup into the APB clock's cells.
-
-Memory BIST is run through the TAP. Load ``MBIST_RUN`` (instruction ``1000``) with 0 and then 1,
-wait at least 1 us, then load ``MBIST_STATUS`` (``1001``) and shift out 42 bits: ``done`` first,
-then ``busy``, then the 40 fail bits. The run discards all traffic.
-
-TDO changes on the falling edge of ``tap_tck``. The timing of the macro assumes that the tester
-strobes TDO just before its next change, at the following falling edge, so the TAP's output
-budget (10 ns) counts from the falling edge.
+Scan uses ``test_mode``, ``scan_en`` and 116 chains, all on the west edge. Chains 0 to 111 are the
+tiles' (stop ``n`` has chains ``14n`` to ``14n+13``) and 112 to 115 are the top's own. The
+constraints time shift at a 10 ns period, where the interface document gives 10 MHz (risks
+document, Test). Memory BIST is started and read through the TAP. The chains, their order and
+polarity, the TAP sequence and the results on the final netlists are in the test document, and
+the cell-by-cell chain list is written from the final netlists by
+``scripts/handoff/scan_chains.py``.
