@@ -1,0 +1,311 @@
+Open risks
+==========
+
+Both levels of Cayenne-RS are signed off: the top on top run 7 (flow ``1cdf0f4``) and the tile
+in the build of top run 6 (``980e0ec``), which top run 7 uses. A sign-off pass still leaves
+risks: figures that rest on a model or a view rather than on the thing itself, margins of a few
+picoseconds, two of the project's own checks that fail, and everything that neither sign-off nor
+the own checks look at. Each risk below gives its figure, the run that measured it, and what
+would close it. Figures are in tables so that a newer run can replace them.
+
+SRAM model
+----------
+
+The receive buffers use ``fakeregfile_64x64`` from the kit, which comes with a Liberty view at the
+typical corner only and no layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - Risk
+     - Figure
+     - What would close it
+   * - Every corner reads the typical view, with a derate of 10% each way in place of real slow
+       and fast views
+     - Top run 7, paths at the SRAM pins: into them setup +61.5 ps at SS and hold +3.3 ps at FF
+       (the top's worst hold, ``u_stop5/rb_wdata[178]`` into ``u_rb5.u_ram2``), out of them setup
+       +358.1 ps at SS and hold +78.7 ps at SS. The tile's ``rb_*`` budgets are derived from the
+       same view (tile port budgets document, Receive buffer).
+     - Slow and fast views of the real SRAM, the tile's ``rb_*`` budgets derived again, and both
+       levels timed again
+   * - No GDS: the SRAMs are black boxes in the final GDS, so DRC and LVS see only their LEF pins
+     - 40 empty cells in the top's GDS (top run 7)
+     - The SRAM's layout and an LVS view, merged in the finish stage
+   * - Power: the shipped view's internal power (1.345 pJ a clock edge) is removed and sign-off
+       adds a fixed 1.0 mW per SRAM
+     - 48.3 mW for the 40 SRAMs in the peak window, 20% of the block's 247.15 mW (top run 7); the
+       top's IR drop rests on it
+     - A power model of the real SRAM, then the power and IR runs again
+   * - Function: the simulations use the project's own model (``sim/fakeregfile_64x64.v``),
+       which returns X when one address is read and written on one edge
+     - MBIST and every bench case pass on it (top run 7)
+     - The vendor's simulation model in the bench and the netlist simulations
+
+Eject-ready inputs of the tiles
+-------------------------------
+
+``ej_req_ready`` and ``ej_rsp_ready`` drive the load enable of a 268-bit register inside the tile,
+and the tile's view asks a window of 231 ps at SS there (hold 175.3 ps, setup 55.9 ps at
+``ej_req_ready``; top floorplan document, Clock tree and routing). The top's 400 ps budget, the
+derates on clock paths that share only the tree's trunk with the budget's reference register, and
+the uncertainties leave little more. On top run 5 these inputs missed hold by up to 77.3 ps at SS
+with 60 ps of setup to spare, and the ECO's delay-cell ladder brought them to -3.6 to +8.9 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - Risk
+     - Figure
+     - What would close it
+   * - A clock shift of a few tens of picoseconds between the tiles and the top's registers
+       breaks hold or setup on these pins
+     - Top run 7: setup +19.7 ps at SS, hold +8.7 ps at FF (*estimate*, into the tiles' views)
+     - A tile whose ready inputs ask a shorter hold (the load-enable tree buffered inside the tile
+       so that its view's window shrinks), then the top rebuilt on it
+
+Thin margins that sign-off passes
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 30 30
+
+   * - Margin
+     - Figure
+     - Where and run
+     - What would close it
+   * - Tile setup at SS
+     - +0.9 ps
+     - ``ring_in_crd[4]`` into ``u_slot_pipe.s1_crd[4]``, tile of top run 6. The same files gave
+       +7.1 ps on tile run 10, because the route did not repeat (cause not found).
+     - A repeatable tile route, or a setup margin in the tile's ECO that leaves 10 ps or more
+   * - Top hold at FF
+     - +3.3 ps (*estimate*)
+     - Tile write data into an SRAM, top run 7, in every mode
+     - The SRAM's real hold at FF, and a hold margin in the top's ECO
+   * - Top setup at SS
+     - +5.9 ps
+     - The scan hop from ``scan_lockup_115_0`` into ``u_reset.tile_branch[6].first``, timed at
+       the functional period in ``func``, ``capture`` and ``mbist``, top run 7
+     - A lockup or a chain order that keeps this hop short, or a chain end away from a register
+       of the reset tree
+   * - Tile hold at FF
+     - +6.9 ps
+     - Scan hops between eject flops, tile of top run 6
+     - A hold margin in the tile's ECO
+   * - ``scan_out`` in shift at SS
+     - +84.2 ps
+     - A tile chain's end latch, which opens on the falling edge, to the pin, against the 4 ns
+       output budget, top run 7
+     - None needed at the timed 10 ns; the tester must strobe no earlier than the test document
+       gives
+
+Timing across the hierarchy
+---------------------------
+
+Sign-off times the top with each tile as its Liberty view. The project's own checks read the
+tiles' netlists and extraction with the top's, and two of them fail. Both stand in
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - Risk
+     - Figure (top run 7)
+     - What would close it
+   * - Flat timing: the tiles' input hold cells, driven through long top wires, see slow edges
+       that the tiles' views do not limit (the SS view has no ``max_transition`` on inputs), so
+       the top's repair never sharpened them
+     - Setup -139.3 ps at SS in ``func`` (``cfg_wdata[0]`` into ``u_stop4``), hold -3.5 ps at
+       FF; 7 of 8 sessions fail
+     - A slew limit on the tiles' inputs in their views, and the top repaired against it
+   * - Clock skew across both levels
+     - 129.2 ps at SS and 86.7 ps at FF, against 100 ps
+     - A tile tree balanced with the top's at SS as well as FF, or a larger skew allowance
+       carried through the budgets
+   * - The own clock-slew check passes only because no SDC limits the slew of clock paths
+     - Sign-off's own limit (60 ps) holds, with 41.3 ps at most
+     - A clock slew limit in the SDC of both levels
+
+Reproducibility
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - Risk
+     - Figure
+     - What would close it
+   * - The signed-off top was not made by one ``make signoff`` from a clean checkout. Its stages
+       up to the route are top run 6's, and top run 6 itself failed sign-off.
+     - Top run 7 ran ``make`` from the clock correction stage on (run record of top run 6, the
+       section on top run 7)
+     - One ``make signoff`` in a clean clone at the current commit that passes both levels
+   * - The tile's route does not repeat from the same files
+     - +7.1 ps (tile run 10) against +0.9 ps (top run 6) setup at SS; 17,102 against 16,984
+       violations in the first detailed-route iteration
+     - The cause found and removed, or the tile's layout kept as a fixed view
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - Risk
+     - Figure
+     - What would close it
+   * - Shift clock: the specification, the constraints and sign-off use a 10 ns period (100 MHz),
+       while the interface document and the earlier integration notes gave 10 MHz
+     - Timed and simulated at 10 ns only
+     - One figure agreed with test engineering and written in all documents
+   * - No test patterns: no automatic test pattern generation, fault coverage or simulation of
+       capture
+     - Only shift is simulated (116 of 116 chains, top run 7), and only without delays
+     - ATPG on the final netlist with the chain list from ``scripts/handoff/scan_chains.py``,
+       its patterns simulated with delays
+   * - Sign-off's equivalence and RTL checks compare the netlist with ``scan_en`` and
+       ``test_mode`` at 0 and leave out ``scan_out``
+     - The scan paths are checked only by the own scan shift simulation; the capture mode rests
+       on the constraints' argument (SDC, false path of ``scan_in``)
+     - A sequential check of shift and capture, or ATPG's own design rule checks
+   * - Cells outside the chains lower fault coverage
+     - 72 TAP flops, 4 reset synchronizer flops, the logic between the SRAMs and the tiles' read
+       registers (test document, Cells not scanned)
+     - Coverage figures from ATPG, and test points if they are low
+   * - Power in shift: every one of the 63,581 scan flops can toggle at the shift clock
+     - Not measured
+     - A power and IR run on a shift workload
+   * - MBIST runs March C- with all-zero and all-one words only
+     - No checkerboard or retention test; the fail bit names an SRAM, not a row or a bit
+     - A richer algorithm if the SRAM's vendor asks for it
+   * - Gate-level simulations run without cell or wire delays
+     - Scan shift, MBIST and sign-off's gate-level simulation (top run 7)
+     - A simulation with delays from the extracted layout
+
+Hand-off views and chip integration
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - Risk
+     - Figure
+     - What would close it
+   * - No abstract (LEF) and no timing views (Liberty) of the whole top are built
+     - The flow builds them for the tile only
+     - An abstract and SS, TT and FF views of ``cayenne_top``, checked against the layout
+   * - The macro has not been placed in a chip
+     - No placement or orientation tried
+     - A trial placement and route in a chip floorplan
+   * - The clock latency at ``core_clk`` must be matched by the chip's tree
+     - 756.2 ps at SS, 571.1 at TT, 467.6 at FF to the budgets' reference register (integration
+       notes, Clocks)
+     - The chip's clock plan, with the agent paths timed across the boundary
+
+Power and IR drop
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - Risk
+     - Figure
+     - What would close it
+   * - Static drop only, with ideal supplies at the bump points; no dynamic drop
+     - Top 1.43% on VDD and tile 0.285% at peak (top run 7, tile of top run 6)
+     - A dynamic IR run on the peak window
+   * - The top's run treats the tiles as abstracts, and the two drops are added
+     - 2.14% at 1.25 times peak against 3.0% (computed from the runs at peak)
+     - One IR run with the tiles' grids in it
+   * - Power from activity without cell delays, so glitch power is left out
+     - 247.15 mW (top run 7)
+     - Activity from a simulation with delays
+   * - No electromigration check of the grid or of signal wires
+     - Not measured
+     - An EM check with the kit's current limits, if it has them
+
+Not covered by sign-off or the own checks
+-----------------------------------------
+
+Sign-off notes these limits of its own runs on top run 7 and on the tile. They are listed here so
+that nobody reads more into a pass than it holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Area
+     - What is not checked
+   * - DRC
+     - The deck ran on 346 of the top's 1,728 windows and 36 of the tile's 112; 452,045 markers
+       at the top and 22,030 in the tile lie in 17 and 12 rules that stock blocks break too, and
+       are not judged.
+   * - LVS
+     - ASAP7 has no LVS deck: metal and vias are traced to the cells' pins, no device is
+       extracted, and the tiles are traced only to their pins at the top.
+   * - Antenna
+     - The kit has no antenna rules.
+   * - Corners
+     - One set of RC rules serves the slow and the fast corner. Sign-off runs no crosstalk delay
+       or noise analysis.
+   * - Electrical
+     - Neither Liberty nor the SDC limits fanout.
+   * - Crossings
+     - The shift mode is not searched; ``tap_trst_n``, ``core_rst_n`` and ``scan_in`` are listed
+       with a reason and not verified; the check looks at structure only.
+   * - Faults
+     - No fault is planted in a copy of the project for sign-off (no ``[[fault]]`` entry).
+
+Weaknesses of verification
+--------------------------
+
+The documents Coverage and Protocol models list these weaknesses of the bench and the models,
+by section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Where
+     - Weakness
+   * - Coverage (opening section)
+     - Lines and branches count once for all instances of a module, so one tile reaching a line
+       covers all eight.
+   * - Coverage, Cases added for the top
+     - The APB reset bypass in ``test_mode`` is exercised, but the ports cannot tell it from the
+       synchronized path.
+   * - Coverage, Mutants
+     - Mutants 11 and 94 of the top survive and are argued equivalent in prose. The tool's proof
+       starts from zeros and cannot use the reset that mutant 11's argument needs.
+   * - Coverage, Mutants in the tile
+     - Mutant 17 is equivalent at the top's ports. Only the slot pipe's RTL assertion catches it,
+       and the mutants check simulates without assertions; a bench around the tile alone could.
+   * - Coverage, Capture right after a core reset
+     - A collar that misses a core reset is invisible to any later status capture; only the one
+       timed capture of ``test=mbist_fault`` shows it.
+   * - Coverage, Time in CI
+     - CI's own time with the coverage check, at 8 threads, was not measured.
+   * - Protocol models, Scaling
+     - The models have three stops and small pools, buffers and counts.
+   * - Protocol models, Forward progress
+     - The 70-cycle starvation bound of the design is derived from the model's pattern, not
+       model-checked.
+   * - Protocol models, Left out
+     - The one read per cycle, the port stage, the accumulator choice (and its 56-field limit),
+       queues behind the head, size writes to more than one pool, the eject buffer's linked
+       lists, the SRAM read and write hazard, configuration reads, resets and MBIST are not
+       modelled; the starvation policy is exact only in ``ring_progress``; deadlock is checked as
+       an invariant, and a liveness check did not finish in five minutes.
+   * - Protocol models, Decisions for the specification
+     - The RTL applies a size write one cycle later than the model, which the specification
+       argues is safe.
+   * - Protocol models (opening section)
+     - The models are not part of CI.
