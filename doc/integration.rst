@@ -6,7 +6,8 @@ twelve compute clusters. Each copy is independent: it shares no signal with anot
 clocks, the resets and the test controls. The hand-off views are the GDS, the DEF and netlist of
 the final layout, its extracted parasitics and the SDC for each mode (``func``, ``shift``,
 ``capture`` and ``mbist``, all in ``sdc/cayenne_top.sdc``). An abstract (LEF) and timing views
-(Liberty) of the whole block are not built by the flow yet (risks document, Hand-off views).
+(Liberty) of the whole block are not built by the flow yet (risks document, Hand-off views and chip
+integration).
 
 Figures below come from the signed-off layout of top run 7 (flow ``1cdf0f4``), whose tile is the
 one built and signed off in top run 6 (``980e0ec``). They are kept in tables so that a later run
@@ -19,8 +20,8 @@ Outline and pins
 The eight tiles sit in two rows of four. Stops 0 to 3 form the north row from west to east, and
 stops 4 to 7 the south row from east to west, turned by 180 degrees, so stop 4 lies under stop 3
 and stop 7 under stop 0. Each stop's five SRAMs lie between its tile and the die edge. The west
-column holds the TAP, the APB slave, the MBIST controller, the reset synchronizers and the clock
-entry, and the east column only the east wrap of the ring.
+column holds the TAP, the APB slave, the MBIST controller, the reset synchronizers, the clock
+entry and the west wrap of the ring, and the east column only the east wrap.
 
 A stop's agent pins sit on the die edge straight above (north row) or below (south row) its
 tile's own pins, alternating between M5 and M7 on every second track. Every other signal pin is
@@ -129,17 +130,17 @@ them in ``shift`` against the 10 ns clock.
      - in
      - 4,000, 0
      - ``core_clk`` rise
-     - ``shift``; in the other modes no setup requirement, hold kept
+     - ``shift``. In the other modes only hold is checked.
    * - ``scan_out``
      - out
      - 4,000, 0
      - ``core_clk`` rise
-     - ``shift``; not timed in the other modes, where it must not be sampled
+     - ``shift``. Not timed in the other modes, where it must not be sampled.
    * - ``test_mode``, ``scan_en``
      - in
      - static
      -
-     - held for a whole mode; ``scan_en`` changes only at the shift period
+     - Held for a whole mode. ``scan_en`` changes only at the shift period.
    * - ``core_rst_n``, ``apb_rst_n``, ``tap_trst_n``
      - in
      - asynchronous
@@ -362,7 +363,7 @@ The plan put the tile at 21,000 cells and the top's own logic at 16,000 at synth
 184,000 over the whole ring. Synthesis gave 24,383 for the tile (``INJ_DEPTH`` 3) and 6,166 for
 the top, 201,230 in all. The final netlists hold far more, counted by cause from each cell's master
 and the name the flow gives it (``scripts/handoff/cell_counts.py`` on the final netlists of top
-run 7; fill, tap and decap cells are not in the netlists, and the 8 tiles and 40 SRAMs are macros):
+run 7). Fill, tap and decap cells are not in the netlists, and the 8 tiles and 40 SRAMs are macros.
 
 .. list-table::
    :header-rows: 1

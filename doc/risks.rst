@@ -34,8 +34,8 @@ typical corner only and no layout.
      - The SRAM's layout and an LVS view, merged in the finish stage
    * - Power: the shipped view's internal power (1.345 pJ a clock edge) is removed and sign-off
        adds a fixed 1.0 mW per SRAM
-     - 48.3 mW for the 40 SRAMs in the peak window, 20% of the block's 247.15 mW (top run 7); the
-       top's IR drop rests on it
+     - 48.3 mW for the 40 SRAMs in the peak window, 20% of the block's 247.15 mW (top run 7). The
+       top's IR drop rests on it.
      - A power model of the real SRAM, then the power and IR runs again
    * - Function: the simulations use the project's own model (``sim/fakeregfile_64x64.v``),
        which returns X when one address is read and written on one edge
@@ -47,7 +47,7 @@ Eject-ready inputs of the tiles
 
 ``ej_req_ready`` and ``ej_rsp_ready`` drive the load enable of a 268-bit register inside the tile,
 and the tile's view asks a window of 231 ps at SS there (hold 175.3 ps, setup 55.9 ps at
-``ej_req_ready``; top floorplan document, Clock tree and routing). The top's 400 ps budget, the
+``ej_req_ready``, as the top floorplan document gives it under Clock tree and routing). The top's 400 ps budget, the
 derates on clock paths that share only the tree's trunk with the budget's reference register, and
 the uncertainties leave little more. On top run 5 these inputs missed hold by up to 77.3 ps at SS
 with 60 ps of setup to spare, and the ECO's delay-cell ladder brought them to -3.6 to +8.9 ps.
@@ -99,8 +99,8 @@ Thin margins that sign-off passes
      - +84.2 ps
      - A tile chain's end latch, which opens on the falling edge, to the pin, against the 4 ns
        output budget, top run 7
-     - None needed at the timed 10 ns; the tester must strobe no earlier than the test document
-       gives
+     - None needed at the timed 10 ns, as long as the tester strobes no earlier than the test
+       document gives
 
 Timing across the hierarchy
 ---------------------------
@@ -120,7 +120,7 @@ tiles' netlists and extraction with the top's, and two of them fail. Both stand 
        that the tiles' views do not limit (the SS view has no ``max_transition`` on inputs), so
        the top's repair never sharpened them
      - Setup -139.3 ps at SS in ``func`` (``cfg_wdata[0]`` into ``u_stop4``), hold -3.5 ps at
-       FF; 7 of 8 sessions fail
+       FF, 7 of 8 sessions failing
      - A slew limit on the tiles' inputs in their views, and the top repaired against it
    * - Clock skew across both levels
      - 129.2 ps at SS and 86.7 ps at FF, against 100 ps
@@ -146,8 +146,8 @@ Reproducibility
        section on top run 7)
      - One ``make signoff`` in a clean clone at the current commit that passes both levels
    * - The tile's route does not repeat from the same files
-     - +7.1 ps (tile run 10) against +0.9 ps (top run 6) setup at SS; 17,102 against 16,984
-       violations in the first detailed-route iteration
+     - Setup at SS of +7.1 ps (tile run 10) against +0.9 ps (top run 6), and 17,102 against
+       16,984 violations in the first detailed-route iteration
      - The cause found and removed, or the tile's layout kept as a fixed view
 
 Test
@@ -161,7 +161,7 @@ Test
      - Figure
      - What would close it
    * - Shift clock: the specification, the constraints and sign-off use a 10 ns period (100 MHz),
-       while the interface document and the earlier integration notes gave 10 MHz
+       while the interface document gives 10 MHz
      - Timed and simulated at 10 ns only
      - One figure agreed with test engineering and written in all documents
    * - No test patterns: no automatic test pattern generation, fault coverage or simulation of
@@ -171,8 +171,8 @@ Test
        its patterns simulated with delays
    * - Sign-off's equivalence and RTL checks compare the netlist with ``scan_en`` and
        ``test_mode`` at 0 and leave out ``scan_out``
-     - The scan paths are checked only by the own scan shift simulation; the capture mode rests
-       on the constraints' argument (SDC, false path of ``scan_in``)
+     - The scan paths are checked only by the own scan shift simulation. The capture mode rests
+       on the argument beside the false path of ``scan_in`` in the constraints.
      - A sequential check of shift and capture, or ATPG's own design rule checks
    * - Cells outside the chains lower fault coverage
      - 72 TAP flops, 4 reset synchronizer flops, the logic between the SRAMs and the tiles' read
@@ -182,7 +182,7 @@ Test
      - Not measured
      - A power and IR run on a shift workload
    * - MBIST runs March C- with all-zero and all-one words only
-     - No checkerboard or retention test; the fail bit names an SRAM, not a row or a bit
+     - No checkerboard or retention test, and a fail bit names an SRAM, not a row or a bit
      - A richer algorithm if the SRAM's vendor asks for it
    * - Gate-level simulations run without cell or wire delays
      - Scan shift, MBIST and sign-off's gate-level simulation (top run 7)
@@ -219,7 +219,7 @@ Power and IR drop
    * - Risk
      - Figure
      - What would close it
-   * - Static drop only, with ideal supplies at the bump points; no dynamic drop
+   * - Static drop only, with ideal supplies at the bump points, and no dynamic drop
      - Top 1.43% on VDD and tile 0.285% at peak (top run 7, tile of top run 6)
      - A dynamic IR run on the peak window
    * - The top's run treats the tiles as abstracts, and the two drops are added
@@ -245,9 +245,9 @@ that nobody reads more into a pass than it holds.
    * - Area
      - What is not checked
    * - DRC
-     - The deck ran on 346 of the top's 1,728 windows and 36 of the tile's 112; 452,045 markers
-       at the top and 22,030 in the tile lie in 17 and 12 rules that stock blocks break too, and
-       are not judged.
+     - The deck ran on 346 of the top's 1,728 windows and 36 of the tile's 112. The 452,045
+       markers at the top and 22,030 in the tile that lie in 17 and 12 rules which stock blocks
+       break too are not judged.
    * - LVS
      - ASAP7 has no LVS deck: metal and vias are traced to the cells' pins, no device is
        extracted, and the tiles are traced only to their pins at the top.
@@ -259,8 +259,8 @@ that nobody reads more into a pass than it holds.
    * - Electrical
      - Neither Liberty nor the SDC limits fanout.
    * - Crossings
-     - The shift mode is not searched; ``tap_trst_n``, ``core_rst_n`` and ``scan_in`` are listed
-       with a reason and not verified; the check looks at structure only.
+     - The shift mode is not searched. ``tap_trst_n``, ``core_rst_n`` and ``scan_in`` are listed
+       with a reason and not verified. The check looks at structure only.
    * - Faults
      - No fault is planted in a copy of the project for sign-off (no ``[[fault]]`` entry).
 
@@ -287,9 +287,9 @@ by section.
        starts from zeros and cannot use the reset that mutant 11's argument needs.
    * - Coverage, Mutants in the tile
      - Mutant 17 is equivalent at the top's ports. Only the slot pipe's RTL assertion catches it,
-       and the mutants check simulates without assertions; a bench around the tile alone could.
+       and the mutants check simulates without assertions. A bench around the tile alone could.
    * - Coverage, Capture right after a core reset
-     - A collar that misses a core reset is invisible to any later status capture; only the one
+     - A collar that misses a core reset is invisible to any later status capture. Only the one
        timed capture of ``test=mbist_fault`` shows it.
    * - Coverage, Time in CI
      - CI's own time with the coverage check, at 8 threads, was not measured.
@@ -302,7 +302,7 @@ by section.
      - The one read per cycle, the port stage, the accumulator choice (and its 56-field limit),
        queues behind the head, size writes to more than one pool, the eject buffer's linked
        lists, the SRAM read and write hazard, configuration reads, resets and MBIST are not
-       modelled; the starvation policy is exact only in ``ring_progress``; deadlock is checked as
+       modelled. The starvation policy is exact only in ``ring_progress``. Deadlock is checked as
        an invariant, and a liveness check did not finish in five minutes.
    * - Protocol models, Decisions for the specification
      - The RTL applies a size write one cycle later than the model, which the specification

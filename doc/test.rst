@@ -93,9 +93,8 @@ Shift clock
 
 The constraints, sign-off's ``shift`` mode and the scan shift simulation below all use a 10 ns
 period for ``core_clk`` in shift (100 MHz), as does the specification (Clocks, resets and modes).
-The interface document (Top ports) and the integration notes (Clocks and resets) give 10 MHz. The
-two figures have not been reconciled, and the rate the tester uses is an open item of the risks
-document (Test). A slower shift clock keeps every timed check, since setup only gains and hold does
+The interface document (Top ports) gives 10 MHz. The two figures have not been reconciled, and
+the rate the tester uses is an open item of the risks document (Test). A slower shift clock keeps every timed check, since setup only gains and hold does
 not depend on the period.
 
 In shift, a scan input may change from 0 to 4 ns after a rising edge of ``core_clk`` and is taken
@@ -318,8 +317,8 @@ is inverted once at every cell. Lockup latches and buffers do not invert, and an
 chain would, though none of the 116 chains of top run 7 has one. For cell ``p``:
 
 - the value seen on ``scan_out`` is the cell's value inverted ``L - p + 1`` times, so the last
-  cell is always seen inverted and the cell before it true;
-- the value the cell takes is the bit on ``scan_in`` inverted ``p - 1`` times;
+  cell is always seen inverted and the cell before it true,
+- the value the cell takes is the bit on ``scan_in`` inverted ``p - 1`` times,
 - a pattern flushed from ``scan_in`` comes out after ``L`` shift edges, inverted when ``L`` is odd.
 
 The generator counts inverters as well as cells, reports the load and unload polarity of every
@@ -675,7 +674,7 @@ final netlists of top run 7 (the top from flow ``1cdf0f4``, the tile from top ru
        three runs under random traffic (a plain run, a second request during the run, a TAP reset
        during the run), each started and read through the TAP as above. The bench checks the
        fail bits, the hold at the agent ports, the APB errors and that traffic restarts.
-     - pass, runs of 646, 646 and 646 cycles at the ports; build 431 s, run 37 s
+     - pass, runs of 646, 646 and 646 cycles at the ports, build 431 s, run 37 s
 
 Sign-off's gate-level simulation of top run 7 also ran all twelve testbench cases on the final
 netlist, ``test=mbist`` and ``test=mbist_fault`` included (a stuck bit in SRAM 2 of every stop,

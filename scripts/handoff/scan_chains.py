@@ -598,12 +598,12 @@ def write_table(path, rows):
 
 # Whole design
 
-def read_module(path):
+def read_module(path, skip=None):
     modules = Reader(path).modules()
     if not modules:
         raise NetlistError(f"{path}: no module")
     for module in modules.values():
-        if "scan_in" in module.inputs and "scan_out" in module.outputs:
+        if module.name != skip and "scan_in" in module.inputs and "scan_out" in module.outputs:
             return module
     raise NetlistError(f"{path}: no module with scan_in and scan_out ports")
 
@@ -614,9 +614,7 @@ def all_scan_cells(level):
 
 def trace(top_path, tile_path):
     tile_module = read_module(tile_path)
-    top_module = read_module(top_path)
-    if top_module.name == tile_module.name:
-        raise NetlistError(f"{top_path} and {tile_path} hold the same module {top_module.name}")
+    top_module = read_module(top_path, skip=tile_module.name)
     top = Level(top_module, tile_module)
     tile = Level(tile_module)
     tiles = [name for name in top_module.instances if top.is_tile(name)]
