@@ -456,8 +456,7 @@ Test
 
 Scan uses ``test_mode``, ``scan_en`` and 116 chains, all on the west edge. Chains 0 to 111 are the
 tiles' (stop ``n`` has chains ``14n`` to ``14n+13``) and 112 to 115 are the top's own. The
-constraints time shift at a 10 ns period, where the interface document gives 10 MHz (risks
-document, Test). Memory BIST is started and read through the TAP. The chains, their order and
+chains shift at 100 MHz (10 ns), as the specification gives. Memory BIST is started and read through the TAP. The chains, their order and
 polarity, the TAP sequence and the results on the final netlists are in the test document, and
 the cell-by-cell chain list is written from the final netlists by
 ``scripts/handoff/scan_chains.py``.

@@ -27,7 +27,7 @@ the west edge.
    * - ``core_clk``
      - in
      - 1
-     - Core clock, 1.125 GHz, 10 MHz in scan shift
+     - Core clock, 1.125 GHz, 100 MHz in scan shift
    * - ``core_rst_n``
      - in
      - 1

@@ -160,10 +160,6 @@ Test
    * - Risk
      - Figure
      - What would close it
-   * - Shift clock: the specification, the constraints and sign-off use a 10 ns period (100 MHz),
-       while the interface document gives 10 MHz
-     - Timed and simulated at 10 ns only
-     - One figure agreed with test engineering and written in all documents
    * - No test patterns: no automatic test pattern generation, fault coverage or simulation of
        capture
      - Only shift is simulated (116 of 116 chains, top run 7), and only without delays

@@ -91,11 +91,10 @@ timed as synchronous paths, so a pattern must not launch on one clock and captur
 Shift clock
 ~~~~~~~~~~~
 
-The constraints, sign-off's ``shift`` mode and the scan shift simulation below all use a 10 ns
-period for ``core_clk`` in shift (100 MHz), as does the specification (Clocks, resets and modes).
-The interface document (Top ports) gives 10 MHz. The two figures have not been reconciled, and
-the rate the tester uses is an open item of the risks document (Test). A slower shift clock keeps every timed check, since setup only gains and hold does
-not depend on the period.
+Shift runs at 100 MHz: the specification (Clocks, resets and modes), the constraints, sign-off's
+``shift`` mode and the scan shift simulation below all use a 10 ns period for ``core_clk``. A
+slower shift clock keeps every timed check, since setup only gains and hold does not depend on
+the period.
 
 In shift, a scan input may change from 0 to 4 ns after a rising edge of ``core_clk`` and is taken
 at the next rising edge. A scan output is valid from 6 ns after a rising edge until the next
