@@ -81,7 +81,8 @@ $(HANDOFF_WORK)/%_sdc.inputs: $(HANDOFF_WORK)/%.layout signoff/%.toml sdc/%.sdc 
 	@test -f $(HANDOFF_$(LEVEL_$*)_SIGNOFF)/report.json || { echo "no sign-off report in $(HANDOFF_$(LEVEL_$*)_SIGNOFF): run make signoff first"; exit 1; }
 	$(call handoff_inputs,,$(HANDOFF_$(LEVEL_$*)_SIGNOFF)/report.json $(wildcard $(HANDOFF_$(LEVEL_$*)_SIGNOFF)/timing/*/*/effective.sdc))
 $(HANDOFF_WORK)/scan_chains.inputs: $(HANDOFF_TILE)/cayenne_tile.v $(HANDOFF_TOP)/cayenne_top.v FORCE
-	@test -f scripts/handoff/scan_chains.py || { echo "handoff: scripts/handoff/scan_chains.py is missing, so no scan chain lists are made"; exit 1; }
+	@test -f scripts/handoff/scan_chains.py || { rm -rf $(HANDOFF)/scan_chains $(HANDOFF_WORK)/scan_chains.done; \
+	  echo "handoff: scripts/handoff/scan_chains.py is missing, so no scan chain lists are made"; exit 1; }
 	$(call handoff_inputs,,scripts/handoff/scan_chains.py)
 
 # GDS: the final layouts, filled, the top's with the tile's own layout in every tile
