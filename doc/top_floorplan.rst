@@ -358,9 +358,9 @@ The SDC counts the top's port budgets from the register nearest the core clock's
 chosen when it is read. The global-route, route and ECO stages read it once their parasitics
 exist: read before them, it chose a register that global route put 163 ps after the mean, and
 the tiles' eject-ready inputs read -145.4 ps of setup that the repair could not remove. The
-tile's own ECO stage still reads its SDC before its SPEF, so its port budgets count from a
-register chosen without parasitics; the tile's sign-off, which reads its own, passed, and the
-tile's stage was left as it is so that its signed-off layout is rebuilt unchanged.
+tile's ECO stage now reads its SDC again after each SPEF as well. On top run 6's routed tile
+that changed its first extraction's figures only at TT (setup +112.0 ps against +117.8), and its
+repair ended at +8.3 ps setup at SS and +6.2 ps hold at FF (+7.5 and +5.4 before).
 
 The tree stage repairs setup only. Hold is repaired once, in the global-route stage, on its
 parasitics: on one tree placement estimates read 5,384 hold misses at FF (worst -179.6 ps,

@@ -48,6 +48,14 @@ set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.10
 elapsed "read"
 
+# The port budgets count from the register mean on the parasitics they are read with, so
+# the constraints are read again after every extraction.
+rename read_spef read_spef_alone
+proc read_spef {args} {
+  read_spef_alone {*}$args
+  read_sdc sdc/cayenne_tile.sdc
+}
+
 # Slew and capacitance
 # repair_design passes over nets that case analysis holds constant, which leaves the
 # scan_en fanout tree alone, so its case is lifted for this step (0 is func and capture).
