@@ -81,8 +81,10 @@ proc hold_delay_cells {pin_name slack} {
   insert_buffer -buffer_cell $::hold_buffer -load_pins [get_pins $pin_name]
 }
 
+# A level may ask for hold beyond zero (hold_goal) before the rounds end.
 proc clean {figures} {
-  expr {[dict get $figures setup] >= 0 && [dict get $figures hold] >= 0 &&
+  set goal [expr {[info exists ::hold_goal] ? $::hold_goal : 0.0}]
+  expr {[dict get $figures setup] >= 0 && [dict get $figures hold] >= $goal &&
         [dict get $figures slew] == 0 && [dict get $figures capacitance] == 0}
 }
 

@@ -156,11 +156,16 @@ proc read_spef {args} {
 # margins; the routes of the nets it does not touch stay as they are, so the margins are
 # smaller than the tile's, whose ECO routes every net afresh. A second round mends what
 # the first round's route left, with smaller margins still.
+# Hold: the tiles' views read a tile's clock-to-output 7 ps longer at FF than the flat
+# netlist does, so hold from a tile output into an SRAM read +3.3 ps here and -3.5 ps in
+# flat timing on top run 7. Hold keeps 12 ps in the first round and 9 ps after, and a
+# second round runs while any hold slack is under 7 ps.
 set slew_margin 20
 set cap_margin 20
 set setup_margin 15
-set hold_margin 5
-set later_margins {slew_margin 10 cap_margin 10 setup_margin 5 hold_margin 2}
+set hold_margin 12
+set later_margins {slew_margin 10 cap_margin 10 setup_margin 5 hold_margin 9}
+set hold_goal 7.0
 set hold_cells {HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set hold_buffer HB4xp67_ASAP7_75t_R
 set slew_buffer BUFx4f_ASAP7_75t_R
