@@ -62,41 +62,69 @@ proc read_spef {args} {
 
 # Delay of one clock buffer in a chain, averaged over SS and FF, from the chain ahead of
 # the tile tree's root as routed
-proc chain_of {root} {
+proc chain_of {root {pattern tile_delay_*}} {
   set chain {}
   set inst $root
   while 1 {
     set net [[$inst findITerm A] getNet]
     set driver ""
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-    if {$driver eq "" || ![string match tile_delay_* [$driver getName]] || [llength [$net getITerms]] != 2} break
+    if {$driver eq "" || ![string match $pattern [$driver getName]] || [llength [$net getITerms]] != 2} break
     lappend chain $driver
     set inst $driver
   }
   return $chain
 }
 
-proc buffer_delay {chain} {
+proc buffer_delay {chain {corners {SS FF}}} {
   set delays {}
   foreach buffer $chain {
     set name [$buffer getName]
     set sum 0.0
-    foreach corner {SS FF} {
+    foreach corner $corners {
       set sum [expr {$sum + [arrival_at $name/Y $corner] - [arrival_at $name/A $corner]}]
     }
-    lappend delays [expr {$sum / 2.0}]
+    lappend delays [expr {$sum / [llength $corners]}]
   }
   if {![llength $delays]} { return $::leaf_buffer_delay }
   return [expr {[lindex [lsort -real $delays] [expr {[llength $delays] / 2}]]}]
 }
 
+# The first count buffers of a chain, next to its root, go: the root takes their input net.
+proc remove_chain {chain count} {
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [lindex $chain $index]
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $buffer} { $iterm disconnect; $iterm connect $input }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+
+# Worst setup slack over the given pins of a leaf's registers
+proc leaf_slack {sinks pins} {
+  set worst 1e9
+  foreach iterm $sinks {
+    set inst [[$iterm getInst] getName]
+    foreach pin $pins {
+      set sta_pin [sta::find_pin $inst/$pin]
+      if {$sta_pin eq "NULL"} continue
+      set slack [get_property $sta_pin slack_max]
+      if {[string is double -strict $slack]} { set worst [expr {min($worst, $slack)}] }
+    }
+  }
+  return $worst
+}
 # Figures: each tile's error against the register mean, averaged over SS and FF, and each
 # SRAM group's error against its collar at FF (the tree stage's measure)
 proc tile_errors {} {
   set errors {}
   foreach pin $::tile_pins {
     lappend errors [expr {([mean_arrival [list $pin] SS] + [tile_view_latency SS] - [register_mean SS] +
-                           [mean_arrival [list $pin] FF] + [tile_view_latency FF] - [register_mean FF]) / 2.0}]
+                           [mean_arrival [list $pin] FF] + [tile_view_latency FF] - [register_mean FF]) / 2.0 - $::mean_shift}]
   }
   return $errors
 }
@@ -109,10 +137,18 @@ proc report_clock {title} {
       [join [lmap pin $::tile_pins {
         format "%+.1f" [expr {[mean_arrival [list $pin] $corner] + [tile_view_latency $corner] - $mean}]
       }] " "]]
+    set sram_times {}
     foreach {stop buffer pins collar} [sram_groups] {
       lappend lines [format "%s SRAM group %d: %+.1f ps from the register mean, %+.1f from its collar's" $corner $stop \
         [expr {[mean_arrival $pins $corner] - $mean}] [expr {[mean_arrival $pins $corner] - [mean_arrival $collar $corner]}]]
+      foreach pin $pins { lappend sram_times [mean_arrival [list $pin] $corner] }
     }
+    set register_times [lsort -real [lmap corners [dict values [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]] {
+      expr {[dict get $corners $corner] * 1e12}
+    }]]
+    set sram_times [lsort -real $sram_times]
+    lappend lines [format "%s top registers %.1f to %.1f ps, SRAM clock pins %.1f to %.1f ps (midway between early and late)" $corner \
+      [lindex $register_times 0] [lindex $register_times end] [lindex $sram_times 0] [lindex $sram_times end]]
   }
   set channel [open $::reports/7_clock.txt a]
   puts $channel [join $lines \n]
@@ -130,7 +166,72 @@ set tile_root [$block findInst tile_clock_buffer_1_0]
 if {$tile_root eq "NULL"} { error "clock: no tile tree root tile_clock_buffer_1_0" }
 set chain [chain_of $tile_root]
 set step [buffer_delay $chain]
-puts [format "clock: %d buffers ahead of the tile tree's root, %.1f ps each (SS and FF averaged)" [llength $chain] $step]
+set slow_step [buffer_delay $chain SS]
+puts [format "clock: %d buffers ahead of the tile tree's root, %.1f ps each (SS and FF averaged), %.1f at SS" \
+  [llength $chain] $step $slow_step]
+
+# Leaves of the top's register tree
+# The tree stage pads early leaves on global-route parasitics, which read the tree
+# differently from its route: on top run 7 the top's registers spread from 703 to 801 ps
+# at SS, the latest behind four padding buffers, and set the skew across the hierarchy
+# (129.2 ps against 100). Each leaf more than three quarters of a buffer from the register
+# mean (SS and FF averaged) gains buffers when early or loses padding buffers when late,
+# as long as the paths that the move shortens keep leaf_setup_margin beyond it. All are
+# measured here, before any edit.
+set leaf_setup_margin 20.0
+set mean_both [expr {([register_mean SS] + [register_mean FF]) / 2.0}]
+set leaf_moves {}
+set leaf_notes {}
+set mean_shift 0.0
+set leaf_registers 0
+foreach leaf [averaged_leaves clock] {
+  lassign $leaf time driver count
+  incr leaf_registers $count
+  set error [expr {$time - $mean_both}]
+  if {abs($error) < 0.75 * $step} continue
+  set buffers [expr {int(round(abs($error) / $step))}]
+  set sinks [lindex [leaf_of [[$driver findITerm Y] getNet]] 1]
+  if {$error > 0} {
+    set padding [chain_of $driver leaf_delay_*]
+    set buffers [expr {min($buffers, [llength $padding])}]
+    if {$buffers == 0} {
+      lappend leaf_notes [format "%s: %.1f ps late, no padding buffer ahead of it" [$driver getName] $error]
+      continue
+    }
+    set slack [leaf_slack $sinks {D SI}]
+  } else {
+    set slack [leaf_slack $sinks {QN Q}]
+  }
+  set shift [expr {$buffers * $step}]
+  if {$slack < $shift + $leaf_setup_margin} {
+    lappend leaf_notes [format "%s: %+.1f ps, left, since the paths it shortens have %.1f ps of setup slack" [$driver getName] $error $slack]
+    continue
+  }
+  set sign [expr {$error > 0 ? -1 : 1}]
+  lappend leaf_moves $driver [expr {$sign * $buffers}] $error $slack
+  set mean_shift [expr {$mean_shift + $sign * $shift * $count}]
+}
+if {$leaf_registers == 0} { error "clock: no leaf of the top's register tree found" }
+set mean_shift [expr {$mean_shift / $leaf_registers}]
+foreach line $leaf_notes { puts "clock: $line" }
+set errors [tile_errors]
+
+# SRAM groups, measured before any edit
+# Each group's clock pins sit at most sram_lead before the register mean at SS, so that
+# they stay inside the skew window with the tiles' latest registers; the hold of the
+# SRAM's 50 ps is left to the ECO's repair on its inputs. As in the tree stage a group is
+# also held no earlier than sram_offset before its collar's registers at FF.
+set sram_lead 35.0
+set slow_mean [expr {[register_mean SS] + $mean_shift * $slow_step / $step}]
+set sram_moves {}
+foreach {stop buffer pins collar} [sram_groups] {
+  set collar_error [expr {[mean_arrival $pins FF] - ([mean_arrival $collar FF] - $sram_offset)}]
+  set lead [expr {$slow_mean - [mean_arrival $pins SS]}]
+  set count 0
+  if {$collar_error < -$leaf_tolerance} { set count [expr {max(1, int(round(-$collar_error / $step)))}] }
+  if {$lead > $sram_lead + 5.0} { set count [expr {max($count, int(ceil(($lead - $sram_lead - 5.0) / $slow_step)))}] }
+  if {$count > 0} { lappend sram_moves $stop $buffer $count $lead $collar_error }
+}
 
 set before [connections]
 global_route -start_incremental
@@ -170,7 +271,21 @@ foreach net [$block getNets] {
       [[$pin getInst] getName] [$net getName] $buffers]
   }
 }
-set errors [tile_errors]
+foreach {driver buffers error slack} $leaf_moves {
+  if {$buffers > 0} {
+    delay_ahead $driver $buffers leaf_delay
+    lappend edits [format "leaf %s: %d buffers added (%.1f ps early, %.1f ps of setup slack after its registers)" \
+      [$driver getName] $buffers [expr {-$error}] $slack]
+  } else {
+    remove_chain [chain_of $driver leaf_delay_*] [expr {-$buffers}]
+    lappend edits [format "leaf %s: %d padding buffers taken out (%.1f ps late, %.1f ps of setup slack into its registers)" \
+      [$driver getName] [expr {-$buffers}] $error $slack]
+  }
+}
+if {[llength $leaf_moves]} {
+  lappend edits [format "register mean moved by %+.1f ps (SS and FF averaged) by the leaf edits" $mean_shift]
+}
+
 set latest [tcl::mathfunc::max {*}$errors]
 foreach pin $tile_pins error $errors {
   set count [expr {int(round(($latest - $error) / $step))}]
@@ -191,29 +306,16 @@ set mean_error [expr {$latest}]
 set count [expr {int(round($mean_error / $step))}]
 if {$count > 0} {
   if {$count > [llength $chain]} { error "clock: the tiles are $mean_error ps late, over the $step ps each of [llength $chain] chain buffers" }
-  # The chain's last buffers, next to the root, go: the root takes their input net.
-  for {set index 0} {$index < $count} {incr index} {
-    set buffer [lindex $chain $index]
-    set input [[$buffer findITerm A] getNet]
-    set output [[$buffer findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm getInst] ne $buffer} { $iterm disconnect; $iterm connect $input }
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-  }
+  remove_chain $chain $count
   lappend edits [format "tile tree: %d buffers taken out of its root's delay chain (tiles %.1f ps late)" $count $mean_error]
 } elseif {$count < 0} {
   delay_ahead $tile_root [expr {-$count}] tile_delay
   lappend edits [format "tile tree: %d buffers added to its root's delay chain (tiles %.1f ps early)" [expr {-$count}] [expr {-$mean_error}]]
 }
-foreach {stop buffer pins collar} [sram_groups] {
-  set error [expr {[mean_arrival $pins FF] - ([mean_arrival $collar FF] - $sram_offset)}]
-  if {$error < -$leaf_tolerance} {
-    set count [expr {max(1, int(round(-$error / $step)))}]
-    delay_ahead $buffer $count sram_delay
-    lappend edits [format "SRAM group %d: %d buffers ahead of its group buffer (%.1f ps early at FF)" $stop $count [expr {-$error}]]
-  }
+foreach {stop buffer count lead collar_error} $sram_moves {
+  delay_ahead $buffer $count sram_delay
+  lappend edits [format "SRAM group %d: %d buffers ahead of its group buffer (%.1f ps before the register mean at SS, %+.1f from its collar's less the offset at FF)" \
+    $stop $count $lead $collar_error]
 }
 foreach line $edits { puts "clock: $line" }
 set channel [open $reports/7_clock.txt a]
