@@ -12,6 +12,7 @@ include flow/tile.mk
 include flow/tile_backend.mk
 include flow/signoff.mk
 -include flow/top.mk
+-include flow/handoff.mk
 -include model/model.mk
 
 # Function checks on the RTL

@@ -58,20 +58,24 @@ own-bad:
 	bash tests/cases/own/run.sh $(OWN_BAD)
 
 # Full sign-off: both levels rebuilt to GDS (the top from the tile's final views), signoff on
-# each, then the own checks on the final layout. Each step runs even after a failure, so that
-# one run lists every miss, and the target fails unless every verdict is a pass.
+# each, then the own checks on the final layout and the hand-off views. The tile's sign-off runs beside the top's
+# stages, which need only the tile's final database. Each step runs even after a failure,
+# so that one run lists every miss, and the target fails unless every verdict is a pass.
 signoff:
 	@mkdir -p $(OWN_OUT); \
 	start=$$(date +%s); status=0; \
 	step() { local begin=$$(date +%s); "$$@"; local result=$$?; \
 	  echo "signoff step: $$* took $$(( $$(date +%s) - begin )) s, exit $$result"; return $$result; }; \
 	step $(MAKE) --no-print-directory tile-final || status=1; \
-	step signoff run signoff/cayenne_tile.toml -j $(THREADS) --out $(SIGNOFF_TILE_OUT) | tee $(OWN_OUT)/signoff_tile.log; \
-	grep -q '^SIGNOFF PASS' $(OWN_OUT)/signoff_tile.log || status=1; \
+	{ step signoff run signoff/cayenne_tile.toml -j $(THREADS) --out $(SIGNOFF_TILE_OUT) > $(OWN_OUT)/signoff_tile.log 2>&1; } & \
+	tile_signoff=$$!; \
 	step $(MAKE) --no-print-directory $(TOP_FINAL) TILE_VIEW_DB=$(TILE_BUILD)/final.odb || status=1; \
+	wait $$tile_signoff; cat $(OWN_OUT)/signoff_tile.log; \
+	grep -q '^SIGNOFF PASS' $(OWN_OUT)/signoff_tile.log || status=1; \
 	step signoff run signoff/cayenne_top.toml -j $(THREADS) --out $(SIGNOFF_TOP_OUT) | tee $(OWN_OUT)/signoff_top.log; \
 	grep -q '^SIGNOFF PASS' $(OWN_OUT)/signoff_top.log || status=1; \
 	step $(MAKE) --no-print-directory own-checks OWN_STAGE=final || status=1; \
+	step $(MAKE) --no-print-directory handoff || status=1; \
 	echo "tile: $$(grep '^SIGNOFF' $(OWN_OUT)/signoff_tile.log || echo 'no verdict')"; \
 	echo "top:  $$(grep '^SIGNOFF' $(OWN_OUT)/signoff_top.log || echo 'no verdict')"; \
 	echo "make signoff: $$([ $$status = 0 ] && echo PASS || echo FAIL), wall time $$(( ($$(date +%s) - start) / 60 )) min"; \
