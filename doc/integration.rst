@@ -3,11 +3,17 @@ Integration notes
 
 ``cayenne_top`` is delivered as a hard macro of 636.768 x 265.680 um. Twelve copies serve the
 twelve compute clusters. Each copy is independent: it shares no signal with another except the
-clocks, the resets and the test controls. The hand-off views are the GDS, the DEF and netlist of
-the final layout, its extracted parasitics and the SDC for each mode (``func``, ``shift``,
-``capture`` and ``mbist``, all in ``sdc/cayenne_top.sdc``). An abstract (LEF) and timing views
-(Liberty) of the whole block are not built by the flow yet (risks document, Hand-off views and chip
-integration).
+clocks, the resets and the test controls.
+
+``make handoff`` writes the hand-off views of both levels into ``build/handoff`` from the final
+databases and sign-off's output, with a manifest that names each file and the commit. Each level
+comes as its filled GDS (the top's with the tile merged in), a LEF abstract, a netlist for
+simulation and one with physical cells and supplies for LVS, Liberty models at SS, TT and FF, one
+SPEF and the SDC of each mode as sign-off read it, for each corner. The kit has a single set of
+extraction rules, so one SPEF serves all three corners, as it does in sign-off. The SDC files of a
+mode differ between corners only in the register that the port budgets count from. The checks of
+the views (pins against the netlist on the floorplan's sides and layers, supplies on M6 and M9)
+are in ``build/handoff/checks.txt``.
 
 Figures below come from the signed-off layout of top run 7 (flow ``1cdf0f4``), whose tile is the
 one built and signed off in top run 6 (``980e0ec``). They are kept in tables so that a later run

@@ -194,9 +194,13 @@ Hand-off views and chip integration
    * - Risk
      - Figure
      - What would close it
-   * - No abstract (LEF) and no timing views (Liberty) of the whole top are built
-     - The flow builds them for the tile only
-     - An abstract and SS, TT and FF views of ``cayenne_top``, checked against the layout
+   * - The top's Liberty views are checked for their pins only
+     - ``make handoff`` compares pins against the netlist; their arcs were not compared with
+       sign-off's timing of the block
+     - A chip-level timing run with the views against the same paths in flat timing
+   * - The LVS netlist of the hand-off is not compared with the GDS by the hand-off
+     - Sign-off's LVS covers the layout, not the written file
+     - LVS of the delivered GDS against the delivered netlist
    * - The macro has not been placed in a chip
      - No placement or orientation tried
      - A trial placement and route in a chip floorplan
