@@ -119,6 +119,13 @@ expect mbist_gates 'mbist_gates: FAIL .*failed SRAMs [0-9a-f]*[1-9a-f]' \
   env OWN_OUT="$bad/design" OWN_STAGE=$stage OWN_SIGNOFF_DIR="$bad/design/signoff" \
   OWN_MBIST_PLUSARGS="$(cat $cases/mbist_sram_fault.args)" scripts/own/mbist_gates.sh
 
+# A scan input wired to the functional input of the tile's first scan cell
+mkdir -p "$bad/scan_paths"
+if [ $stage = final ]; then tile_netlist=$signoff_dir/cayenne_tile/layout/final.v; else tile_netlist=$bad/design/placed/cayenne_tile.v; fi
+perl -0pe 's/(\n SDFH\w+ [^\n]*\n(?:    \.\w+\([^)]*\),\n)*?    \.D\()[^)]*\)/${1}scan_in[3])/' "$tile_netlist" > "$bad/scan_paths/cayenne_tile.v"
+expect scan_false_paths 'FAIL cayenne_tile scan_en_low: scan_in reaches register .* and changes it' \
+  env OWN_OUT="$bad/scan_paths" scripts/own/scan_false_paths.sh --tile "$bad/scan_paths/cayenne_tile.v"
+
 if [ $missed = 0 ]; then
   echo "bad cases: PASS, every check failed on its bad input"
   exit 0

@@ -1,0 +1,45 @@
+// The top with a tile scan output read by a register ahead of its port buffer
+module cayenne_top (core_clk, test_mode, scan_en, scan_in, scan_out, d, q);
+ input core_clk;
+ input test_mode;
+ input scan_en;
+ input [2:0] scan_in;
+ output [2:0] scan_out;
+ input d;
+ output q;
+
+ wire scan_en_buffered;
+ wire tile_q;
+ wire own_qn;
+ wire tile_out0;
+ wire tile_out1;
+ wire tile_out1_n;
+ wire reader_qn;
+
+ BUFx2_ASAP7_75t_R input0 (.A(scan_en),
+    .Y(scan_en_buffered));
+ cayenne_tile u_stop0 (.clk(core_clk),
+    .scan_en(scan_en_buffered),
+    .scan_in(scan_in[1:0]),
+    .scan_out({tile_out1, tile_out0}),
+    .d(d),
+    .q(tile_q));
+ SDFHx1_ASAP7_75t_L own (.CLK(core_clk),
+    .D(tile_q),
+    .QN(own_qn),
+    .SE(scan_en_buffered),
+    .SI(scan_in[2]));
+ INVx1_ASAP7_75t_L output3 (.A(own_qn),
+    .Y(q));
+ BUFx2_ASAP7_75t_R output0 (.A(tile_out0),
+    .Y(scan_out[0]));
+ BUFx2_ASAP7_75t_R output1 (.A(tile_out1),
+    .Y(scan_out[1]));
+ BUFx2_ASAP7_75t_R output2 (.A(own_qn),
+    .Y(scan_out[2]));
+ INVx1_ASAP7_75t_L tap_inv (.A(tile_out1),
+    .Y(tile_out1_n));
+ DFFHQNx1_ASAP7_75t_L reader (.CLK(core_clk),
+    .D(tile_out1_n),
+    .QN(reader_qn));
+endmodule
