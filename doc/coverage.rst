@@ -243,9 +243,14 @@ simulated as Yosys reads it, without the RTL's assertions. It is run with::
      - 29 of 30
      - 20 of 20
      - 17
+   * - with the tile bench
+     - 30 of 30
+     - 20 of 20
+     - none
 
-The draw is the same in both rows. The check took 307 s before the change and 259 s after it, at
-4 threads.
+The draw is the same in all rows. The check took 307 s before the first change and 259 s after it,
+at 4 threads. With the tile bench the whole tile step (lock, design, bench, mutants and coverage)
+took 254 s at 4 threads, and the mutants check alone 252 s of it.
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +263,7 @@ The draw is the same in both rows. The check took 307 s before the change and 25
      - ``cayenne_slot_pipe.v:110``. Bit 4 of the value that clears ``s2_crd`` inverted, so a
        consumed credit field, and the first field after reset, leaves the tile as ``0x10`` instead
        of empty.
-     - Equivalent at the top's ports, see below
+     - Caught by the tile bench, which watches ``ring_out_crd``
    * - 97
      - ``cayenne_insert_ctrl.v:125``. The condition that sets the reservation toggle stuck at 1,
        so a starving stop reserves every slot it owns instead of every second one.
@@ -283,17 +288,48 @@ stop 0, starving with its pool at 0, took 700 of 800 slots: expected 750 (every 
 reserved) or 800``. In the check's own run of the mutant the case failed in the same way at all
 eight stops.
 
-Mutant 17 is equivalent at the top's ports. The field ``0x10`` has a count of 0, so no stop
+Mutant 17 cannot be seen at the top's ports. The field ``0x10`` has a count of 0, so no stop
 consumes it, and it is not ``0x80``, so no stop takes it for a reservation. It rides on to the
 slot's owner, which rewrites the field in S2 as it does for every owned slot. The mutant only
 changes the ring links between stop 0 and that owner, inside ``cayenne_top``, and ``signoff`` does
 not let the bench reach inside the design. The slot pipe's own assertion, that an owned field is
-empty or a reservation when it comes back to its owner, does catch it in an RTL simulation. With
-the mutant planted at stop 0 in a copy of the RTL, all twelve cases stop at 72 ns on that assertion
-in ``u_stop7``. Built with ``--no-assert``, the same copy passes all twelve, and every case prints
-exactly what it prints on the unchanged RTL. The mutants check simulates without assertions, so
-no top-level case can answer this mutant. A bench around the tile alone could, by watching
-``ring_out_crd``.
+empty or a reservation when it comes back to its owner, does catch it in an RTL simulation, but
+the mutants check simulates without assertions.
+
+The tile's configuration therefore adds a second bench, ``tb/cayenne_tile_tb.sv``, which places
+one tile on an open ring and drives its west edge as the stop before it would. It is written from
+the specification (Ring timing and slot ownership, Credits). Random flits for other stops fill
+about 40% of the slots, and the credit fields of slots the tile does not own are empty,
+reservations, returns to other stops, or returns to this stop that repay credits it holds for the
+slot's owner. Both agent ports offer 200 flits each to the other seven stops. The bench checks
+these rules:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Rule
+     - Check
+   * - Pass-through latency
+     - Every slot leaves three cycles after it came in, unchanged unless the tile inserted into it
+   * - Insert
+     - Only into a slot that came in free, with the offered flit of that class in order, its
+       source the tile's stop, and into a slot reserved by another stop only for a flit that
+       leaves the ring at or before that owner
+   * - Credit field
+     - Always empty, a return or a reservation, in every cycle after reset. A return to this stop
+       leaves empty, the tile's own slot leaves empty or reserved (it owes no credits, since it
+       ejects nothing), and every other field passes unchanged
+   * - End
+     - All 400 flits inserted within 20,000 cycles, and at least one return to this stop checked
+
+The four runs (stops 0, 3, 5 and 6) take about 0.1 s each and insert all 400 flits in 1,081 to
+1,481 cycles, with 236 to 252 returns consumed. With mutant 17 planted in a copy of the RTL under
+``build/`` and built without assertions, every run fails at once, for example with ``credit field
+10 on ring_out of stop 0, which is none of empty, a return or a reservation``. In the mutants check
+the tile bench's first run (``+stop=0 +seed=1``) caught it. The bench is an ``[[extra_bench]]`` of
+``signoff/cayenne_tile.toml``, so it counts for the tile's coverage and mutants checks but not at a
+release, where the top's bench alone still gives 29 of 30.
 
 Mutant 97 was also planted at stop 0 in a copy of the RTL under ``build/``. Only ``test=review``
 failed there, and the eleven other cases passed. With the offsets moved to 40, 50 and 60 cycles,

@@ -80,6 +80,12 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 load_ff = 10
 
+# The tile alone on an open ring, where its credit field can be watched
+[[extra_bench]]
+top = "cayenne_tile_tb"
+files = ["tb/cayenne_tile_tb.sv"]
+plusargs = ["+stop=0 +seed=1", "+stop=3 +seed=4", "+stop=5 +seed=6", "+stop=6 +seed=7"]
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]

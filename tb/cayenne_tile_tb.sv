@@ -1,0 +1,322 @@
+// Self-checking bench of one cayenne_tile on an open ring, written from the specification
+`timescale 1ns/1ps
+
+module cayenne_tile_tb;
+
+  localparam int RESET_CYCLES = 8;
+  localparam int INJECTS = 200;
+  localparam int LIMIT_CYCLES = 20000;
+
+  // Clock
+
+  logic clk = 0;
+  real  period = 0.8889;
+
+  initial begin : clock
+    longint half;
+    void'($value$plusargs("period_ns=%f", period));
+    half = 0;
+    forever begin
+      half++;
+      #(half * period / 2.0 - $realtime);
+      clk = ~clk;
+    end
+  end
+
+  // Design ports
+
+  logic         rst_n;
+  logic [2:0]   stop_id;
+  logic [15:0]  ring_in_hdr;
+  logic [255:0] ring_in_data;
+  logic [7:0]   ring_in_crd;
+  logic [15:0]  ring_out_hdr;
+  logic [255:0] ring_out_data;
+  logic [7:0]   ring_out_crd;
+  logic         inj_valid [2];
+  logic         inj_ready [2];
+  logic [2:0]   inj_dest [2];
+  logic [7:0]   inj_tag [2];
+  logic [255:0] inj_data [2];
+  logic         rb_wen;
+  logic [5:0]   rb_waddr;
+  logic [271:0] rb_wdata;
+  logic         rb_ren;
+  logic [5:0]   rb_raddr;
+  logic         ej_valid [2];
+  logic [2:0]   ej_src [2];
+  logic [7:0]   ej_tag [2];
+  logic [255:0] ej_data [2];
+  logic [15:0]  cfg_rdata;
+  logic [13:0]  scan_out;
+
+  cayenne_tile dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .stop_id       (stop_id),
+    .ring_in_hdr   (ring_in_hdr),
+    .ring_in_data  (ring_in_data),
+    .ring_in_crd   (ring_in_crd),
+    .ring_out_hdr  (ring_out_hdr),
+    .ring_out_data (ring_out_data),
+    .ring_out_crd  (ring_out_crd),
+    .inj_req_valid (inj_valid[0]),
+    .inj_req_ready (inj_ready[0]),
+    .inj_req_dest  (inj_dest[0]),
+    .inj_req_tag   (inj_tag[0]),
+    .inj_req_data  (inj_data[0]),
+    .inj_rsp_valid (inj_valid[1]),
+    .inj_rsp_ready (inj_ready[1]),
+    .inj_rsp_dest  (inj_dest[1]),
+    .inj_rsp_tag   (inj_tag[1]),
+    .inj_rsp_data  (inj_data[1]),
+    .rb_wen        (rb_wen),
+    .rb_waddr      (rb_waddr),
+    .rb_wdata      (rb_wdata),
+    .rb_ren        (rb_ren),
+    .rb_raddr      (rb_raddr),
+    .rb_rdata      (272'd0),
+    .ej_req_valid  (ej_valid[0]),
+    .ej_req_ready  (1'b1),
+    .ej_req_src    (ej_src[0]),
+    .ej_req_tag    (ej_tag[0]),
+    .ej_req_data   (ej_data[0]),
+    .ej_rsp_valid  (ej_valid[1]),
+    .ej_rsp_ready  (1'b1),
+    .ej_rsp_src    (ej_src[1]),
+    .ej_rsp_tag    (ej_tag[1]),
+    .ej_rsp_data   (ej_data[1]),
+    .cfg_valid     (1'b0),
+    .cfg_write     (1'b0),
+    .cfg_stop      (3'd0),
+    .cfg_pool      (4'd0),
+    .cfg_wdata     (7'd0),
+    .cfg_rdata     (cfg_rdata),
+    .scan_en       (1'b0),
+    .scan_in       (14'd0),
+    .scan_out      (scan_out)
+  );
+
+  // Checking
+
+  int errors = 0;
+  int cycle = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 10) $display("BENCH FAIL cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic bit legal_field(logic [7:0] field);
+    return field == 8'h00 || field == 8'h80 || field[3:0] != 4'd0;
+  endfunction
+
+  function automatic int distance(int from, int to);
+    int d = (to - from + 8) % 8;
+    return d == 0 ? 8 : d;
+  endfunction
+
+  // A slot on ring_in, as the stop should pass it on three cycles later
+  typedef struct {
+    logic [15:0]  hdr;
+    logic [255:0] data;
+    logic [7:0]   crd;
+    int           owner;
+    bit           consumed;
+  } slot_t;
+
+  typedef struct {
+    logic [2:0]   dest;
+    logic [7:0]   tag;
+    logic [255:0] data;
+  } flit_t;
+
+  slot_t  in_flight [$];
+  flit_t  accepted [2][$];
+  int     outstanding [8][2];
+  int     stop;
+  int     inserted [2];
+  int     consumed_fields;
+  int     offered [2];
+  int     seed;
+
+  function automatic logic [255:0] random_data();
+    logic [255:0] value;
+    for (int i = 0; i < 8; i++) value[i*32 +: 32] = $urandom;
+    return value;
+  endfunction
+
+  // A random legal slot for S1 in cycle t. A return to this stop repays credits it holds
+  // for the slot's owner.
+  function automatic slot_t next_slot(int t);
+    slot_t slot;
+    int pick;
+    int dest;
+    int source;
+    slot.owner = ((t - 3 * stop) % 8 + 8) % 8;
+    slot.hdr = 16'd0;
+    slot.data = random_data();
+    slot.crd = 8'h00;
+    slot.consumed = 0;
+    if ($urandom_range(99) < 40) begin
+      dest = (stop + $urandom_range(1, 7)) % 8;
+      source = (stop + $urandom_range(1, 7)) % 8;
+      slot.hdr = {1'b1, dest[2:0], source[2:0], 1'($urandom), 8'($urandom)};
+    end
+    if (slot.owner != stop) begin
+      pick = $urandom_range(99);
+      if (pick < 40) begin
+        int class_bit = $urandom_range(1);
+        if (outstanding[slot.owner][class_bit] > 0) begin
+          int count = $urandom_range(1, outstanding[slot.owner][class_bit] > 15 ? 15 : outstanding[slot.owner][class_bit]);
+          outstanding[slot.owner][class_bit] -= count;
+          slot.crd = {1'(class_bit), 3'(stop), 4'(count)};
+          slot.consumed = 1;
+        end
+      end else if (pick < 60) begin
+        int target = (stop + $urandom_range(1, 7)) % 8;
+        slot.crd = {1'($urandom), 3'(target), 4'($urandom_range(1, 15))};
+      end else if (pick < 70) begin
+        slot.crd = 8'h80;
+      end
+    end
+    return slot;
+  endfunction
+
+  // Ring input and expected output
+
+  initial begin : ring
+    slot_t slot;
+    slot_t expected;
+    if (!$value$plusargs("stop=%d", stop)) stop = 0;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    stop_id = 3'(stop);
+    rst_n = 0;
+    ring_in_hdr = 16'd0;
+    ring_in_data = 256'd0;
+    ring_in_crd = 8'd0;
+    for (int p = 0; p < 8; p++) outstanding[p] = '{0, 0};
+    repeat (RESET_CYCLES) @(posedge clk);
+    #(period / 4.0);
+    rst_n = 1;
+    cycle = 0;
+    // cycle counts the cycles after reset; the slot driven in cycle t enters S1 in t + 1
+    forever begin
+      slot = next_slot(cycle + 1);
+      ring_in_hdr = slot.hdr;
+      ring_in_data = slot.data;
+      ring_in_crd = slot.crd;
+      in_flight.push_back(slot);
+      @(posedge clk);
+      #(period / 4.0);
+      cycle++;
+      if (in_flight.size() == 3) begin
+        expected = in_flight.pop_front();
+        check_output(expected);
+      end
+    end
+  end
+
+  task automatic check_output(slot_t expected);
+    logic valid_in = expected.hdr[15];
+    logic valid_out = ring_out_hdr[15];
+    // Header and payload: passed on, or a flit of this stop inserted into a free slot
+    if (valid_out && ring_out_hdr[11:9] == 3'(stop) && !(valid_in && expected.hdr[11:9] == 3'(stop))) begin
+      int class_bit = int'(ring_out_hdr[8]);
+      flit_t flit;
+      if (valid_in) fail($sformatf("stop %0d inserted over a flit from stop %0d", stop, expected.hdr[11:9]));
+      if (accepted[class_bit].size() == 0) begin
+        fail($sformatf("stop %0d inserted a class %0d flit that no agent offered", stop, class_bit));
+      end else begin
+        flit = accepted[class_bit].pop_front();
+        if (ring_out_hdr[14:12] != flit.dest || ring_out_hdr[7:0] != flit.tag || ring_out_data != flit.data)
+          fail($sformatf("class %0d flit inserted as dest %0d tag %0h, offered as dest %0d tag %0h",
+                         class_bit, ring_out_hdr[14:12], ring_out_hdr[7:0], flit.dest, flit.tag));
+        if (expected.crd == 8'h80 && expected.owner != stop &&
+            distance(stop, int'(flit.dest)) > distance(stop, expected.owner))
+          fail($sformatf("flit for stop %0d inserted into a slot reserved by stop %0d", flit.dest, expected.owner));
+        outstanding[flit.dest][class_bit]++;
+        inserted[class_bit]++;
+      end
+    end else if (ring_out_hdr != expected.hdr || ring_out_data != expected.data) begin
+      fail($sformatf("slot header %h left as %h, three cycles after it came in", expected.hdr, ring_out_hdr));
+    end
+
+    // Credit field: always legal, written by the owner, cleared by its target, else passed on
+    if (!legal_field(ring_out_crd)) begin
+      fail($sformatf("credit field %h left stop %0d, which is none of empty, a return or a reservation", ring_out_crd, stop));
+    end else if (expected.owner == stop) begin
+      if (ring_out_crd != 8'h00 && ring_out_crd != 8'h80)
+        fail($sformatf("stop %0d wrote field %h into its own slot with no credits owed", stop, ring_out_crd));
+    end else if (expected.consumed) begin
+      consumed_fields++;
+      if (ring_out_crd != 8'h00)
+        fail($sformatf("return %h to stop %0d left as %h instead of empty", expected.crd, stop, ring_out_crd));
+    end else if (ring_out_crd != expected.crd) begin
+      fail($sformatf("credit field %h of stop %0d's slot left as %h", expected.crd, expected.owner, ring_out_crd));
+    end
+  endtask
+
+  // Agents offer flits to every other stop and keep what the stop accepts
+
+  for (genvar c = 0; c < 2; c++) begin : agent
+    initial begin
+      flit_t flit;
+      inj_valid[c] = 0;
+      inj_dest[c] = 3'd0;
+      inj_tag[c] = 8'd0;
+      inj_data[c] = 256'd0;
+      offered[c] = 0;
+      wait (rst_n);
+      while (offered[c] < INJECTS) begin
+        bit take;
+        if (!inj_valid[c] && $urandom_range(99) < 60) begin
+          inj_valid[c] = 1;
+          inj_dest[c] = 3'((stop + $urandom_range(1, 7)) % 8);
+          inj_tag[c] = 8'($urandom);
+          inj_data[c] = random_data();
+        end
+        @(negedge clk);
+        take = inj_valid[c] && inj_ready[c];
+        @(posedge clk);
+        #(period / 4.0);
+        if (take) begin
+          flit.dest = inj_dest[c];
+          flit.tag = inj_tag[c];
+          flit.data = inj_data[c];
+          accepted[c].push_back(flit);
+          offered[c]++;
+          inj_valid[c] = 0;
+        end
+      end
+      inj_valid[c] = 0;
+    end
+  end
+
+  // End: every accepted flit inserted, and nothing ejected at a stop no flit was sent to
+
+  initial begin : finish
+    wait (rst_n);
+    while (cycle < LIMIT_CYCLES && !(offered[0] == INJECTS && offered[1] == INJECTS &&
+                                     accepted[0].size() == 0 && accepted[1].size() == 0))
+      @(posedge clk);
+    repeat (30) @(posedge clk);
+    if (cycle >= LIMIT_CYCLES)
+      fail($sformatf("watchdog: %0d and %0d flits of %0d inserted after %0d cycles", inserted[0], inserted[1], INJECTS, cycle));
+    if (consumed_fields == 0) fail("no return to this stop was checked");
+    $display("stop %0d: %0d requests and %0d responses inserted, %0d returns consumed, %0d cycles",
+             stop, inserted[0], inserted[1], consumed_fields, cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+  always @(negedge clk) begin
+    if (rst_n && (ej_valid[0] || ej_valid[1] || rb_wen))
+      fail($sformatf("stop %0d ejected or wrote its buffer with no flit sent to it", stop));
+    if (rst_n && !legal_field(ring_out_crd))
+      fail($sformatf("credit field %h on ring_out of stop %0d, which is none of empty, a return or a reservation", ring_out_crd, stop));
+  end
+
+endmodule
