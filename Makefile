@@ -4,7 +4,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 THREADS ?= 4
 
-.PHONY: all ci bench xcheck model signoff clean
+.PHONY: all ci bench xcheck formal scan-cases model signoff clean
 
 all: tile-place top-place
 
@@ -20,6 +20,14 @@ bench:
 
 xcheck:
 	bash tb/xcheck/run.sh
+
+# Equivalence proofs of the surviving mutants
+formal:
+	bash tests/formal/run.sh
+
+# The scan false-path proof on its small netlists, good and planted
+scan-cases:
+	bash tests/cases/scan/run.sh
 
 # Continuous integration
 ci:

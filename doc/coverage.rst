@@ -139,8 +139,8 @@ and ``mutants/mutants.csv`` in the run's folder lists every mutant with its verd
      - 19 of 20
      - 11, 94
 
-Three survivors are answered by new checks, and two change nothing that the ports can show. The
-numbers are those of ``mutants.csv`` for the default draw.
+Three survivors are answered by new checks, and the other two by the proofs under "Proofs of the
+surviving mutants" below. The numbers are those of ``mutants.csv`` for the default draw.
 
 .. list-table::
    :header-rows: 1
@@ -155,14 +155,14 @@ numbers are those of ``mutants.csv`` for the default draw.
      - ``test=review``, light pool freed at once
    * - 11
      - ``cayenne_slot_counter.v:15``, stop 7. Bit 0 of the registered stop number stuck at 1.
-     - Equivalent, see below
+     - Proved equivalent from a start with the stop flop at 7, see below
    * - 22
      - ``cayenne_insert_ctrl.v:70``, stop 6. Bit 2 of the request head's ring distance stuck at 1
        where it is compared with the distance to the slot's owner.
      - ``test=review``, flits beside a starving stop
    * - 94
      - ``cayenne_cfg.v:106``. The load condition of ``cfg_pool`` inverted.
-     - Equivalent, see below
+     - Proved equivalent at the specified clock ratio, see below
    * - 108
      - ``cayenne_reset.v:56``. The flop that resets collar 6 stuck at 1.
      - ``test=mbist_fault``, capture right after a core reset
@@ -197,17 +197,21 @@ Select-DR-Scan, so the capture two edges later still reads ``done`` as 1 and mus
 bit as 0. Note that this capture reads like a clean run. With collar 6 never reset, the case fails
 with ``core reset left fail bits 0100000000 beside the lagging done``.
 
-Mutant 11 is equivalent. Stop 7's ``stop_id`` is tied to 7, so the ``stop`` flop loads 1 into bit 0
-on the first core edge and holds it. The two designs differ only before that edge. Every legal start
-holds ``core_rst_n`` low for at least 40 ns with the clock running, and that reset clears or
-overwrites every state that the first cycle can reach. The proof in ``signoff`` starts from zeros
-under any inputs, a released reset included, so it cannot rely on that reset.
+Mutant 11 changes nothing from a start in which the stop flop already holds 7. Stop 7's
+``stop_id`` is tied to 7, so the flop loads 1 into bit 0 on every edge, and the two designs can
+differ only in the first cycle after power-up, where the flop may hold another value. The proof
+below covers every start with the flop at 7. A start with another value can leave the two tiles
+with different state after the first edge. Every legal start holds ``core_rst_n`` low for at least
+40 ns with the clock running, and we expect that reset to clear or overwrite whatever the first
+cycle left, but that part is argued, not proved. The proof in ``signoff`` starts from zeros under
+any inputs, a released reset included, so it cannot rely on that reset and leaves the mutant
+undecided.
 
-Mutant 94 is equivalent. ``cfg_pool`` then loads ``request_pool`` in every cycle except the one in
-which the core side starts an access. The APB side loads ``request_pool`` on the edge that raises
-``req`` and holds it until the answer returns, and the core side sees ``req`` two core edges later
-through its synchronizer. The value loaded one cycle before the access is therefore the same, and a
-tile uses ``cfg_pool`` only in the cycle of ``cfg_valid``.
+Mutant 94 loads ``cfg_pool`` from ``request_pool`` in every cycle except the one in which the core
+side starts an access. The APB side loads ``request_pool`` on the edge that raises ``req`` and
+holds it until the answer returns, and the core side sees ``req`` two core edges later through its
+synchronizer. The value loaded one cycle before the access is therefore the same, and a tile uses
+``cfg_pool`` only in the cycle of ``cfg_valid``. Both steps are proved below.
 
 Each check was run once on a copy of the RTL under ``build/`` with its mutant planted. Only the case
 named above failed, and the eleven others passed. The same bench passes all twelve cases on the
@@ -338,6 +342,165 @@ pool lowered to 0 in 3 tries`` and the like. The new case adds 25,408 core cycle
 ``test=review`` (165,606 to 191,014). Run alternately on the same machine, the twelve cases took
 27.1 and 28.3 s with the previous bench and 29.4 and 29.9 s with this one, and ``tb/run.sh`` then
 reported 29.6 s over the twelve.
+
+Proofs of the surviving mutants
+-------------------------------
+
+The two survivors of the top are answered by formal proofs in Yosys and SymbiYosys. ``make formal``
+(``tests/formal/run.sh``) runs every proof and then each on a wrong variant, which must fail. It
+took 207 s on one thread and is not part of CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 22 18
+
+   * - Mutant
+     - Proof
+     - Result
+     - Time
+   * - 11
+     - Stop 7's tile, original against mutant, both starting with the stop flop at 7
+     - 21,495 signals proved equal
+     - 102 s
+   * - 11, wrong variant
+     - Bit 1 of the stop flop stuck at 0 instead
+     - 112 signals unproven
+     - 97 s
+   * - 94
+     - Register crossing, ``cfg_pool`` of original and mutant whenever ``cfg_valid`` is high
+     - proved (PDR), access reached
+     - 2 s
+   * - 94, wrong variant
+     - The same with ``apb_clk`` free to rise on every core edge
+     - counterexample at step 15
+     - 1 s
+   * - 94
+     - The tile's pool path with ``cfg_pool`` replaced while ``cfg_valid`` is low, against the
+       original
+     - 965 signals proved equal
+     - 1 s
+   * - 94, wrong variant
+     - The same with ``cfg_pool`` replaced in every cycle
+     - 252 signals unproven
+     - 3 s
+
+Mutant 11. ``tests/formal/stop_flop.sh`` reads the tile's RTL twice and plants the mutant in the
+second copy, where bit 0 of the stop flop reads as 1. Both copies get ``stop_id`` tied to 7 and a
+start value of 7 in the stop flop, which Yosys then finds constant in both. ``equiv_make``,
+``equiv_simple`` and ``equiv_induct`` prove every matched signal of the two tiles equal. The
+clock gates' latches are first turned into logic on a global clock (``clk2fflogic``), because the
+SAT models of Yosys have none for a latch. The start value is the one assumption, so a power-up
+state with another value in the stop flop is not covered (see "Mutants" above).
+
+Mutant 94, crossing. ``tests/formal/cfg_pool_crossing.sv`` holds the APB side and one core side
+that carries both ``cfg_pool`` flops, the original and the mutant's, so that both designs start
+from the same power-up state. The two flops start alike. ``core_clk`` toggles on every step of the
+global clock, and ``apb_clk`` is free except that it rises only after three rising edges of
+``core_clk`` since its last rise (eleven at the specified periods of 888.888 ps and 10 ns). Both
+resets are low for the first four core cycles and free afterwards, and the APB inputs and
+``cfg_rdata`` are free. PDR proves that the two flops hold the same value whenever ``cfg_valid`` is
+high. A cover run of the same model reaches a pool write after ``request_pool`` has changed, at
+step 27, so the assumptions leave the access reachable. With two core edges per APB edge the proof
+still passes, and with one it fails: two APB edges then fit between the synchronizer's sample of
+``req`` and the access, and an APB reset in between lets the pool change. The proof therefore
+needs ``apb_clk`` slower than half of ``core_clk``. Metastability is not modelled, since every
+flop samples its input cleanly.
+
+Mutant 94, tile. Inside the tile, ``cfg_pool`` reaches only the configuration registers, their
+pool flop only the credit pools, and the pools' readback only the configuration registers. The
+script first checks these three facts on the tile's RTL. ``tests/formal/pool_path.v`` then joins
+the configuration registers and the credit pools as the tile does, with every other input free,
+and gives the mutant's side a second pool input, which it reads in place of ``cfg_pool`` while
+``cfg_valid`` is low. Yosys proves the two sides equal in every signal except the pool as it
+enters, the pool flop and the readback word built from it, which differ by design. The size and
+outstanding counters, ``cfg_rdata``, the size write and the credit flags are among the signals
+proved. Together the two proofs show that the top with mutant 94 behaves as the original, from the
+same power-up state, whenever ``apb_clk`` is slower than half of ``core_clk``.
+
+Proofs of the scan false paths
+------------------------------
+
+Outside shift (in func, capture and mbist, and in the flow's own mode) the top's constraints make
+two scan exceptions inside ``core_clk``: a false path to every ``scan_out`` port, and a false path
+for setup from every ``scan_in`` port into ``core_clk``. The tile's constraints make none, and its
+scan ports keep their budgets in every mode. The written reasons are that no logic reads a scan
+output, and that with ``scan_en`` low a scan input moves no register. The chains and their scan
+multiplexers exist only in the netlists, so ``scripts/own/scan_false_paths.sh`` proves both on
+the final netlists of a build::
+
+    scripts/own/scan_false_paths.sh --tile TILE.v --top TOP.v
+
+With no argument it reads both final netlists under ``build/signoff``. It prints one line for each
+part and ends with ``scan_false_paths: PASS`` or ``FAIL``, which it also writes to
+``build/own/scan_false_paths.txt``.
+
+Scan inputs. Yosys flattens each level into the Liberty functions of its kit cells, which
+``scripts/own/cell_models.sh`` writes, and holds ``scan_en`` at 0. At the top, ``test_mode`` is
+held at 1 for capture and at 0 for func and mbist. The constants are propagated, and every
+register is kept even where nothing reads it. The script then follows every scan input forward
+through the logic to the register pins, memory pins and output ports it still reaches. The
+Liberty function of ``SDFHx1`` keeps a consensus term of D and SI, so SI still reaches the flop
+with SE at 0. For each pin reached, the script therefore evaluates the pin's function over every
+value of its inputs, taking every net outside the scan inputs' cone as a free variable, and the pin
+passes only if no scan input changes it. The top is proved with the tile as a box. A tile's scan
+input is accepted there only while that tile's ``scan_en`` pin is constant 0, since the tile's
+own proof covers it. The chains must be there too: with ``scan_en`` free every scan input must
+reach a register.
+
+Scan outputs. No cell may read the net of a ``scan_out`` port. Behind the port, through buffers and
+inverters, every net back to a lockup latch or a tile's scan output must have no other sink. The
+top's own chains end at a functional register, whose own loads may share the buffers to the port,
+and the script lists them, since they read the register rather than the scan output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 58
+
+   * - Level
+     - Part
+     - Result on the final netlists of top run 7
+   * - Tile
+     - Scan inputs, ``scan_en`` 0
+     - 14 scan inputs reach 28 register pins (the first scan cell of each chain, whose model has
+       two flops), and none of them depends on a scan input
+   * - Tile
+     - Scan outputs
+     - 14 of 14 come from a lockup latch and are read by nothing but their port
+   * - Top
+     - Scan inputs, capture and func
+     - 116 scan inputs reach 8 register pins (the first cells of the top's four chains), none of
+       which depends on them, and 112 tile scan inputs, with every tile at ``scan_en`` 0
+   * - Top
+     - Scan outputs
+     - 116 of 116 are read by nothing but their port. 112 come from a tile's scan output. The four
+       top chains end at ``mbist_address[5]``, two collar fail bits and a collar mismatch flop,
+       each of which has one or two of its own loads on the buffers to the port
+
+The proof took 66 s on one thread for both levels, with the netlists of top run 7. Each part was
+seen to fail on a planted fault. ``tests/cases/scan/run.sh`` (``make scan-cases``, in CI) runs
+the script on small hand-written netlists of one tile and of a top with one tile and a chain of
+its own. It must pass on the stitched ones and fail on each of these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Planted fault
+     - Failure
+   * - ``scan_in[1]`` gated into a scan cell's D in the tile
+     - ``FAIL cayenne_tile scan_en_low: scan_in reaches register ... first ... and changes it``
+   * - A register reading the tile's ``scan_out[0]`` net
+     - ``FAIL cayenne_tile: scan_out[0] is read by reader/D on the port net``
+   * - ``scan_in[2]`` ANDed with ``test_mode`` into a register at the top
+     - fails in capture only, ``FAIL cayenne_top capture: scan_in reaches register ... reader ...``,
+       while the func case passes
+   * - A register reading a tile's scan output ahead of the port buffer
+     - ``FAIL cayenne_top: scan_out[1] from u_stop0/scan_out is read by tap_inv/A``
+   * - No netlist
+     - ``scan_false_paths: FAIL missing ...``
+
+``tests/cases/own/run.sh`` (``make own-bad``) adds a case on the real tile netlist, with
+``scan_in[3]`` wired to the D pin of one scan cell, which the proof rejects in 45 s.
 
 Exclusions
 ----------
