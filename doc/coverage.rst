@@ -109,6 +109,11 @@ machine. The top's function step runs it beside the mutants, so that step grew b
 
 CI itself runs ``signoff`` with 8 threads, and its time was not measured for this change.
 
+The tile's function step in CI now runs the bench and mutants checks too, with the tile bench
+described under "Mutants in the tile". At 4 threads the step took 237 s without the tile bench and
+254 s with it, against 74 s for lock, design and coverage alone, so CI grows by about three
+minutes. CI at 8 threads was not rerun for this change.
+
 Mutants
 -------
 

@@ -31,7 +31,7 @@ signoff_step() {
 
 # Function: lock, design and bench on the RTL, then mutants and line and branch coverage
 signoff_step top-function signoff/cayenne_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top-function
-signoff_step tile-function signoff/cayenne_tile.toml --only lock,design,coverage --out build/ci/tile-function
+signoff_step tile-function signoff/cayenne_tile.toml --only lock,design,bench,mutants,coverage --out build/ci/tile-function
 
 # Four-state check of the outputs after reset
 step xcheck bash tb/xcheck/run.sh
@@ -48,6 +48,9 @@ signoff_step top-early signoff/cayenne_top.toml --early build/cayenne_top/1_synt
 step tile-floorplan-check make tile-check
 step tile-floorplan-check-bad make tile-check-bad
 step tile-constraints-bad make tile-constraints-bad
+
+# Scan false-path proof on small stitched netlists and on each planted fault
+step scan-false-path-cases bash tests/cases/scan/run.sh build/ci/scan_cases
 
 echo
 for name in "${failures[@]}"; do

@@ -40,7 +40,7 @@ below).
 
 | Target | Required | Measured | Run and commit |
 |---|---|---|---|
-| CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in 844 s ("ci: 10 passed, 0 failed") | 5103d3f |
+| CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in 844 s ("ci: 10 passed, 0 failed"); since then the tile's bench and mutants (their step 254 s against 74 s at 4 threads) and the scan cases (13 s) were added, and CI was not rerun | 5103d3f |
 | `make signoff` from a clean checkout | both levels to GDS, `signoff` on each, own checks | 238 min wall time (tile stages 53 min, tile sign-off 13 min, top stages 117 min, top sign-off 32 min, own checks 23 min); verdict FAIL (top sign-off and two own checks) | top run 6; runs/2026-12-25-top-run-6.rst |
 | Payload rate per link (`link_gbps`) | 288 Gb/s | 288.0 (one flit per cycle at every stop; 287.996 at the bench's 0.8889 ns period) | tile sign-off run at c4b3ff2 |
 | Bench runs on RTL | all pass | 12 of 12, about 30 s together | `tb/run.sh` at bf121dd |
@@ -104,12 +104,15 @@ Verilator 5, Icarus Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-script
 | Command | What it does |
 |---|---|
 | `.ci/run` | The test command: installs what it needs, then runs `make ci` |
-| `make ci` | Lock, design, bench, mutants and coverage on the RTL; the four-state check; the tile through placement with its early sign-off run and floorplan check; the top's netlist with its early sign-off run |
+| `make ci` | Lock, design, bench, mutants and coverage on the RTL at both levels (the tile's with its own bench); the four-state check; the tile through placement with its early sign-off run and floorplan check; the top's netlist with its early sign-off run; the scan false-path proof on its small netlists |
 | `make bench` | The bench on the RTL through `signoff` |
 | `bash tb/run.sh` | The bench directly in Verilator, one line per run |
 | `make tile-place`, `make top-place`, `make top-ir` | The flow of each level through placement, and the top's early IR run |
 | `make tile-final`, `make top-final` | Each level to its final database and GDS (the tile through its ECO stage `make tile-eco`); the top reads the tile's final views |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each, then the project's own checks on the final layout |
+| `make formal` | Equivalence proofs of the top's mutants 11 and 94, each also on a wrong variant (outside CI; about four minutes) |
+| `make scan-cases` | The scan false-path proof on small stitched netlists and planted faults (in CI; about 15 s) |
+| `scripts/own/scan_false_paths.sh --tile TILE.v --top TOP.v` | Proof of the scan false paths of the top's constraints on final netlists (about 70 s; no argument reads `build/signoff`) |
 | `make model` | The Murphi models (outside CI; about one minute) |
 | `make model-wrong` | The models' deliberately wrong variants, each of which must fail |
 
