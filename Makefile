@@ -4,7 +4,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 THREADS ?= 4
 
-.PHONY: all ci bench xcheck model signoff clean handoff-test
+.PHONY: all ci bench xcheck formal scan-cases model signoff clean handoff-test
 
 all: tile-place top-place
 
@@ -25,6 +25,14 @@ xcheck:
 # Scan chain list generator on its good and bad netlists
 handoff-test:
 	bash tests/cases/handoff/run.sh build/handoff_test
+
+# Equivalence proofs of the surviving mutants
+formal:
+	bash tests/formal/run.sh
+
+# The scan false-path proof on its small netlists, good and planted
+scan-cases:
+	bash tests/cases/scan/run.sh
 
 # Continuous integration
 ci:
