@@ -399,9 +399,17 @@ and the ECO, on extracted parasitics of the routed top. Each tile whose register
 plus the view's latency) come more than half a buffer before the latest tile's gets clock
 buffers in front of its clock pin; the tiles together then lose buffers from the delay chain
 ahead of the tile tree's root when late against the top's register mean, averaged over SS and
-FF, or gain buffers there when early; SRAM groups early against their collar by more than
-10 ps past the 30 ps aim get buffers ahead of their group buffer, as in the tree stage. Only
-the changed nets are routed again, and ``reports/7_clock.txt`` gives the tree before and after
+FF, or gain buffers there when early. Each leaf of the top's register tree more than three
+quarters of a buffer from the register mean (SS and FF averaged) gains buffers when early or
+loses the padding buffers ahead of it when late, where the setup slack of the paths that the
+move shortens keeps 20 ps beyond the move. Each SRAM group gets buffers ahead of its group
+buffer until its pins sit at most 35 ps before the register mean at SS, and no more than 30 ps
+before its collar's registers at FF as in the tree stage. The tree stage pads leaves and SRAM
+groups on global-route parasitics, and on the routed layout of top run 7 the top's registers
+spread from 703 to 801 ps at SS and the SRAM groups sat 19 to 83 ps before the mean, which set
+the skew across the hierarchy to 129.2 ps. The SRAM's 50 ps of hold, which the early groups
+used to meet, is left to the ECO's repair on the SRAM inputs. Only the changed nets are routed
+again, and ``reports/7_clock.txt`` gives the tree before and after
 the edits, each on its own extraction. On top run 5 the tiles came +68.8 ps after the top's
 registers at SS and +45.6 ps at FF on the routed layout after +6.0 ps in the tree stage, with
 the tile pins themselves 41 ps apart at SS, where global route had put them within 1 ps.

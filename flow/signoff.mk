@@ -6,7 +6,7 @@
 OWN_OUT ?= build/own
 OWN_STAGE ?= final
 OWN_BAD ?= build/own_bad
-OWN_CHECKS := flat_timing clock_skew clock_slew vt_share utilization scan_shift mbist_gates
+OWN_CHECKS := flat_timing clock_skew clock_slew vt_share utilization scan_shift mbist_gates scan_false_paths
 OWN_OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 SIGNOFF_TILE_OUT ?= build/signoff/cayenne_tile
 SIGNOFF_TOP_OUT ?= build/signoff/cayenne_top
@@ -24,6 +24,7 @@ OWN_RUN_vt_share := $(OWN_OPENROAD) scripts/own/vt_share.tcl
 OWN_RUN_utilization := $(OWN_OPENROAD) scripts/own/utilization.tcl
 OWN_RUN_scan_shift := scripts/own/scan_shift.sh
 OWN_RUN_mbist_gates := scripts/own/mbist_gates.sh
+OWN_RUN_scan_false_paths := scripts/own/scan_false_paths.sh
 
 # Every check runs even when an earlier one fails, and the target fails if any did. A check
 # that ends without writing its summary counts as failed.

@@ -101,16 +101,16 @@ set_output_delay {*}$core_outside -max $scan_budget [get_ports {scan_out*}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out*}]
 if {$mode in {flow func capture mbist}} {
   # False path: a scan output is strobed by the tester only while scan_en is high, and no
-  # logic in the macro reads it (integration notes, Test). Outside shift it changes after
-  # the falling edge at each tile's chain-end lockup latch, late in every fast cycle.
+  # logic in the macro reads it (integration notes, Test), which scripts/own/scan_false_paths.sh
+  # proves on the final netlists. Outside shift it changes after the falling edge at each
+  # tile's chain-end lockup latch, late in every fast cycle.
   set_false_path -to [get_ports {scan_out*}]
   # False path for setup: a scan input reaches only scan-data pins (SI), which scan_en at 0 deselects,
   # so outside shift it moves no register. The tiles' timing views keep their scan_in arcs
   # whatever scan_en holds, which timed these inputs at the functional period into the
-  # tiles' chains (-79.2 ps at SS in func on the first routed top). Proof for func and mbist
-  # (test_mode 0): sign-off's equiv check matches every register's next state of the final
-  # netlist with scan_en and test_mode at 0 to the RTL's, which has no scan_in. In capture
-  # test_mode is 1 and the same scan_en selects SI; that mode rests on this argument only.
+  # tiles' chains (-79.2 ps at SS in func on the first routed top). Proved on the final
+  # netlists by scripts/own/scan_false_paths.sh for func, mbist and capture (test_mode 1): with
+  # scan_en at 0 no register or SRAM pin depends on a scan input.
   # Setup only, since a clocked port keeps its hold check, and only into core_clk: the
   # scan inputs into apb_clk cells cross clocks and keep the crossing's bound.
   set_false_path -setup -from [get_ports {scan_in*}] -to [get_clocks core_clk]
