@@ -24,7 +24,8 @@ OWN_RUN_vt_share := $(OWN_OPENROAD) scripts/own/vt_share.tcl
 OWN_RUN_utilization := $(OWN_OPENROAD) scripts/own/utilization.tcl
 OWN_RUN_scan_shift := scripts/own/scan_shift.sh
 OWN_RUN_mbist_gates := scripts/own/mbist_gates.sh
-OWN_RUN_scan_false_paths := scripts/own/scan_false_paths.sh
+OWN_RUN_scan_false_paths := scripts/own/scan_false_paths.sh \
+  $(if $(filter placed,$(OWN_STAGE)),--tile $(OWN_OUT)/placed/cayenne_tile.v --top $(OWN_OUT)/placed/cayenne_top.v)
 
 # Every check runs even when an earlier one fails, and the target fails if any did. A check
 # that ends without writing its summary counts as failed.

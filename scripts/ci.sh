@@ -52,6 +52,10 @@ step tile-constraints-bad make tile-constraints-bad
 # Scan false-path proof on small stitched netlists and on each planted fault
 step scan-false-path-cases bash tests/cases/scan/run.sh build/ci/scan_cases
 
+# Scan chain lists and the build comparison, each on good and bad inputs
+step handoff-scan-chains make handoff-test
+step compare-builds bash tests/cases/compare_builds_bad.sh
+
 echo
 for name in "${failures[@]}"; do
     echo "failed: $name"
