@@ -84,7 +84,9 @@ RTL change needs a reason from a report, a review finding or a failing test, nam
 |---|---|
 | [doc/spec.rst](doc/spec.rst) | The specification: protocol, pipeline, units, clocks, resets, test, sizes and margins |
 | [doc/interface.rst](doc/interface.rst) | Ports, registers, TAP, resets and the outcome wherever requests meet |
-| [doc/integration.rst](doc/integration.rst) | Integration notes for the chip and for test engineering |
+| [doc/integration.rst](doc/integration.rst) | Integration notes for the chip: views, ports and budgets, clocks, resets, power, outline and cell counts |
+| [doc/test.rst](doc/test.rst) | Scan chains, test modes and memory BIST through the TAP, for test engineering |
+| [doc/risks.rst](doc/risks.rst) | Open risks, each with its figure and what would close it |
 | [doc/design_review.rst](doc/design_review.rst) | Review findings, their fixes and the tests that cover them |
 | [doc/models.rst](doc/models.rst) | The Murphi models of the protocol and the tile pipeline |
 | [doc/tile_budgets.rst](doc/tile_budgets.rst) | The tile's port budgets, derived from the top floorplan |
@@ -109,7 +111,11 @@ Verilator 5, Icarus Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-script
 | `bash tb/run.sh` | The bench directly in Verilator, one line per run |
 | `make tile-place`, `make top-place`, `make top-ir` | The flow of each level through placement, and the top's early IR run |
 | `make tile-final`, `make top-final` | Each level to its final database and GDS (the tile through its ECO stage `make tile-eco`); the top reads the tile's final views |
-| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each, then the project's own checks on the final layout |
+| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each, then the project's own checks on the final layout and the hand-off views |
+| `make handoff` | The hand-off views of both levels from the final databases and sign-off's output, with their checks and a manifest, in `build/handoff` (about two minutes) |
+| `make handoff-check-bad` | The hand-off checks on eleven planted faults in the views, each of which must be caught |
+| `make handoff-test` | The scan chain list generator on a good netlist and on a broken and an ambiguous chain (in CI) |
+| `scripts/compare_builds.sh A B [LEVEL]` | Compares two builds of a level stage by stage and names the first stage that differs |
 | `make formal` | Equivalence proofs of the top's mutants 11 and 94, each also on a wrong variant (outside CI; about four minutes) |
 | `make scan-cases` | The scan false-path proof on small stitched netlists and planted faults (in CI; about 15 s) |
 | `scripts/own/scan_false_paths.sh --tile TILE.v --top TOP.v` | Proof of the scan false paths of the top's constraints on final netlists (about 70 s; no argument reads `build/signoff`) |
