@@ -8,8 +8,10 @@ TILE_RTL ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(s
 TILE_COMMON := flow/common/platform.tcl flow/tile/settings.tcl
 TILE_LOGS := $(TILE_BUILD)/logs
 
-# Stages run in a fixed environment (see the launcher), so that a build repeats from any shell
-STAGE_LAUNCH := scripts/stage_env.sh
+# Stages run without address-space randomization. optimize_mirroring breaks ties between
+# equal orientations by the process's memory layout: with it randomized, two builds of one
+# commit mirrored two tile cells differently depending on the login environment.
+STAGE_LAUNCH := setarch -R
 
 export TILE_BUILD
 export TILE_RTL
