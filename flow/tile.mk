@@ -8,11 +8,6 @@ TILE_RTL ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(s
 TILE_COMMON := flow/common/platform.tcl flow/tile/settings.tcl
 TILE_LOGS := $(TILE_BUILD)/logs
 
-# Stages run without address-space randomization. optimize_mirroring breaks ties between
-# equal orientations by the process's memory layout: with it randomized, two builds of one
-# commit mirrored two tile cells differently depending on the login environment.
-STAGE_LAUNCH := setarch -R
-
 export TILE_BUILD
 export TILE_RTL
 export TMPDIR ?= /tmp
@@ -47,14 +42,14 @@ $(TILE_BUILD)/1_synth.v: $(TILE_BUILD)/synth.inputs
 	@cat $(TILE_BUILD)/reports/synth_stat.txt
 
 $(TILE_BUILD)/2_floorplan.odb: $(TILE_BUILD)/floorplan.inputs
-	$(STAGE_LAUNCH) openroad -no_init -exit flow/tile/floorplan.tcl > $(TILE_LOGS)/2_floorplan.log 2>&1 || { tail -20 $(TILE_LOGS)/2_floorplan.log; exit 1; }
+	openroad -no_init -exit flow/tile/floorplan.tcl > $(TILE_LOGS)/2_floorplan.log 2>&1 || { tail -20 $(TILE_LOGS)/2_floorplan.log; exit 1; }
 	@grep '^outline:' $(TILE_LOGS)/2_floorplan.log
 
 $(TILE_BUILD)/3_pdn.odb: $(TILE_BUILD)/pdn.inputs
-	$(STAGE_LAUNCH) openroad -no_init -exit flow/tile/pdn.tcl > $(TILE_LOGS)/3_pdn.log 2>&1 || { tail -20 $(TILE_LOGS)/3_pdn.log; exit 1; }
+	openroad -no_init -exit flow/tile/pdn.tcl > $(TILE_LOGS)/3_pdn.log 2>&1 || { tail -20 $(TILE_LOGS)/3_pdn.log; exit 1; }
 
 $(TILE_BUILD)/4_place.odb: $(TILE_BUILD)/place.inputs
-	QT_QPA_PLATFORM=offscreen $(STAGE_LAUNCH) openroad -no_init -exit flow/tile/place.tcl > $(TILE_LOGS)/4_place.log 2>&1 || { tail -20 $(TILE_LOGS)/4_place.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/tile/place.tcl > $(TILE_LOGS)/4_place.log 2>&1 || { tail -20 $(TILE_LOGS)/4_place.log; exit 1; }
 	@if grep -E 'STA-03[0-9]+\].* not found' $(TILE_LOGS)/4_place.log; then echo "a constraint matches nothing"; exit 1; fi
 	@head -2 $(TILE_BUILD)/reports/4_place_timing.txt
 

@@ -8,7 +8,7 @@ TOP_RTL ?= $(shell python3 -c 'import json,sys; print(" ".join(f for f in json.l
 TOP_COMMON := flow/common/platform.tcl flow/top/settings.tcl
 TOP_LOGS := $(TOP_BUILD)/logs
 TOP_THREADS ?= 4
-TOP_OPENROAD := QT_QPA_PLATFORM=offscreen $(STAGE_LAUNCH) openroad -no_init -threads $(TOP_THREADS) -exit
+TOP_OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(TOP_THREADS) -exit
 
 # Views of the blocks: the SRAM's timing without internal power, and the tile's abstract
 # and timing models from its final database (set TILE_VIEW_DB for another one).
