@@ -1,12 +1,14 @@
 Open risks
 ==========
 
-Both levels of Cayenne-RS are signed off: the top on top run 7 (flow ``1cdf0f4``) and the tile
-in the build of top run 6 (``980e0ec``), which top run 7 uses. A sign-off pass still leaves
-risks: figures that rest on a model or a view rather than on the thing itself, margins of a few
-picoseconds, two of the project's own checks that fail, and everything that neither sign-off nor
-the own checks look at. Each risk below gives its figure, the run that measured it, and what
-would close it. Figures are in tables so that a newer run can replace them.
+The tile of Cayenne-RS is signed off from one ``make signoff`` in a clean clone (top run 8,
+``e0ccc19``). The top's last signed-off layout is top run 7 (flow ``1cdf0f4``), on which two of the
+project's own checks fail, and top run 8's top, which carries their fixes, did not route clean.
+The design is therefore not signed off as a whole. Beyond that, sign-off leaves risks: figures
+that rest on a model or a view rather than on the thing itself, margins of a few picoseconds,
+and everything that neither sign-off nor the own checks look at. Each risk below gives its
+figure, the run that measured it, and what would close it. Figures are in tables so that a
+newer run can replace them.
 
 SRAM model
 ----------
@@ -77,10 +79,10 @@ Thin margins that sign-off passes
      - Where and run
      - What would close it
    * - Tile setup at SS
-     - +0.9 ps
-     - ``ring_in_crd[4]`` into ``u_slot_pipe.s1_crd[4]``, tile of top run 6. The same files gave
-       +7.1 ps on tile run 10, because the route did not repeat (cause not found).
-     - A repeatable tile route, or a setup margin in the tile's ECO that leaves 10 ps or more
+     - +8.6 ps
+     - Tile of top run 8 (+0.9 ps on top run 6's tile, whose placement had two cells mirrored
+       otherwise)
+     - A setup margin in the tile's ECO that leaves 10 ps or more
    * - Top hold at FF
      - +3.3 ps (*estimate*)
      - Tile write data into an SRAM, top run 7, in every mode
@@ -92,9 +94,9 @@ Thin margins that sign-off passes
      - A lockup or a chain order that keeps this hop short, or a chain end away from a register
        of the reset tree
    * - Tile hold at FF
-     - +6.9 ps
-     - Scan hops between eject flops, tile of top run 6
-     - A hold margin in the tile's ECO
+     - +5.0 ps
+     - Tile of top run 8 (+6.9 ps on top run 6's tile)
+     - A larger hold margin in the tile's ECO
    * - ``scan_out`` in shift at SS
      - +84.2 ps
      - A tile chain's end latch, which opens on the falling edge, to the pin, against the 4 ns
@@ -116,16 +118,23 @@ tiles' netlists and extraction with the top's, and two of them fail. Both stand 
    * - Risk
      - Figure (top run 7)
      - What would close it
-   * - Flat timing: the tiles' input hold cells, driven through long top wires, see slow edges
-       that the tiles' views do not limit (the SS view has no ``max_transition`` on inputs), so
-       the top's repair never sharpened them
+   * - Flat timing: the tiles' input hold cells, driven through long top wires, saw slow edges
+       that the tiles' views did not limit, so the top's repair never sharpened them
      - Setup -139.3 ps at SS in ``func`` (``cfg_wdata[0]`` into ``u_stop4``), hold -3.5 ps at
-       FF, 7 of 8 sessions failing
-     - A slew limit on the tiles' inputs in their views, and the top repaired against it
+       FF, 7 of 8 sessions failing (top run 7)
+     - The views of top run 8 limit every input to 100 ps at SS (55 at FF) and take setup at that
+       edge; flat timing on a top routed with them
    * - Clock skew across both levels
-     - 129.2 ps at SS and 86.7 ps at FF, against 100 ps
-     - A tile tree balanced with the top's at SS as well as FF, or a larger skew allowance
-       carried through the budgets
+     - 129.2 ps at SS and 86.7 ps at FF, against 100 ps (top run 7)
+     - Top run 8's clock correction balances the top's leaves and holds the SRAM groups within
+       35 ps of the register mean (17 to 37 ps on a trial on top run 7's route); the own check
+       on a top routed with it
+   * - The tiles' input views are pessimistic below 100 ps: every input's setup is taken at the
+       100 ps edge, though most pins see 20 to 40 ps
+     - The agent inputs into the tiles read -18.4 ps of setup at SS after global route on top
+       run 8
+     - Limits nearer each pin's own edge, which the top's cell limit allows only with fewer
+       buffers than the 5,200 that the tile's own edges asked for
    * - The own clock-slew check passes only because no SDC limits the slew of clock paths
      - Sign-off's own limit (60 ps) holds, with 41.3 ps at most
      - A clock slew limit in the SDC of both levels
@@ -143,12 +152,21 @@ Reproducibility
    * - The signed-off top was not made by one ``make signoff`` from a clean checkout. Its stages
        up to the route are top run 6's, and top run 6 itself failed sign-off.
      - Top run 7 ran ``make`` from the clock correction stage on (run record of top run 6, the
-       section on top run 7)
+       section on top run 7); top run 8's top did not route clean
      - One ``make signoff`` in a clean clone at the current commit that passes both levels
-   * - The tile's route does not repeat from the same files
-     - Setup at SS of +7.1 ps (tile run 10) against +0.9 ps (top run 6), and 17,102 against
-       16,984 violations in the first detailed-route iteration
-     - The cause found and removed, or the tile's layout kept as a fixed view
+   * - A build launched from another environment can differ from the signed-off one from the
+       placement on: ``optimize_mirroring`` breaks ties between equal orientations by the heap
+       layout of its process
+     - Two tile cells mirrored otherwise (tile run 10 and top run 8 against top run 6's tile);
+       two clones launched by ``scripts/clean_signoff.sh`` built the tile identically at every
+       stage (top run 8)
+     - A placement without ``optimize_mirroring`` (0.9% of the tile's wire length), judged and
+       signed off again, or an upstream fix of its tie-break
+   * - Route markers at the wrap tiles' outer edges on top run 8
+     - 26 to 28 markers from the 20th iteration on (metal spacing and shorts on M2, M4 and M6
+       between the tiles and the wrap links' nets and the slew buffers beside their pins)
+     - Room for pin access there (a keep-out for the slew buffers along those edges), judged at
+       global and detailed route
 
 Test
 ----

@@ -1,0 +1,149 @@
+Make signoff from a clean clone at one commit (top run 8)
+=========================================================
+
+``make signoff THREADS=8`` ran from 01:43 in a fresh clone of ``e0ccc19`` beside the project's
+checkout, so that ``signoff lock`` found the locked limits, with an empty HOME and the
+environment that ``scripts/clean_signoff.sh`` now sets. A second clone of the same commit
+built the tile alone (``make tile-final``) beside it, to show that the tile's build repeats.
+Nothing in either clone was changed while it ran.
+
+The commit carries four changes that the earlier runs called for.
+
+* The tile's views characterize each data input at a transition for setup and an ideal edge
+  for hold, and give the input pins that transition as their ``max_transition``
+  (``flow/views/liberty.tcl``). Top run 7's flat timing had read a tile's input hold cell at
+  448.5 ps behind a slow top net (-139.3 ps), where the view had been taken at an ideal edge.
+* The clock correction stage balances the leaves of the top's register tree to the register
+  mean and holds the SRAM groups at most 35 ps before it at SS (``flow/top/clock_eco.tcl``).
+* The top's ECO repairs hold to 12 ps and runs a second round under 7 ps, to cover the 7 ps
+  by which the tiles' views read a tile's clock-to-output longer than the flat netlist.
+* The tile's ECO reads its SDC again after each SPEF.
+
+Trials before the run
+---------------------
+
+The limits were first set to the edge that the tile's own constraints give each input (its
+driving cell on the pin's net): 12.7 to 38.3 ps at SS and 6.3 to 20.7 ps at FF. On top run 7's
+inputs the tiles' pins saw 70 ps at the median and up to 3.2 ns at SS (a scan input). The top's
+placement at those limits added 5,242 buffers in its last repair alone and ended with 32,689
+cells, over the top's limit of 32,000, and its timing repair then stopped in its rebuffering
+(``RSZ-2007``, then a logger error) on the ring link into ``u_stop0/ring_in_crd[4]``, limited to
+25.6 ps. A floor of 40 ps at SS still gave 32,689 cells. With a floor of 100 ps at SS, 75 ps at
+TT and 55 ps at FF, every pin's limit is the floor, the placement kept 21,149 cells and
++15.7 ps of setup (against 19,061 and +32.1 ps with the old views), and the run used it.
+
+.. list-table:: Top placement with the tile's views (top run 7's netlist and floorplan)
+   :header-rows: 1
+
+   * - Input limit at SS
+     - Buffers in the last repair
+     - Own cells
+     - Worst setup
+   * - none (top run 7)
+     - 36
+     - 19,061
+     - +32.1 ps
+   * - the tile's own edges, 12.7 to 38.3 ps
+     - 5,242
+     - 32,689
+     - stopped in repair_timing
+   * - floor 100 ps
+     - 106
+     - 21,149
+     - +15.7 ps
+
+The clock correction was tried on top run 7's routed database with its old views: it added
+buffers before 10 early leaves, took padding out before 11 late ones, and put 12 buffers before
+SRAM groups. On extraction afterwards the SRAM groups sat 17 to 37 ps before the register mean
+at SS (19 to 83 ps before), the tiles -9 to +8 ps from it, the top's registers from 708 to
+842 ps by their active edges, of which the latest are the lockup latches' falling edges (their
+rising edges, which the skew check reads, came at 738 to 774 ps). Its route ended without a
+marker.
+
+The tile's ECO with the SDC read after each SPEF was tried on top run 6's routed tile: +8.3 ps
+setup at SS and +6.2 ps hold at FF, against +7.5 and +5.4 ps before, and its sign-off passed
+(+8.3 ps and +7.0 ps).
+
+Tile
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - Tile stages (``tile-final``)
+     - 3,546 s
+     - detailed route's first iteration 16,984 markers, 0 at the end; ECO in two rounds
+   * - Tile sign-off, ``-j 8``, beside the top's stages
+     - 883 s
+     - SIGNOFF PASS, 28 passed (lock passes)
+
+Sign-off figures: setup +8.6 ps at SS, +107.6 at TT, +158.6 at FF; hold +21.2 ps at SS, +12.7
+at TT, +5.0 at FF; cell area 5,438.9 um2 over a 9,346.1 um2 core (58.6%); die 9,792.2 um2
+against the goal of 9,830; static IR drop 0.284%; 22.77 mW; clock skew 53.3 ps, worst port
+register 30.1 ps from the mean; 34,334 cells placed.
+
+``signoff run signoff/cayenne_tile.toml --release`` on this tile, from a checkout at ``43c3919``
+with ``signoff/pending`` emptied: SIGNOFF PASS, 28 passed.
+
+A build that repeats
+--------------------
+
+The two clones built the tile identically: ``scripts/compare_builds.sh`` found every stage's
+database the same byte for byte, from ``1_synth.v`` to ``final.odb`` and ``final.def`` (13
+stages).
+
+Tile run 10 and top run 6's tile, built from the same inputs up to the ECO stage, were the same up to
+``4_2_repaired.odb`` and differed first in ``4_place.odb``: ``optimize_mirroring`` had put two
+cells (``_31277_`` and ``u_return_acc.round3_index[5]``, in adjacent rows at x = 125 um) in
+opposite orientations, for the same wire length to 0.1 um, and every later stage then differed
+(the first detailed-route iteration 16,984 against 17,102 markers, setup at sign-off +7.1
+against +0.9 ps). The step breaks ties by the heap layout of its process, which follows the
+environment it was launched in, and not by its thread count. Repeated from the same
+``4_2_repaired.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Launch
+     - Placement
+   * - login shell (twice), the minimal script with 4 threads (three times) and 1 thread
+     - top run 6's
+   * - ``env -i`` (top run 8 and its second clone, and once from another folder)
+     - tile run 10's
+   * - login shell under ``setarch -R``
+     - tile run 10's
+   * - ``make`` from a login shell under ``setarch -R``
+     - top run 6's
+   * - a reduced environment of the flow's own variables under ``setarch -R``
+     - tile run 10's, but its tree stage then differed from run 8's
+
+A launcher of the stages was therefore not adopted: none repeated top run 8 from an arbitrary
+shell. ``scripts/clean_signoff.sh`` launches ``make signoff`` in top run 8's environment, and
+the record's repeat used it. A build from a login shell can differ from the signed-off one from
+the placement on, which stays in the risks document with what would close it (a placement
+without ``optimize_mirroring``, judged and signed off again).
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Views, synthesis, floorplan, power grid, placement
+     - every input limited to 100 ps at SS (75 TT, 55 FF); 21,081 own cells, worst setup +18.6 ps
+       with ideal clocks
+   * - Tree
+     - tiles -4.0 ps from the register mean at its last pass
+   * - Global route and repair
+     - 1,841 buffers on 1,789 nets for slew, 456 hold buffers; setup -18.4 ps at SS (the agent
+       inputs into the tiles, whose view now takes their setup at the 100 ps edge), hold
+       +10.0 ps at FF
+   * - Route
+     - 28 to 26 markers from the 20th iteration on, all at the wrap tiles' outer edges (x = 41.0
+       and 620.8 um): metal spacing and shorts on M2, M4 and M6 between the tiles and the wrap
+       links' nets and the new buffers' nets beside their pins

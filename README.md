@@ -20,23 +20,19 @@ in the west column.
 
 ## Status
 
-Both levels are signed off. The tile: SIGNOFF PASS on tile run 10 (flow b43c384, RTL 418604d)
-and again from a clean checkout in top run 6. The top: SIGNOFF PASS, 28 checks passed, on top
-run 7 (flow 1cdf0f4), with its figures in `runs/signoff.csv`; its stages up to the route are
-those of top run 6 and its tile is run 6's tile (runs/2026-12-25-top-run-6.rst).
-
-`make signoff THREADS=8` rebuilt both levels from a clean checkout to GDS and ran `signoff` on
-each and the project's own checks after them in 238 min of wall time (top run 6; the tile's
-steps at 980e0ec, the top's at 633d3fe with the ECO script of ea6372e). The tile passed sign-off
-again (setup +0.9 ps at SS; its route did not repeat tile run 10's exactly). The top reached
-SIGNOFF FAIL with 24 checks passed and no routing marker: two pending rows no longer matched a
-miss, and one register on a level net of the clock tree read 83.8 ps of clock slew (limit 60)
-with a 15.1 ps setup miss at SS on the scan hop into it. The clock correction stage of 1b2d306
-gives such a register a clock buffer of its own; top run 7 ran `make` from that stage on and
-passed. Of the project's own checks, scan shift, MBIST through the TAP, SLVT share and
-utilization pass; flat timing across the hierarchy (-139.3 ps) and clock skew across it
-(129.2 ps at SS) fail, and stand in `signoff/pending`. The RTL is frozen at `418604d` (see
-below).
+The design is not signed off as a whole, and this commit is not a release. The tile is signed
+off: `make signoff` in a clean clone of `e0ccc19` (top run 8, runs/2026-12-26-top-run-8.rst)
+gave SIGNOFF PASS with 28 checks passed, the locked limits included, and `signoff run --release`
+passed on the same tile. A second clone of that commit built the tile identically at every
+stage. The top's last signed-off layout is top run 7 (SIGNOFF PASS, 28 checks, flow `1cdf0f4`),
+on which two of the project's own checks fail: clock skew across the hierarchy (129.2 ps at
+SS against 100) and flat timing across it (-139.3 ps setup at SS, -3.5 ps hold at FF).
+`signoff run --release` on top run 7 fails for those open rows. Top run 8 carries the fixes for
+both (input transition limits in the tile's views, the clock correction of the top's leaves and
+SRAM groups, a larger hold margin in the ECO); its route ended with markers at the two wrap
+tiles' outer edges, where the new buffers crowd the tile pins, so it cannot pass sign-off. What
+stays open is listed, with its figure, in `signoff/pending` and in [doc/risks.rst](doc/risks.rst).
+The RTL is frozen at `418604d` (see below).
 
 | Target | Required | Measured | Run and commit |
 |---|---|---|---|
@@ -45,18 +41,18 @@ below).
 | Payload rate per link (`link_gbps`) | 288 Gb/s | 288.0 (one flit per cycle at every stop; 287.996 at the bench's 0.8889 ns period) | tile sign-off run at c4b3ff2 |
 | Bench runs on RTL | all pass | 12 of 12, about 30 s together | `tb/run.sh` at bf121dd |
 | Line and branch coverage | 90% | top 100% and 100%, tile 100% and 100% | coverage check, 502bf5f (doc/coverage.rst) |
-| Mutants caught | 26 of 30, 14 of 20 control | top 29 of 30 and 19 of 20 (c223bf2); tile 29 of 30 and 20 of 20 (bf121dd); survivors argued equivalent in doc/coverage.rst | `signoff --only mutants` |
+| Mutants caught | 26 of 30, 14 of 20 control | top 29 of 30 and 19 of 20 (c223bf2); tile 30 of 30 and 20 of 20 with its own bench (4bdc81a); top survivors 11 and 94 proved equivalent under stated assumptions (`make formal`, doc/coverage.rst) | `signoff --only mutants` |
 | Protocol models | no error | 3 models pass; 12 wrong variants each fail | `make model`, a7e310d |
 | Tile cells at synthesis | about 21,000 (limit 42,000) | 24,383 at `INJ_DEPTH` 3 (7,880 flops) | tile sign-off run at c4b3ff2 |
 | Top's own cells | about 16,000 (limit 32,000) | 6,166 at synthesis, 19,158 placed | `make top-place`, c4b3ff2 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed; again from `make signoff` in a clean clone (top run 6: setup +0.9 ps at SS, a route that did not repeat run 10's; lock not applicable there) | tile run 10, b43c384; runs/2026-12-25-tile-eco.rst; top run 6 at 980e0ec, runs/2026-12-25-top-run-6.rst |
-| Tile setup, routed, worst over modes | >= 0 | +7.1 ps at SS, +104.4 at TT, +158.3 at FF | same |
-| Tile hold, routed | >= 0 | +6.8 ps at FF, +13.2 ps at TT, +22.1 ps at SS | same |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (lock included), from `make signoff` in a clean clone; `--release` passes too; a second clone built the same tile byte for byte | top run 8 at e0ccc19; runs/2026-12-26-top-run-8.rst |
+| Tile setup, routed, worst over modes | >= 0 | +8.6 ps at SS, +107.6 at TT, +158.6 at FF | same |
+| Tile hold, routed | >= 0 | +5.0 ps at FF, +12.7 ps at TT, +21.2 ps at SS | same |
 | Tile slew, capacitance | within Liberty and SDC limits | no pin over | same |
-| Tile utilization | 58% | 58.2% routed (5,438.5 um2 over 9,346.1 um2) | same; outline from run 4's routed growth of 1.18 |
+| Tile utilization and outline | 58%; die at most 9,830 um2 | 58.6% routed (5,438.9 um2 over 9,346.1 um2); die 9,792.2 um2 | same |
 | Static IR drop, tile | 0.4% | 0.284% (1.99 mV) | same |
 | Tile DRC, LVS, equivalence, gate-level bench | clean | clean | same |
-| Tile power, clock skew | | 22.8 mW in the peak window; skew 53.0 ps, worst port register 30.4 ps from the mean | same |
+| Tile power, clock skew | | 22.77 mW in the peak window; skew 53.3 ps, worst port register 30.1 ps from the mean | same |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (top run 6 by one `make signoff`: SIGNOFF FAIL, 24 passed) | top run 7, make from the clock stage at 1cdf0f4 on run 6; runs/2026-12-25-top-run-6.rst |
 | Top setup and hold, routed, worst over modes | >= 0 | setup +5.9 ps at SS, +112.2 at TT, +170.4 at FF (func, capture, mbist; shift above +4,137); hold +26.4 ps at SS, +16.0 at TT, +3.3 at FF in every mode | same |
 | Top slew, DRC, LVS, routing | clean | no slew or capacitance pin over (clock pins 41.3 ps at most); DRC and LVS pass; no routing marker | same |
