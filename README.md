@@ -27,7 +27,8 @@ passed on the same tile. A second clone of that commit built the tile identicall
 stage. The top's last signed-off layout is top run 7 (SIGNOFF PASS, 28 checks, flow `1cdf0f4`),
 on which two of the project's own checks fail: clock skew across the hierarchy (129.2 ps at
 SS against 100) and flat timing across it (-139.3 ps setup at SS, -3.5 ps hold at FF).
-`signoff run --release` on top run 7 fails for those open rows. Top run 8 carries the fixes for
+`signoff run --release` at this commit on top run 7's layout passes with 30 checks, since the
+two own checks are outside it. Top run 8 carries the fixes for
 both (input transition limits in the tile's views, the clock correction of the top's leaves and
 SRAM groups, a larger hold margin in the ECO); its route ended with markers at the two wrap
 tiles' outer edges, where the new buffers crowd the tile pins, so it cannot pass sign-off. What
