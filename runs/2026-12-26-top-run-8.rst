@@ -147,3 +147,68 @@ Top
      - 28 to 26 markers from the 20th iteration on, all at the wrap tiles' outer edges (x = 41.0
        and 620.8 um): metal spacing and shorts on M2, M4 and M6 between the tiles and the wrap
        links' nets and the new buffers' nets beside their pins
+
+Release runs
+------------
+
+``signoff run --release`` ran on both levels' best layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and layout
+     - Checkout
+     - Verdict
+   * - ``cayenne_tile``, top run 8
+     - ``43c3919``, ``signoff/pending`` emptied
+     - SIGNOFF PASS, 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   * - ``cayenne_top``, top run 7 (flow ``1cdf0f4``, tile of top run 6)
+     - ``b68e8c2``
+     - SIGNOFF PASS, 30 passed (setup +5.9 ps, hold +3.3 ps); not applicable: frozen, antenna,
+       rebuilt, faults
+
+The top's release verdict covers sign-off's checks only. On the same layout the project's own
+checks of skew (129.2 ps at SS) and flat timing (-139.3 ps) fail, and the current flow no
+longer rebuilds that layout, so the design is not released.
+
+Hand-off views
+--------------
+
+``make handoff`` (``a8544a1``, ``make -j3``) built the views of top run 7's databases, the best
+routed ones, in 79 s, and ``build/handoff/checks.txt`` passed all 21 items.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - ``cayenne_tile``
+     - ``cayenne_top``
+   * - GDS, filled (the top's with eight tile layouts merged)
+     - 55,215,288 bytes
+     - 131,961,438 bytes
+   * - LEF abstract
+     - 364,006
+     - 1,544,468
+   * - Netlist for simulation, and with physical cells and supplies for LVS
+     - 4,180,082 and 7,696,923
+     - 2,929,702 and 21,091,031
+   * - SPEF (one rule set serves SS, TT and FF)
+     - 70,925,252
+     - 60,174,831
+   * - Liberty at SS, TT and FF
+     - 1,878,299, 1,876,177, 1,872,670
+     - 7,573,054, 7,534,224, 7,520,419
+   * - SDC, each mode at each corner, as sign-off read it
+     - 9 files
+     - 12 files
+
+The checks read each LEF back in OpenROAD and each GDS in KLayout. Every netlist port (2,260 of
+the tile, 8,932 of the top) has a pin of its direction on the side and layer that the floorplan
+gives (tile west 280, east 280, north 1,634, south 66; top north 4,304, south 4,304, west 324),
+the supplies are only on M6 (tile) and M9 (top), each Liberty view has exactly the netlist's
+ports, each SPEF equals sign-off's but for its date line, and each simulation netlist equals
+sign-off's export. ``make handoff-check-bad`` planted 11 faults (a pin moved, removed, a supply
+on M5, a renamed Liberty pin, an edited SPEF and netlist, GDS labels removed, moved and on the
+wrong layer, a tile GDS that differs, a database that sign-off did not read) and each was
+caught. Not checked: the LVS netlist against the GDS, the Liberty arcs against sign-off's
+timing, the SDC copies in a timer, and the LEF in a placer or router.
