@@ -260,3 +260,18 @@ placement is described in ``doc/top_floorplan.rst`` and the tile's budgets in
      - 0
      - 53.9%
      - 2026-12-25-top-run-6.rst
+   * - tile
+     - e0ccc19 (make signoff in a clean clone beside the checkout, top run 8; a second clone
+       built it identically)
+     - sign-off: SIGNOFF PASS, 28 passed (lock included); --release passes
+     - +8.6
+     - 0
+     - 58.6%
+     - 2026-12-26-top-run-8.rst
+   * - top
+     - e0ccc19, top run 8
+     - detailed route: 19 to 28 markers from its 20th iteration, at the wrap tiles' outer edges
+     - -18.4 (global route, flow mode)
+     - -77.1
+     - not read
+     - 2026-12-26-top-run-8.rst
