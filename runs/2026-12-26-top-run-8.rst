@@ -144,9 +144,26 @@ Top
        inputs into the tiles, whose view now takes their setup at the 100 ps edge), hold
        +10.0 ps at FF
    * - Route
-     - 28 to 26 markers from the 20th iteration on, all at the wrap tiles' outer edges (x = 41.0
-       and 620.8 um): metal spacing and shorts on M2, M4 and M6 between the tiles and the wrap
-       links' nets and the new buffers' nets beside their pins
+     - 28 markers at its 20th iteration, 19 at its 44th, all at the wrap tiles' outer edges
+       (x = 41.0 and 620.8 um): metal spacing and shorts on M2, M4 and M6 between the tiles and
+       the wrap links' nets and the new buffers' nets beside their pins. Its iterations had
+       slowed to 10 to 14 min each, and it was stopped by hand after 2 h, in its 45th.
+
+With no routed top, the rest of the run failed as it should: the top's sign-off ended SIGNOFF
+FAIL with 6 checks passed (every check that reads the layout reported the missing
+``final.odb``), each own check failed for want of its netlist or database, and ``make handoff``
+built the tile's views and failed on the top's. ``make signoff: FAIL, wall time 239 min``; the
+tile's stages took 3,546 s and the top's 10,005 s until the route was stopped.
+
+The cause lies in the placement. Within 5 um of the four wrap edges the top placed 872 and 903
+cells (west and east), against 585 and 580 on top run 7: the slew buffers that the new input
+limits ask for sit where the 280 ring pins of each edge, 0.25 um apart, need their access, and
+cells abut the tile. A placement that keeps cells 2 um away from those four edges was tried
+from this run's netlist and tile, with hard placement blockages along them: detailed placement's
+check then failed ("Placed in rows check failed (1058)", DPL-0033) on the row-end cells, both
+with the blockage over them and with it starting beyond them, and the trial was dropped for this
+session. The flow is unchanged; room for pin access at the wrap edges stays open (risks
+document, Reproducibility) and is to be judged at global and detailed route.
 
 Release runs
 ------------

@@ -37,8 +37,8 @@ The RTL is frozen at `418604d` (see below).
 
 | Target | Required | Measured | Run and commit |
 |---|---|---|---|
-| CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in 844 s ("ci: 10 passed, 0 failed"); since then the tile's bench and mutants (their step 254 s against 74 s at 4 threads) and the scan cases (13 s) were added, and CI was not rerun | 5103d3f |
-| `make signoff` from a clean checkout | both levels to GDS, `signoff` on each, own checks | 238 min wall time (tile stages 53 min, tile sign-off 13 min, top stages 117 min, top sign-off 32 min, own checks 23 min); verdict FAIL (top sign-off and two own checks) | top run 6; runs/2026-12-25-top-run-6.rst |
+| CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in 985 s ("ci: 13 passed, 0 failed"), with the tile's bench and mutants, the scan false-path cases, the chain list generator and the build comparison | 2415afc |
+| `make signoff` from a clean checkout | both levels to GDS, `signoff` on each, own checks, hand-off views | FAIL in 239 min: the tile passed (stages 59 min, sign-off 15 min beside the top's stages); the top's detailed route was stopped after 2 h with 19 markers at the wrap tiles' edges, so its sign-off, the own checks and its hand-off views failed for want of a layout | top run 8 at e0ccc19; runs/2026-12-26-top-run-8.rst |
 | Payload rate per link (`link_gbps`) | 288 Gb/s | 288.0 (one flit per cycle at every stop; 287.996 at the bench's 0.8889 ns period) | tile sign-off run at c4b3ff2 |
 | Bench runs on RTL | all pass | 12 of 12, about 30 s together | `tb/run.sh` at bf121dd |
 | Line and branch coverage | 90% | top 100% and 100%, tile 100% and 100% | coverage check, 502bf5f (doc/coverage.rst) |
@@ -54,17 +54,29 @@ The RTL is frozen at `418604d` (see below).
 | Static IR drop, tile | 0.4% | 0.284% (1.99 mV) | same |
 | Tile DRC, LVS, equivalence, gate-level bench | clean | clean | same |
 | Tile power, clock skew | | 22.77 mW in the peak window; skew 53.3 ps, worst port register 30.1 ps from the mean | same |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (top run 6 by one `make signoff`: SIGNOFF FAIL, 24 passed) | top run 7, make from the clock stage at 1cdf0f4 on run 6; runs/2026-12-25-top-run-6.rst |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, and 30 with `--release` at b68e8c2 (top run 6 by one `make signoff`: SIGNOFF FAIL, 24 passed; top run 8: no routed layout) | top run 7, make from the clock stage at 1cdf0f4 on run 6; runs/2026-12-25-top-run-6.rst, runs/2026-12-26-top-run-8.rst |
 | Top setup and hold, routed, worst over modes | >= 0 | setup +5.9 ps at SS, +112.2 at TT, +170.4 at FF (func, capture, mbist; shift above +4,137); hold +26.4 ps at SS, +16.0 at TT, +3.3 at FF in every mode | same |
 | Top slew, DRC, LVS, routing | clean | no slew or capacitance pin over (clock pins 41.3 ps at most); DRC and LVS pass; no routing marker | same |
 | Top utilization | 53% | 53.9% (tiles, SRAMs and top cells over the core) | own check on top run 7 |
 | Static IR drop, top | 2.0% at 1.25 x peak | 1.43% (9.98 mV) on VDD, 1.19% on VSS, at the bump points with sign-off's peak-window power (247.15 mW); static drop scales with current, so 1.78% at 1.25 x that power (computed, not run) | same |
-| Clock skew across the hierarchy | 100 ps | 129.2 ps at SS, 86.7 ps at FF (open; 128.7 and 86.4 on run 6) | own check on top run 7 |
-| Flat timing across the hierarchy | >= 0 | setup -139.3 ps at SS (func, `cfg_wdata[0]` into a tile's input hold cell on a slow edge), hold -3.5 ps at FF (open; -137.4 and -3.2 on run 6) | own check on top run 7 |
+| Clock skew across the hierarchy | 100 ps | 129.2 ps at SS, 86.7 ps at FF (open; top run 8, which carries the fix, has no routed top to measure) | own check on top run 7 |
+| Flat timing across the hierarchy | >= 0 | setup -139.3 ps at SS (func, `cfg_wdata[0]` into a tile's input hold cell on a slow edge), hold -3.5 ps at FF (open; not measured on top run 8) | own check on top run 7 |
 | SLVT share | at most 25% per level | 0% at both levels | own checks on top runs 6 and 7 |
 | Utilization, own check | tile 58%, top 53% | tile 58.5%, top 53.9% (within their tolerances) | own checks on top runs 6 and 7 |
 | Scan chains | at most 600 flops, within 5% | tile 14 chains of 562 to 563, top 4 of 135 to 136 | 7689223 and 6043653 |
 | Scan shift and MBIST on netlists | pass on final netlists | tile 14 of 14 chains alone, top 116 of 116; MBIST March C- passes through the TAP | own checks on top runs 6 and 7 |
+
+## Hand-off
+
+No release is declared. What can be handed over now is built by `make handoff` from the best
+routed databases: the tile of top run 8 (signed off, `--release` passes) and the top of top run
+7 with top run 6's tile (signed off, `--release` passes, two own checks failing). For each level
+it writes the filled GDS, a LEF abstract, netlists for simulation and LVS, Liberty views at SS,
+TT and FF, SPEF, each mode's SDC and a manifest, and checks their pins against the netlist and
+the floorplan (runs/2026-12-26-top-run-8.rst, Hand-off views). The integration notes, the test
+document and the risks document go with them. Open before a release: clock skew and flat timing
+across the hierarchy on a routed top that carries their fixes, the route markers at the wrap
+tiles' edges that stopped top run 8, and a top rebuilt by the current flow.
 
 Open items are listed, each with its figure, in `signoff/pending`. The run table and records are
 in [runs/](runs/).
