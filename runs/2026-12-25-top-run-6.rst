@@ -77,7 +77,7 @@ views for the top come from this layout.
    signoff 1.6d: cayenne_tile (block, asap7); logs in build/signoff/cayenne_tile
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (not applicable: the clone had no locked limits beside it)
    N/A   macros       the layout holds no macro
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed, 13 s
@@ -126,7 +126,7 @@ Top
 
    signoff 1.6d: cayenne_top (block, asap7); logs in build/signoff/cayenne_top
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (not applicable: the clone had no locked limits beside it)
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  size         2 of 2 items passed, 14 s
    N/A   antenna      the kit has no antenna rules
@@ -299,7 +299,7 @@ that left out run 6's ``build/signoff``, so the tile's own sign-off run was miss
 
    signoff 1.6d: cayenne_top (block, asap7); logs in build/signoff/cayenne_top
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (not applicable: the clone had no locked limits beside it)
    N/A   frozen       the configuration freezes nothing
    PASS  size         2 of 2 items passed, 13 s
    N/A   antenna      the kit has no antenna rules
@@ -349,7 +349,7 @@ With run 6's tile sign-off folder copied in (the same tile GDS and RTL), the ful
 
    signoff 1.6d: cayenne_top (block, asap7); logs in build/signoff/cayenne_top
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (not applicable: the clone had no locked limits beside it)
    N/A   frozen       the configuration freezes nothing
    PASS  size         2 of 2 items passed, 16 s
    N/A   antenna      the kit has no antenna rules
