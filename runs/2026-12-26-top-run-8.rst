@@ -229,3 +229,17 @@ on M5, a renamed Liberty pin, an edited SPEF and netlist, GDS labels removed, mo
 wrong layer, a tile GDS that differs, a database that sign-off did not read) and each was
 caught. Not checked: the LVS netlist against the GDS, the Liberty arcs against sign-off's
 timing, the SDC copies in a timer, and the LEF in a placer or router.
+
+Pictures
+--------
+
+.. image:: 2026-12-26-top-run-8-tile.png
+   :alt: The signed-off tile of top run 8
+
+The tile of top run 8, routed and filled (137.4 x 71.3 um).
+
+.. image:: 2026-12-26-top-run-8-top-place.png
+   :alt: The top of top run 8 after placement
+
+The top of top run 8 after placement, before its route, with the slew buffers beside the tiles'
+pins.
