@@ -241,5 +241,5 @@ The tile of top run 8, routed and filled (137.4 x 71.3 um).
 .. image:: 2026-12-26-top-run-8-top-place.png
    :alt: The top of top run 8 after placement
 
-The top of top run 8 after placement, before its route, with the slew buffers beside the tiles'
-pins.
+The top of top run 8 after placement, before its route: the eight tiles and forty SRAMs; the
+top's own cells are too small to show at this scale.
