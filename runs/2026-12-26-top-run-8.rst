@@ -161,8 +161,10 @@ limits ask for sit where the 280 ring pins of each edge, 0.25 um apart, need the
 cells abut the tile. A placement that keeps cells 2 um away from those four edges was tried
 from this run's netlist and tile, with hard placement blockages along them: detailed placement's
 check then failed ("Placed in rows check failed (1058)", DPL-0033) on the row-end cells, both
-with the blockage over them and with it starting beyond them, and the trial was dropped for this
-session. The flow is unchanged; room for pin access at the wrap edges stays open (risks
+with the blockage over them and with it starting beyond them. With soft blockages instead the
+placement passed (21,142 cells, +13.9 ps), and within 2 um of the wrap edges it left 626 and 618
+cells, most of them row-end and tap cells, against 853 and 854 on this run; that trial's tree
+and route had not finished when this record was written. The flow is unchanged; room for pin access at the wrap edges stays open (risks
 document, Reproducibility) and is to be judged at global and detailed route.
 
 Release runs
