@@ -165,8 +165,9 @@ Reproducibility
    * - Route markers at the wrap tiles' outer edges on top run 8
      - 26 to 28 markers from the 20th iteration on (metal spacing and shorts on M2, M4 and M6
        between the tiles and the wrap links' nets and the slew buffers beside their pins)
-     - Room for pin access there (a keep-out for the slew buffers along those edges), judged at
-       global and detailed route
+     - The pin access at those edges understood and given room; keeping cells 2 um off the
+       edges (soft blockages) left 71 markers at the 12th iteration against 46, so the wires to
+       the pins, not the cells beside them, need it
 
 Test
 ----

@@ -163,8 +163,11 @@ from this run's netlist and tile, with hard placement blockages along them: deta
 check then failed ("Placed in rows check failed (1058)", DPL-0033) on the row-end cells, both
 with the blockage over them and with it starting beyond them. With soft blockages instead the
 placement passed (21,142 cells, +13.9 ps), and within 2 um of the wrap edges it left 626 and 618
-cells, most of them row-end and tap cells, against 853 and 854 on this run; that trial's tree
-and route had not finished when this record was written. The flow is unchanged; room for pin access at the wrap edges stays open (risks
+cells, most of them row-end and tap cells, against 853 and 854 on this run. Its global route
+read -24.9 ps of setup at SS (-18.4 ps on this run), and its detailed route still had markers at
+the wrap edges (x = 41.0 and 620.8 um) and others beside them: 71 at its 12th iteration, against
+46 on this run, when it was stopped. Keeping cells off those edges is therefore not the cure;
+the markers lie between the tiles' pins and the wires that reach them. The flow is unchanged; room for pin access at the wrap edges stays open (risks
 document, Reproducibility) and is to be judged at global and detailed route.
 
 Release runs
