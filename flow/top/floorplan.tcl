@@ -228,6 +228,55 @@ foreach bterm [$block getBTerms] {
 }
 if {[llength $unplaced]} { error "floorplan: pins left unplaced: [lrange $unplaced 0 20]" }
 
+# Room for the wrap links
+# Each wrap edge carries 280 ring pins on every other M4 track, and the links turn there to run
+# along the edge to the other row. With rows up to the tiles' halo, the placement's repair put
+# each link's buffer next to the pin it drives, so that 560 nets dropped from M4 to cell pins
+# within about a micron of the tiles; the detailed route of top run 8 then kept 19 to 28 spacing
+# markers against the tiles' obstructions at those edges and did not converge. No rows are made
+# within wrap_room of the wrap edges, from the south tile's foot to the north tile's head, so
+# that the pins' escapes and the links' run along the edge have free tracks and any buffer sits
+# beyond them. The inner edges face straight links across one channel and keep the halo only.
+proc trim_rows {block x_lo x_hi y_lo y_hi} {
+  set trimmed 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y_hi || [$box yMax] <= $y_lo || [$box xMin] >= $x_hi || [$box xMax] <= $x_lo} continue
+    set site [$row getSite]
+    set step [$row getSpacing]
+    lassign [$row getOrigin] x0 y0
+    set x_end [expr {$x0 + [$row getSiteCount] * $step}]
+    set left [expr {max(0, ($x_lo - $x0) / $step)}]
+    set right_x [expr {$x0 + max(0, ($x_hi - $x0 + $step - 1) / $step) * $step}]
+    set right [expr {max(0, ($x_end - $right_x) / $step)}]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    odb::dbRow_destroy $row
+    if {$left > 0} { odb::dbRow_create $block ${name}_a $site $x0 $y0 $orient $direction $left $step }
+    if {$right > 0} { odb::dbRow_create $block ${name}_b $site $right_x $y0 $orient $direction $right $step }
+    incr trimmed
+  }
+  return $trimmed
+}
+set room [expr {round($wrap_room * $dbu)}]
+set halo [expr {round($tile_halo * $dbu)}]
+foreach {north south side} {0 7 west 3 4 east} {
+  set n_box [[dict get $tiles $north] getBBox]
+  set s_box [[dict get $tiles $south] getBBox]
+  set y_lo [expr {min([$n_box yMin], [$s_box yMin]) - $halo}]
+  set y_hi [expr {max([$n_box yMax], [$s_box yMax]) + $halo}]
+  if {$side eq "west"} {
+    set edge [expr {min([$n_box xMin], [$s_box xMin])}]
+    set trimmed [trim_rows $block [expr {$edge - $room}] $edge $y_lo $y_hi]
+  } else {
+    set edge [expr {max([$n_box xMax], [$s_box xMax])}]
+    set trimmed [trim_rows $block $edge [expr {$edge + $room}] $y_lo $y_hi]
+  }
+  if {!$trimmed} { error "floorplan: no rows found along the $side wrap edge" }
+  puts "floorplan: $trimmed rows cut $wrap_room um from the $side wrap edge"
+}
+
 # Taps, with rows cut around the macros
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $tile_halo -halo_width_y $tile_halo
@@ -292,6 +341,7 @@ puts $report [format "die_um              %.3f x %.3f" $die_width $die_height]
 puts $report [format "core_um2            %.1f" $core_area]
 puts $report [format "tile_um             %.3f x %.3f" $tile_width $tile_height]
 puts $report [format "edge_zone_um        %.3f" $edge_zone]
+puts $report [format "wrap_room_um        %.3f (no rows along the wrap edges)" $wrap_room]
 puts $report [format "macro_area_um2      %.1f" $macro_area]
 puts $report [format "own_cell_area_um2   %.1f (grown %.1f)" $own_area [expr {$own_area * $top_cell_growth}]]
 puts $report [format "utilization_pct     %.1f (with growth)" [expr {100 * $placed_area / $core_area}]]

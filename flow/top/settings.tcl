@@ -19,6 +19,9 @@ set sram_pin_room 6.0
 set macro_x_step 0.432
 set macro_y_step 2.16
 set tile_halo 1.08
+# Width along the wrap edges (the west edges of u_stop0 and u_stop7, the east edges of u_stop3
+# and u_stop4) that is left without rows: the floorplan stage gives the reason.
+set wrap_room 8.0
 set sram_halo 1.08
 set tap_distance 25
 

@@ -40,12 +40,11 @@ if {$routed} {
 }
 
 # Input transitions
-# The view's input checks are scalars, so they hold only for the edge that they were
-# taken at. Each data input gets, as its transition for setup, the edge that the tile's
-# own constraints give it (their driving cell on the pin's net, measured in a session of
-# its own), and an ideal edge for hold, and the same edge as its max_transition in the
-# view, so that the top repairs to it. Without a limit the top left slow edges at the
-# pins: flat timing read a hold cell behind cfg_wdata[0] at 448.5 ps, 139 ps past setup.
+# Each data input gets a limit: the edge that the tile's own constraints give it (their
+# driving cell on the pin's net, measured in a session of its own), written as the pin's
+# max_transition in the view, so that the top repairs to it, and the last point of its
+# checks' tables below. Without a limit the top left slow edges at the pins: flat timing
+# read a hold cell behind cfg_wdata[0] at 448.5 ps, 139 ps past setup.
 if {!$routed} { error "liberty: the tile has no routed wires in $::env(VIEW_DB)" }
 set slews_file $::env(VIEW_OUT)/cayenne_tile_${corner}_inputs.txt
 set ::env(VIEW_SPEF) $::env(VIEW_OUT)/cayenne_tile_$corner.spef
@@ -65,18 +64,100 @@ foreach line [split [string trim [read $channel]] \n] {
 }
 close $channel
 if {[dict size $limits] == 0} { error "liberty: no input transitions in $slews_file" }
-dict for {name slew} $limits {
-  set_input_transition -max $slew [get_ports $name]
-  set_input_transition -min 0.0 [get_ports $name]
-}
 
+# Setup and hold as tables over the input's transition
+# A scalar check holds only at the edge it was taken at. Taken at the limit, setup read up to
+# 30 ps slower than at the edges the top delivers (inj_rsp_data[0]: 128.1 ps at 100 ps, 99.4 ps
+# at its own 20 ps, SS), which left top run 8 at -18.4 ps on those inputs at global route; taken
+# at an ideal edge it read 139 ps fast behind a slow net (flat timing, top run 7). The model is
+# therefore written at three faster transitions and at each pin's limit, in this session, and
+# its setup and hold checks become tables over the constrained pin's transition, which the top's
+# timer reads at the edge it computes. Every other arc is the limit session's: none of them
+# depends on an input's transition.
+set points [dict get {SS {5.0 25.0 50.0} TT {4.0 20.0 40.0} FF {3.0 15.0 30.0}} $corner]
+set point_libs {}
+foreach point $points {
+  dict for {name slew} $limits {
+    if {$point >= $slew} { error "liberty: table point $point ps is not below the limit of $name" }
+    set_input_transition $point [get_ports $name]
+  }
+  set point_lib $::env(VIEW_OUT)/cayenne_tile_${corner}_at_$point.lib
+  write_timing_model -library_name cayenne_tile_$corner -cell_name cayenne_tile $point_lib
+  lappend point_libs $point_lib
+}
+dict for {name slew} $limits {
+  set_input_transition $slew [get_ports $name]
+}
 set view_lib $::env(VIEW_OUT)/cayenne_tile_$corner.lib
 write_timing_model -library_name cayenne_tile_$corner -cell_name cayenne_tile $view_lib
 
+# The scalar checks of one model, in order: pin, related pin, type, edge and value
+proc scalar_checks {lines} {
+  set checks {}
+  set pin ""
+  set related ""
+  set type ""
+  for {set i 0} {$i < [llength $lines]} {incr i} {
+    set line [lindex $lines $i]
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} continue
+    if {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} continue
+    if {[regexp {^\s*timing_type : (\w+);} $line -> type]} continue
+    if {![regexp {^\s*(rise|fall)_constraint\(scalar\) \{} $line -> edge]} continue
+    if {![regexp {^(setup|hold)_} $type]} { error "liberty: a scalar constraint of type $type at $pin" }
+    if {![regexp {^\s*values\("([^"]+)"\);} [lindex $lines [expr {$i + 1}]] -> value]} {
+      error "liberty: no value after line $i: $line"
+    }
+    lappend checks [list $i $pin $related $type $edge $value]
+  }
+  return $checks
+}
+proc read_lines {path} {
+  set channel [open $path]
+  set lines [split [read $channel] \n]
+  close $channel
+  return $lines
+}
+set lines [read_lines $view_lib]
+set checks [scalar_checks $lines]
+if {![llength $checks]} { error "liberty: no setup or hold checks in $view_lib" }
+set point_values {}
+foreach point_lib $point_libs {
+  set point_checks [scalar_checks [read_lines $point_lib]]
+  if {[llength $point_checks] != [llength $checks]} { error "liberty: $point_lib has other checks than $view_lib" }
+  set values {}
+  foreach check $checks point_check $point_checks {
+    if {[lrange $check 1 4] ne [lrange $point_check 1 4]} {
+      error "liberty: $point_lib has [lrange $point_check 1 4] where $view_lib has [lrange $check 1 4]"
+    }
+    lappend values [lindex $point_check 5]
+  }
+  lappend point_values $values
+  file delete $point_lib
+}
+set index 0
+foreach check $checks {
+  lassign $check line_number pin related type edge value
+  set indent [lindex [regexp -inline {^\s*} [lindex $lines $line_number]] 0]
+  set inner [lindex [regexp -inline {^\s*} [lindex $lines [expr {$line_number + 1}]]] 0]
+  set table [lmap values $point_values { lindex $values $index }]
+  lappend table $value
+  set axis [concat $points [dict get $limits $pin]]
+  lset lines $line_number "${indent}${edge}_constraint(constraint_transition) \{"
+  lset lines [expr {$line_number + 1}] \
+    "${inner}index_1(\"[join $axis {, }]\");\n${inner}values(\"[join $table {, }]\");"
+  incr index
+}
+set template_line [lsearch -regexp $lines {^\s*lu_table_template\(}]
+if {$template_line < 0} { error "liberty: no table template in $view_lib" }
+set lines [linsert $lines $template_line \
+  "  lu_table_template(constraint_transition) \{" \
+  "    variable_1 : constrained_pin_transition;" \
+  "    index_1(\"[join [concat $points [lindex [lsort -real [dict values $limits]] end]] {, }]\");" \
+  "  \}"]
+puts [format "liberty: %d setup and hold checks as tables at %s ps and each pin's limit, %s" \
+  [llength $checks] [join $points {, }] $corner]
+
 # Input pins' max_transition
-set channel [open $view_lib]
-set lines [split [read $channel] \n]
-close $channel
 set written {}
 set pin ""
 foreach line $lines {
