@@ -3,10 +3,10 @@
 #   scripts/clean_signoff.sh COMMIT CLONE_DIR BUILD_DIR [THREADS]
 # Put CLONE_DIR beside this checkout, so that signoff finds the locked limits as it does here,
 # and BUILD_DIR on a disk with room (about 25 GB), since build/ is linked there.
-# The environment is fixed because the placer's optimize_mirroring breaks ties between equal
-# orientations by the heap layout of its process, and that layout follows the environment:
-# launched from a login shell, builds of one commit differed from the placement on. Launched
-# this way, two clones of one commit built the tile identically at every stage (top run 8).
+# The environment is fixed so that nothing from the caller's shell reaches the flow. It was
+# first fixed against optimize_mirroring, whose ties follow the order of objects in its
+# process's memory: two clones launched this way built the tile identically (top run 8), but
+# a third did not (top run 9), and the flow no longer runs that step.
 set -euo pipefail
 
 commit=$1
