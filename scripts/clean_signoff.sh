@@ -3,10 +3,10 @@
 #   scripts/clean_signoff.sh COMMIT CLONE_DIR BUILD_DIR [THREADS]
 # Put CLONE_DIR beside this checkout, so that signoff finds the locked limits as it does here,
 # and BUILD_DIR on a disk with room (about 25 GB), since build/ is linked there.
-# The environment is fixed so that nothing from the caller's shell reaches the flow. It was
-# first fixed against optimize_mirroring, whose ties follow the order of objects in its
-# process's memory: two clones launched this way built the tile identically (top run 8), but
-# a third did not (top run 9), and the flow no longer runs that step.
+# The environment is fixed so that nothing from the caller's shell reaches the flow. It does
+# not make the build repeat: the placer's optimize_mirroring breaks ties between equal
+# orientations by the order of objects in its process's memory, and top runs 8 and 9, both
+# launched this way, placed the tile differently (top run 9's record, Placement that repeats).
 set -euo pipefail
 
 commit=$1
