@@ -15,6 +15,14 @@ mode differ between corners only in the register that the port budgets count fro
 the views (pins against the netlist on the floorplan's sides and layers, supplies on M6 and M9)
 are in ``build/handoff/checks.txt``.
 
+The tile's Liberty models give each data input a ``max_transition`` (100 ps at SS, 75 at TT, 55
+at FF) and take its setup and hold checks as tables over the input's own transition, at three
+faster edges and at that limit (5, 25 and 50 ps at SS), so that a timer reads them at the edge
+it computes; the top's sign-off reads them so. The top's models are written with ideal edges at
+their inputs and scalar checks, as OpenSTA's model writer gives them, so a chip-level timer that
+delivers slow edges to the top's inputs reads those checks optimistically by the input cells'
+own slew dependence.
+
 Figures below come from the signed-off layout of top run 7 (flow ``1cdf0f4``), whose tile is the
 one built and signed off in top run 6 (``980e0ec``). They are kept in tables so that a later run
 can replace them. A figure marked *estimate* rests on the SRAM's typical-only view, or on the

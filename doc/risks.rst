@@ -152,22 +152,31 @@ Reproducibility
    * - The signed-off top was not made by one ``make signoff`` from a clean checkout. Its stages
        up to the route are top run 6's, and top run 6 itself failed sign-off.
      - Top run 7 ran ``make`` from the clock correction stage on (run record of top run 6, the
-       section on top run 7); top run 8's top did not route clean
+       section on top run 7); top run 8's top did not route clean; top run 9's route kept one
+       marker, its ECO's second round fell back to routing every net again, and it was stopped
+       before the top's sign-off
      - One ``make signoff`` in a clean clone at the current commit that passes both levels
-   * - A build launched from another environment can differ from the signed-off one from the
-       placement on: ``optimize_mirroring`` breaks ties between equal orientations by the heap
-       layout of its process
-     - Two tile cells mirrored otherwise (tile run 10 and top run 8 against top run 6's tile);
-       two clones launched by ``scripts/clean_signoff.sh`` built the tile identically at every
-       stage (top run 8)
-     - A placement without ``optimize_mirroring`` (0.9% of the tile's wire length), judged and
-       signed off again, or an upstream fix of its tie-break
-   * - Route markers at the wrap tiles' outer edges on top run 8
-     - 26 to 28 markers from the 20th iteration on (metal spacing and shorts on M2, M4 and M6
-       between the tiles and the wrap links' nets and the slew buffers beside their pins)
-     - The pin access at those edges understood and given room; keeping cells 2 um off the
-       edges (soft blockages) left 71 markers at the 12th iteration against 46, so the wires to
-       the pins, not the cells beside them, need it
+   * - Route markers against the wrap tiles' edges on M6
+     - Top run 9, with 8 um free of rows along the wrap edges: one marker at the end of its
+       route (M6 spacing, ``ring_data[9]`` 61 nm from ``u_stop7``'s west edge), kept through 40
+       iterations and both ECO rounds while it moved along the edge; run 8 had 19 to 28 on M2,
+       M4 and M6
+     - The wires' M6 kept off the tiles' edges before the detailed route (an M6 band outside
+       each wrap edge, as the stage ``flow/top/route_fix.tcl`` now puts in after the ECO for a
+       marker that is left), judged on a whole route
+   * - A build of the same commit can differ from the signed-off one from the placement on:
+       ``optimize_mirroring`` breaks ties between equal orientations by the order of objects in
+       its process's memory, which is not the same from one launch to the next
+     - Top runs 8 and 9, both launched by ``scripts/clean_signoff.sh`` from clean clones, placed
+       the tile differently from the same ``4_2_repaired`` state. Two launches of the tile's
+       placement stage at once gave those two placements with the step, and one placement twice
+       without it. Without the step (``e513c96``) two clones built the tile identically at all 13
+       stages, but that tile missed setup by 52.1 ps at SS: its ECO's first round made the miss
+       worse (-29.2 to -52.1 ps) and the ECO then stopped (top run 9's record, Placement that
+       repeats).
+     - A placement without ``optimize_mirroring`` with an ECO that takes one more round after a
+       round that made the miss larger (tried on top run 10's tile: +18.6 ps at SS, +5.0 ps
+       hold at FF, not signed off), signed off from a clean clone and repeated from a second one
 
 Test
 ----

@@ -10,6 +10,15 @@ to stop 0) in the west column, which also holds the TAP, the APB slave, the MBIS
 the reset synchronizers and the clock entry. The channel between the rows carries ``cfg_*``,
 scan and reset to the tiles' south edges.
 
+Along the four wrap edges (the west edges of ``u_stop0`` and ``u_stop7``, the east edges of
+``u_stop3`` and ``u_stop4``) no rows are made within 8 um of the tiles, from the south tile's
+foot to the north tile's head (``wrap_room``). Each of those edges carries 280 ring pins on
+every other M4 track, and the wrap links turn there to run along the edge to the other row.
+With rows up to the tiles' 1.08 um halo, the placement's repair put each link's buffer beside
+the pin it drives, and top run 8's detailed route kept 19 to 28 markers against the tiles'
+obstructions there; the strip gives the pins' escapes and the links' run free tracks, and the
+buffers sit at its far side (top run 9's record).
+
 Each stop's five SRAMs lie in a row between its tile and the die edge, centred on the tile's
 buffer pins (``rb_*``), with the collar logic placed beside them. The SRAM pins are all on the
 left edge in M4, so each SRAM keeps 6 um free on its west side for its hold buffers (about five

@@ -275,3 +275,27 @@ placement is described in ``doc/top_floorplan.rst`` and the tile's budgets in
      - -77.1
      - not read
      - 2026-12-26-top-run-8.rst
+   * - tile
+     - e6c288d (make signoff in a clean clone, top run 9)
+     - sign-off: SIGNOFF PASS, 28 passed (lock included); not top run 8's placement
+     - +8.3
+     - 0
+     - 58.6%
+     - 2026-12-26-top-run-9.rst
+   * - tile
+     - e513c96 (make signoff in a clean clone, top run 10, without ``optimize_mirroring``; a
+       second clone built it identically)
+     - sign-off: SIGNOFF FAIL, 26 passed; open slack (its ECO stopped after one round that made
+       the miss larger); run stopped in the top's tree stage
+     - -52.1
+     - -181.7
+     - 58.3%
+     - 2026-12-26-top-run-9.rst
+   * - top
+     - e6c288d, top run 9
+     - route: 1 marker (M6 at u_stop7's west edge) in 1 h 49 min; ECO round 1 +11.5 ps setup,
+       +7.3 ps hold; round 2 fell back to routing every net, and the run was stopped there
+     - -10.8 (global route, flow mode)
+     - -10.8
+     - not read
+     - 2026-12-26-top-run-9.rst

@@ -21,24 +21,29 @@ in the west column.
 ## Status
 
 The design is not signed off as a whole, and this commit is not a release. The tile is signed
-off: `make signoff` in a clean clone of `e0ccc19` (top run 8, runs/2026-12-26-top-run-8.rst)
-gave SIGNOFF PASS with 28 checks passed, the locked limits included, and `signoff run --release`
-passed on the same tile. A second clone of that commit built the tile identically at every
-stage. The top's last signed-off layout is top run 7 (SIGNOFF PASS, 28 checks, flow `1cdf0f4`),
-on which two of the project's own checks fail: clock skew across the hierarchy (129.2 ps at
-SS against 100) and flat timing across it (-139.3 ps setup at SS, -3.5 ps hold at FF).
-`signoff run --release` at this commit on top run 7's layout passes with 30 checks, since the
-two own checks are outside it. Top run 8 carries the fixes for
-both (input transition limits in the tile's views, the clock correction of the top's leaves and
-SRAM groups, a larger hold margin in the ECO); its route ended with markers at the two wrap
-tiles' outer edges, where the new buffers crowd the tile pins, so it cannot pass sign-off. What
-stays open is listed, with its figure, in `signoff/pending` and in [doc/risks.rst](doc/risks.rst).
+off from a clean clone twice: `make signoff` at `e6c288d` (top run 9,
+runs/2026-12-26-top-run-9.rst) gave SIGNOFF PASS with 28 checks, the locked limits included, as
+`e0ccc19` had (top run 8). Its build does not repeat exactly: the placer's `optimize_mirroring`
+breaks ties by the order of objects in its process's memory, and runs 8 and 9 placed the tile
+differently; without that step two clones built the same tile, but its ECO stopped on a setup
+miss (top run 10). The top of top run 9 carries the fixes of top run 8 (the tiles' input
+transition limits, the clock correction of the top's leaves and SRAM groups, the ECO's hold
+margin) and two new ones: no rows within 8 um of the wrap tiles' outer edges, which took the
+route from top run 8's 19 to 28 stuck markers to one, and views whose setup and hold checks
+are tables over the input transition (global route -10.8 ps only on a scan hop that sign-off's
+modes do not time at the functional period, against -18.4 ps on agent inputs in run 8). Its
+route kept one M6 marker against `u_stop7`'s west edge, its ECO's second round then fell back to
+routing every net again, and the run was stopped there, short of the top's sign-off. The top's
+last signed-off layout is still top run 7 (SIGNOFF PASS, 28 checks, flow `1cdf0f4`), on which
+two of the project's own checks fail: clock skew across the hierarchy (129.2 ps at SS against
+100) and flat timing across it (-139.3 ps setup at SS, -3.5 ps hold at FF). What stays open is
+listed, with its figure, in `signoff/pending` and in [doc/risks.rst](doc/risks.rst).
 The RTL is frozen at `418604d` (see below).
 
 | Target | Required | Measured | Run and commit |
 |---|---|---|---|
 | CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in 985 s ("ci: 13 passed, 0 failed"), with the tile's bench and mutants, the scan false-path cases, the chain list generator and the build comparison | 2415afc |
-| `make signoff` from a clean checkout | both levels to GDS, `signoff` on each, own checks, hand-off views | FAIL in 239 min: the tile passed (stages 59 min, sign-off 15 min beside the top's stages); the top's detailed route was stopped after 2 h with 19 markers at the wrap tiles' edges, so its sign-off, the own checks and its hand-off views failed for want of a layout | top run 8 at e0ccc19; runs/2026-12-26-top-run-8.rst |
+| `make signoff` from a clean checkout | both levels to GDS, `signoff` on each, own checks, hand-off views | not finished: the tile passed (stages 56 min, sign-off 18 min beside the top's stages); the top's route ended with one marker after 1 h 49 min, its ECO's second round fell back to routing every net again, and the run was stopped there after 290 min, short of the top's sign-off | top run 9 at e6c288d; runs/2026-12-26-top-run-9.rst |
 | Payload rate per link (`link_gbps`) | 288 Gb/s | 288.0 (one flit per cycle at every stop; 287.996 at the bench's 0.8889 ns period) | tile sign-off run at c4b3ff2 |
 | Bench runs on RTL | all pass | 12 of 12, about 30 s together | `tb/run.sh` at bf121dd |
 | Line and branch coverage | 90% | top 100% and 100%, tile 100% and 100% | coverage check, 502bf5f (doc/coverage.rst) |
@@ -46,14 +51,14 @@ The RTL is frozen at `418604d` (see below).
 | Protocol models | no error | 3 models pass; 12 wrong variants each fail | `make model`, a7e310d |
 | Tile cells at synthesis | about 21,000 (limit 42,000) | 24,383 at `INJ_DEPTH` 3 (7,880 flops) | tile sign-off run at c4b3ff2 |
 | Top's own cells | about 16,000 (limit 32,000) | 6,166 at synthesis, 19,158 placed | `make top-place`, c4b3ff2 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (lock included), from `make signoff` in a clean clone; `--release` passes too; a second clone built the same tile byte for byte | top run 8 at e0ccc19; runs/2026-12-26-top-run-8.rst |
-| Tile setup, routed, worst over modes | >= 0 | +8.6 ps at SS, +107.6 at TT, +158.6 at FF | same |
-| Tile hold, routed | >= 0 | +5.0 ps at FF, +12.7 ps at TT, +21.2 ps at SS | same |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (lock included), from `make signoff` in a clean clone (top runs 8 and 9, which placed the tile differently); `--release` passed on run 8's | top run 9 at e6c288d; runs/2026-12-26-top-run-9.rst |
+| Tile setup, routed, worst over modes | >= 0 | +8.3 ps at SS, +102.0 at TT, +151.0 at FF | same |
+| Tile hold, routed | >= 0 | +7.0 ps at FF, +13.5 ps at TT, +24.3 ps at SS | same |
 | Tile slew, capacitance | within Liberty and SDC limits | no pin over | same |
-| Tile utilization and outline | 58%; die at most 9,830 um2 | 58.6% routed (5,438.9 um2 over 9,346.1 um2); die 9,792.2 um2 | same |
+| Tile utilization and outline | 58%; die at most 9,830 um2 | 58.6% routed (5,438.5 um2 over 9,346.1 um2); die 9,792.2 um2 | same |
 | Static IR drop, tile | 0.4% | 0.284% (1.99 mV) | same |
 | Tile DRC, LVS, equivalence, gate-level bench | clean | clean | same |
-| Tile power, clock skew | | 22.77 mW in the peak window; skew 53.3 ps, worst port register 30.1 ps from the mean | same |
+| Tile power, clock skew | | 22.76 mW in the peak window; skew 53.3 ps, worst port register 31.0 ps from the mean | same |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, and 30 with `--release` at b68e8c2 (top run 6 by one `make signoff`: SIGNOFF FAIL, 24 passed; top run 8: no routed layout) | top run 7, make from the clock stage at 1cdf0f4 on run 6; runs/2026-12-25-top-run-6.rst, runs/2026-12-26-top-run-8.rst |
 | Top setup and hold, routed, worst over modes | >= 0 | setup +5.9 ps at SS, +112.2 at TT, +170.4 at FF (func, capture, mbist; shift above +4,137); hold +26.4 ps at SS, +16.0 at TT, +3.3 at FF in every mode | same |
 | Top slew, DRC, LVS, routing | clean | no slew or capacitance pin over (clock pins 41.3 ps at most); DRC and LVS pass; no routing marker | same |
@@ -119,7 +124,7 @@ Verilator 5, Icarus Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-script
 | `make bench` | The bench on the RTL through `signoff` |
 | `bash tb/run.sh` | The bench directly in Verilator, one line per run |
 | `make tile-place`, `make top-place`, `make top-ir` | The flow of each level through placement, and the top's early IR run |
-| `make tile-final`, `make top-final` | Each level to its final database and GDS (the tile through its ECO stage `make tile-eco`); the top reads the tile's final views |
+| `make tile-final`, `make top-final` | Each level to its final database and GDS (the tile through its ECO stage `make tile-eco`, the top through its ECO and the repair of routing markers left against the tiles, `make top-eco` and `make top-fix`); the top reads the tile's final views |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each, then the project's own checks on the final layout and the hand-off views |
 | `make handoff` | The hand-off views of both levels from the final databases and sign-off's output, with their checks and a manifest, in `build/handoff` (about two minutes) |
 | `make handoff-check-bad` | The hand-off checks on eleven planted faults in the views, each of which must be caught |
