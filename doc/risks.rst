@@ -161,9 +161,10 @@ Reproducibility
        route (M6 spacing, ``ring_data[9]`` 61 nm from ``u_stop7``'s west edge), kept through 40
        iterations and both ECO rounds while it moved along the edge; run 8 had 19 to 28 on M2,
        M4 and M6
-     - The wires' M6 kept off the tiles' edges before the detailed route (an M6 band outside
-       each wrap edge, as the stage ``flow/top/route_fix.tcl`` now puts in after the ECO for a
-       marker that is left), judged on a whole route
+     - A route whose pin escapes at the wrap edges keep M6 clear of the tiles. A repair on the
+       routed database with an M6 band 0.15 um wide outside the edge left two markers of nets
+       that still needed M6 in the band (top run 9's record, The last marker); a band put in
+       before the detailed route is to be judged on a whole route
    * - A build of the same commit can differ from the signed-off one from the placement on:
        ``optimize_mirroring`` breaks ties between equal orientations by the order of objects in
        its process's memory, which is not the same from one launch to the next

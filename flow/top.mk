@@ -27,7 +27,7 @@ VIEW_SCRIPTS := flow/common/platform.tcl flow/common/extract.tcl flow/views/caye
 export TOP_BUILD TOP_RTL SRAM_LEF SRAM_LIB TILE_LEF TILE_LIB_SS TILE_LIB_TT TILE_LIB_FF TILE_GDS
 export TMPDIR ?= /tmp
 
-.PHONY: top-views top-synth top-floorplan top-pdn top-place top-ir top-ir-sources top-cts top-groute top-route top-clock top-eco top-fix top-final \
+.PHONY: top-views top-synth top-floorplan top-pdn top-place top-ir top-ir-sources top-cts top-groute top-route top-clock top-eco top-final \
   top-early sram-lib FORCE
 
 sram-lib: $(SRAM_LIB)
@@ -42,7 +42,6 @@ top-groute: $(TOP_BUILD)/6_groute.odb
 top-route: $(TOP_BUILD)/7_route.odb
 top-clock: $(TOP_BUILD)/7_clock.odb
 top-eco: $(TOP_BUILD)/7_eco.odb
-top-fix: $(TOP_BUILD)/7_fix.odb
 top-final: $(TOP_BUILD)/final.gds
 
 # Checksums of a stage's inputs, of files read but not made here, and of the settings
@@ -90,10 +89,8 @@ $(TOP_BUILD)/clock.inputs: $(TOP_BUILD)/7_route.odb $(SRAM_LIB) $(TILE_LIB_SS) $
 $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/7_clock.odb $(SRAM_LIB) $(TILE_LIB_SS) $(TILE_LIB_TT) $(TILE_LIB_FF) \
   sdc/cayenne_top.sdc flow/top/eco.tcl flow/common/eco.tcl flow/common/eco_rounds.tcl flow/common/extract.tcl $(TOP_COMMON) FORCE
 	$(call top_inputs)
-$(TOP_BUILD)/fix.inputs: $(TOP_BUILD)/7_eco.odb flow/top/route_fix.tcl $(TOP_COMMON) FORCE
-	$(call top_inputs)
 # The tile's GDS is read, never rebuilt from here.
-$(TOP_BUILD)/finish.inputs: $(TOP_BUILD)/7_fix.odb $(TILE_LEF) flow/top/finish.tcl $(TOP_COMMON) FORCE
+$(TOP_BUILD)/finish.inputs: $(TOP_BUILD)/7_eco.odb $(TILE_LEF) flow/top/finish.tcl $(TOP_COMMON) FORCE
 	@test -f $(TILE_GDS) || { echo "no tile GDS at $(TILE_GDS): run make tile-final first"; exit 1; }
 	$(call top_inputs,,$(TILE_GDS))
 
@@ -156,14 +153,9 @@ $(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/eco.inputs
 	$(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_LOGS)/7_eco.log 2>&1 || { tail -20 $(TOP_LOGS)/7_eco.log; rm -f $@; exit 1; }
 	@cat $(TOP_BUILD)/reports/7_eco_timing.txt | head -4
 
-# Routing markers left against the tiles, repaired on the routed database
-$(TOP_BUILD)/7_fix.odb: $(TOP_BUILD)/fix.inputs
-	$(TOP_OPENROAD) flow/top/route_fix.tcl > $(TOP_LOGS)/7_fix.log 2>&1 || { tail -20 $(TOP_LOGS)/7_fix.log; rm -f $@; exit 1; }
-	@cat $(TOP_BUILD)/reports/7_fix.txt
-
 # finish.tcl writes final.odb, final.def and final.gds in one session.
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/finish.inputs
-	TOP_FINISH_INPUT=7_fix.odb $(TOP_OPENROAD) flow/top/finish.tcl > $(TOP_LOGS)/8_finish.log 2>&1 \
+	TOP_FINISH_INPUT=7_eco.odb $(TOP_OPENROAD) flow/top/finish.tcl > $(TOP_LOGS)/8_finish.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/8_finish.log; rm -f $@; exit 1; }
 	@grep '^stream:' $(TOP_LOGS)/8_finish.log
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb

@@ -177,11 +177,11 @@ flat-timing fixes are still not measured on a routed top.
 The last marker
 ---------------
 
-A stage that repairs markers of this kind on the routed database (``flow/top/route_fix.tcl``,
-between the ECO and the finish) was written and tried on the clock stage's database, which
-held the same marker (``ring_data[9]``, y = 102.9 um). It blocks the marker's layer in a band
-0.15 um wide outside the tile's edge, clears the marked nets and routes them again, and fails
-if any marker is left.
+A repair of markers of this kind on the routed database, as a stage between the ECO and the
+finish, was written and tried on the clock stage's database, which held the same marker
+(``ring_data[9]``, y = 102.9 um). It read the last DRC report, blocked the marker's layer in a
+band 0.15 um wide outside the tile's edge, cleared the marked nets, routed them again, and
+failed if any marker was left.
 
 .. list-table::
    :header-rows: 1
@@ -194,10 +194,13 @@ if any marker is left.
      - ``ring_data[9]`` clean; ``ring_data[90]``, whose M6 lay lawfully 125 nm from the edge,
        now shorted the band, and was not routed again
    * - Band along the whole edge, and every net with a pin within 0.5 um of the band routed
-       again
-     - running when this record was written (1,093 markers after its first iteration)
+       again (339 nets)
+     - 1,294 markers after the first iteration, 2 from the sixth to the last: ``ring_data[90]``
+       still shorting the band and ``ring_hdr[15]`` at spacing to it
 
-A band put in before the detailed route (``flow/top/route.tcl``, M6 0.15 um wide outside each
-of the four wrap edges) was also started on this run's global route; it too was running when
-this record was written. Neither is in a signed-off run; the stage is in the flow, and fails
-the top's build if a marker is left.
+Some of the ring pins' escapes need M6 within 0.15 um of the tile's edge, so a band there trades
+one marker for others. The stage was taken out of the flow again, since with a marker left it
+would stop the build before the top's sign-off, which reports every other check as well. A band
+put in before the detailed route (M6 0.15 um wide outside each of the four wrap edges, in a copy
+of ``flow/top/route.tcl``) was started on this run's global route; it was still in its first
+iterations when this record was written, and the flow does not carry it.

@@ -124,7 +124,7 @@ Verilator 5, Icarus Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-script
 | `make bench` | The bench on the RTL through `signoff` |
 | `bash tb/run.sh` | The bench directly in Verilator, one line per run |
 | `make tile-place`, `make top-place`, `make top-ir` | The flow of each level through placement, and the top's early IR run |
-| `make tile-final`, `make top-final` | Each level to its final database and GDS (the tile through its ECO stage `make tile-eco`, the top through its ECO and the repair of routing markers left against the tiles, `make top-eco` and `make top-fix`); the top reads the tile's final views |
+| `make tile-final`, `make top-final` | Each level to its final database and GDS (the tile through its ECO stage `make tile-eco`); the top reads the tile's final views |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each, then the project's own checks on the final layout and the hand-off views |
 | `make handoff` | The hand-off views of both levels from the final databases and sign-off's output, with their checks and a manifest, in `build/handoff` (about two minutes) |
 | `make handoff-check-bad` | The hand-off checks on eleven planted faults in the views, each of which must be caught |
