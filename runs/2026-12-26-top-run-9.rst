@@ -195,7 +195,7 @@ failed if any marker was left.
        now shorted the band, and was not routed again
    * - Band along the whole edge, and every net with a pin within 0.5 um of the band routed
        again (339 nets)
-     - 1,294 markers after the first iteration, 2 from the sixth to the last: ``ring_data[90]``
+     - 1,294 markers after the first iteration, then 55, 23, 15 and 2 to the end: ``ring_data[90]``
        still shorting the band and ``ring_hdr[15]`` at spacing to it
 
 Some of the ring pins' escapes need M6 within 0.15 um of the tile's edge, so a band there trades
