@@ -161,10 +161,11 @@ Reproducibility
        route (M6 spacing, ``ring_data[9]`` 61 nm from ``u_stop7``'s west edge), kept through 40
        iterations and both ECO rounds while it moved along the edge; run 8 had 19 to 28 on M2,
        M4 and M6
-     - A route whose pin escapes at the wrap edges keep M6 clear of the tiles. A repair on the
-       routed database with an M6 band 0.15 um wide outside the edge left two markers of nets
-       that still needed M6 in the band (top run 9's record, The last marker); a band put in
-       before the detailed route is to be judged on a whole route
+     - Room for the ring pins' escapes in the tile's pins (a wider pitch than 96 nm, or the
+       pins split between M4 and M6), signed off at both levels. An M6 band 0.15 um wide outside
+       the edges traded the marker for others, both as a repair after the ECO (2 left) and
+       before the detailed route (7 at its 36th count against 4 without, stopped) (top run 9's
+       record, The last marker)
    * - A build of the same commit can differ from the signed-off one from the placement on:
        ``optimize_mirroring`` breaks ties between equal orientations by the order of objects in
        its process's memory, which is not the same from one launch to the next

@@ -200,7 +200,15 @@ failed if any marker was left.
 
 Some of the ring pins' escapes need M6 within 0.15 um of the tile's edge, so a band there trades
 one marker for others. The stage was taken out of the flow again, since with a marker left it
-would stop the build before the top's sign-off, which reports every other check as well. A band
-put in before the detailed route (M6 0.15 um wide outside each of the four wrap edges, in a copy
-of ``flow/top/route.tcl``) was started on this run's global route; it was still in its first
-iterations when this record was written, and the flow does not carry it.
+would stop the build before the top's sign-off, which reports every other check as well.
+
+A band put in before the detailed route (M6 0.15 um wide outside each of the four wrap edges,
+in a copy of ``flow/top/route.tcl``) was then run on this run's global route. Its markers fell
+as this run's did (31,135 after the first iteration, 36 at the tenth count against 19) and then
+more slowly: 7 at the 36th count against 4, when it was stopped after 68 minutes. At its 30th
+iteration's report eight of its eleven markers were M6 against the bands themselves
+(``ring_data[90]``, ``ring_hdr[15]``, ``net9867`` on the west; ``net10374`` and
+``ring_data[1029]`` on the east), and ``ring_data[1160]`` still reached into ``u_stop3`` on M5 and
+M6. A band does not cure it either way: the escapes of the ring pins, 96 nm apart on M4, need
+M5 and M6 at the tile's edge. What would give them room is in the tile's pins (a wider pitch, or
+the pins split between M4 and M6), which changes both levels and was not tried.

@@ -42,7 +42,7 @@ The RTL is frozen at `418604d` (see below).
 
 | Target | Required | Measured | Run and commit |
 |---|---|---|---|
-| CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in 985 s ("ci: 13 passed, 0 failed"), with the tile's bench and mutants, the scan false-path cases, the chain list generator and the build comparison | 2415afc |
+| CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in 989 s ("ci: 13 passed, 0 failed"), with the tile's bench and mutants, the scan false-path cases, the chain list generator and the build comparison | ea16de9 |
 | `make signoff` from a clean checkout | both levels to GDS, `signoff` on each, own checks, hand-off views | not finished: the tile passed (stages 56 min, sign-off 18 min beside the top's stages); the top's route ended with one marker after 1 h 49 min, its ECO's second round fell back to routing every net again, and the run was stopped there after 290 min, short of the top's sign-off | top run 9 at e6c288d; runs/2026-12-26-top-run-9.rst |
 | Payload rate per link (`link_gbps`) | 288 Gb/s | 288.0 (one flit per cycle at every stop; 287.996 at the bench's 0.8889 ns period) | tile sign-off run at c4b3ff2 |
 | Bench runs on RTL | all pass | 12 of 12, about 30 s together | `tb/run.sh` at bf121dd |
