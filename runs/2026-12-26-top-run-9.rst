@@ -205,7 +205,7 @@ would stop the build before the top's sign-off, which reports every other check 
 A band put in before the detailed route (M6 0.15 um wide outside each of the four wrap edges,
 in a copy of ``flow/top/route.tcl``) was then run on this run's global route. Its markers fell
 as this run's did (31,135 after the first iteration, 36 at the tenth count against 19) and then
-more slowly: 7 at the 36th count against 4, when it was stopped after 68 minutes. At its 30th
+more slowly: 7 at the 36th count against 4, when it was stopped after about 70 minutes. At its 30th
 iteration's report eight of its eleven markers were M6 against the bands themselves
 (``ring_data[90]``, ``ring_hdr[15]``, ``net9867`` on the west; ``net10374`` and
 ``ring_data[1029]`` on the east), and ``ring_data[1160]`` still reached into ``u_stop3`` on M5 and
