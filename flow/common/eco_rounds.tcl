@@ -115,13 +115,15 @@ for {set round 1} {$round <= $max_rounds && ![clean $figures]} {incr round} {
   close $report
   elapsed "round $round extraction"
 
-  # A round that made the worst miss larger ends the repair.
+  # A round that made the worst miss larger is reported, and the next round repairs on its
+  # routed parasitics. Ending the repair there left a tile without optimize_mirroring at
+  # -52.1 ps setup after one round (from -29.2); one more round brought it to +18.6 ps
+  # (top run 9's record). max_rounds bounds the repair.
   if {[dict get $figures setup] < min(0, [dict get $previous setup]) ||
       [dict get $figures hold] < min(0, [dict get $previous hold]) ||
       [dict get $figures slew] > [dict get $previous slew] ||
       [dict get $figures capacitance] > [dict get $previous capacitance]} {
-    puts "eco: round $round did not converge, no further round"
-    break
+    puts "eco: round $round made a miss larger: $previous before, $figures after"
   }
 }
 if {![clean $figures]} { puts "eco: misses remain: $figures" }

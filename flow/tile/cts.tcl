@@ -50,9 +50,8 @@ foreach pattern $hold_cells { unset_dont_use [get_lib_cells $pattern] }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 foreach pattern $hold_cells { set_dont_use [get_lib_cells $pattern] }
 
-# Detailed placement
+# Detailed placement, without optimize_mirroring for the reason the placement stage gives
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 write_db $out/5_cts.odb
 

@@ -41,8 +41,11 @@ repair_timing -setup
 write_db $out/4_2_repaired.odb
 
 # Detailed placement
+# Without optimize_mirroring: it breaks ties between equal orientations by the order of
+# objects in memory, which differs between processes of the same stage. Two launches of
+# this stage at once from the same inputs gave two placements with it (top runs 8 and 9
+# differed from here on) and one without it.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 check_constraints
 write_db $out/4_place.odb

@@ -23,6 +23,9 @@ set north_pin_layers {M3 M5}
 set south_pin_layers {M3 M5}
 set south_pin_pitch 0.576
 set pin_depth 0.3
+# Width along the west and east edges where the tile's abstract gives M6 as drawn (the supply
+# straps) rather than as one obstruction: the ring pins' depth (flow/views/abstract.tcl)
+set ring_edge_band $pin_depth
 
 # Power
 set supply_layer M6

@@ -419,9 +419,8 @@ write_db $out/5_1_tree.odb
 # delay cells on paths that did not need them.
 repair_timing -setup -setup_margin $setup_margin
 
-# Detailed placement
+# Detailed placement, without optimize_mirroring for the reason the tile's placement gives
 detailed_placement
-optimize_mirroring
 
 # Balance on global-route parasitics
 # Placement estimates of the tree fall short of its global routes: leaves within 17 ps of

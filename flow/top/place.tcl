@@ -50,9 +50,8 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 write_db $out/4_2_repaired.odb
 
-# Detailed placement
+# Detailed placement, without optimize_mirroring for the reason the tile's placement gives
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 check_constraints
 write_db $out/4_place.odb
