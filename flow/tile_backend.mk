@@ -20,7 +20,7 @@ $(TILE_BUILD)/route.inputs: $(TILE_BUILD)/6_groute.odb flow/tile/route.tcl $(TIL
 	$(tile_inputs)
 $(TILE_BUILD)/eco.inputs: $(TILE_BUILD)/7_route.odb flow/tile/eco.tcl flow/common/eco.tcl flow/common/eco_rounds.tcl flow/common/extract.tcl $(TILE_BACKEND_COMMON) FORCE
 	$(tile_inputs)
-$(TILE_BUILD)/finish.inputs: $(TILE_BUILD)/7_eco.odb flow/tile/finish.tcl $(TILE_BACKEND_COMMON) FORCE
+$(TILE_BUILD)/finish.inputs: $(TILE_BUILD)/7_eco.odb flow/tile/finish.tcl flow/common/stream.py $(TILE_BACKEND_COMMON) FORCE
 	$(tile_inputs)
 
 # Stages

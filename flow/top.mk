@@ -5,7 +5,7 @@
 TOP_BUILD ?= build/cayenne_top
 TOP_DESIGN_JSON ?= designs/cayenne_top.json
 TOP_RTL ?= $(shell python3 -c 'import json,sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if f.startswith("rtl/")))' $(TOP_DESIGN_JSON) 2>/dev/null)
-TOP_COMMON := flow/common/platform.tcl flow/top/settings.tcl
+TOP_COMMON := flow/common/platform.tcl flow/top/settings.tcl flow/top/views.tcl
 TOP_LOGS := $(TOP_BUILD)/logs
 TOP_THREADS ?= 4
 TOP_OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(TOP_THREADS) -exit
@@ -90,7 +90,7 @@ $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/7_clock.odb $(SRAM_LIB) $(TILE_LIB_SS) $(T
   sdc/cayenne_top.sdc flow/top/eco.tcl flow/common/eco.tcl flow/common/eco_rounds.tcl flow/common/extract.tcl $(TOP_COMMON) FORCE
 	$(call top_inputs)
 # The tile's GDS is read, never rebuilt from here.
-$(TOP_BUILD)/finish.inputs: $(TOP_BUILD)/7_eco.odb $(TILE_LEF) flow/top/finish.tcl $(TOP_COMMON) FORCE
+$(TOP_BUILD)/finish.inputs: $(TOP_BUILD)/7_eco.odb $(TILE_LEF) flow/top/finish.tcl flow/common/stream.py $(TOP_COMMON) FORCE
 	@test -f $(TILE_GDS) || { echo "no tile GDS at $(TILE_GDS): run make tile-final first"; exit 1; }
 	$(call top_inputs,,$(TILE_GDS))
 

@@ -3,10 +3,10 @@
 #   scripts/clean_signoff.sh COMMIT CLONE_DIR BUILD_DIR [THREADS]
 # Put CLONE_DIR beside this checkout, so that signoff finds the locked limits as it does here,
 # and BUILD_DIR on a disk with room (about 25 GB), since build/ is linked there.
-# The environment is fixed so that nothing from the caller's shell reaches the flow. It does
-# not make the build repeat: the placer's optimize_mirroring breaks ties between equal
-# orientations by the order of objects in its process's memory, and top runs 8 and 9, both
-# launched this way, placed the tile differently (top run 9's record, Placement that repeats).
+# The environment is fixed so that nothing from the caller's shell reaches the flow. It was
+# first fixed against optimize_mirroring, whose ties follow the order of objects in its
+# process's memory: top runs 8 and 9, both launched this way, placed the tile differently.
+# The flow no longer runs that step.
 set -euo pipefail
 
 commit=$1

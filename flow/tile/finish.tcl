@@ -37,40 +37,12 @@ puts "fill: [llength [$block getRows]] rows filled"
 write_db $out/final.odb
 write_def $out/final.def
 
-# GDS
-# KLayout reads the DEF with the platform's layer map and the LEFs by absolute path,
-# since the .lyt's own path counts from the DEF's folder and loses every via when it
-# misses. Cells stay instances of the kit's GDS.
+# GDS, by flow/common/stream.py
 set lefs [list $tech_lef {*}[lmap tag {L R} { dict get $cell_lefs $tag }]]
-set gds_files [lmap tag {L R} { dict get $cell_gds $tag }]
-set stream [open $out/stream.py w]
-puts $stream {import pya
-tech = pya.Technology()
-tech.load(tech_file)
-options = tech.load_layout_options
-options.lefdef_config.lef_files = lef_files.split()
-options.lefdef_config.read_lef_with_def = False
-layout = pya.Layout()
-layout.read(in_def, options)
-top = layout.cell(design)
-for cell in layout.each_cell():
-    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
-        cell.clear()
-for name in gds_files.split():
-    layout.read(name)
-final = pya.Layout()
-final.dbu = layout.dbu
-final_top = final.create_cell(design)
-final_top.copy_tree(top)
-empty = [cell.name for cell in final.each_cell() if cell.is_empty()]
-if empty:
-    raise RuntimeError("cells without layout: %s" % " ".join(empty[:10]))
-final.write(out_file)
-print("stream: %d cells" % final.cells())}
-close $stream
+set kit_gds [lmap tag {L R} { dict get $cell_gds $tag }]
 set stream_log [exec klayout -b -rd tech_file=$kit_dir/KLayout/asap7.lyt -rd lef_files=[join $lefs] \
-  -rd gds_files=[join $gds_files] -rd in_def=$out/final.def -rd design=$top -rd out_file=$out/final.gds \
-  -r $out/stream.py 2>@1]
+  -rd kit_gds=[join $kit_gds] -rd in_def=$out/final.def -rd design=$top -rd out_file=$out/final.gds \
+  -r flow/common/stream.py 2>@1]
 puts $stream_log
 # A via whose layers KLayout can't find is left out with only a warning.
 if {[regexp -line {^Warning: (Cannot|Unable|.*not found).*$} $stream_log problem]} { error "stream: $problem" }

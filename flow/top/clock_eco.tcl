@@ -24,6 +24,7 @@
 # its own extraction, are in reports/7_clock.txt.
 source flow/common/platform.tcl
 source flow/top/settings.tcl
+source flow/top/views.tcl
 set out $::env(TOP_BUILD)
 set reports $out/reports
 file mkdir $reports
@@ -32,12 +33,7 @@ set_thread_count 8
 source flow/common/eco.tcl
 
 read_db $out/7_route.odb
-define_corners SS TT FF
-foreach corner {SS TT FF} {
-  foreach lib [kit_liberty $corner {L R} $out/lib] { read_liberty -corner $corner $lib }
-  read_liberty -corner $corner $::env(SRAM_LIB)
-  read_liberty -corner $corner $::env(TILE_LIB_$corner)
-}
+read_views {SS TT FF}
 set ::clock_tree_built 1
 set top_sdc_mode flow
 read_sdc sdc/cayenne_top.sdc

@@ -1,20 +1,15 @@
 # cayenne_top clock tree, early SRAM clock branches, timing repair at both corners, detailed placement
 source flow/common/platform.tcl
 source flow/top/settings.tcl
+source flow/top/views.tcl
 set out $::env(TOP_BUILD)
 set reports $out/reports
 file mkdir $reports
 set_thread_count $threads
 
 # Views at the slow, typical and fast corners
-# The SRAM has a typical view only, which every corner reads with the SDC's derate.
 read_db $out/4_place.odb
-define_corners SS TT FF
-foreach corner {SS TT FF} {
-  foreach lib [kit_liberty $corner {L R} $out/lib] { read_liberty -corner $corner $lib }
-  read_liberty -corner $corner $::env(SRAM_LIB)
-  read_liberty -corner $corner $::env(TILE_LIB_$corner)
-}
+read_views {SS TT FF}
 set top_sdc_mode flow
 read_sdc sdc/cayenne_top.sdc
 source $kit_rc_script

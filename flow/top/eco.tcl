@@ -1,6 +1,7 @@
 # cayenne_top repair on extracted parasitics of the routed top, then routing of the changed nets
 source flow/common/platform.tcl
 source flow/top/settings.tcl
+source flow/top/views.tcl
 set out $::env(TOP_BUILD)
 set reports $out/reports
 file mkdir $reports
@@ -27,12 +28,7 @@ proc route {round cleared} {
 # The routed database after the clock correction (flow/top/clock_eco.tcl)
 set eco_input 7_clock.odb
 read_db $out/$eco_input
-define_corners SS TT FF
-foreach corner {SS TT FF} {
-  foreach lib [kit_liberty $corner {L R} $out/lib] { read_liberty -corner $corner $lib }
-  read_liberty -corner $corner $::env(SRAM_LIB)
-  read_liberty -corner $corner $::env(TILE_LIB_$corner)
-}
+read_views {SS TT FF}
 set ::clock_tree_built 1
 set top_sdc_mode flow
 read_sdc sdc/cayenne_top.sdc

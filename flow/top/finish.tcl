@@ -59,58 +59,14 @@ puts "fill: [llength [$block getRows]] rows filled"
 write_db $out/final.odb
 write_def $out/final.def
 
-# GDS
-# KLayout reads the DEF with the platform's layer map and the LEFs by absolute path. Cells
-# stay instances of the kit's GDS and the tile of its own final GDS. The SRAM model has no
-# layout, so it is the only cell left empty, as a black box.
-# KLayout reads LEF paths from the DEF's folder, so every path is made absolute.
+# GDS, by flow/common/stream.py: the tile comes in from its own final GDS. The SRAM model
+# has no layout, so it is the only cell left empty, as a black box.
 set lefs [lmap lef [list $tech_lef {*}[lmap tag {L R} { dict get $cell_lefs $tag }] $::env(SRAM_LEF) $::env(TILE_LEF)] { file normalize $lef }]
 set kit_gds [lmap tag {L R} { dict get $cell_gds $tag }]
-set stream [open $out/stream.py w]
-puts $stream {import pya
-tech = pya.Technology()
-tech.load(tech_file)
-options = tech.load_layout_options
-options.lefdef_config.lef_files = lef_files.split()
-options.lefdef_config.read_lef_with_def = False
-layout = pya.Layout()
-layout.read(in_def, options)
-top = layout.cell(design)
-for cell in layout.each_cell():
-    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
-        cell.clear()
-for name in kit_gds.split():
-    layout.read(name)
-# The tile's abstract is renamed so that its GDS comes in as a new cell, and the cells that
-# it shares with the top (kit cells, and vias whose names give their size) are kept once.
-abstract = layout.cell(block)
-abstract.name = block + "_abstract"
-merge = pya.LoadLayoutOptions()
-merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.SkipNewCell
-layout.read(block_gds, merge)
-real = layout.cell(block)
-if real is None or real.is_empty():
-    raise RuntimeError("no layout for %s in %s" % (block, block_gds))
-placed = 0
-for inst in list(top.each_inst()):
-    if inst.cell_index == abstract.cell_index():
-        inst.cell_index = real.cell_index()
-        placed += 1
-layout.delete_cell(abstract.cell_index())
-print("stream: %d instances of %s" % (placed, block))
-final = pya.Layout()
-final.dbu = layout.dbu
-final_top = final.create_cell(design)
-final_top.copy_tree(top)
-empty = [cell.name for cell in final.each_cell() if cell.is_empty() and cell.name not in black_boxes.split()]
-if empty:
-    raise RuntimeError("cells without layout: %s" % " ".join(empty[:10]))
-final.write(out_file)
-print("stream: %d cells" % final.cells())}
-close $stream
 set stream_log [exec klayout -b -rd tech_file=$kit_dir/KLayout/asap7.lyt -rd lef_files=[join $lefs] \
-  -rd kit_gds=[join $kit_gds] -rd block=cayenne_tile -rd block_gds=[file normalize $::env(TILE_GDS)] -rd black_boxes=fakeregfile_64x64 -rd in_def=$out/final.def -rd design=$top \
-  -rd out_file=$out/final.gds -r $out/stream.py 2>@1]
+  -rd kit_gds=[join $kit_gds] -rd block=cayenne_tile -rd block_gds=[file normalize $::env(TILE_GDS)] \
+  -rd black_boxes=fakeregfile_64x64 -rd in_def=$out/final.def -rd design=$top -rd out_file=$out/final.gds \
+  -r flow/common/stream.py 2>@1]
 puts $stream_log
 if {[regexp -line {^Warning: (Cannot|Unable|.*not found).*$} $stream_log problem]} { error "stream: $problem" }
 

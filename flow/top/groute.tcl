@@ -1,6 +1,7 @@
 # cayenne_top global route of the placed tree, repair on its parasitics, detailed placement
 source flow/common/platform.tcl
 source flow/top/settings.tcl
+source flow/top/views.tcl
 set out $::env(TOP_BUILD)
 set reports $out/reports
 file mkdir $reports
@@ -18,12 +19,7 @@ proc report_corners {file_name} {
 
 # Views at the slow, typical and fast corners
 read_db $out/5_cts.odb
-define_corners SS TT FF
-foreach corner {SS TT FF} {
-  foreach lib [kit_liberty $corner {L R} $out/lib] { read_liberty -corner $corner $lib }
-  read_liberty -corner $corner $::env(SRAM_LIB)
-  read_liberty -corner $corner $::env(TILE_LIB_$corner)
-}
+read_views {SS TT FF}
 source $kit_rc_script
 foreach pattern $dont_use_cells { set_dont_use [get_lib_cells $pattern] }
 

@@ -1,6 +1,7 @@
 # cayenne_top early static IR drop on the placed top, fed at points under a checkerboard of bumps
 source flow/common/platform.tcl
 source flow/top/settings.tcl
+source flow/top/views.tcl
 source flow/top/bumps.tcl
 set out $::env(TOP_BUILD)
 set reports $out/reports
@@ -8,9 +9,7 @@ file mkdir $reports
 set_thread_count $threads
 
 read_db $out/4_place.odb
-foreach lib [kit_liberty TT {L R} $out/lib] { read_liberty $lib }
-read_liberty $::env(SRAM_LIB)
-read_liberty $::env(TILE_LIB_TT)
+read_views TT
 set top_sdc_mode func
 read_sdc sdc/cayenne_top.sdc
 

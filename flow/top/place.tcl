@@ -3,6 +3,7 @@ source flow/common/platform.tcl
 source flow/common/scan_top.tcl
 source flow/common/checks.tcl
 source flow/top/settings.tcl
+source flow/top/views.tcl
 source flow/top/macro_loads.tcl
 set out $::env(TOP_BUILD)
 set reports $out/reports
@@ -15,9 +16,7 @@ set block [ord::get_db_block]
 # Scan twins of the core and APB flops
 set swapped [scan_top_swap $block [[$block findBTerm scan_en] getNet] $scan_clocks]
 puts "scan: $swapped flops swapped for their scan twins"
-foreach lib [kit_liberty SS {L R} $out/lib] { read_liberty $lib }
-read_liberty $::env(SRAM_LIB)
-read_liberty $::env(TILE_LIB_SS)
+read_views SS
 set top_sdc_mode flow
 read_sdc sdc/cayenne_top.sdc
 source $kit_rc_script

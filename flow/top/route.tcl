@@ -1,6 +1,7 @@
 # cayenne_top detailed route of the repaired placement
 source flow/common/platform.tcl
 source flow/top/settings.tcl
+source flow/top/views.tcl
 set out $::env(TOP_BUILD)
 set reports $out/reports
 file mkdir $reports
@@ -9,12 +10,7 @@ file mkdir $reports
 set_thread_count 8
 
 read_db $out/6_groute.odb
-define_corners SS TT FF
-foreach corner {SS TT FF} {
-  foreach lib [kit_liberty $corner {L R} $out/lib] { read_liberty -corner $corner $lib }
-  read_liberty -corner $corner $::env(SRAM_LIB)
-  read_liberty -corner $corner $::env(TILE_LIB_$corner)
-}
+read_views {SS TT FF}
 source $kit_rc_script
 set_routing_layers -signal $signal_layers -clock M6-M7
 
