@@ -27,11 +27,16 @@ VIEW_SCRIPTS := flow/common/platform.tcl flow/common/extract.tcl flow/views/caye
 export TOP_BUILD TOP_RTL SRAM_LEF SRAM_LIB TILE_LEF TILE_LIB_SS TILE_LIB_TT TILE_LIB_FF TILE_GDS
 export TMPDIR ?= /tmp
 
-.PHONY: top-views top-synth top-floorplan top-pdn top-place top-ir top-ir-sources top-cts top-groute top-route top-clock top-eco top-final \
+.PHONY: top-views views-abstract-bad top-synth top-floorplan top-pdn top-place top-ir top-ir-sources top-cts top-groute top-route top-clock top-eco top-final \
   top-early sram-lib FORCE
 
 sram-lib: $(SRAM_LIB)
 top-views: $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_TT) $(TILE_LIB_FF) $(SRAM_LIB)
+
+# The abstract script's own checks on bad copies of the tile's database
+views-abstract-bad:
+	@test -f $(TILE_VIEW_DB) || { echo "no tile database at $(TILE_VIEW_DB): run make tile-final first"; exit 1; }
+	scripts/views/abstract_bad.sh $(TILE_VIEW_DB) $(VIEWS)/abstract_bad
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-pdn: $(TOP_BUILD)/3_pdn.odb
