@@ -5,7 +5,7 @@
 TOP_BUILD ?= build/cayenne_top
 TOP_DESIGN_JSON ?= designs/cayenne_top.json
 TOP_RTL ?= $(shell python3 -c 'import json,sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if f.startswith("rtl/")))' $(TOP_DESIGN_JSON) 2>/dev/null)
-TOP_COMMON := flow/common/platform.tcl flow/top/settings.tcl flow/top/views.tcl
+TOP_COMMON := flow/common/platform.tcl flow/top/settings.tcl flow/top/views.tcl flow/top/reroute.tcl
 TOP_LOGS := $(TOP_BUILD)/logs
 TOP_THREADS ?= 4
 TOP_OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(TOP_THREADS) -exit

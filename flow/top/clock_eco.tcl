@@ -25,6 +25,7 @@
 source flow/common/platform.tcl
 source flow/top/settings.tcl
 source flow/top/views.tcl
+source flow/top/reroute.tcl
 set out $::env(TOP_BUILD)
 set reports $out/reports
 file mkdir $reports
@@ -352,11 +353,12 @@ foreach name [dict keys $nets] {
 puts "clock: [llength $edits] edits, $cleared nets cleared for routing"
 global_route -end_incremental -congestion_report_file $reports/7_clock_congestion.rpt -verbose
 # As many routing violations as the route stage left, and no more; where the changed nets
-# leave more, every net is routed afresh, as in the ECO stage.
+# leave more, the marked nets are routed again, and then every net afresh, as in the ECO stage.
 set route_report [open $reports/7_route_drc.rpt]
 set accepted [regexp -all {violation type:} [read $route_report]]
 close $route_report
 detailed_route -output_drc $reports/7_clock_drc.rpt -drc_report_iter_step 10 -verbose 1
+if {[design_is_routed] && [detailed_route_num_drvs] > $accepted} { reroute_marked $reports/7_clock_drc.rpt 2 }
 if {![design_is_routed] || [detailed_route_num_drvs] > $accepted} {
   puts "clock: [detailed_route_num_drvs] routing violations on the changed nets, routing every net afresh"
   foreach net [$block getNets] {

@@ -2,6 +2,7 @@
 source flow/common/platform.tcl
 source flow/top/settings.tcl
 source flow/top/views.tcl
+source flow/top/reroute.tcl
 set out $::env(TOP_BUILD)
 set reports $out/reports
 file mkdir $reports
@@ -11,10 +12,13 @@ source flow/common/eco.tcl
 
 # Detailed route
 # The top's full detailed route takes about an hour, so each round routes only the nets
-# it cleared, and every net afresh only if that leaves a violation. (In the denser tile,
+# it cleared, then the nets that its markers name (flow/top/reroute.tcl), and every net
+# afresh only if violations remain over those the route stage left. (In the denser tile,
 # routing only the changed nets left M2 shorts beside the new cells.)
 proc route {round cleared} {
   detailed_route -output_drc $::reports/7_eco_round${round}_drc.rpt -drc_report_iter_step 10 -verbose 1
+  if {[design_is_routed] && [detailed_route_num_drvs] <= $::accepted_route_violations} return
+  if {[design_is_routed]} { reroute_marked $::reports/7_eco_round${round}_drc.rpt 2 }
   if {[design_is_routed] && [detailed_route_num_drvs] <= $::accepted_route_violations} return
   puts "eco: round $round left [detailed_route_num_drvs] violations on its own nets, routing every net afresh"
   foreach net [[ord::get_db_block] getNets] {

@@ -2,6 +2,7 @@
 source flow/common/platform.tcl
 source flow/top/settings.tcl
 source flow/top/views.tcl
+source flow/top/reroute.tcl
 set out $::env(TOP_BUILD)
 set reports $out/reports
 file mkdir $reports
@@ -60,5 +61,7 @@ foreach phase $phases {
 
 # Detailed route
 detailed_route -output_drc $reports/7_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+if {![design_is_routed]} { error "route: nets left unrouted" }
+reroute_marked $reports/7_route_drc.rpt 2
 if {![design_is_routed]} { error "route: nets left unrouted" }
 write_db $out/7_route.odb
