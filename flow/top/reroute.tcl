@@ -5,7 +5,8 @@
 # later stages count the markers that are left. Used by the route, clock correction and
 # ECO stages before any fallback that routes every net.
 
-# Signal nets named in a DRC report ("srcs: net:NAME inst:NAME ...")
+# Signal nets named in a DRC report ("srcs: net:NAME inst:NAME ..."), as the report writes
+# them: with the database's escapes, so that findNet takes them as they are
 proc marked_nets {report} {
   set names {}
   set channel [open $report]
@@ -13,7 +14,6 @@ proc marked_nets {report} {
     if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
     foreach source [split [string trim $sources] " "] {
       if {![regexp {^net:(.+)$} $source -> name]} continue
-      set name [string map {\\[ [ \\] ] \\/ /} $name]
       if {$name ni $names} { lappend names $name }
     }
   }
