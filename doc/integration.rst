@@ -15,6 +15,12 @@ mode differ between corners only in the register that the port budgets count fro
 the views (pins against the netlist on the floorplan's sides and layers, supplies on M6 and M9)
 are in ``build/handoff/checks.txt``.
 
+The tile's LEF abstract blocks M1 to M6 over the whole tile, except M6 in a band 0.3 um wide
+inside its west and east edges (the ring pins' depth), where only the tile's M6 supply straps
+are drawn, as its VDD and VSS pins; nothing else of the tile lies on M6 there. The top's routes
+to the ring pins may use M6 up to the tile's edge at the kit's narrow-wire spacing, which a
+whole-tile obstruction would not allow.
+
 The tile's Liberty models give each data input a ``max_transition`` (100 ps at SS, 75 at TT, 55
 at FF) and take its setup and hold checks as tables over the input's own transition, at three
 faster edges and at that limit (5, 25 and 50 ps at SS), so that a timer reads them at the edge

@@ -19,6 +19,16 @@ the pin it drives, and top run 8's detailed route kept 19 to 28 markers against 
 obstructions there; the strip gives the pins' escapes and the links' run free tracks, and the
 buffers sit at its far side (top run 9's record).
 
+The tile's abstract (``flow/views/abstract.tcl``) makes each layer that the tile uses one
+obstruction over the whole tile, except M6 along the west and east edges: there the obstruction
+starts 0.3 um (``ring_edge_band``, the ring pins' depth) inside the edge, and the tile's M6 supply
+straps stand in that band as the VDD and VSS pin shapes that they are. A whole-tile obstruction
+on M6 is a wide shape, for which the kit's spacing table asks 72 nm (32 nm beside a wire of the
+minimum width), and top run 9's route ended with a marker at 61 nm from ``u_stop7``'s west edge,
+where a ring pin's escape needed M6. The tile has nothing else on M6: the script reads the tile's
+routing and stops if a signal wire uses M6 or a supply shape on M6 other than a strap across the
+tile reaches a band (``make views-abstract-bad`` shows both failures on bad copies of a tile).
+
 Each stop's five SRAMs lie in a row between its tile and the die edge, centred on the tile's
 buffer pins (``rb_*``), with the collar logic placed beside them. The SRAM pins are all on the
 left edge in M4, so each SRAM keeps 6 um free on its west side for its hold buffers (about five
@@ -309,7 +319,10 @@ one buffer for each eight pins, placed in the pin room west of the SRAM
 (``flow/top/macro_loads.tcl``). Synthesis shares one AND gate between the 48 constant data bits
 of each collar's fifth SRAM (pattern and select), and ``repair_design`` had strung six buffers
 along the pin edge for its 240 fF of pins: that path took 868 ps at SS and missed setup by
-172.7 ps after global route. Clock nets are left to the tree stage.
+172.7 ps after global route. Clock nets are left to the tree stage. Neither level runs
+``optimize_mirroring`` after its detailed placements: it breaks ties between equal orientations
+by the order of objects in its process's memory, and two launches of the tile's placement stage
+from one input gave two placements with it and one without it (top run 9's record).
 
 The tree (``make top-cts``, ``flow/top/cts.tcl``) is built with BUFx12 on M6 and M7 (12 ohm/um
 against 19 to 20 on M4 and M5). On M4 and M5 the register tree's level nets over the SRAM groups,
@@ -425,7 +438,14 @@ the tile pins themselves 41 ps apart at SS, where global route had put them with
 
 An ECO stage (``make top-eco``, ``flow/top/eco.tcl``, with the procedures it shares with the
 tile's in ``flow/common/eco.tcl``) repairs on extracted parasitics of the corrected top and
-routes only the nets it changed, every net afresh only if that leaves a violation. A macro
+routes only the nets it changed. Where that leaves more routing violations than the route
+stage did, the nets that the markers name lose their wires and are routed again with every other
+wire kept, up to two times (``flow/top/reroute.tcl``, which the route and clock correction stages
+use on their own markers too), and every net is routed afresh only if violations are still left
+over. Rounds go on up to ``max_rounds`` (2) while a miss is left; a round that made a miss larger
+is reported, and the next round repairs on its parasitics (a tile placed without
+``optimize_mirroring`` went from -29.2 to -52.1 ps in its first round and to +18.6 ps in a second,
+where the earlier rule had ended the repair). A macro
 that keeps its master has only its changed pins' nets routed again: on top run 5 the delay
 cells at the tiles' inputs sent all of those tiles' nets, 20,297 in all, back to the router.
 Hold endpoints that ``repair_timing`` leaves get a chain of at most six cells made in the

@@ -96,16 +96,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
 
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["sim/fakeregfile_64x64.v"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched by the flow after placement"
-
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
