@@ -155,3 +155,291 @@ Scan ports have 4 ns on both sides in shift. In func and capture ``scan_en`` is 
 low and the scan inputs still reach the SI pins, so they keep the channel budget.
 ``scan_out`` leaves through a lockup latch that opens at the falling clock edge, so
 it gets 200 ps.
+
+Hold buffers and input hold budgets
+-----------------------------------
+
+The tile's hold buffers are counted by ``python3 scripts/own/hold_by_cause.py NETLIST`` and the
+earliest arrivals at its pins by ``scripts/own/tile_pin_arrivals.tcl`` in a flat session (the
+way ``scripts/own/flat.sh`` runs the flat checks, one mode and corner a session). No budget was
+changed.
+
+Hold buffers by cause
+~~~~~~~~~~~~~~~~~~~~~
+
+Top run 9's tile, from its final database written as the simulation netlist (physical-only
+cells removed), counted by ``scripts/own/hold_by_cause.py``. A hold buffer is a cell that the
+final cell counts take as one: a cell named ``holdN`` by ``repair_timing -hold``. From the
+buffer's input the count walks back through buffers and delay cells only. A buffer whose walk
+ends at an input port counts for that port's interface; every other buffer is internal.
+Internal buffers whose output reaches, through buffers and inverters, only the SI pins of scan
+cells and ``scan_out`` ports lie on scan shift paths. An interface is a group of input ports
+named ``PREFIX_*`` where an input ``PREFIX_valid`` exists, and otherwise one input bus or bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Ports
+     - Ports with a hold buffer
+     - Hold buffers
+     - Share of hold buffers
+   * - ``cfg_*``
+     - 16
+     - 16
+     - 16
+     - 0.3%
+   * - ``clk``
+     - 1
+     - 0
+     - 0
+     - 0.0%
+   * - ``ej_req_ready``
+     - 1
+     - 0
+     - 0
+     - 0.0%
+   * - ``ej_rsp_ready``
+     - 1
+     - 0
+     - 0
+     - 0.0%
+   * - ``inj_req_*``
+     - 268
+     - 267
+     - 267
+     - 5.2%
+   * - ``inj_rsp_*``
+     - 268
+     - 267
+     - 267
+     - 5.2%
+   * - ``rb_rdata``
+     - 272
+     - 0
+     - 0
+     - 0.0%
+   * - ``ring_in_crd``
+     - 8
+     - 5
+     - 5
+     - 0.1%
+   * - ``ring_in_data``
+     - 256
+     - 256
+     - 260
+     - 5.1%
+   * - ``ring_in_hdr``
+     - 16
+     - 16
+     - 16
+     - 0.3%
+   * - ``rst_n``
+     - 1
+     - 1
+     - 2
+     - 0.0%
+   * - ``scan_en``
+     - 1
+     - 0
+     - 0
+     - 0.0%
+   * - ``scan_in``
+     - 14
+     - 13
+     - 13
+     - 0.3%
+   * - ``stop_id``
+     - 3
+     - 3
+     - 3
+     - 0.1%
+   * - All input ports
+     - 1126
+     - 844
+     - 849
+     - 16.7%
+   * - Internal, scan shift
+     -
+     -
+     - 3915
+     - 76.8%
+   * - Internal, other
+     -
+     -
+     - 335
+     - 6.6%
+   * - Total
+     -
+     -
+     - 5099
+     - 100.0%
+
+The 5,099 hold buffers are 14.9% of the tile's 34,330 cells (4,432 ``HB4xp67_ASAP7_75t_R``,
+662 ``BUFx2_ASAP7_75t_R`` and 5 ``BUFx4_ASAP7_75t_L``). The input ports account for 849 of
+them, 2.5% of the cells; 3,915 sit between a scan cell's output and the SI pin of the next
+cell of its chain. No delay cell (``HB`` master) lies outside the name rule, so none that the
+ECO stage's ``insert_buffer`` adds under a name of its own is missed. Top run 7's tile reads
+5,096 hold buffers by the same count, 846 of them on input ports and 3,915 on scan shift paths.
+
+Earliest arrivals against the budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Top run 7's flat design (final netlists and extracted parasitics of the top and its eight
+tiles, the top's constraints in func), read by ``scripts/own/tile_pin_arrivals.tcl`` at SS and
+FF. For each input pin of each tile the script takes the earliest arrival of a path launched
+by ``core_clk`` at the first cell inputs behind the pin, counted from the clock's rising edge
+at its source, and subtracts that tile's mean register clock arrival read in the same run: the
+mean over the tile's 7,894 registers of the time midway between early and late arrival, which
+is where the budgets count from (Tile port budgets, Budgets). The table gives the earliest such
+arrival over the eight tiles and its margin, the arrival less the budget. A positive margin
+means that the top delivers no data as early as the budget assumes: the budget is tighter than
+anything the top delivers. Every launch that set an earliest arrival is a rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Pins (8 tiles)
+     - Budget
+     - Earliest, FF
+     - Margin, FF
+     - Earliest, SS
+     - Margin, SS
+     - Earliest pin, FF
+   * - ``cfg_*``
+     - 128
+     - 0
+     - 21.5
+     - +21.5
+     - 52.8
+     - +52.8
+     - ``u_stop0/hold6204/A``
+   * - ``ej_req_ready``
+     - 8
+     - 0
+     - -5.4
+     - -5.4
+     - -9.1
+     - -9.1
+     - ``u_stop1/input3181/A``
+   * - ``ej_rsp_ready``
+     - 8
+     - 0
+     - -11.7
+     - -11.7
+     - -16.1
+     - -16.1
+     - ``u_stop6/input3182/A``
+   * - ``inj_req_*``
+     - 2144
+     - 0
+     - -11.2
+     - -11.2
+     - -8.4
+     - -8.4
+     - ``u_stop1/hold6755/A``
+   * - ``inj_rsp_*``
+     - 2144
+     - 0
+     - -10.6
+     - -10.6
+     - -6.7
+     - -6.7
+     - ``u_stop6/hold6984/A``
+   * - ``rb_rdata`` (2136 pins with a load)
+     - 2176
+     - 100
+     - 122.9
+     - +22.9
+     - 77.9
+     - -22.1
+     - ``u_stop6/input3769/A``
+   * - ``ring_in_crd``
+     - 64
+     - 0
+     - 15.1
+     - +15.1
+     - 46.8
+     - +46.8
+     - ``u_stop6/hold10637/A``
+   * - ``ring_in_data``
+     - 2048
+     - 0
+     - 5.1
+     - +5.1
+     - 28.5
+     - +28.5
+     - ``u_stop6/hold6251/A``
+   * - ``ring_in_hdr``
+     - 128
+     - 0
+     - 4.9
+     - +4.9
+     - 26.7
+     - +26.7
+     - ``u_stop6/hold5935/A``
+   * - ``rst_n``
+     - 8
+     - 0
+     - 22.3
+     - +22.3
+     - 73.3
+     - +73.3
+     - ``u_stop6/fanout567/A``
+   * - ``scan_en``
+     - 8
+     - 0
+     - constant
+     -
+     - constant
+     -
+     -
+   * - ``scan_in``
+     - 112
+     - 0
+     - 29.8
+     - +29.8
+     - 53.3
+     - +53.3
+     - ``u_stop7/hold10664/A``
+   * - ``stop_id``
+     - 24
+     - 0
+     - constant
+     -
+     - constant
+     -
+     -
+
+All times are in ps. ``scan_en`` is held at 0 by case analysis in func and ``stop_id`` is tied,
+so neither carries an arrival. Bits 264 and 268 to 271 of ``rb_rdata`` have no load inside the
+tile (40 pins over the eight tiles) and are not timed. The tile means in top run 7 are 462.8 to
+471.6 ps at FF and 749.5 to 760.5 ps at SS.
+
+Budgets tighter than anything the top delivers, in top run 7:
+
+- At both corners: ``cfg_*``, ``ring_in_crd``, ``ring_in_data``, ``ring_in_hdr``, ``rst_n``
+  and ``scan_in``. The smallest margins are on the neighbour ring links at FF, +4.9 ps
+  (``ring_in_hdr``) and +5.1 ps (``ring_in_data``), both into ``u_stop6``.
+- At FF only: ``rb_rdata``, +22.9 ps. At SS its earliest arrival is 22.1 ps before the budget.
+
+The agent ports ``inj_req_*``, ``inj_rsp_*``, ``ej_req_ready`` and ``ej_rsp_ready`` reach the
+tiles from the top's own ports, whose arrivals are the top's input delays; their earliest
+arrivals lie 5.4 to 11.7 ps before the budget at FF and 6.7 to 16.1 ps before it at SS.
+
+OpenSTA applies a ``-min`` input delay that names a reference pin at that register's early
+clock arrival, not at the mean. In the tile alone, read at one corner with its own constraints
+in func (top run 7's tile), the reference register's early arrival is 144.7 ps against a mean
+of 155.8 ps at FF, and 244.4 ps against 263.3 ps at SS. The tile's own timing therefore places
+data at its input ports 11.1 ps (FF) and 18.9 ps (SS) before the mean plus the budget. Counted
+from that point, the earliest arrivals at FF on ``inj_req_*`` and ``ej_rsp_ready`` lie about
+0.1 and 0.6 ps before it, and at SS the earliest on ``rb_rdata`` about 3.2 ps before it; every
+other earliest arrival of the table lies after it.
+
+Run and not run: the hold buffer count on top run 9's tile and, for comparison, on top run 7's
+tile; the arrivals on top run 7 in func at SS and FF; the tile alone at SS and FF for the
+reference point above. Not run: the modes shift, capture and mbist, the TT corner, and top run
+9's flat design. The arrival is read at the first cell input behind each pin, so it includes
+the tile's wire from the pin to that cell, which the tile alone adds after its budget as well.
+No budget was changed, and the hold slack that a changed budget would leave was not timed.
