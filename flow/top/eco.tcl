@@ -61,6 +61,44 @@ proc slew_nets {} {
   }
 }
 
+# Slew buffers at their loads
+# add_slew_buffers puts its buffer beside the net's driver, which serves a weak driver but not
+# a long wire. On top run 11 the scan_en branch into u_collar6 ran 75 um from the middle
+# channel to four pins at the south SRAM row, and two such buffers in a row beside its driver
+# left all four at 357 ps against 320 at SS, which sign-off reads in every mode. A buffer
+# whose loads lie more than slew_buffer_reach from it is moved to their centre, so that it
+# drives only short wires and its driver the long one into a single pin.
+set slew_buffer_reach 20.0
+rename add_slew_buffers add_slew_buffers_beside
+proc add_slew_buffers {} {
+  set first [expr {$::slew_index + 1}]
+  add_slew_buffers_beside
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  for {set index $first} {$index <= $::slew_index} {incr index} {
+    set buffer [$block findInst "eco_slew_buffer_$index"]
+    if {$buffer eq "NULL"} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads 0
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr loads
+    }
+    if {!$loads} continue
+    set x [expr {round($sum_x / $loads)}]
+    set y [expr {round($sum_y / $loads)}]
+    lassign [$buffer getLocation] from_x from_y
+    set distance [expr {(abs($x - $from_x) + abs($y - $from_y)) / double($dbu)}]
+    if {$distance <= $::slew_buffer_reach} continue
+    $buffer setLocation $x $y
+    puts [format "eco: eco_slew_buffer_%d moved %.1f um to its %d loads" $index $distance $loads]
+  }
+}
+
 # Delay cells at the hold endpoints that repair leaves
 # The common step puts one delay cell in front of each hold endpoint that repair_timing
 # leaves (RSZ-0064), with insert_buffer. On the routed top built at ef38182 that command
