@@ -268,6 +268,64 @@ foreach net [$block getNets] {
       [[$pin getInst] getName] [$net getName] $buffers]
   }
 }
+# Far registers on the test clocks' leaves
+# The tree stage clusters the few registers of tap_tck and apb_clk over the whole die: on top
+# run 11 a tap_tck leaf buffer in the middle channel drove two TAP shift bits 208 um away,
+# which read 123.9 ps of clock slew at TT against 60. Registers of those clocks farther than
+# clock_reach from their leaf buffer are grouped by place, and each group gets a chain of
+# clock buffers towards it, one every clock_reach. core_clk's leaves are left to the
+# balancing above, since a chain would move their registers' latency.
+set clock_reach 80.0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ![$master isSequential]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $clock_reach} { lappend far [list $iterm $x $y] }
+  }
+  if {![llength $far]} continue
+  set first [lindex $far 0 0]
+  set clocks [lmap clock [get_property [sta::find_pin "[[$first getInst] getName]/[[$first getMTerm] getName]"] clocks] { get_name $clock }]
+  if {"core_clk" in $clocks} continue
+  while {[llength $far]} {
+    lassign [lindex $far 0] first first_x first_y
+    set group {}
+    set rest {}
+    foreach sink $far {
+      lassign $sink iterm x y
+      if {(abs($x - $first_x) + abs($y - $first_y)) / double($dbu) <= $clock_reach / 2} { lappend group $sink } else { lappend rest $sink }
+    }
+    set far $rest
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / double([llength $group])}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / double([llength $group])}]
+    set distance [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / double($dbu)}]
+    set count [expr {max(1, int(ceil($distance / $clock_reach)))}]
+    set feed $net
+    for {set index 1} {$index <= $count} {incr index} {
+      set name "clock_reach_[incr ::delay_index]"
+      while {[$block findInst $name] ne "NULL"} { set name "clock_reach_[incr ::delay_index]" }
+      set buffer [place_buffer $name [expr {$driver_x + ($centre_x - $driver_x) * $index / $count}] \
+        [expr {$driver_y + ($centre_y - $driver_y) * $index / $count}]]
+      [$buffer findITerm A] connect $feed
+      set feed [drive_net $buffer ${name}_net]
+    }
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    lappend edits [format "%s: %d registers %.1f um from its driver (%s) get a chain of %d clock buffers" \
+      [$net getName] [llength $group] $distance [join $clocks ,] $count]
+  }
+}
+
 foreach {driver buffers error slack} $leaf_moves {
   if {$buffers > 0} {
     delay_ahead $driver $buffers leaf_delay
