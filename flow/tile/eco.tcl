@@ -6,6 +6,11 @@ set reports $out/reports
 file mkdir $reports
 # The full detailed route of the round runs at 8 threads.
 set_thread_count 8
+# Flat timing across the hierarchy (top run 11) read hold at -1.9 ps at FF on paths from the
+# top's ports through the tiles' inputs, where the tile alone read at least +5.7 ps, so repair keeps 15 ps
+# more on them than elsewhere (sdc/cayenne_tile.sdc).
+set input_hold_margin 15
+set ::env(TILE_INPUT_HOLD_MARGIN) $input_hold_margin
 source flow/common/eco.tcl
 
 # Detailed route
