@@ -299,3 +299,19 @@ placement is described in ``doc/top_floorplan.rst`` and the tile's budgets in
      - -10.8
      - not read
      - 2026-12-26-top-run-9.rst
+   * - tile
+     - ddd4cb4 (make signoff in a clean clone, top run 11; a second clone built all 13 stages
+       identically)
+     - sign-off: SIGNOFF PASS, 28 passed (lock included); ECO round 1 -52.1 ps, round 2 +18.6 ps
+     - +18.5
+     - 0
+     - 58.6%
+     - 2026-12-26-top-run-11.rst
+   * - top
+     - ddd4cb4, top run 11
+     - sign-off: SIGNOFF FAIL, 27 passed; TAP clock slew, 4 scan_en slew pins, record; route 0
+       markers in 1 h 20 min
+     - +18.3
+     - 0
+     - 54.1%
+     - 2026-12-26-top-run-11.rst
