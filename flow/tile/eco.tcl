@@ -89,7 +89,6 @@ set hold_margin 8
 set later_margins {slew_margin 10 cap_margin 10 setup_margin 5 hold_margin 2}
 set incremental_net_limit 200
 set hold_cells {HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-set hold_buffer HB4xp67_ASAP7_75t_R
 set slew_buffer BUFx4f_ASAP7_75t_R
 set max_rounds 2
 set accepted_route_violations 0

@@ -99,85 +99,6 @@ proc add_slew_buffers {} {
   }
 }
 
-# Delay cells at the hold endpoints that repair leaves
-# The common step puts one delay cell in front of each hold endpoint that repair_timing
-# leaves (RSZ-0064), with insert_buffer. On the routed top built at ef38182 that command
-# stopped with a segmentation fault (in odb's makeNewInstName) at the first of them, the
-# tile pin u_stop1/ej_req_ready at -77.3 ps, so the top makes its cells in the database,
-# as add_slew_buffers makes its buffers. Each endpoint gets a chain of at most six cells,
-# each sized up the ladder below, from a small buffer to the largest delay cell, until hold
-# is met with the round's margin. A size after which setup at SS reads negative goes back
-# one step (or the cell out again) and ends the chain: the tiles' eject-ready inputs keep a
-# window of only 27 to 52 ps of setup at SS for hold misses of 1 to 12 ps once the tree is
-# corrected, and one HB4 cell took up to 90 ps of setup there in a trial.
-set hold_index 0
-set hold_ladder {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB3xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_R
-  HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_R}
-foreach name $hold_ladder {
-  if {[[ord::get_db] findMaster $name] eq "NULL"} { error "eco: no master $name" }
-}
-# Worst slack of the paths to a pin (min or max; max at SS only); a pin without such a
-# path has no check of that kind and reads 1e9.
-proc pin_slack {pin_name side} {
-  if {$side eq "max"} {
-    set paths [find_timing_paths -path_delay max -scene SS -to $pin_name]
-  } else {
-    set paths [find_timing_paths -path_delay min -to $pin_name]
-  }
-  if {![llength $paths]} { return 1e9 }
-  return [get_property [lindex $paths 0] slack]
-}
-proc hold_delay_cells {pin_name slack} {
-  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
-  if {$iterm eq "NULL"} { error "eco: $pin_name is no cell pin" }
-  set sizes {}
-  set hold $slack
-  set setup [pin_slack $pin_name max]
-  set stopped ""
-  while {$hold < $::hold_margin && [llength $sizes] < 6 && $stopped eq ""} {
-    set net [$iterm getNet]
-    set name "eco_hold_cell_[incr ::hold_index]"
-    set cell [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster [lindex $::hold_ladder 0]] $name]
-    set driven [odb::dbNet_create [ord::get_db_block] "${name}_net"]
-    $iterm disconnect
-    $iterm connect $driven
-    [$cell findITerm A] connect $net
-    [$cell findITerm Y] connect $driven
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    set step 0
-    while 1 {
-      set new_setup [pin_slack $pin_name max]
-      if {$new_setup < 0} {
-        set stopped [format "%s would leave setup at SS at %.1f ps" [lindex $::hold_ladder $step] $new_setup]
-        if {$step == 0} {
-          $iterm disconnect
-          $iterm connect $net
-          odb::dbInst_destroy $cell
-          odb::dbNet_destroy $driven
-          set cell ""
-        } else {
-          incr step -1
-          $cell swapMaster [[ord::get_db] findMaster [lindex $::hold_ladder $step]]
-        }
-        set hold [pin_slack $pin_name min]
-        set setup [pin_slack $pin_name max]
-        break
-      }
-      set setup $new_setup
-      set hold [pin_slack $pin_name min]
-      if {$hold >= $::hold_margin || $step == [llength $::hold_ladder] - 1} break
-      incr step
-      $cell swapMaster [[ord::get_db] findMaster [lindex $::hold_ladder $step]]
-    }
-    if {$cell ne ""} { lappend sizes [lindex $::hold_ladder $step] }
-  }
-  puts [format "eco: %d delay cells at %s (%s), hold %.1f ps before, %.1f after; setup at SS %.1f after%s" \
-    [llength $sizes] $pin_name [join $sizes ", "] $slack $hold $setup [expr {$stopped eq "" ? "" : "; $stopped"}]]
-}
-
 # Constraints after each SPEF
 # The SDC counts the port budgets from the register nearest the core clock's mean
 # arrival, chosen when it is read; read before any parasitics it may choose a register far
@@ -205,7 +126,6 @@ set hold_margin 12
 set later_margins {slew_margin 10 cap_margin 10 setup_margin 5 hold_margin 9}
 set hold_goal 7.0
 set hold_cells {HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-set hold_buffer HB4xp67_ASAP7_75t_R
 set slew_buffer BUFx4f_ASAP7_75t_R
 set max_rounds 2
 # No setup repair: on the routed top (5d44d0a) it stopped with GRT-0703 (no routed segment
