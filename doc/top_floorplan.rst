@@ -448,12 +448,14 @@ is reported, and the next round repairs on its parasitics (a tile placed without
 where the earlier rule had ended the repair). A macro
 that keeps its master has only its changed pins' nets routed again: on top run 5 the delay
 cells at the tiles' inputs sent all of those tiles' nets, 20,297 in all, back to the router.
-Hold endpoints that ``repair_timing`` leaves get a chain of at most six cells made in the
+Hold endpoints that ``repair_timing`` leaves get, at both levels (``flow/common/eco.tcl``), a
+chain of at most six cells made in the
 database, each sized up a ladder (BUFx2 in LVT and RVT, then HB3 and HB4 in both) until hold
 is met with the round's margin; a size after which setup at SS reads negative goes back one
 step and ends the chain. ``insert_buffer`` stopped there with a segmentation fault on top run
 5, at ``u_stop1/ej_req_ready`` (-77.3 ps at SS, which ``repair_timing`` had left whole after
-3,503 delay cells elsewhere).
+3,503 delay cells elsewhere), and on the tile built at ``6fbf153``, at ``s1_data[228]`` (-2.9 ps
+against the tile's input hold margin).
 
 On top run 6 the stage put one or two buffers before each of ``u_stop2`` to ``u_stop5``, took
 two buffers out of the chain and one buffer each before SRAM groups 0, 2, 4 and 5; the tiles

@@ -6,10 +6,13 @@ set reports $out/reports
 file mkdir $reports
 # The full detailed route of the round runs at 8 threads.
 set_thread_count 8
-# Flat timing across the hierarchy (top run 11) read hold at -1.9 ps at FF on paths from the
-# top's ports through the tiles' inputs, where the tile alone read at least +5.7 ps, so repair keeps 15 ps
-# more on them than elsewhere (sdc/cayenne_tile.sdc).
-set input_hold_margin 15
+# Hold margin on paths from the inputs beyond hold_margin (sdc/cayenne_tile.sdc). Flat timing
+# across the hierarchy (top run 11) read hold at -1.9 ps at FF on paths from the top's ports
+# through the tiles' inputs, where the tile alone read at least +5.7 ps. With 15 ps the first
+# round changed 1,854 cells (1,646 without), and its route still had 319 markers after 27
+# iterations (58 min), all within 20 um of the north-west corner where about 290 inject pins
+# lie, when it was stopped; so no input margin is kept until the cells can go elsewhere.
+set input_hold_margin 0
 set ::env(TILE_INPUT_HOLD_MARGIN) $input_hold_margin
 source flow/common/eco.tcl
 
