@@ -36,16 +36,11 @@ set_load 10 [get_ports {inj_req_ready inj_rsp_ready ej_req_* ej_rsp_* rb_* cfg_r
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# Hold margin on the inputs for repair only: the tile's ECO sets TILE_INPUT_HOLD_MARGIN (ps)
-# so that repair leaves every input path that much above its budget, since flat timing reads
-# these paths worse than the tile alone. Sign-off and the views leave it unset (0).
-set input_hold [expr {[info exists ::env(TILE_INPUT_HOLD_MARGIN)] ? -$::env(TILE_INPUT_HOLD_MARGIN) : 0}]
-
 # Ring links
 set ring_inputs [get_ports {ring_in_*}]
 set ring_outputs [get_ports {ring_out_*}]
 set_input_delay {*}$outside -max 560 $ring_inputs
-set_input_delay {*}$outside -min $input_hold $ring_inputs
+set_input_delay {*}$outside -min 0 $ring_inputs
 set_output_delay {*}$outside -max 560 $ring_outputs
 set_output_delay {*}$outside -min 0 $ring_outputs
 
@@ -53,7 +48,7 @@ set_output_delay {*}$outside -min 0 $ring_outputs
 set inject_inputs [get_ports {inj_req_valid inj_req_dest* inj_req_tag* inj_req_data* inj_rsp_valid inj_rsp_dest* inj_rsp_tag* inj_rsp_data*}]
 set inject_outputs [get_ports {inj_req_ready inj_rsp_ready}]
 set_input_delay {*}$outside -max 420 $inject_inputs
-set_input_delay {*}$outside -min $input_hold $inject_inputs
+set_input_delay {*}$outside -min 0 $inject_inputs
 set_output_delay {*}$outside -max 420 $inject_outputs
 set_output_delay {*}$outside -min 0 $inject_outputs
 
@@ -61,7 +56,7 @@ set_output_delay {*}$outside -min 0 $inject_outputs
 set eject_inputs [get_ports {ej_req_ready ej_rsp_ready}]
 set eject_outputs [get_ports {ej_req_valid ej_req_src* ej_req_tag* ej_req_data* ej_rsp_valid ej_rsp_src* ej_rsp_tag* ej_rsp_data*}]
 set_input_delay {*}$outside -max 460 $eject_inputs
-set_input_delay {*}$outside -min $input_hold $eject_inputs
+set_input_delay {*}$outside -min 0 $eject_inputs
 set_output_delay {*}$outside -max 460 $eject_outputs
 set_output_delay {*}$outside -min 0 $eject_outputs
 
@@ -70,14 +65,14 @@ set buffer_outputs [get_ports {rb_wen rb_waddr* rb_wdata* rb_ren rb_raddr*}]
 set_output_delay {*}$outside -max 220 $buffer_outputs
 set_output_delay {*}$outside -min -15 $buffer_outputs
 set_input_delay {*}$outside -max 250 [get_ports {rb_rdata*}]
-set_input_delay {*}$outside -min [expr {100 + $input_hold}] [get_ports {rb_rdata*}]
+set_input_delay {*}$outside -min 100 [get_ports {rb_rdata*}]
 
 # Configuration bus, reset and stop number
 # stop_id is tied at the top and never toggles; it takes the channel budget so that
 # the eject match and ownership logic behind it are timed as ordinary paths.
 set channel_inputs [get_ports {rst_n stop_id* cfg_valid cfg_write cfg_stop* cfg_pool* cfg_wdata*}]
 set_input_delay {*}$outside -max 350 $channel_inputs
-set_input_delay {*}$outside -min $input_hold $channel_inputs
+set_input_delay {*}$outside -min 0 $channel_inputs
 set_output_delay {*}$outside -max 350 [get_ports {cfg_rdata*}]
 set_output_delay {*}$outside -min 0 [get_ports {cfg_rdata*}]
 
@@ -90,6 +85,6 @@ if {$mode eq "shift"} {
   set scan_output_delay 200
 }
 set_input_delay {*}$outside -max $scan_input_delay [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -min $input_hold [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max $scan_output_delay [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]

@@ -6,14 +6,6 @@ set reports $out/reports
 file mkdir $reports
 # The full detailed route of the round runs at 8 threads.
 set_thread_count 8
-# Hold margin on paths from the inputs beyond hold_margin (sdc/cayenne_tile.sdc). Flat timing
-# across the hierarchy (top run 11) read hold at -1.9 ps at FF on paths from the top's ports
-# through the tiles' inputs, where the tile alone read at least +5.7 ps. With 15 ps the first
-# round changed 1,854 cells (1,646 without), and its route still had 319 markers after 27
-# iterations (58 min), all within 20 um of the north-west corner where about 290 inject pins
-# lie, when it was stopped; so no input margin is kept until the cells can go elsewhere.
-set input_hold_margin 0
-set ::env(TILE_INPUT_HOLD_MARGIN) $input_hold_margin
 source flow/common/eco.tcl
 
 # Detailed route
@@ -80,8 +72,10 @@ proc design_repair {} {
 # repair's estimate. With a margin of 10 ps repair read +11.6 ps and the rerouted block
 # -8.8 ps at SS (sign-off run 6); with 30 ps, +30.2 and -4.3 ps on another endpoint (an
 # ICG enable). The margin is 50 ps.
-# Hold: flat timing across the hierarchy reads hold inside a block a few picoseconds worse
-# than the block alone, so the block keeps 8 ps at every corner.
+# Hold: the block keeps 8 ps at every corner. Flat timing across the hierarchy read -1.9 ps
+# at FF on paths from the top's agent ports into the tiles (top run 11) where the tile alone
+# reads +16.8 to +25.1 ps, so no margin here covers it. An extra 15 ps on the input paths
+# stalled the first round's route beside the inject pins (top run 12's record).
 set slew_margin 20
 set cap_margin 20
 set setup_margin 50
