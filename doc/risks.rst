@@ -1,10 +1,12 @@
 Open risks
 ==========
 
-The tile of Cayenne-RS is signed off from one ``make signoff`` in a clean clone (top run 8,
-``e0ccc19``). The top's last signed-off layout is top run 7 (flow ``1cdf0f4``), on which two of the
-project's own checks fail, and top run 8's top, which carries their fixes, did not route clean.
-The design is therefore not signed off as a whole. Beyond that, sign-off leaves risks: figures
+The tile of Cayenne-RS is signed off from ``make signoff`` in a clean clone (top runs 11 and 12,
+the same figures). The top's last signed-off layout is top run 7 (flow ``1cdf0f4``). Top run 11,
+one ``make signoff`` of the current flow but for two later fixes, failed the top's sign-off on
+three items and flat timing by 1.9 ps of hold; top run 12, which carries the fixes, had not
+reached the top's sign-off when this was written. The design is therefore not signed off as a
+whole. Beyond that, sign-off leaves risks: figures
 that rest on a model or a view rather than on the thing itself, margins of a few picoseconds,
 and everything that neither sign-off nor the own checks look at. Each risk below gives its
 figure, the run that measured it, and what would close it. Figures are in tables so that a
@@ -79,10 +81,9 @@ Thin margins that sign-off passes
      - Where and run
      - What would close it
    * - Tile setup at SS
-     - +8.6 ps
-     - Tile of top run 8 (+0.9 ps on top run 6's tile, whose placement had two cells mirrored
-       otherwise)
-     - A setup margin in the tile's ECO that leaves 10 ps or more
+     - +18.5 ps
+     - Tile of top runs 11 and 12 (+8.6 ps on top run 8's, +0.9 ps on top run 6's)
+     - None needed while the ECO's second round runs
    * - Top hold at FF
      - +3.3 ps (*estimate*)
      - Tile write data into an SRAM, top run 7, in every mode
@@ -94,9 +95,9 @@ Thin margins that sign-off passes
      - A lockup or a chain order that keeps this hop short, or a chain end away from a register
        of the reset tree
    * - Tile hold at FF
-     - +5.0 ps
-     - Tile of top run 8 (+6.9 ps on top run 6's tile)
-     - A larger hold margin in the tile's ECO
+     - +5.7 ps
+     - Tile of top runs 11 and 12 (+5.0 ps on top run 8's)
+     - A larger hold margin in the tile's ECO, which also answers flat timing (below)
    * - ``scan_out`` in shift at SS
      - +84.2 ps
      - A tile chain's end latch, which opens on the falling edge, to the pin, against the 4 ns
@@ -118,17 +119,21 @@ tiles' netlists and extraction with the top's, and two of them fail. Both stand 
    * - Risk
      - Figure (top run 7)
      - What would close it
-   * - Flat timing: the tiles' input hold cells, driven through long top wires, saw slow edges
-       that the tiles' views did not limit, so the top's repair never sharpened them
-     - Setup -139.3 ps at SS in ``func`` (``cfg_wdata[0]`` into ``u_stop4``), hold -3.5 ps at
-       FF, 7 of 8 sessions failing (top run 7)
-     - The views of top run 8 limit every input to 100 ps at SS (55 at FF) and take setup at that
-       edge; flat timing on a top routed with them
+   * - Flat timing: hold on paths from the top's agent ports through the tiles' inputs reads
+       worse flat than the tile alone and the top with the tiles' views read it
+     - Hold -1.9 ps at FF in all four FF sessions (``stop1_ej_rsp_ready`` into ``u_stop1``,
+       ``stop6_inj_req_data[94]`` into ``u_stop6``), setup +4.7 ps at SS (top run 11; top run 7
+       read -139.3 ps setup and -3.5 ps hold before the views limited the input edges)
+     - The tile alone reads +16.8 and +25.1 ps on the same paths, so flat timing reads them 19
+       to 27 ps worse (top run 12's record); a margin in the tile's repair does not cover that
+       (15 ps stalled its route beside the inject pins). The difference is to be read path by
+       path on a flat session, the clock side first (the budget's reference register early
+       against a tile register late over about 470 ps of tree at FF)
    * - Clock skew across both levels
-     - 129.2 ps at SS and 86.7 ps at FF, against 100 ps (top run 7)
-     - Top run 8's clock correction balances the top's leaves and holds the SRAM groups within
-       35 ps of the register mean (17 to 37 ps on a trial on top run 7's route); the own check
-       on a top routed with it
+     - 74.3 ps at SS and 53.3 ps at FF, against 100 ps (top run 11; 129.2 and 86.7 ps on top run
+       7)
+     - Met; the margin rests on the clock correction stage, which a change of the top's tree
+       must keep
    * - The tiles' input views are pessimistic below 100 ps: every input's setup is taken at the
        100 ps edge, though most pins see 20 to 40 ps
      - The agent inputs into the tiles read -18.4 ps of setup at SS after global route on top
@@ -150,35 +155,24 @@ Reproducibility
      - Figure
      - What would close it
    * - The signed-off top was not made by one ``make signoff`` from a clean checkout. Its stages
-       up to the route are top run 6's, and top run 6 itself failed sign-off.
+       up to the route are top run 6's, and top run 6 itself failed sign-off. Top run 11 was one
+       ``make signoff`` and failed the top's sign-off on three items.
      - Top run 7 ran ``make`` from the clock correction stage on (run record of top run 6, the
        section on top run 7); top run 8's top did not route clean; top run 9's route kept one
        marker, its ECO's second round fell back to routing every net again, and it was stopped
        before the top's sign-off
      - One ``make signoff`` in a clean clone at the current commit that passes both levels
-   * - Route markers against the wrap tiles' edges on M6
-     - Top run 9, with 8 um free of rows along the wrap edges: one marker at the end of its
-       route (M6 spacing, ``ring_data[9]`` 61 nm from ``u_stop7``'s west edge), kept through 40
-       iterations and both ECO rounds while it moved along the edge; run 8 had 19 to 28 on M2,
-       M4 and M6
-     - Room for the ring pins' escapes in the tile's pins (a wider pitch than 96 nm, or the
-       pins split between M4 and M6), signed off at both levels. An M6 band 0.15 um wide outside
-       the edges traded the marker for others, both as a repair after the ECO (2 left) and
-       before the detailed route (7 at its 36th count against 4 without, stopped) (top run 9's
-       record, The last marker)
-   * - A build of the same commit can differ from the signed-off one from the placement on:
-       ``optimize_mirroring`` breaks ties between equal orientations by the order of objects in
-       its process's memory, which is not the same from one launch to the next
-     - Top runs 8 and 9, both launched by ``scripts/clean_signoff.sh`` from clean clones, placed
-       the tile differently from the same ``4_2_repaired`` state. Two launches of the tile's
-       placement stage at once gave those two placements with the step, and one placement twice
-       without it. Without the step (``e513c96``) two clones built the tile identically at all 13
-       stages, but that tile missed setup by 52.1 ps at SS: its ECO's first round made the miss
-       worse (-29.2 to -52.1 ps) and the ECO then stopped (top run 9's record, Placement that
-       repeats).
-     - A placement without ``optimize_mirroring`` with an ECO that takes one more round after a
-       round that made the miss larger (tried on top run 10's tile: +18.6 ps at SS, +5.0 ps
-       hold at FF, not signed off), signed off from a clean clone and repeated from a second one
+   * - The top's build was not compared stage by stage between two clones
+     - Top run 12 read the same figures as top run 11 at placement (+6.0 ps) and global route
+       (-4.8 ps at SS, +10.1 ps hold at FF); the tile was compared at all 13 stages (top run 11)
+       and rebuilt to the same sign-off figures (top run 12)
+     - ``scripts/compare_builds.sh`` on two top builds of one commit
+
+Closed since top run 9: the M6 marker at the wrap tiles' edges (the tile's abstract gives M6 as
+drawn in a band 0.3 um inside its west and east edges; top run 11's route ended with no marker),
+and the placement that differed between launches (no ``optimize_mirroring``, and an ECO that
+takes one more round after a round that made a miss larger; two clones built the tile
+identically and it passed sign-off, top run 11).
 
 Test
 ----

@@ -279,8 +279,27 @@ The 5,099 hold buffers are 14.9% of the tile's 34,330 cells (4,432 ``HB4xp67_ASA
 662 ``BUFx2_ASAP7_75t_R`` and 5 ``BUFx4_ASAP7_75t_L``). The input ports account for 849 of
 them, 2.5% of the cells; 3,915 sit between a scan cell's output and the SI pin of the next
 cell of its chain. No delay cell (``HB`` master) lies outside the name rule, so none that the
-ECO stage's ``insert_buffer`` adds under a name of its own is missed. Top run 7's tile reads
+ECO stage adds under a name of its own is missed. Top run 7's tile reads
 5,096 hold buffers by the same count, 846 of them on input ports and 3,915 on scan shift paths.
+
+Top run 12's tile (``make signoff`` from ``ebb931c`` on, its final database written as the
+simulation netlist by the hand-off's netlist script) reads 5,130 hold buffers in 34,372 cells
+(14.9%): 848 on input ports (267 ``inj_req_*``, 268 ``inj_rsp_*``, 257 ``ring_in_data``, 16 each
+``cfg_*`` and ``ring_in_hdr``, 14 ``scan_in``, 5 ``ring_in_crd``, 3 ``stop_id``, 2 ``rst_n``,
+none on ``ej_req_ready``, ``ej_rsp_ready`` or ``rb_rdata``), 3,971 on scan shift paths and 311
+other internal ones (4,629 ``HB4xp67_ASAP7_75t_R``, 499 ``BUFx2_ASAP7_75t_R``, 2
+``BUFx4_ASAP7_75t_L``).
+
+An extra hold margin on the input paths, 15 ps beyond the ECO's 8 ps, was tried in that run
+against the -1.9 ps of flat hold at FF on top run 11 (``stop1_ej_rsp_ready`` into ``u_stop1``'s
+``ej_rsp_valid`` register, ``stop6_inj_req_data[94]`` into ``u_stop6``'s
+``u_inj_req.port_flit[94]``). Its first round changed 1,854 cells against 1,646, and its route
+kept 124 to 1,339 markers from the 11th to the 27th iteration, all within 20 um of the
+north-west corner, where about 290 of the inject pins lie; it was stopped after 58 min and the
+margin taken out. With 6 ps the route converged as without it. The tile alone reads +25.1 ps
+(``ej_rsp_ready``) and +16.8 ps (``inj_req_data[94]``) of hold at FF on those two paths, so flat
+timing reads them 19 to 27 ps worse than the tile does, and a margin in the tile's repair does
+not cover that (top run 12's record, Hold at the paths where flat timing failed).
 
 Earliest arrivals against the budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -315,3 +315,11 @@ placement is described in ``doc/top_floorplan.rst`` and the tile's budgets in
      - 0
      - 54.1%
      - 2026-12-26-top-run-11.rst
+   * - tile
+     - 6fbf153 to ebb931c (make signoff in a clean clone on a new machine, top run 12; the ECO
+       stage run again in the clone after two fixes)
+     - sign-off: SIGNOFF PASS, 28 passed (lock and record included); top run 11's figures
+     - +18.5
+     - 0
+     - 58.6%
+     - 2026-12-26-top-run-12.rst

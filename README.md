@@ -21,29 +21,24 @@ in the west column.
 ## Status
 
 The design is not signed off as a whole, and this commit is not a release. The tile is signed
-off from a clean clone twice: `make signoff` at `e6c288d` (top run 9,
-runs/2026-12-26-top-run-9.rst) gave SIGNOFF PASS with 28 checks, the locked limits included, as
-`e0ccc19` had (top run 8). Its build does not repeat exactly: the placer's `optimize_mirroring`
-breaks ties by the order of objects in its process's memory, and runs 8 and 9 placed the tile
-differently; without that step two clones built the same tile, but its ECO stopped on a setup
-miss (top run 10). The top of top run 9 carries the fixes of top run 8 (the tiles' input
-transition limits, the clock correction of the top's leaves and SRAM groups, the ECO's hold
-margin) and two new ones: no rows within 8 um of the wrap tiles' outer edges, which took the
-route from top run 8's 19 to 28 stuck markers to one, and views whose setup and hold checks
-are tables over the input transition (global route -10.8 ps only on a scan hop that sign-off's
-modes do not time at the functional period, against -18.4 ps on agent inputs in run 8). Its
-route kept one M6 marker against `u_stop7`'s west edge, its ECO's second round then fell back to
-routing every net again, and the run was stopped there, short of the top's sign-off. The top's
-last signed-off layout is still top run 7 (SIGNOFF PASS, 28 checks, flow `1cdf0f4`), on which
-two of the project's own checks fail: clock skew across the hierarchy (129.2 ps at SS against
-100) and flat timing across it (-139.3 ps setup at SS, -3.5 ps hold at FF). What stays open is
-listed, with its figure, in `signoff/pending` and in [doc/risks.rst](doc/risks.rst).
+off from a clean clone: `make signoff` rebuilt it on a new machine at `ebb931c` (top run 12,
+runs/2026-12-26-top-run-12.rst) and gave SIGNOFF PASS with 28 checks, the locked limits and the
+record included, with the same figures as top run 11 at `ddd4cb4`, whose tile a second clone had
+built identically at all 13 stages. The top's last full sign-off is top run 11
+(runs/2026-12-26-top-run-11.rst): its route ended with no marker, and the top passed every
+check but three, the TAP clock's slew at two far registers, four `scan_en` pins 37 ps over the
+slew limit, and the record of figures, which still holds top run 7's. The fixes of the first two
+(`3891372`, `fd962ab`) are in top run 12, which had reached TOP_STAGE at this commit. On top run 11
+clock skew across the hierarchy passed (74.3 ps at SS against 100) and flat timing failed by
+1.9 ps of hold at FF on paths from the top's agent ports into the tiles. The top's last
+signed-off layout is still top run 7 (SIGNOFF PASS, flow `1cdf0f4`). What stays open is listed,
+with its figure, in `signoff/pending` and in [doc/risks.rst](doc/risks.rst).
 The RTL is frozen at `418604d` (see below).
 
 | Target | Required | Measured | Run and commit |
 |---|---|---|---|
-| CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in 989 s ("ci: 13 passed, 0 failed"), with the tile's bench and mutants, the scan false-path cases, the chain list generator and the build comparison | ea16de9 |
-| `make signoff` from a clean checkout | both levels to GDS, `signoff` on each, own checks, hand-off views | not finished: the tile passed (stages 56 min, sign-off 18 min beside the top's stages); the top's route ended with one marker after 1 h 49 min, its ECO's second round fell back to routing every net again, and the run was stopped there after 290 min, short of the top's sign-off | top run 9 at e6c288d; runs/2026-12-26-top-run-9.rst |
+| CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in about 1,120 s ("ci: 13 passed, 0 failed"), with the tile's bench and mutants, the scan false-path cases, the chain list generator and the build comparison, beside a tile build on the same cores | 6fbf153 |
+| `make signoff` from a clean checkout | both levels to GDS, `signoff` on each, own checks, hand-off views | top run 11: both levels to GDS, tile SIGNOFF PASS, top SIGNOFF FAIL with 27 passed, own checks run; top run 12 (rebuilt on a new machine, continued in its clone from the tile's ECO at `ebb931c`): tile SIGNOFF PASS, top at TOP_STAGE at this commit | top run 11 at ddd4cb4, top run 12; runs/2026-12-26-top-run-11.rst, runs/2026-12-26-top-run-12.rst |
 | Payload rate per link (`link_gbps`) | 288 Gb/s | 288.0 (one flit per cycle at every stop; 287.996 at the bench's 0.8889 ns period) | tile sign-off run at c4b3ff2 |
 | Bench runs on RTL | all pass | 12 of 12, about 30 s together | `tb/run.sh` at bf121dd |
 | Line and branch coverage | 90% | top 100% and 100%, tile 100% and 100% | coverage check, 502bf5f (doc/coverage.rst) |
@@ -51,23 +46,24 @@ The RTL is frozen at `418604d` (see below).
 | Protocol models | no error | 3 models pass; 12 wrong variants each fail | `make model`, a7e310d |
 | Tile cells at synthesis | about 21,000 (limit 42,000) | 24,383 at `INJ_DEPTH` 3 (7,880 flops) | tile sign-off run at c4b3ff2 |
 | Top's own cells | about 16,000 (limit 32,000) | 6,166 at synthesis, 19,158 placed | `make top-place`, c4b3ff2 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (lock included), from `make signoff` in a clean clone (top runs 8 and 9, which placed the tile differently); `--release` passed on run 8's | top run 9 at e6c288d; runs/2026-12-26-top-run-9.rst |
-| Tile setup, routed, worst over modes | >= 0 | +8.3 ps at SS, +102.0 at TT, +151.0 at FF | same |
-| Tile hold, routed | >= 0 | +7.0 ps at FF, +13.5 ps at TT, +24.3 ps at SS | same |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (lock and record included), from `make signoff` in a clean clone; two clones of `ddd4cb4` built all 13 stages identically, and top run 12 rebuilt the same figures; `--release` passed on top run 8's tile | top run 12 (`ebb931c` from the ECO on), top run 11 at ddd4cb4 |
+| Tile setup, routed, worst over modes | >= 0 | +18.5 ps at SS, +109.3 at TT, +159.9 at FF | same |
+| Tile hold, routed | >= 0 | +5.7 ps at FF, +12.5 ps at TT, +19.2 ps at SS | same |
 | Tile slew, capacitance | within Liberty and SDC limits | no pin over | same |
-| Tile utilization and outline | 58%; die at most 9,830 um2 | 58.6% routed (5,438.5 um2 over 9,346.1 um2); die 9,792.2 um2 | same |
-| Static IR drop, tile | 0.4% | 0.284% (1.99 mV) | same |
+| Tile utilization and outline | 58%; die at most 9,830 um2 | 58.6% routed (5,447.1 um2 over 9,346.1 um2); die 9,792.2 um2 | same |
+| Static IR drop, tile | 0.4% at the tile's peak power (its share) | 0.274% (1.92 mV) on VDD, 0.262% on VSS | same |
 | Tile DRC, LVS, equivalence, gate-level bench | clean | clean | same |
-| Tile power, clock skew | | 22.76 mW in the peak window; skew 53.3 ps, worst port register 31.0 ps from the mean | same |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, and 30 with `--release` at b68e8c2 (top run 6 by one `make signoff`: SIGNOFF FAIL, 24 passed; top run 8: no routed layout) | top run 7, make from the clock stage at 1cdf0f4 on run 6; runs/2026-12-25-top-run-6.rst, runs/2026-12-26-top-run-8.rst |
-| Top setup and hold, routed, worst over modes | >= 0 | setup +5.9 ps at SS, +112.2 at TT, +170.4 at FF (func, capture, mbist; shift above +4,137); hold +26.4 ps at SS, +16.0 at TT, +3.3 at FF in every mode | same |
-| Top slew, DRC, LVS, routing | clean | no slew or capacitance pin over (clock pins 41.3 ps at most); DRC and LVS pass; no routing marker | same |
-| Top utilization | 53% | 53.9% (tiles, SRAMs and top cells over the core) | own check on top run 7 |
-| Static IR drop, top | 2.0% at 1.25 x peak | 1.43% (9.98 mV) on VDD, 1.19% on VSS, at the bump points with sign-off's peak-window power (247.15 mW); static drop scales with current, so 1.78% at 1.25 x that power (computed, not run) | same |
-| Clock skew across the hierarchy | 100 ps | 129.2 ps at SS, 86.7 ps at FF (open; top run 8, which carries the fix, has no routed top to measure) | own check on top run 7 |
-| Flat timing across the hierarchy | >= 0 | setup -139.3 ps at SS (func, `cfg_wdata[0]` into a tile's input hold cell on a slow edge), hold -3.5 ps at FF (open; not measured on top run 8) | own check on top run 7 |
-| SLVT share | at most 25% per level | 0% at both levels | own checks on top runs 6 and 7 |
-| Utilization, own check | tile 58%, top 53% | tile 58.5%, top 53.9% (within their tolerances) | own checks on top runs 6 and 7 |
+| Tile power, clock skew | | 22.69 mW in the peak window; skew 41.8 ps, worst port register 25.9 ps from the mean | same |
+| Top sign-off | SIGNOFF PASS | last pass: top run 7, SIGNOFF PASS with 28 checks, and 30 with `--release` at b68e8c2. Top run 11 by one `make signoff`: SIGNOFF FAIL, 27 passed (TAP clock slew 123.9 ps at TT against 60 at two far registers, 4 `scan_en` pins at 357 ps against 320, record) | top run 7, make from the clock stage at 1cdf0f4 on run 6; top run 11 at ddd4cb4; runs/2026-12-25-top-run-6.rst, runs/2026-12-26-top-run-11.rst |
+| Top setup and hold, routed, worst over modes | >= 0 | top run 11: setup +18.3 ps at SS, +124.3 at TT, +170.0 at FF; hold +23.3 ps at SS, +20.6 at TT, +8.6 at FF (top run 7: +5.9 and +3.3 ps) | top run 11 sign-off |
+| Top slew, DRC, LVS, routing | clean | top run 11: DRC, LVS and routing pass, no marker; 4 slew pins over and 2 clock pins over 60 ps (above); top run 7: all clean | top runs 11 and 7 |
+| Top utilization | 53% | 54.1% (tiles, SRAMs and top cells over the core) | own check on top run 11 |
+| Static IR drop, top | 2.0% at the top's peak power (its share, tiles as abstracts) | top run 11: 1.371% on VDD, 1.272% on VSS at the bump points (248.66 mW); top run 7: 1.43% and 1.19% | top run 11 sign-off |
+| Static IR drop, both levels | 3% per rail at 1.25 x peak, tile and top added | computed from the two measured drops, not run: VDD (0.274% + 1.371%) x 1.25 = 2.06%, VSS (0.262% + 1.272%) x 1.25 = 1.92% | top run 11 |
+| Clock skew across the hierarchy | 100 ps | 74.3 ps at SS, 53.3 ps at FF (top run 7: 129.2 and 86.7 ps) | own check on top run 11 |
+| Flat timing across the hierarchy | >= 0 | setup +4.7 ps at SS; hold -1.9 ps at FF in all four FF sessions, on paths from the top's agent ports into the tiles, which the tile alone reads at +16.8 and +25.1 ps (open) | own check on top run 11 |
+| SLVT share | at most 25% per level | 0% at both levels | own checks on top runs 7 and 11 |
+| Utilization, own check | tile 58%, top 53% | tile 58.6%, top 54.1% (within their tolerances) | own check on top run 11 |
 | Scan chains | at most 600 flops, within 5% | tile 14 chains of 562 to 563, top 4 of 135 to 136 | 7689223 and 6043653 |
 | Scan shift and MBIST on netlists | pass on final netlists | tile 14 of 14 chains alone, top 116 of 116; MBIST March C- passes through the TAP | own checks on top runs 6 and 7 |
 
@@ -79,9 +75,10 @@ routed databases: the tile of top run 8 (signed off, `--release` passes) and the
 it writes the filled GDS, a LEF abstract, netlists for simulation and LVS, Liberty views at SS,
 TT and FF, SPEF, each mode's SDC and a manifest, and checks their pins against the netlist and
 the floorplan (runs/2026-12-26-top-run-8.rst, Hand-off views). The integration notes, the test
-document and the risks document go with them. Open before a release: clock skew and flat timing
-across the hierarchy on a routed top that carries their fixes, the route markers at the wrap
-tiles' edges that stopped top run 8, and a top rebuilt by the current flow.
+document and the risks document go with them; their figures come from top run 7. Open before a
+release: the top's sign-off on a run that carries the TAP clock chain and the slew buffer move
+(top run 12), the record renewed from that run, and flat hold at the tiles' agent inputs
+(-1.9 ps at FF on top run 11).
 
 Open items are listed, each with its figure, in `signoff/pending`. The run table and records are
 in [runs/](runs/).
