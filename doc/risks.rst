@@ -126,9 +126,11 @@ tiles' netlists and extraction with the top's, and two of them fail. Both stand 
        read -139.3 ps setup and -3.5 ps hold before the views limited the input edges)
      - The tile alone reads +16.8 and +25.1 ps on the same paths, so flat timing reads them 19
        to 27 ps worse (top run 12's record); a margin in the tile's repair does not cover that
-       (15 ps stalled its route beside the inject pins). The difference is to be read path by
-       path on a flat session, the clock side first (the budget's reference register early
-       against a tile register late over about 470 ps of tree at FF)
+       (15 ps stalled its route beside the inject pins). A probe on top run 12 at global route
+       traced it to the clock side: the agent ports' budget counts from a register in another
+       tile at its early arrival, the capture is read late, and the 38 ps of the top's shared
+       trunk between the two get no reconvergence credit. Repair at the top that sees the same
+       reference and capture registers as the flat design
    * - Clock skew across both levels
      - 74.3 ps at SS and 53.3 ps at FF, against 100 ps (top run 11; 129.2 and 86.7 ps on top run
        7)

@@ -126,3 +126,25 @@ the budget counts from a top register's early clock arrival and the capture is a
 at its late arrival, about 470 ps of tree at FF with derates of 0.95 and 1.05, where the tile
 alone has about 150 ps of tree. That is the next thing to read, on a flat session of this run's
 top.
+
+In the tile alone the path from ``ej_rsp_ready`` (``report_checks -format full_clock_expanded``
+at FF) launches at the reference register's early clock arrival, 139.7 ps through
+``clkbuf_2_3_0_clk_regs`` and ``clkbuf_leaf_136_clk_regs``, and is captured at 149.0 ps late
+arrival through the same first four buffers, with 0.0 ps of clock reconvergence pessimism
+credited: the early and late delays of the shared part (79.8 against 90.2 ps) both count. In the
+flat session the shared part is the top's trunk as well, several times longer.
+
+The flat path was then reported on this run's top at global route (``6_groute.odb``) with the
+final tile, both written by ``scripts/own/placed_views.tcl`` with parasitics estimated from
+placement, in one func session at FF with the clocks propagated through the built tree (a probe
+outside the own checks, whose placed stage keeps ideal clocks; the top had no final layout yet).
+``stop1_ej_rsp_ready`` into ``u_stop1``'s ``ej_rsp_valid`` read -18.0 ps, and
+``stop6_inj_req_data[94]`` into ``u_stop6`` -7.9 ps. The top SDC's budget for the agent ports
+counts from the register nearest the core clock's mean arrival over the flat design, which
+there is a tile register, ``u_stop2/u_inj_rsp.entry[0].flit[38]``: the data launch at its early
+arrival, 574.8 ps, and the capture at ``u_stop1``'s register at its late arrival, 646.7 ps.
+The two clock paths share the top's trunk to ``tile_clock_buffer_1_0``, 288.7 ps early against
+326.8 ps late, and again 0.0 ps of reconvergence pessimism is credited. Those 38 ps on the shared
+trunk, against about 10 ps in the tile alone, account for most of the difference. Top sign-off
+reads each tile as its view; which reference register it chooses, and how it reads these paths,
+was not compared with this probe.
