@@ -148,3 +148,11 @@ The two clock paths share the top's trunk to ``tile_clock_buffer_1_0``, 288.7 ps
 trunk, against about 10 ps in the tile alone, account for most of the difference. Top sign-off
 reads each tile as its view; which reference register it chooses, and how it reads these paths,
 was not compared with this probe.
+
+The top's detailed route started at 23:50 and gave, by count, 30,760, 6,092, 5,103, 451, 255,
+238, 218, 192, 153, 121, 97, 96, 96, 47, 47, 47, 42 and 317 markers, the same as top run 11
+wherever run 11's record gives a count (1, 4, 10 and 14). It was at its 18th count, 1 h 40 min
+in and slowed by CI and the scratch runs beside it, when this record was committed; the run
+was stopped there with the session, so top run 12 has no clock correction, ECO, top sign-off
+or own checks. Its build up to the global route is kept outside the project and can be
+continued by ``make signoff`` in a clone at ``ebb931c``.

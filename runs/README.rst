@@ -323,3 +323,10 @@ placement is described in ``doc/top_floorplan.rst`` and the tile's budgets in
      - 0
      - 58.6%
      - 2026-12-26-top-run-12.rst
+   * - top
+     - ebb931c, top run 12 (tile's ECO on)
+     - detailed route, stopped at its 18th count with the session; counts equal to top run 11's
+     - -4.8 (global route, flow mode)
+     - -4.8
+     - not read
+     - 2026-12-26-top-run-12.rst

@@ -28,7 +28,7 @@ built identically at all 13 stages. The top's last full sign-off is top run 11
 (runs/2026-12-26-top-run-11.rst): its route ended with no marker, and the top passed every
 check but three, the TAP clock's slew at two far registers, four `scan_en` pins 37 ps over the
 slew limit, and the record of figures, which still holds top run 7's. The fixes of the first two
-(`3891372`, `fd962ab`) are in top run 12, which had reached TOP_STAGE at this commit. On top run 11
+(`3891372`, `fd962ab`) are in top run 12, which was in its detailed route when this was committed (counts equal to run 11's up to the 18th). On top run 11
 clock skew across the hierarchy passed (74.3 ps at SS against 100) and flat timing failed by
 1.9 ps of hold at FF on paths from the top's agent ports into the tiles. The top's last
 signed-off layout is still top run 7 (SIGNOFF PASS, flow `1cdf0f4`). What stays open is listed,
@@ -37,8 +37,8 @@ The RTL is frozen at `418604d` (see below).
 
 | Target | Required | Measured | Run and commit |
 |---|---|---|---|
-| CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in about 1,120 s ("ci: 13 passed, 0 failed"), with the tile's bench and mutants, the scan false-path cases, the chain list generator and the build comparison, beside a tile build on the same cores | 6fbf153 |
-| `make signoff` from a clean checkout | both levels to GDS, `signoff` on each, own checks, hand-off views | top run 11: both levels to GDS, tile SIGNOFF PASS, top SIGNOFF FAIL with 27 passed, own checks run; top run 12 (rebuilt on a new machine, continued in its clone from the tile's ECO at `ebb931c`): tile SIGNOFF PASS, top at TOP_STAGE at this commit | top run 11 at ddd4cb4, top run 12; runs/2026-12-26-top-run-11.rst, runs/2026-12-26-top-run-12.rst |
+| CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in 1,090 s ("ci: 13 passed, 0 failed"), with the tile's bench and mutants, the scan false-path cases, the chain list generator and the build comparison, beside the top's detailed route on the same cores (1,120 s at 6fbf153) | d19118f |
+| `make signoff` from a clean checkout | both levels to GDS, `signoff` on each, own checks, hand-off views | top run 11: both levels to GDS, tile SIGNOFF PASS, top SIGNOFF FAIL with 27 passed, own checks run; top run 12 (rebuilt on a new machine, continued in its clone from the tile's ECO at `ebb931c`): tile SIGNOFF PASS, top in its detailed route when this was committed, its marker counts equal to run 11's through the 18th count | top run 11 at ddd4cb4, top run 12; runs/2026-12-26-top-run-11.rst, runs/2026-12-26-top-run-12.rst |
 | Payload rate per link (`link_gbps`) | 288 Gb/s | 288.0 (one flit per cycle at every stop; 287.996 at the bench's 0.8889 ns period) | tile sign-off run at c4b3ff2 |
 | Bench runs on RTL | all pass | 12 of 12, about 30 s together | `tb/run.sh` at bf121dd |
 | Line and branch coverage | 90% | top 100% and 100%, tile 100% and 100% | coverage check, 502bf5f (doc/coverage.rst) |
