@@ -39,6 +39,16 @@ if {$routed} {
   estimate_parasitics -placement
 }
 
+# Clock edge
+# The view's arcs count the tile's tree from its clock pin, and the tree's first buffer is
+# slower behind a slower edge. At the ideal edge the hold check at ej_rsp_ready read 7.0 ps
+# below the one at a 37 ps edge (FF, top run 12's tile). Each corner's model is therefore
+# taken at the edge that the top's tree gives the tile clock pins: 51.7 to 52.8 ps at SS,
+# 41.2 to 42.5 at TT and 36.2 to 37.7 at FF on top run 12 (its global route database,
+# placement parasitics), a little faster at SS for setup and a little slower at FF for hold.
+set clock_edge [dict get {SS 50.0 TT 42.0 FF 38.0} $corner]
+set_input_transition $clock_edge [get_ports clk]
+
 # Input transitions
 # Each data input gets a limit: the edge that the tile's own constraints give it (their
 # driving cell on the pin's net, measured in a session of its own), written as the pin's
@@ -91,6 +101,50 @@ dict for {name slew} $limits {
 set view_lib $::env(VIEW_OUT)/cayenne_tile_$corner.lib
 write_timing_model -library_name cayenne_tile_$corner -cell_name cayenne_tile $view_lib
 
+# OCV on the checks
+# write_timing_model leaves set_timing_derate out, so a view's setup and hold checks count the
+# tile's clock and data paths at nominal delay, where the tile alone and flat timing derate
+# them by the tile constraints' OCV. The top derates the view's delay arcs as it does its own
+# cells, but no derate of the top reaches a check: the hold check at ej_rsp_ready read 8.9 ps
+# short of the derated paths (FF, top run 12's tile), and flat timing failed hold at the agent
+# inputs by 1.9 ps where the top had read them met (top run 11). Each check therefore gets the
+# difference that those derates make to the worst slack from its pin and edge, with the inputs
+# timed from the clock's edge at each pin's limit: the min slack for hold, the max for setup.
+# Without derates a check equals minus that slack (hold) or the period minus it (setup), to the
+# digit on the three pins read on top run 12's tile (ej_rsp_ready, inj_req_data[94], cfg_wdata[0]).
+set channel [open sdc/cayenne_tile.sdc]
+set ocv [lsearch -all -inline -regexp [split [read $channel] \n] {^set_timing_derate }]
+close $channel
+if {[llength $ocv] != 4} { error "liberty: [llength $ocv] set_timing_derate lines in sdc/cayenne_tile.sdc, 4 expected" }
+set data_inputs [all_inputs -no_clocks]
+set_input_delay 0 -clock core_clk $data_inputs
+proc input_slacks {ports} {
+  set found {}
+  foreach port $ports {
+    foreach key {slack_min_rise slack_min_fall slack_max_rise slack_max_fall} {
+      dict set found [get_full_name $port] $key [get_property $port $key]
+    }
+  }
+  return $found
+}
+set nominal [input_slacks $data_inputs]
+foreach line $ocv { eval $line }
+set derated [input_slacks $data_inputs]
+proc ocv_delta {pin type edge} {
+  global nominal derated
+  set key [expr {[string match hold_* $type] ? "slack_min" : "slack_max"}]_$edge
+  if {![dict exists $nominal $pin $key]} { error "liberty: no slack for the $type check at $pin" }
+  set before [dict get $nominal $pin $key]
+  set after [dict get $derated $pin $key]
+  if {![string is double -strict $before] || ![string is double -strict $after] ||
+      abs($before) > 1e6 || abs($after) > 1e6} {
+    error "liberty: $pin has no finite $key ($before, $after) for its $type check"
+  }
+  set delta [expr {$before - $after}]
+  if {$delta < -0.05} { error "liberty: the derates improve $key at $pin by [expr {-$delta}] ps" }
+  return [expr {max($delta, 0.0)}]
+}
+
 # The scalar checks of one model, in order: pin, related pin, type, edge and value
 proc scalar_checks {lines} {
   set checks {}
@@ -135,12 +189,17 @@ foreach point_lib $point_libs {
   file delete $point_lib
 }
 set index 0
+set largest {hold 0.0 setup 0.0}
 foreach check $checks {
   lassign $check line_number pin related type edge value
   set indent [lindex [regexp -inline {^\s*} [lindex $lines $line_number]] 0]
   set inner [lindex [regexp -inline {^\s*} [lindex $lines [expr {$line_number + 1}]]] 0]
   set table [lmap values $point_values { lindex $values $index }]
   lappend table $value
+  set delta [ocv_delta $pin $type $edge]
+  set table [lmap entry $table { format %.5f [expr {$entry + $delta}] }]
+  set class [expr {[string match hold_* $type] ? "hold" : "setup"}]
+  dict set largest $class [expr {max([dict get $largest $class], $delta)}]
   set axis [concat $points [dict get $limits $pin]]
   lset lines $line_number "${indent}${edge}_constraint(constraint_transition) \{"
   lset lines [expr {$line_number + 1}] \
@@ -156,6 +215,8 @@ set lines [linsert $lines $template_line \
   "  \}"]
 puts [format "liberty: %d setup and hold checks as tables at %s ps and each pin's limit, %s" \
   [llength $checks] [join $points {, }] $corner]
+puts [format "liberty: OCV adds up to %.1f ps to a hold check and %.1f ps to a setup check at %s" \
+  [dict get $largest hold] [dict get $largest setup] $corner]
 
 # Input pins' max_transition
 set written {}
