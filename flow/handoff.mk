@@ -72,10 +72,11 @@ $(HANDOFF_WORK)/cayenne_tile_abstract.inputs: $(HANDOFF_WORK)/cayenne_tile.layou
 $(HANDOFF_WORK)/cayenne_top_abstract.inputs: $(HANDOFF_WORK)/cayenne_top.layout flow/handoff/top_abstract.tcl flow/common/platform.tcl FORCE
 	$(call handoff_inputs)
 $(HANDOFF_WORK)/cayenne_tile_liberty.inputs: $(HANDOFF_WORK)/cayenne_tile.layout flow/views/liberty.tcl flow/views/cayenne_tile_views.sdc \
-  flow/common/platform.tcl flow/common/extract.tcl FORCE
+  flow/views/input_slews.tcl flow/views/ocv.tcl sdc/cayenne_tile.sdc flow/common/platform.tcl flow/common/extract.tcl FORCE
 	$(call handoff_inputs)
 $(HANDOFF_WORK)/cayenne_top_liberty_%.inputs: $(HANDOFF_WORK)/cayenne_top.layout $(HANDOFF_TOP)/cayenne_top.spef $(HANDOFF_TILE)/cayenne_tile_%.lib \
-  $(HANDOFF_SRAM_LIB) flow/handoff/liberty.tcl flow/handoff/cayenne_top_views.sdc flow/common/platform.tcl FORCE
+  $(HANDOFF_SRAM_LIB) flow/handoff/liberty.tcl flow/handoff/cayenne_top_views.sdc flow/views/ocv.tcl sdc/cayenne_top.sdc \
+  flow/common/platform.tcl FORCE
 	$(call handoff_inputs)
 $(HANDOFF_WORK)/%_sdc.inputs: $(HANDOFF_WORK)/%.layout signoff/%.toml sdc/%.sdc scripts/handoff/copy_sdc.py FORCE
 	@test -f $(HANDOFF_$(LEVEL_$*)_SIGNOFF)/report.json || { echo "no sign-off report in $(HANDOFF_$(LEVEL_$*)_SIGNOFF): run make signoff first"; exit 1; }

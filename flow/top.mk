@@ -22,7 +22,7 @@ TILE_LIB_SS := $(VIEWS)/cayenne_tile_SS.lib
 TILE_LIB_TT := $(VIEWS)/cayenne_tile_TT.lib
 TILE_LIB_FF := $(VIEWS)/cayenne_tile_FF.lib
 TILE_GDS ?= build/cayenne_tile/final.gds
-VIEW_SCRIPTS := flow/common/platform.tcl flow/common/extract.tcl flow/views/cayenne_tile_views.sdc flow/views/input_slews.tcl sdc/cayenne_tile.sdc
+VIEW_SCRIPTS := flow/common/platform.tcl flow/common/extract.tcl flow/views/ocv.tcl flow/views/cayenne_tile_views.sdc flow/views/input_slews.tcl sdc/cayenne_tile.sdc
 
 export TOP_BUILD TOP_RTL SRAM_LEF SRAM_LIB TILE_LEF TILE_LIB_SS TILE_LIB_TT TILE_LIB_FF TILE_GDS
 export TMPDIR ?= /tmp

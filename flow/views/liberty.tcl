@@ -1,6 +1,7 @@
 # Liberty timing model of cayenne_tile at one corner, one corner a session
 source flow/common/platform.tcl
 source flow/common/extract.tcl
+source flow/views/ocv.tcl
 
 set corner $::env(VIEW_CORNER)
 if {![dict exists $corner_names $corner]} { error "liberty: unknown corner $corner" }
@@ -101,79 +102,15 @@ dict for {name slew} $limits {
 set view_lib $::env(VIEW_OUT)/cayenne_tile_$corner.lib
 write_timing_model -library_name cayenne_tile_$corner -cell_name cayenne_tile $view_lib
 
-# OCV on the checks
-# write_timing_model leaves set_timing_derate out, so a view's setup and hold checks count the
-# tile's clock and data paths at nominal delay, where the tile alone and flat timing derate
-# them by the tile constraints' OCV. The top derates the view's delay arcs as it does its own
-# cells, but no derate of the top reaches a check: the hold check at ej_rsp_ready read 8.9 ps
-# short of the derated paths (FF, top run 12's tile), and flat timing failed hold at the agent
-# inputs by 1.9 ps where the top had read them met (top run 11). Each check therefore gets the
-# difference that those derates make to the worst slack from its pin and edge, with the inputs
-# timed from the clock's edge at each pin's limit: the min slack for hold, the max for setup.
-# Without derates a check equals minus that slack (hold) or the period minus it (setup), to the
-# digit on the three pins read on top run 12's tile (ej_rsp_ready, inj_req_data[94], cfg_wdata[0]).
-set channel [open sdc/cayenne_tile.sdc]
-set ocv [lsearch -all -inline -regexp [split [read $channel] \n] {^set_timing_derate }]
-close $channel
-if {[llength $ocv] != 4} { error "liberty: [llength $ocv] set_timing_derate lines in sdc/cayenne_tile.sdc, 4 expected" }
-set data_inputs [all_inputs -no_clocks]
-set_input_delay 0 -clock core_clk $data_inputs
-proc input_slacks {ports} {
-  set found {}
-  foreach port $ports {
-    foreach key {slack_min_rise slack_min_fall slack_max_rise slack_max_fall} {
-      dict set found [get_full_name $port] $key [get_property $port $key]
-    }
-  }
-  return $found
-}
-set nominal [input_slacks $data_inputs]
-foreach line $ocv { eval $line }
-set derated [input_slacks $data_inputs]
-proc ocv_delta {pin type edge} {
-  global nominal derated
-  set key [expr {[string match hold_* $type] ? "slack_min" : "slack_max"}]_$edge
-  if {![dict exists $nominal $pin $key]} { error "liberty: no slack for the $type check at $pin" }
-  set before [dict get $nominal $pin $key]
-  set after [dict get $derated $pin $key]
-  if {![string is double -strict $before] || ![string is double -strict $after] ||
-      abs($before) > 1e6 || abs($after) > 1e6} {
-    error "liberty: $pin has no finite $key ($before, $after) for its $type check"
-  }
-  set delta [expr {$before - $after}]
-  if {$delta < -0.05} { error "liberty: the derates improve $key at $pin by [expr {-$delta}] ps" }
-  return [expr {max($delta, 0.0)}]
-}
-
-# The scalar checks of one model, in order: pin, related pin, type, edge and value
-proc scalar_checks {lines} {
-  set checks {}
-  set pin ""
-  set related ""
-  set type ""
-  for {set i 0} {$i < [llength $lines]} {incr i} {
-    set line [lindex $lines $i]
-    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} continue
-    if {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} continue
-    if {[regexp {^\s*timing_type : (\w+);} $line -> type]} continue
-    if {![regexp {^\s*(rise|fall)_constraint\(scalar\) \{} $line -> edge]} continue
-    if {![regexp {^(setup|hold)_} $type]} { error "liberty: a scalar constraint of type $type at $pin" }
-    if {![regexp {^\s*values\("([^"]+)"\);} [lindex $lines [expr {$i + 1}]] -> value]} {
-      error "liberty: no value after line $i: $line"
-    }
-    lappend checks [list $i $pin $related $type $edge $value]
-  }
-  return $checks
-}
-proc read_lines {path} {
-  set channel [open $path]
-  set lines [split [read $channel] \n]
-  close $channel
-  return $lines
-}
+# OCV on the checks (flow/views/ocv.tcl): the hold check at ej_rsp_ready read 8.9 ps short of
+# the derated paths (FF, top run 12's tile), and flat timing failed hold at the agent inputs by
+# 1.9 ps where the top had read them met (top run 11). Each check's table gets the difference
+# that the tile constraints' derates make, measured at each pin's limit.
 set lines [read_lines $view_lib]
 set checks [scalar_checks $lines]
 if {![llength $checks]} { error "liberty: no setup or hold checks in $view_lib" }
+set ocv [ocv_deltas sdc/cayenne_tile.sdc $checks]
+if {[llength $::ocv_left_out]} { error "liberty: checks against more than one clock edge at $::ocv_left_out" }
 set point_values {}
 foreach point_lib $point_libs {
   set point_checks [scalar_checks [read_lines $point_lib]]
@@ -189,17 +126,14 @@ foreach point_lib $point_libs {
   file delete $point_lib
 }
 set index 0
-set largest {hold 0.0 setup 0.0}
 foreach check $checks {
   lassign $check line_number pin related type edge value
   set indent [lindex [regexp -inline {^\s*} [lindex $lines $line_number]] 0]
   set inner [lindex [regexp -inline {^\s*} [lindex $lines [expr {$line_number + 1}]]] 0]
   set table [lmap values $point_values { lindex $values $index }]
   lappend table $value
-  set delta [ocv_delta $pin $type $edge]
+  set delta [dict get $ocv [list $pin $related $type $edge]]
   set table [lmap entry $table { format %.5f [expr {$entry + $delta}] }]
-  set class [expr {[string match hold_* $type] ? "hold" : "setup"}]
-  dict set largest $class [expr {max([dict get $largest $class], $delta)}]
   set axis [concat $points [dict get $limits $pin]]
   lset lines $line_number "${indent}${edge}_constraint(constraint_transition) \{"
   lset lines [expr {$line_number + 1}] \
@@ -215,8 +149,7 @@ set lines [linsert $lines $template_line \
   "  \}"]
 puts [format "liberty: %d setup and hold checks as tables at %s ps and each pin's limit, %s" \
   [llength $checks] [join $points {, }] $corner]
-puts [format "liberty: OCV adds up to %.1f ps to a hold check and %.1f ps to a setup check at %s" \
-  [dict get $largest hold] [dict get $largest setup] $corner]
+puts "liberty: [ocv_summary $ocv] at $corner"
 
 # Input pins' max_transition
 set written {}
