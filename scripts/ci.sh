@@ -40,6 +40,9 @@ step xcheck bash tb/xcheck/run.sh
 step tile-place make tile-place
 signoff_step tile-early signoff/cayenne_tile.toml --early build/cayenne_tile/4_place.odb --out build/ci/tile-early
 
+# OCV on the timing views' checks, on the placed tile, with two bad inputs
+step views-ocv bash tests/cases/views/run.sh build/ci/views_ocv
+
 # Top netlist and its constraints
 step top-synth make top-synth THREADS=8
 signoff_step top-early signoff/cayenne_top.toml --early build/cayenne_top/1_synth.v --out build/ci/top-early
