@@ -24,10 +24,22 @@ whole-tile obstruction would not allow.
 The tile's Liberty models give each data input a ``max_transition`` (100 ps at SS, 75 at TT, 55
 at FF) and take its setup and hold checks as tables over the input's own transition, at three
 faster edges and at that limit (5, 25 and 50 ps at SS), so that a timer reads them at the edge
-it computes; the top's sign-off reads them so. The top's models are written with ideal edges at
-their inputs and scalar checks, as OpenSTA's model writer gives them, so a chip-level timer that
-delivers slow edges to the top's inputs reads those checks optimistically by the input cells'
-own slew dependence.
+it computes; the top's sign-off reads them so. Each tile model is written with the clock edge
+that the top's tree gives the tile clock pins (50 ps at SS, 42 at TT, 38 at FF, measured on top
+run 12's global route). The top's models are written with ideal edges at their inputs, its
+clocks included, and scalar checks, as OpenSTA's model writer gives them, so a chip-level timer
+that delivers slow edges to the top's inputs reads those checks optimistically by the input
+cells' own slew dependence, and its clock ports' checks by that of the first clock buffer.
+
+OpenSTA's model writer ignores timing derates. The setup and hold checks of both levels'
+models are therefore raised by what each level's own OCV (0.95 early, 1.05 late on cells and
+nets; 0.90 and 1.10 on the SRAM) costs the worst path from each pin and edge, measured in the
+session that writes the model (``flow/views/ocv.tcl``): at FF up to 14.3 ps of hold and
+29.4 ps of setup in the tile's model (top run 12's tile), and up to 48 ps of each in a trial of
+the top's model on top run 12's global-route database with placement parasitics. A chip-level timer applies its own derates to the models' delay arcs as to any cell, but
+none of its derates reaches a check. Three pins of the top, ``scan_en``, ``test_mode`` and
+``tap_trst_n``, have checks against two clocks or both clock edges and keep their nominal
+checks; their budgets are the shift period and the TAP reset, far beyond those few percent.
 
 Figures below come from the signed-off layout of top run 7 (flow ``1cdf0f4``), whose tile is the
 one built and signed off in top run 6 (``980e0ec``). They are kept in tables so that a later run
