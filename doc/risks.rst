@@ -120,17 +120,30 @@ tiles' netlists and extraction with the top's, and two of them fail. Both stand 
      - Figure (top run 7)
      - What would close it
    * - Flat timing: hold on paths from the top's agent ports through the tiles' inputs reads
-       worse flat than the tile alone and the top with the tiles' views read it
+       worse flat than the top with the tiles' views read it
      - Hold -1.9 ps at FF in all four FF sessions (``stop1_ej_rsp_ready`` into ``u_stop1``,
        ``stop6_inj_req_data[94]`` into ``u_stop6``), setup +4.7 ps at SS (top run 11; top run 7
        read -139.3 ps setup and -3.5 ps hold before the views limited the input edges)
-     - The tile alone reads +16.8 and +25.1 ps on the same paths, so flat timing reads them 19
-       to 27 ps worse (top run 12's record); a margin in the tile's repair does not cover that
-       (15 ps stalled its route beside the inject pins). A probe on top run 12 at global route
-       traced it to the clock side: the agent ports' budget counts from a register in another
-       tile at its early arrival, the capture is read late, and the 38 ps of the top's shared
-       trunk between the two get no reconvergence credit. Repair at the top that sees the same
-       reference and capture registers as the flat design
+     - Cause: the tile's views counted the tile's own paths without its OCV (OpenSTA's model
+       writer ignores derates) and behind an ideal clock edge. On top run 12's global route
+       the top read ``stop1_ej_rsp_ready`` at -3.0 ps where a flat probe read -18.0 ps; with
+       views that carry the OCV and the top's clock edge (``f421a0c``) the top reads -18.9 ps
+       there, and its repair sees what flat timing sees. Closed when top run 13's flat timing
+       passes in all eight sessions
+   * - The tiles' views are taken at a fixed clock edge per corner
+     - 50 ps at SS, 42 at TT, 38 at FF, from the 51.7 to 52.8, 41.2 to 42.5 and 36.2 to 37.7 ps
+       that the top's tree gave the tile clock pins on top run 12's global route; 30 ps more
+       edge moves a tile's hold check by about 6 ps at FF
+     - A change of the top's tree must measure the edge again; a view with checks as tables
+       over the clock pin's edge would remove the assumption
+   * - Hold and setup windows of the agent inputs are narrow once the views carry the tile's
+       OCV
+     - On a probe of top run 12's global route with placement parasitics, ``stop1_ej_rsp_ready``
+       reads +30.1 ps of setup and -19.5 ps of hold at SS, a window of about 10 ps; each side
+       counts 5% of about 700 ps of clock path between the budget's reference register and
+       the capture register, with no reconvergence credit across the reference pin
+     - A shorter clock insertion delay to the tiles (the balancing chains add about 140 ps at
+       FF), or budgets that count from the capturing tile's own clock
    * - Clock skew across both levels
      - 74.3 ps at SS and 53.3 ps at FF, against 100 ps (top run 11; 129.2 and 86.7 ps on top run
        7)
