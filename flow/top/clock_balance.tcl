@@ -54,6 +54,50 @@ proc drive_net {buffer name} {
   return $net
 }
 
+# Registers on level nets
+# A register whose clock pin sits on a net that also feeds clock buffers hangs on a level
+# wire of the tree: on top run 6 u_reset.tile_branch[6].first shared a repeater's net with
+# five leaf buffers, 100 um from the repeater, and read 83.8 ps of clock slew at TT (limit
+# 60 ps) and a latency 122 ps under the register mean at SS; the scan hop into it from a
+# lockup latch 238 ps later in the tree missed setup by 15.1 ps at SS. Such a net also
+# counts as a leaf net for global route, which then routes it on the signal layers: on top
+# run 13 the level net clknet_3_6_1_core_clk, with u_reset.tile_branch[2].first and five leaf
+# buffers 76 um north across u_stop2, went on M1 to M5 round the tile and read 285.5 ps
+# at SS in the tree stage's global route, which set the padding target of the whole tree
+# late. Each such register gets a clock buffer of its own beside it. Returns one line for
+# each.
+proc buffer_level_registers {} {
+  set edits {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set registers {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} continue
+      if {[$master isSequential]} {
+        lappend registers $iterm
+      } elseif {[string match BUF* [$master getName]]} {
+        incr buffers
+      }
+    }
+    if {$buffers == 0} continue
+    foreach pin $registers {
+      set name "register_leaf_[incr ::delay_index]"
+      while {[$::block findInst $name] ne "NULL"} { set name "register_leaf_[incr ::delay_index]" }
+      lassign [$pin getAvgXY] found x y
+      set buffer [place_buffer $name $x $y]
+      [$buffer findITerm A] connect $net
+      $pin disconnect
+      $pin connect [drive_net $buffer ${name}_net]
+      lappend edits [format "%s: a clock buffer of its own (its clock net %s also feeds %d clock buffers)" \
+        [[$pin getInst] getName] [$net getName] $buffers]
+    }
+  }
+  return $edits
+}
+
 # Clock buffers in front of an instance's input, at its place, each on a net of its own
 proc delay_ahead {inst count prefix} {
   lassign [$inst getLocation] x y

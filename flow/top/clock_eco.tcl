@@ -234,40 +234,8 @@ set before [connections]
 global_route -start_incremental
 set edits {}
 
-# Registers on level nets
-# A register whose clock pin sits on a net that also feeds clock buffers hangs on a level
-# wire of the tree: on top run 6 u_reset.tile_branch[6].first shared a repeater's net with
-# five leaf buffers, 100 um from the repeater, and read 83.8 ps of clock slew at TT (limit
-# 60 ps) and a latency 122 ps under the register mean at SS; the scan hop into it from a
-# lockup latch 238 ps later in the tree missed setup by 15.1 ps at SS. Each such register
-# gets a clock buffer of its own beside it.
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set registers {}
-  set buffers 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock]} continue
-    if {[$master isSequential]} {
-      lappend registers $iterm
-    } elseif {[string match BUF* [$master getName]]} {
-      incr buffers
-    }
-  }
-  if {$buffers == 0} continue
-  foreach pin $registers {
-    set name "register_leaf_[incr ::delay_index]"
-    while {[$block findInst $name] ne "NULL"} { set name "register_leaf_[incr ::delay_index]" }
-    lassign [$pin getAvgXY] found x y
-    set buffer [place_buffer $name $x $y]
-    [$buffer findITerm A] connect $net
-    $pin disconnect
-    $pin connect [drive_net $buffer ${name}_net]
-    lappend edits [format "%s: a clock buffer of its own (its clock net %s also feeds %d clock buffers)" \
-      [[$pin getInst] getName] [$net getName] $buffers]
-  }
-}
+# Registers on level nets (flow/top/clock_balance.tcl), again after the route's edits
+foreach edit [buffer_level_registers] { lappend edits $edit }
 # Far registers on the test clocks' leaves
 # The tree stage clusters the few registers of tap_tck and apb_clk over the whole die: on top
 # run 11 a tap_tck leaf buffer in the middle channel drove two TAP shift bits 208 um away,

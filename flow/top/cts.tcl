@@ -89,6 +89,12 @@ foreach net [$block getNets] {
 }
 puts "cts: $moved_leaves leaf buffers moved to their registers"
 
+# Registers on level nets get a clock buffer of their own (flow/top/clock_balance.tcl), so
+# that every net above the leaves carries clock buffers only and is routed on M6 and M7.
+set level_registers [buffer_level_registers]
+foreach edit $level_registers { puts "cts: $edit" }
+puts "cts: [llength $level_registers] registers on level nets buffered"
+
 # Nets of the core clock tree, from the port down through its buffers
 proc tree_nets {root} {
   set nets [list $root]
