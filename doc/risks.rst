@@ -1,11 +1,12 @@
 Open risks
 ==========
 
-The tile of Cayenne-RS is signed off from ``make signoff`` in a clean clone (top runs 11 and 12,
-the same figures). The top's last signed-off layout is top run 7 (flow ``1cdf0f4``). Top run 11,
+The tile of Cayenne-RS is signed off from ``make signoff`` in a clean clone (top runs 11, 12
+and 13, the same figures). The top's last signed-off layout is top run 7 (flow ``1cdf0f4``). Top run 11,
 one ``make signoff`` of the current flow but for two later fixes, failed the top's sign-off on
-three items and flat timing by 1.9 ps of hold; top run 12, which carries the fixes, had not
-reached the top's sign-off when this was written. The design is therefore not signed off as a
+three items and flat timing by 1.9 ps of hold; top runs 12 and 13, which carry the fixes, had
+not reached the top's sign-off when this was written (top run 13's tree was padded late behind
+one level net, fixed in ``806f21a``). The design is therefore not signed off as a
 whole. Beyond that, sign-off leaves risks: figures
 that rest on a model or a view rather than on the thing itself, margins of a few picoseconds,
 and everything that neither sign-off nor the own checks look at. Each risk below gives its

@@ -330,3 +330,19 @@ placement is described in ``doc/top_floorplan.rst`` and the tile's budgets in
      - -4.8
      - not read
      - 2026-12-26-top-run-12.rst
+   * - tile
+     - f421a0c (make signoff in a clean clone, top run 13, views with OCV on their checks)
+     - sign-off: SIGNOFF PASS, 28 passed (lock and record included); top runs 11 and 12's figures
+     - +18.5
+     - 0
+     - 58.6%
+     - 2026-12-27-top-run-13.rst
+   * - top
+     - f421a0c, top run 13
+     - detailed route at its 35th count (6 markers) at the record; tree padded about 80 ps late
+       behind a level net with a register on it (fix 806f21a, tried to global route: -21.7 to
+       +79.5 ps of register spread at SS, setup +17.2 ps)
+     - -194.0 (global route, flow mode)
+     - -194.0
+     - not read
+     - 2026-12-27-top-run-13.rst

@@ -21,24 +21,27 @@ in the west column.
 ## Status
 
 The design is not signed off as a whole, and this commit is not a release. The tile is signed
-off from a clean clone: `make signoff` rebuilt it on a new machine at `ebb931c` (top run 12,
-runs/2026-12-26-top-run-12.rst) and gave SIGNOFF PASS with 28 checks, the locked limits and the
-record included, with the same figures as top run 11 at `ddd4cb4`, whose tile a second clone had
-built identically at all 13 stages. The top's last full sign-off is top run 11
-(runs/2026-12-26-top-run-11.rst): its route ended with no marker, and the top passed every
-check but three, the TAP clock's slew at two far registers, four `scan_en` pins 37 ps over the
-slew limit, and the record of figures, which still holds top run 7's. The fixes of the first two
-(`3891372`, `fd962ab`) are in top run 12, which was in its detailed route when this was committed (counts equal to run 11's up to the 18th). On top run 11
-clock skew across the hierarchy passed (74.3 ps at SS against 100) and flat timing failed by
-1.9 ps of hold at FF on paths from the top's agent ports into the tiles. The top's last
-signed-off layout is still top run 7 (SIGNOFF PASS, flow `1cdf0f4`). What stays open is listed,
-with its figure, in `signoff/pending` and in [doc/risks.rst](doc/risks.rst).
+off from a clean clone: `make signoff` at `f421a0c` (top run 13,
+runs/2026-12-27-top-run-13.rst) rebuilt it with SIGNOFF PASS, 28 checks, the locked limits and
+the record included, with the figures of top runs 11 and 12 to the last digit. The top's last
+full sign-off is top run 11 (runs/2026-12-26-top-run-11.rst), which failed three items (the TAP
+clock's slew at two far registers, four `scan_en` pins 37 ps over the slew limit, the record of
+figures) and flat timing by 1.9 ps of hold at FF. The cause of that hold miss was found in the
+tile's timing views, which counted the tile's own paths without its OCV and behind an ideal
+clock edge; top run 13 carries views that do not. Its top tree was padded about 80 ps late
+behind one level net that global route put on the low layers, and the tree stage now buffers
+registers on level nets first (`806f21a`), which on run 13's placement brought the top's
+registers back to -21.7 to +79.5 ps at SS on global route. Top run 13 was in its detailed
+route when this was committed, so the TAP clock chain and the slew buffer move (`3891372`,
+`fd962ab`) are still not judged by a top sign-off. The top's last signed-off layout is still top
+run 7 (SIGNOFF PASS, flow `1cdf0f4`). What stays open is listed, with its figure, in
+`signoff/pending` and in [doc/risks.rst](doc/risks.rst).
 The RTL is frozen at `418604d` (see below).
 
 | Target | Required | Measured | Run and commit |
 |---|---|---|---|
-| CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in 1,090 s ("ci: 13 passed, 0 failed"), with the tile's bench and mutants, the scan false-path cases, the chain list generator and the build comparison, beside the top's detailed route on the same cores (1,120 s at 6fbf153) | d19118f |
-| `make signoff` from a clean checkout | both levels to GDS, `signoff` on each, own checks, hand-off views | top run 11: both levels to GDS, tile SIGNOFF PASS, top SIGNOFF FAIL with 27 passed, own checks run; top run 12 (rebuilt on a new machine, continued in its clone from the tile's ECO at `ebb931c`): tile SIGNOFF PASS, top in its detailed route when this was committed, its marker counts equal to run 11's through the 18th count | top run 11 at ddd4cb4, top run 12; runs/2026-12-26-top-run-11.rst, runs/2026-12-26-top-run-12.rst |
+| CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in about 1,080 s ("ci: 14 passed, 0 failed"), with the tile's bench and mutants, the views' OCV case, the scan false-path cases, the chain list generator and the build comparison, beside the tile's detailed route of top run 13 on the same cores | b200028 |
+| `make signoff` from a clean checkout | both levels to GDS, `signoff` on each, own checks, hand-off views | top run 13 at `f421a0c`: tile SIGNOFF PASS (figures of runs 11 and 12), top in its detailed route when this was committed, its tree padded late (cause and fix above); top run 11: both levels to GDS, tile SIGNOFF PASS, top SIGNOFF FAIL with 27 passed, own checks run | top runs 13 and 11; runs/2026-12-27-top-run-13.rst, runs/2026-12-26-top-run-11.rst |
 | Payload rate per link (`link_gbps`) | 288 Gb/s | 288.0 (one flit per cycle at every stop; 287.996 at the bench's 0.8889 ns period) | tile sign-off run at c4b3ff2 |
 | Bench runs on RTL | all pass | 12 of 12, about 30 s together | `tb/run.sh` at bf121dd |
 | Line and branch coverage | 90% | top 100% and 100%, tile 100% and 100% | coverage check, 502bf5f (doc/coverage.rst) |
@@ -46,7 +49,7 @@ The RTL is frozen at `418604d` (see below).
 | Protocol models | no error | 3 models pass; 12 wrong variants each fail | `make model`, a7e310d |
 | Tile cells at synthesis | about 21,000 (limit 42,000) | 24,383 at `INJ_DEPTH` 3 (7,880 flops) | tile sign-off run at c4b3ff2 |
 | Top's own cells | about 16,000 (limit 32,000) | 6,166 at synthesis, 19,158 placed | `make top-place`, c4b3ff2 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (lock and record included), from `make signoff` in a clean clone; two clones of `ddd4cb4` built all 13 stages identically, and top run 12 rebuilt the same figures; `--release` passed on top run 8's tile | top run 12 (`ebb931c` from the ECO on), top run 11 at ddd4cb4 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (lock and record included), from `make signoff` in a clean clone; two clones of `ddd4cb4` built all 13 stages identically, and top runs 12 and 13 rebuilt the same figures; `--release` passed on top run 8's tile | top run 13 at f421a0c, top run 12 (`ebb931c` from the ECO on), top run 11 at ddd4cb4 |
 | Tile setup, routed, worst over modes | >= 0 | +18.5 ps at SS, +109.3 at TT, +159.9 at FF | same |
 | Tile hold, routed | >= 0 | +5.7 ps at FF, +12.5 ps at TT, +19.2 ps at SS | same |
 | Tile slew, capacitance | within Liberty and SDC limits | no pin over | same |
@@ -61,7 +64,7 @@ The RTL is frozen at `418604d` (see below).
 | Static IR drop, top | 2.0% at the top's peak power (its share, tiles as abstracts) | top run 11: 1.371% on VDD, 1.272% on VSS at the bump points (248.66 mW); top run 7: 1.43% and 1.19% | top run 11 sign-off |
 | Static IR drop, both levels | 3% per rail at 1.25 x peak, tile and top added | computed from the two measured drops, not run: VDD (0.274% + 1.371%) x 1.25 = 2.06%, VSS (0.262% + 1.272%) x 1.25 = 1.92% | top run 11 |
 | Clock skew across the hierarchy | 100 ps | 74.3 ps at SS, 53.3 ps at FF (top run 7: 129.2 and 86.7 ps) | own check on top run 11 |
-| Flat timing across the hierarchy | >= 0 | setup +4.7 ps at SS; hold -1.9 ps at FF in all four FF sessions, on paths from the top's agent ports into the tiles, which the tile alone reads at +16.8 and +25.1 ps (open) | own check on top run 11 |
+| Flat timing across the hierarchy | >= 0 | setup +4.7 ps at SS; hold -1.9 ps at FF in all four FF sessions, on paths from the top's agent ports into the tiles (open). Cause: the tile views' checks had no OCV and an ideal clock edge; with views that have both (`f421a0c`) the top reads those paths as flat timing does (-18.9 against -18.0 ps on a probe of top run 12), not yet measured on a finished top | own check on top run 11; probe in runs/2026-12-27-top-run-13.rst |
 | SLVT share | at most 25% per level | 0% at both levels | own checks on top runs 7 and 11 |
 | Utilization, own check | tile 58%, top 53% | tile 58.6%, top 54.1% (within their tolerances) | own check on top run 11 |
 | Scan chains | at most 600 flops, within 5% | tile 14 chains of 562 to 563, top 4 of 135 to 136 | 7689223 and 6043653 |
