@@ -177,11 +177,23 @@ in a probe outside the own checks). The view now gives the top the hold check th
 reads, to 0.2 ps. Both are below the +4.1 ps that the stage reads on its global-route
 parasitics; the ECO stage repairs on the extracted layout, which flat timing reads too.
 
+Detailed route and clock correction
+-----------------------------------
+
+The detailed route ended with no marker after 40 counts in 1 h 19 min (32,565, 6,019, 5,200,
+466 ... 6, 2, 2, 2, 0). The clock correction stage (``reports/7_clock.txt``) then read the routed
+tree on extracted parasitics: the five leaves of ``u_collar2`` were 127.0 to 130.0 ps early
+there, as the global route stage's spread had suggested and unlike the tree stage's route, and
+the top's registers spanned 608.6 to 1,020.2 ps at SS and 360.9 to 595.7 ps at FF. It gave
+``u_reset.tile_branch[2].first`` its own clock buffer, seven buffers to each of the five leaves,
+and 38 other edits, and read afterwards 641.5 to 978.0 ps at SS and 377.8 to 581.9 ps at FF:
+still 336 and 204 ps of spread among the top's own registers, against the 100 ps allowed across
+the hierarchy, so this run's tree cannot pass the skew check, whatever its sign-off reads.
+
 State at this record
 --------------------
 
-Top run 13 was in its detailed route (6 markers at its 35th count, counts 32,565, 6,019, 5,200,
-466 ...) when this record was committed; its clock correction, ECO, sign-off, own checks and
+Top run 13 was in its ECO stage when this record was committed; its sign-off, own checks and
 hand-off views had not run. Its tree is the one described above, so its sign-off would not
 judge the fix. The next ``make signoff`` in a clean clone carries the views' OCV, the tree fix
 and the top's hand-off model with OCV.

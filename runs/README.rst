@@ -339,9 +339,10 @@ placement is described in ``doc/top_floorplan.rst`` and the tile's budgets in
      - 2026-12-27-top-run-13.rst
    * - top
      - f421a0c, top run 13
-     - detailed route at its 35th count (6 markers) at the record; tree padded about 80 ps late
-       behind a level net with a register on it (fix 806f21a, tried to global route: -21.7 to
-       +79.5 ps of register spread at SS, setup +17.2 ps)
+     - route 0 markers in 1 h 19 min; clock correction left the top's registers over 336 ps at
+       SS; in its ECO at the record; tree padded about 80 ps late behind a level net with a
+       register on it (fix 806f21a, tried to global route: -21.7 to +79.5 ps of register spread
+       at SS, setup +17.2 ps)
      - -194.0 (global route, flow mode)
      - -194.0
      - not read

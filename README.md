@@ -31,8 +31,9 @@ tile's timing views, which counted the tile's own paths without its OCV and behi
 clock edge; top run 13 carries views that do not. Its top tree was padded about 80 ps late
 behind one level net that global route put on the low layers, and the tree stage now buffers
 registers on level nets first (`806f21a`), which on run 13's placement brought the top's
-registers back to -21.7 to +79.5 ps at SS on global route. Top run 13 was in its detailed
-route when this was committed, so the TAP clock chain and the slew buffer move (`3891372`,
+registers back to -21.7 to +79.5 ps at SS on global route. Top run 13 routed with no marker,
+but its clock correction left the top's registers spread over 336 ps at SS, and it was in its
+ECO when this was committed, so the TAP clock chain and the slew buffer move (`3891372`,
 `fd962ab`) are still not judged by a top sign-off. The top's last signed-off layout is still top
 run 7 (SIGNOFF PASS, flow `1cdf0f4`). What stays open is listed, with its figure, in
 `signoff/pending` and in [doc/risks.rst](doc/risks.rst).
@@ -40,8 +41,8 @@ The RTL is frozen at `418604d` (see below).
 
 | Target | Required | Measured | Run and commit |
 |---|---|---|---|
-| CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in about 1,080 s ("ci: 14 passed, 0 failed"), with the tile's bench and mutants, the views' OCV case, the scan false-path cases, the chain list generator and the build comparison, beside the tile's detailed route of top run 13 on the same cores | b200028 |
-| `make signoff` from a clean checkout | both levels to GDS, `signoff` on each, own checks, hand-off views | top run 13 at `f421a0c`: tile SIGNOFF PASS (figures of runs 11 and 12), top in its detailed route when this was committed, its tree padded late (cause and fix above); top run 11: both levels to GDS, tile SIGNOFF PASS, top SIGNOFF FAIL with 27 passed, own checks run | top runs 13 and 11; runs/2026-12-27-top-run-13.rst, runs/2026-12-26-top-run-11.rst |
+| CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in 1,062 s ("ci: 14 passed, 0 failed"), with the tile's bench and mutants, the views' OCV case, the scan false-path cases, the chain list generator and the build comparison, beside top run 13's detailed route on the same cores (about 1,080 s at b200028) | 0bcee06 |
+| `make signoff` from a clean checkout | both levels to GDS, `signoff` on each, own checks, hand-off views | top run 13 at `f421a0c`: tile SIGNOFF PASS (figures of runs 11 and 12), top routed with no marker and in its ECO when this was committed, its tree padded late (cause and fix above); top run 11: both levels to GDS, tile SIGNOFF PASS, top SIGNOFF FAIL with 27 passed, own checks run | top runs 13 and 11; runs/2026-12-27-top-run-13.rst, runs/2026-12-26-top-run-11.rst |
 | Payload rate per link (`link_gbps`) | 288 Gb/s | 288.0 (one flit per cycle at every stop; 287.996 at the bench's 0.8889 ns period) | tile sign-off run at c4b3ff2 |
 | Bench runs on RTL | all pass | 12 of 12, about 30 s together | `tb/run.sh` at bf121dd |
 | Line and branch coverage | 90% | top 100% and 100%, tile 100% and 100% | coverage check, 502bf5f (doc/coverage.rst) |
