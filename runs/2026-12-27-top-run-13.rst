@@ -127,6 +127,9 @@ register and were padded as early leaves.
 The clock correction stage already gave a register on a level net a clock buffer of its own,
 but only after the detailed route. ``flow/top/clock_balance.tcl`` now has that edit as a
 procedure, which the tree stage runs right after its leaf buffers are moved, before any balance.
+The clock correction stage of ``806f21a``, which calls the procedure, was run on this run's
+``7_route.odb`` in a scratch folder and printed the same 47 edit lines as the run's own clock
+correction at ``f421a0c``; it was stopped in its reroute.
 
 A lower percentile was tried first on this run's placement (0.75 instead of 0.9): the target
 fell to 631.4 ps, but the five leaves stayed 126 ps after it, and the global route stage read
