@@ -142,7 +142,10 @@ tiles' netlists and extraction with the top's, and two of them fail. Both stand 
      - On a probe of top run 12's global route with placement parasitics, ``stop1_ej_rsp_ready``
        reads +30.1 ps of setup and -19.5 ps of hold at SS, a window of about 10 ps; each side
        counts 5% of about 700 ps of clock path between the budget's reference register and
-       the capture register, with no reconvergence credit across the reference pin
+       the capture register, with no reconvergence credit across the reference pin. On top
+       run 13's ECO (a tree 80 ps longer) ``u_stop7/ej_rsp_ready`` kept -1.7 ps of hold with
+       +7.6 ps of setup at SS, and ``u_stop1/ej_rsp_ready`` took no delay cell, since one
+       BUFx2 would have left -7.5 ps of setup
      - A shorter clock insertion delay to the tiles (the balancing chains add about 140 ps at
        FF), or budgets that count from the capturing tile's own clock
    * - Clock skew across both levels

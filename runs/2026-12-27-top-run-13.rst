@@ -193,10 +193,20 @@ and 38 other edits, and read afterwards 641.5 to 978.0 ps at SS and 377.8 to 581
 still 336 and 204 ps of spread among the top's own registers, against the 100 ps allowed across
 the hierarchy, so this run's tree cannot pass the skew check, whatever its sign-off reads.
 
+ECO, first round
+----------------
+
+The ECO's first round (``logs/7_eco.log``) could not meet hold at two eject-ready inputs within
+their setup: ``u_stop7/ej_rsp_ready`` got one BUFx2, from -4.6 to -1.7 ps of hold with +7.6 ps of
+setup left at SS, where an HB3 would have left -33.3 ps of setup; ``u_stop1/ej_rsp_ready`` got
+none, since a BUFx2 would have left -7.5 ps of setup at SS. This is the narrow window of the agent
+inputs (doc/risks.rst) on this run's tree, whose insertion delay is about 80 ps longer than top
+run 12's and so carries about 8 ps more OCV on each side.
+
 State at this record
 --------------------
 
-Top run 13 was in its ECO stage when this record was committed; its sign-off, own checks and
+Top run 13 was in its ECO stage (first round routed) when this record was committed; its sign-off, own checks and
 hand-off views had not run. Its tree is the one described above, so its sign-off would not
 judge the fix. The next ``make signoff`` in a clean clone carries the views' OCV, the tree fix
 and the top's hand-off model with OCV.
