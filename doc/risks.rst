@@ -1,12 +1,12 @@
 Open risks
 ==========
 
-The tile of Cayenne-RS is signed off from ``make signoff`` in a clean clone (top runs 11, 12
-and 13, the same figures). The top's last signed-off layout is top run 7 (flow ``1cdf0f4``). Top run 11,
+The tile of Cayenne-RS is signed off from ``make signoff`` in a clean clone (top runs 11 to
+14, the same figures). The top's last signed-off layout is top run 7 (flow ``1cdf0f4``). Top run 11,
 one ``make signoff`` of the current flow but for two later fixes, failed the top's sign-off on
-three items and flat timing by 1.9 ps of hold; top runs 12 and 13, which carry the fixes, had
-not reached the top's sign-off when this was written (top run 13's tree was padded late behind
-one level net, fixed in ``806f21a``). The design is therefore not signed off as a
+three items and flat timing by 1.9 ps of hold; top runs 12 to 14, which carry the fixes, did
+not reach the top's sign-off (top run 13's tree was padded late behind one level net, fixed in
+``806f21a``; top run 14's detailed route did not settle). The design is therefore not signed off as a
 whole. Beyond that, sign-off leaves risks: figures
 that rest on a model or a view rather than on the thing itself, margins of a few picoseconds,
 and everything that neither sign-off nor the own checks look at. Each risk below gives its
@@ -129,8 +129,8 @@ tiles' netlists and extraction with the top's, and two of them fail. Both stand 
        writer ignores derates) and behind an ideal clock edge. On top run 12's global route
        the top read ``stop1_ej_rsp_ready`` at -3.0 ps where a flat probe read -18.0 ps; with
        views that carry the OCV and the top's clock edge (``f421a0c``) the top reads -18.9 ps
-       there, and its repair sees what flat timing sees. Closed when top run 13's flat timing
-       passes in all eight sessions
+       there, and its repair sees what flat timing sees. Closed when flat timing on a finished top
+       with these views passes in all eight sessions (top runs 13 and 14 did not reach it)
    * - The tiles' views are taken at a fixed clock edge per corner
      - 50 ps at SS, 42 at TT, 38 at FF, from the 51.7 to 52.8, 41.2 to 42.5 and 36.2 to 37.7 ps
        that the top's tree gave the tile clock pins on top run 12's global route; 30 ps more
@@ -186,6 +186,14 @@ Reproducibility
        (-4.8 ps at SS, +10.1 ps hold at FF); the tile was compared at all 13 stages (top run 11)
        and rebuilt to the same sign-off figures (top run 12)
      - ``scripts/compare_builds.sh`` on two top builds of one commit
+   * - The top's detailed route does not always settle in time
+     - Top run 13 routed with no marker after about 40 counts (1 h 19 min); top run 14, on the
+       same placement with the fixed tree, kept 9 markers after 61 counts and over four hours,
+       most of them on M6 over the west edge of ``u_rb7.u_ram1``, where wires crossing the SRAM
+       row can use only M5 and M6 (run record of top run 14)
+     - A route of the top that settles on more than one tree, for example with more room for
+       wires over the SRAM rows or an end to the router's counts followed by the reroute of the
+       marked nets, shown on two databases
 
 Closed since top run 9: the M6 marker at the wrap tiles' edges (the tile's abstract gives M6 as
 drawn in a band 0.3 um inside its west and east edges; top run 11's route ended with no marker),

@@ -347,3 +347,19 @@ placement is described in ``doc/top_floorplan.rst`` and the tile's budgets in
      - -194.0
      - not read
      - 2026-12-27-top-run-13.rst
+   * - tile
+     - 31bd651 (make signoff in a clean clone, top run 14)
+     - sign-off: SIGNOFF PASS, 28 passed (lock and record included); top runs 11 to 13's figures
+     - +18.5
+     - 0
+     - 58.6%
+     - 2026-12-27-top-run-14.rst
+   * - top
+     - 31bd651, top run 14 (tree stage buffers registers on level nets)
+     - global route: registers -21.7 to +79.5 ps of their mean at SS, 232 hold buffers; detailed
+       route 9 markers after 61 counts and over four hours (scratch copy of the same input), the
+       run stopped in its route
+     - +17.2 (global route)
+     - 0
+     - not read
+     - 2026-12-27-top-run-14.rst

@@ -1,0 +1,104 @@
+Make signoff with the tree fix (top run 14)
+============================================
+
+``make signoff THREADS=8`` ran in a clean clone of ``31bd651`` beside the project's checkout,
+launched by ``scripts/clean_signoff.sh`` at 07:20. Against top run 13 it carries the tree stage's
+own clock buffer for registers on level nets of the tree (``806f21a``) and the top hand-off
+model's OCV (``f257c10``); the tile and its views are unchanged.
+
+The run was stopped at 10:32 in the top's detailed route (second count), because that route
+could not reach the top's sign-off inside the session. The same route had been started two
+hours earlier in a scratch folder on the same global-route database (below), and it was still
+running after 61 counts when this record was written.
+
+Tile
+----
+
+SIGNOFF PASS, 28 checks passed (lock and record included), with the figures of top runs 11 to
+13 to the last digit: setup +18.5 ps at SS, +109.3 at TT, +159.9 at FF; hold +19.2, +12.5 and
++5.7 ps; 5,447.1 um2 of cells (58.6%) in a 9,792.2 um2 die; IR drop 0.274%; 22.69 mW; skew
+41.8 ps, worst port register 25.9 ps from the mean. The tile's stages took 4,046 s. Its three
+timing views and its LEF abstract are byte for byte those of top run 13.
+
+Top to global route
+-------------------
+
+``4_place.odb`` is byte for byte top run 13's (21,398 own cells, +29.6 ps at SS with ideal
+clocks), and ``6_groute.odb`` byte for byte the trial of the tree fix on run 13's placement
+(runs/2026-12-27-top-run-13.rst, "Trial of the fix"), which ran the same scripts at the same
+thread count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure (``logs/5_cts.log``, ``reports/6_groute_clock.txt``, ``reports/6_groute_timing.txt``)
+     - Top run 14
+   * - Registers on level nets given a clock buffer in the tree stage
+     - 1 (``u_reset.tile_branch[2].first``, on ``clknet_3_6_1_core_clk``)
+   * - Leaves on global route, first pass (SS and FF averaged); target
+     - 552.5 to 651.4 ps; 647.3 ps (top run 12: 633.2, top run 13: 713.1)
+   * - Buffers on global route: early leaves, tile tree, SRAM groups
+     - 156, 7, 34
+   * - Top registers from their mean (513 registers), SS; FF
+     - -21.7 to +79.5 ps (mean 807.5); -20.4 to +37.2 ps (mean 497.2)
+   * - Tiles' registers from the top registers' mean, SS; FF
+     - +9.3 ps; +1.6 ps
+   * - SRAM groups from the top registers' mean, SS
+     - -10.8 (group 6) to -84.1 ps (group 7); the clock correction stage holds them to at
+       most 35 ps early after the route
+   * - After repair: setup at SS, TT, FF
+     - +17.2, +134.0, +183.0 ps
+   * - After repair: hold at SS, TT, FF
+     - +4.4, +6.4, +4.1 ps; 232 hold buffers, a few endpoints left inside the 10 ps margin
+       (RSZ-0064)
+
+The flow-mode scan hop that set top run 13's worst setup (-194.0 ps) is gone with the tree
+fault behind it.
+
+Detailed route
+--------------
+
+The scratch route ran ``flow/top/route.tcl`` of this commit on the same ``6_groute.odb`` at the
+same 8 threads; its first three counts equal run 14's own (30,083, 6,182, 5,256), as they
+should for one input at one thread count. It did not settle as top runs 11 and 13 did (0
+markers after about 40 counts, 1 h 19 min on run 13):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counts
+     - Markers
+   * - 1 to 10
+     - 30,083, 6,182, 5,256, 522, 224, 190, 161, 154, 110, 102
+   * - 11 to 30
+     - 80, 77, 77, 52, 51, 51, 41, 67, 38, 38, 38, 29, 29, 29, 29, 29, 29, 22, 22, 21
+   * - 31 to 50
+     - 21, 21, 21, 71, 66, 66, 26, 26, 25, 25, 25, 87, 87, 21, 21, 21, 21, 99, 80, 80
+   * - 51 to 61
+     - 80, 19, 19, 15, 15, 15, 14, 14, 9, 9, 9
+
+From count 51 on, the router spent 18 to 28 minutes on each of three guide iterations on one
+thread (its CPU time equals its elapsed time) and up to 31 minutes on 8 threads on a stubborn
+one. The markers sit in two places (the router's
+reports at counts 40 and 50):
+
+- M6 over the west edge of ``u_rb7.u_ram1`` (x 94 to 98 um, y 31 to 35 um): shorts and spacing
+  between ``sram_write_data`` nets (60 of 87 markers at count 50). The SRAM blocks M1 to M4
+  and has its 210 pins at its west edge on M4, 96 nm apart, so wires that cross the SRAM row
+  run on M5 and M6; the pin room west of this SRAM holds 84 cells (4.7% of it), so the crowding
+  is in the wires, not the cells.
+- M6 along ``u_stop4``'s east edge (x 620 um): one net beside the tile and a VSS strap (2 to 4
+  markers).
+
+The same placement routed clean on top run 13 with the faulty tree (583 hold buffers, 362
+padding buffers); the cell counts in the pin rooms of all 40 SRAMs differ between the two global
+routes by at most 14 cells, and by none at ``u_rb7.u_ram1``. No cause in the design was found;
+the router's convergence on this database is what changed.
+
+State at this record
+--------------------
+
+Top run 14 did not reach the top's clock correction, ECO, sign-off, own checks or hand-off views.
+Not run: all of these. The clock skew across the hierarchy, flat timing and the agent inputs'
+hold window are therefore not measured on this tree after the route; their last figures are top
+run 11's (skew 74.3 ps at SS; flat hold -1.9 ps at FF).

@@ -21,28 +21,27 @@ in the west column.
 ## Status
 
 The design is not signed off as a whole, and this commit is not a release. The tile is signed
-off from a clean clone: `make signoff` at `f421a0c` (top run 13,
-runs/2026-12-27-top-run-13.rst) rebuilt it with SIGNOFF PASS, 28 checks, the locked limits and
-the record included, with the figures of top runs 11 and 12 to the last digit. The top's last
+off from a clean clone: `make signoff` at `31bd651` (top run 14,
+runs/2026-12-27-top-run-14.rst) rebuilt it with SIGNOFF PASS, 28 checks, the locked limits and
+the record included, with the figures of top runs 11 to 13 to the last digit. The top's last
 full sign-off is top run 11 (runs/2026-12-26-top-run-11.rst), which failed three items (the TAP
 clock's slew at two far registers, four `scan_en` pins 37 ps over the slew limit, the record of
-figures) and flat timing by 1.9 ps of hold at FF. The cause of that hold miss was found in the
-tile's timing views, which counted the tile's own paths without its OCV and behind an ideal
-clock edge; top run 13 carries views that do not. Its top tree was padded about 80 ps late
-behind one level net that global route put on the low layers, and the tree stage now buffers
-registers on level nets first (`806f21a`), which on run 13's placement brought the top's
-registers back to -21.7 to +79.5 ps at SS on global route. Top run 13 routed with no marker,
-but its clock correction left the top's registers spread over 336 ps at SS, and it was in its
-ECO when this was committed, so the TAP clock chain and the slew buffer move (`3891372`,
-`fd962ab`) are still not judged by a top sign-off. The top's last signed-off layout is still top
-run 7 (SIGNOFF PASS, flow `1cdf0f4`). What stays open is listed, with its figure, in
-`signoff/pending` and in [doc/risks.rst](doc/risks.rst).
+figures) and flat timing by 1.9 ps of hold at FF. Since then the tile's timing views carry the
+tile's OCV and the clock edge the top gives them (`f421a0c`), and the top's tree stage gives
+registers on level nets of the tree their own clock buffer (`806f21a`). Top run 14 carries both:
+its global route read the top's registers from -21.7 to +79.5 ps of their mean at SS, setup
++17.2 ps and hold +4.1 ps at FF after repair, but its detailed route did not settle (9 markers
+after 61 counts, over four hours, where top run 13 needed 1 h 19 min on the same placement), so
+the run was stopped before the top's sign-off. The TAP clock chain and the slew buffer move
+(`3891372`, `fd962ab`) are still not judged by a top sign-off. The top's last signed-off layout
+is still top run 7 (SIGNOFF PASS, flow `1cdf0f4`). What stays open is listed, with its figure,
+in `signoff/pending` and in [doc/risks.rst](doc/risks.rst).
 The RTL is frozen at `418604d` (see below).
 
 | Target | Required | Measured | Run and commit |
 |---|---|---|---|
 | CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in 1,062 s ("ci: 14 passed, 0 failed"), with the tile's bench and mutants, the views' OCV case, the scan false-path cases, the chain list generator and the build comparison, beside top run 13's detailed route on the same cores (about 1,080 s at b200028) | 0bcee06 |
-| `make signoff` from a clean checkout | both levels to GDS, `signoff` on each, own checks, hand-off views | top run 13 at `f421a0c`: tile SIGNOFF PASS (figures of runs 11 and 12), top routed with no marker and in its ECO when this was committed, its tree padded late (cause and fix above); top run 11: both levels to GDS, tile SIGNOFF PASS, top SIGNOFF FAIL with 27 passed, own checks run | top runs 13 and 11; runs/2026-12-27-top-run-13.rst, runs/2026-12-26-top-run-11.rst |
+| `make signoff` from a clean checkout | both levels to GDS, `signoff` on each, own checks, hand-off views | top run 14 at `31bd651`: tile SIGNOFF PASS (figures of runs 11 to 13), top stopped in a detailed route that did not settle; top run 13 at `f421a0c`: top routed with no marker, tree padded late; top run 11: both levels to GDS, tile SIGNOFF PASS, top SIGNOFF FAIL with 27 passed, own checks run | top runs 14, 13 and 11; runs/2026-12-27-top-run-14.rst, runs/2026-12-27-top-run-13.rst, runs/2026-12-26-top-run-11.rst |
 | Payload rate per link (`link_gbps`) | 288 Gb/s | 288.0 (one flit per cycle at every stop; 287.996 at the bench's 0.8889 ns period) | tile sign-off run at c4b3ff2 |
 | Bench runs on RTL | all pass | 12 of 12, about 30 s together | `tb/run.sh` at bf121dd |
 | Line and branch coverage | 90% | top 100% and 100%, tile 100% and 100% | coverage check, 502bf5f (doc/coverage.rst) |
@@ -50,7 +49,7 @@ The RTL is frozen at `418604d` (see below).
 | Protocol models | no error | 3 models pass; 12 wrong variants each fail | `make model`, a7e310d |
 | Tile cells at synthesis | about 21,000 (limit 42,000) | 24,383 at `INJ_DEPTH` 3 (7,880 flops) | tile sign-off run at c4b3ff2 |
 | Top's own cells | about 16,000 (limit 32,000) | 6,166 at synthesis, 19,158 placed | `make top-place`, c4b3ff2 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (lock and record included), from `make signoff` in a clean clone; two clones of `ddd4cb4` built all 13 stages identically, and top runs 12 and 13 rebuilt the same figures; `--release` passed on top run 8's tile | top run 13 at f421a0c, top run 12 (`ebb931c` from the ECO on), top run 11 at ddd4cb4 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (lock and record included), from `make signoff` in a clean clone; two clones of `ddd4cb4` built all 13 stages identically, and top runs 12, 13 and 14 rebuilt the same figures; `--release` passed on top run 8's tile | top run 14 at 31bd651, top run 13 at f421a0c, top run 12 (`ebb931c` from the ECO on), top run 11 at ddd4cb4 |
 | Tile setup, routed, worst over modes | >= 0 | +18.5 ps at SS, +109.3 at TT, +159.9 at FF | same |
 | Tile hold, routed | >= 0 | +5.7 ps at FF, +12.5 ps at TT, +19.2 ps at SS | same |
 | Tile slew, capacitance | within Liberty and SDC limits | no pin over | same |
@@ -80,9 +79,9 @@ it writes the filled GDS, a LEF abstract, netlists for simulation and LVS, Liber
 TT and FF, SPEF, each mode's SDC and a manifest, and checks their pins against the netlist and
 the floorplan (runs/2026-12-26-top-run-8.rst, Hand-off views). The integration notes, the test
 document and the risks document go with them; their figures come from top run 7. Open before a
-release: the top's sign-off on a run that carries the TAP clock chain and the slew buffer move
-(top run 12), the record renewed from that run, and flat hold at the tiles' agent inputs
-(-1.9 ps at FF on top run 11).
+release: the top's sign-off on a run that carries the TAP clock chain, the slew buffer move,
+the views' OCV and the tree fix (top run 14 did not reach it), the record renewed from that
+run, and flat hold at the tiles' agent inputs (-1.9 ps at FF on top run 11).
 
 Open items are listed, each with its figure, in `signoff/pending`. The run table and records are
 in [runs/](runs/).
