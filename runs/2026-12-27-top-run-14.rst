@@ -91,9 +91,11 @@ reports at counts 40 and 50):
   markers).
 
 The same placement routed clean on top run 13 with the faulty tree (583 hold buffers, 362
-padding buffers); the cell counts in the pin rooms of all 40 SRAMs differ between the two global
-routes by at most 14 cells, and by none at ``u_rb7.u_ram1``. No cause in the design was found;
-the router's convergence on this database is what changed.
+padding buffers). Between the two global routes the cell counts in the pin rooms of all 40
+SRAMs differ by at most 14 cells, and by none at ``u_rb7.u_ram1``, and the area of the markers
+(x 92 to 100 um, y 21 to 50 um) has the same demand: 381 nets with guides there, 249 guides on
+M6 on run 13 and 245 on run 14, 339 on M5 on both (read from the guides in ``6_groute.odb``).
+No cause in the design was found; what changed is how the router converged on this database.
 
 State at this record
 --------------------
