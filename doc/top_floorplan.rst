@@ -30,9 +30,14 @@ routing and stops if a signal wire uses M6 or a supply shape on M6 other than a 
 tile reaches a band (``make views-abstract-bad`` shows both failures on bad copies of a tile).
 
 Each stop's five SRAMs lie in a row between its tile and the die edge, centred on the tile's
-buffer pins (``rb_*``), with the collar logic placed beside them. The SRAM pins are all on the
-left edge in M4, so each SRAM keeps 6 um free on its west side for its hold buffers (about five
-for each input).
+buffer pins (``rb_*``), with the collar logic placed beside them. The SRAM pins are all on one
+edge in M4 (west in R0), and each SRAM keeps 6 um free beside that edge for its hold buffers
+(about five for each input). The SRAM blocks M1 to M4, so a wire that reaches the pin edge from
+its far side crosses the SRAM on M5 to M7. The data comes from the middle of the group, so the
+two SRAMs west of the middle (``u_ram0``, ``u_ram1``) are mirrored (MY) with their pins and pin
+room on their east side, and the other three stay in R0 (``sram_mirrored`` in
+``flow/top/settings.tcl``); on top run 14's placement, before the change, the SRAM input nets
+crossed an SRAM 2,073 times, 1,325 of them at the two western SRAMs of each group.
 
 Outline
 -------
@@ -315,7 +320,7 @@ Clock tree and routing
 ----------------------
 
 Placement (``flow/top/place.tcl``) gives every net that drives more than eight SRAM input pins
-one buffer for each eight pins, placed in the pin room west of the SRAM
+one buffer for each eight pins, placed in the pin room beside the SRAM's pin edge
 (``flow/top/macro_loads.tcl``). Synthesis shares one AND gate between the 48 constant data bits
 of each collar's fifth SRAM (pattern and select), and ``repair_design`` had strung six buffers
 along the pin edge for its 240 fF of pins: that path took 868 ps at SS and missed setup by

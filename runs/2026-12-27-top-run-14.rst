@@ -104,6 +104,57 @@ SRAMs differ by at most 14 cells, and by none at ``u_rb7.u_ram1``, and the area 
 M6 on run 13 and 245 on run 14, 339 on M5 on both (read from the guides in ``6_groute.odb``).
 No cause in the design was found; what changed is how the router converged on this database.
 
+Trial: SRAMs facing the group's middle
+--------------------------------------
+
+Every SRAM input net was read on top run 14's placement for how many SRAMs of its group lie
+between its driver and the SRAM's pin edge, its own SRAM included: 2,073 crossings, 911 at
+``u_ram0`` and 414 at ``u_ram1``, whose pins face away from the collar logic in the middle of
+the group (``u_rb7.u_ram0`` alone had 42 drivers at x 100 to 110 um, east of ``u_ram1``). A wire
+that crosses an SRAM can use only M5 to M7, since the SRAM blocks M1 to M4. The floorplan now
+mirrors ``u_ram0`` and ``u_ram1`` of every group (MY), with their pin room on their east side;
+the split buffers of the placement and the SRAM clock buffers of the tree stage follow the pin
+edge (``sram_pin_edge`` in ``flow/top/settings.tcl``). The floorplan, power grid, placement,
+tree and global route stages of that change were run in a scratch folder with this run's
+synthesized netlist and views, at the flow's 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Top run 14
+     - Trial
+   * - Own cells after placement; worst setup at SS, ideal clocks
+     - 21,398; +29.6 ps
+     - 21,036; +6.3 ps
+   * - SRAM crossings of the SRAM input nets (placement)
+     - 2,073 (u_ram0 911, u_ram1 414, u_ram2 342, u_ram3 147, u_ram4 259)
+     - 1,313 (397, 164, 325, 152, 275)
+   * - Global-route guides over the 40 SRAMs on M5, M6, M7
+     - 6,450, 4,196, 350
+     - 4,518, 2,818, 169
+   * - Global route: wire length, overflow
+     - 978,736 um, 0
+     - 969,493 um, 0
+   * - Tree: padding target; buffers on global route (early leaves, tile tree, SRAM groups)
+     - 647.3 ps; 156, 7, 34
+     - 588.2 ps; 102, 4, 22
+   * - Top registers from their mean at SS (mean); at FF
+     - -21.7 to +79.5 ps (807.5); -20.4 to +37.2 ps
+     - -19.7 to +66.5 ps (732.1); -17.5 to +30.2 ps
+   * - After repair: worst setup at SS in func; flow-mode scan hop
+     - +17.2 ps (``stop1_ej_req_ready``); no scan hop below it
+     - +8.4 ps (``stop5_ej_rsp_ready``); -39.7 ps (``scan_lockup_114_0`` into
+       ``u_collar4.write_stage``, a hop that only the stage's own mode times at the functional
+       period)
+   * - After repair: hold at SS, TT, FF; hold buffers
+     - +4.4, +6.4, +4.1 ps; 232
+     - +29.2, +18.4, +10.0 ps; 222
+
+The change is in the flow as of the commit that adds this section. Its detailed route was not run
+here, so whether the top's route settles with it is not known; the next ``make signoff``
+judges it.
+
 State at this record
 --------------------
 

@@ -341,7 +341,7 @@ dict for {stop iterms} $sram_clocks {
   set ys {}
   foreach ram [dict keys $rams] {
     set box [$ram getBBox]
-    lappend xs [$box xMin]
+    lappend xs [lindex [sram_pin_edge $ram] 0]
     lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
   }
   set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
@@ -352,14 +352,15 @@ dict for {stop iterms} $sram_clocks {
   lappend taken [[lindex $tap 0] getName]
 
   # Group buffer halfway from the tap's driver to the group, then one buffer a SRAM in the
-  # pin room on its west side
+  # pin room beside its pin edge
   set group_buffer [place_buffer "sram_clock_buffer_$stop" [expr {([lindex $tap 3] + $x) / 2}] [expr {([lindex $tap 4] + $y) / 2}]]
   [$group_buffer findITerm A] connect [lindex $tap 0]
   set group_net [drive_net $group_buffer "sram_clock_$stop"]
   set index 0
   dict for {ram pins} $rams {
     set box [$ram getBBox]
-    set buffer [place_buffer "sram_clock_buffer_${stop}_$index" [expr {[$box xMin] - 3.0 * $dbu}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lassign [sram_pin_edge $ram] edge side
+    set buffer [place_buffer "sram_clock_buffer_${stop}_$index" [expr {$edge + $side * 3.0 * $dbu}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     [$buffer findITerm A] connect $group_net
     set branch [drive_net $buffer "sram_clock_${stop}_$index"]
     foreach iterm $pins { $iterm connect $branch }

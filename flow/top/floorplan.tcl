@@ -126,12 +126,14 @@ proc tile_pin_x {inst pattern {exact 0}} {
 
 # SRAM groups
 # Five SRAMs in a row between each tile and the die edge, centred on the tile's buffer pins.
-# Their pins face west, so each SRAM keeps room on its west side for its hold buffers.
+# Each SRAM has a slot of its width and its pin room; its pins face the group's middle, so the
+# SRAMs in sram_mirrored sit at the west end of their slot in MY, with the room on their east
+# side, and the others at the east end in R0, with the room on their west side.
 set group_width [expr {5 * ($sram_pin_room + $sram_width)}]
 dict for {stop group} $srams {
   set tile [dict get $tiles $stop]
   set centre [tile_pin_x $tile rb_*]
-  set x [expr {$centre - $group_width / 2 + $sram_pin_room}]
+  set x [expr {$centre - $group_width / 2}]
   set tile_box [$tile getBBox]
   if {$stop < 4} {
     set y [snap [expr {[microns [$tile_box yMax]] + $sram_gap}] $macro_y_step]
@@ -139,8 +141,10 @@ dict for {stop group} $srams {
     set y [snap_down [expr {[microns [$tile_box yMin]] - $sram_gap - $sram_height}] $macro_y_step]
   }
   for {set ram 0} {$ram < 5} {incr ram} {
-    set sram_x [snap [expr {$x + $ram * ($sram_pin_room + $sram_width)}] $macro_x_step]
-    place_macro -macro_name [[dict get $group $ram] getName] -location [list $sram_x $y] -orientation R0 -exact
+    set mirrored [expr {$ram in $sram_mirrored}]
+    set sram_x [snap [expr {$x + $ram * ($sram_pin_room + $sram_width) + ($mirrored ? 0 : $sram_pin_room)}] $macro_x_step]
+    place_macro -macro_name [[dict get $group $ram] getName] -location [list $sram_x $y] \
+      -orientation [expr {$mirrored ? "MY" : "R0"}] -exact
   }
 }
 

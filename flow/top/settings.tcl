@@ -16,6 +16,10 @@ set tile_channel 10.0
 set row_channel 10.0
 set sram_gap 6.48
 set sram_pin_room 6.0
+# The SRAM's pins sit on one edge (west in R0). The data comes from the middle of each group,
+# so the SRAMs west of the middle are mirrored (MY) to face it, with their pin room on their
+# east side; otherwise their wires cross the SRAM row on M5 and M6 to reach the far edge.
+set sram_mirrored {0 1}
 set macro_x_step 0.432
 set macro_y_step 2.16
 set tile_halo 1.08
@@ -24,6 +28,15 @@ set tile_halo 1.08
 set wrap_room 8.0
 set sram_halo 1.08
 set tap_distance 25
+
+# Pin edge of a placed SRAM, in database units, and the side its pin room lies on (-1 west,
+# +1 east)
+proc sram_pin_edge {inst} {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} { return [list [$box xMax] 1] }
+  if {[$inst getOrient] ne "R0"} { error "sram_pin_edge: [$inst getName] is [$inst getOrient], not R0 or MY" }
+  return [list [$box xMin] -1]
+}
 
 # Pins
 set agent_pin_layers {M5 M7}
