@@ -191,9 +191,10 @@ Reproducibility
        same placement with the fixed tree, kept 9 markers after 61 counts and over four hours,
        most of them on M6 over the west edge of ``u_rb7.u_ram1``, where wires crossing the SRAM
        row can use only M5 and M6 (run record of top run 14)
-     - A route of the top that settles on more than one tree, for example with more room for
-       wires over the SRAM rows or an end to the router's counts followed by the reroute of the
-       marked nets, shown on two databases
+     - A route of the top that settles on more than one tree, shown on two databases. The
+       floorplan now mirrors the two western SRAMs of each group so that their pins face the
+       logic that drives them, which on top run 14's netlist took a third of the global-route
+       guides off the SRAMs (its detailed route not run yet)
 
 Closed since top run 9: the M6 marker at the wrap tiles' edges (the tile's abstract gives M6 as
 drawn in a band 0.3 um inside its west and east edges; top run 11's route ended with no marker),
