@@ -188,9 +188,10 @@ Reproducibility
      - ``scripts/compare_builds.sh`` on two top builds of one commit
    * - The top's detailed route does not always settle in time
      - Top run 13 routed with no marker after about 40 counts (1 h 19 min); top run 14, on the
-       same placement with the fixed tree, kept 9 markers after 61 counts and over four hours,
-       most of them on M6 over the west edge of ``u_rb7.u_ram1``, where wires crossing the SRAM
-       row can use only M5 and M6 (run record of top run 14)
+       same placement with the fixed tree, kept 2 markers after 63 counts and about 5 h 45 min
+       (M6 at ``u_stop4``'s east edge, where the tile's abstract draws M6); until its 60th count
+       most markers sat on M6 over the west edge of ``u_rb7.u_ram1``, where wires crossing the
+       SRAM row can use only M5 to M7 (run record of top run 14)
      - A route of the top that settles on more than one tree, shown on two databases. The
        floorplan now mirrors the two western SRAMs of each group so that their pins face the
        logic that drives them, which on top run 14's netlist took a third of the global-route

@@ -8,8 +8,8 @@ model's OCV (``f257c10``); the tile and its views are unchanged.
 
 The run was stopped at 10:32 in the top's detailed route (second count), because that route
 could not reach the top's sign-off inside the session. The same route had been started two
-hours earlier in a scratch folder on the same global-route database (below), and it was still
-running after 61 counts when this record was written.
+hours earlier in a scratch folder on the same global-route database (below); it ended after 63
+counts and about 5 h 45 min with 2 markers.
 
 Tile
 ----
@@ -74,8 +74,8 @@ markers after about 40 counts, 1 h 19 min on run 13):
      - 80, 77, 77, 52, 51, 51, 41, 67, 38, 38, 38, 29, 29, 29, 29, 29, 29, 22, 22, 21
    * - 31 to 50
      - 21, 21, 21, 71, 66, 66, 26, 26, 25, 25, 25, 87, 87, 21, 21, 21, 21, 99, 80, 80
-   * - 51 to 61
-     - 80, 19, 19, 15, 15, 15, 14, 14, 9, 9, 9
+   * - 51 to 63
+     - 80, 19, 19, 15, 15, 15, 14, 14, 9, 9, 4, 4, 2
 
 From count 51 on, the router spent 18 to 28 minutes on each of three guide iterations on one
 thread (its CPU time equals its elapsed time) and up to 31 minutes on 8 threads on a stubborn
@@ -86,16 +86,24 @@ one. .. image:: 2026-12-27-top-run-14-rb7.png
 y 10 to 60 um, cells only, drawn from ``6_groute.odb`` by OpenROAD's ``save_image``). The markers
 sit at the west edge of the second SRAM, ``u_ram1``, half way up.
 
-The markers sit in two places (the router's
-reports at counts 40 and 50):
+Until count 60 the markers sat in two places (the
+router's reports at counts 40 and 50):
 
 - M6 over the west edge of ``u_rb7.u_ram1`` (x 94 to 98 um, y 31 to 35 um): shorts and spacing
   between ``sram_write_data`` nets (60 of 87 markers at count 50). The SRAM blocks M1 to M4
   and has its 210 pins at its west edge on M4, 96 nm apart, so wires that cross the SRAM row
   run on M5 and M6; the pin room west of this SRAM holds 84 cells (4.7% of it), so the crowding
   is in the wires, not the cells.
-- M6 along ``u_stop4``'s east edge (x 620 um): one net beside the tile and a VSS strap (2 to 4
-  markers).
+- M6 along ``u_stop4``'s east edge (x 620 um): ``net10145``, from a buffer above the tile's
+  north-east corner (618.6, 129.9 um) to the wrap input ``ring_in_data[9]``, against the tile
+  and a VSS strap (2 to 4 markers).
+
+The route ended with the two markers of ``net10145``: M6 shorts with ``u_stop4`` from x 619.96 to
+620.51 um, inside the band 0.3 um wide along the tile's edge where the tile's abstract gives M6
+as drawn. The route stage's reroute of the marked net (``flow/top/reroute.tcl``) left 3 markers
+on the same net after its first attempt (23 min), and its second attempt was stopped in its
+first count to free the cores for the trial below. The markers of the SRAM row were all gone
+by then.
 
 The same placement routed clean on top run 13 with the faulty tree (583 hold buffers, 362
 padding buffers). Between the two global routes the cell counts in the pin rooms of all 40

@@ -357,8 +357,8 @@ placement is described in ``doc/top_floorplan.rst`` and the tile's budgets in
    * - top
      - 31bd651, top run 14 (tree stage buffers registers on level nets)
      - global route: registers -21.7 to +79.5 ps of their mean at SS, 232 hold buffers; detailed
-       route 9 markers after 61 counts and over four hours (scratch copy of the same input), the
-       run stopped in its route
+       route 2 markers (M6 at u_stop4's east edge) after 63 counts and about 5 h 45 min (scratch
+       copy of the same input), the run stopped in its route
      - +17.2 (global route)
      - 0
      - not read
