@@ -32,8 +32,9 @@ registers on level nets of the tree their own clock buffer (`806f21a`). Top run 
 its global route read the top's registers from -21.7 to +79.5 ps of their mean at SS, setup
 +17.2 ps and hold +4.1 ps at FF after repair, but its detailed route did not settle (2 markers
 left after 63 counts and about 5 h 45 min, where top run 13 needed 1 h 19 min on the same
-placement), so the run was stopped before the top's sign-off. Most markers sat on M6 over an SRAM whose pins
-faced away from the logic that drives them; the floorplan now mirrors the two SRAMs west of each
+placement), so the run was stopped before the top's sign-off. The last two sat on M6 at a wrap
+tile's edge; until the 60th count most sat on M6 over an SRAM whose pins faced away from the
+logic that drives them; the floorplan now mirrors the two SRAMs west of each
 group's middle, which on top run 14's netlist took a third of the global-route guides off the
 SRAMs and shortened the tree by 59 ps (tried to global route only). The TAP clock chain and the slew buffer move
 (`3891372`, `fd962ab`) are still not judged by a top sign-off. The top's last signed-off layout
