@@ -159,9 +159,11 @@ synthesized netlist and views, at the flow's 4 threads:
      - +4.4, +6.4, +4.1 ps; 232
      - +29.2, +18.4, +10.0 ps; 222
 
-The change is in the flow as of the commit that adds this section. Its detailed route was not run
-here, so whether the top's route settles with it is not known; the next ``make signoff``
-judges it.
+The change is in the flow as of the commit that adds this section. The trial's detailed route
+(``flow/top/route.tcl``, 8 threads) was run for 50 minutes and stopped after its sixth count,
+before the session's end: 30,621, 5,789, 4,152, 297, 107, 95 markers, against top run 14's
+30,083, 6,182, 5,256, 522, 224, 190 at the same counts. Whether the top's route settles with
+the change is not known from that; the next ``make signoff`` judges it.
 
 State at this record
 --------------------
