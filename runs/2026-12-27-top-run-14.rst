@@ -160,9 +160,9 @@ synthesized netlist and views, at the flow's 4 threads:
      - +29.2, +18.4, +10.0 ps; 222
 
 The change is in the flow as of the commit that adds this section. The trial's detailed route
-(``flow/top/route.tcl``, 8 threads) was run for 50 minutes and stopped after its sixth count,
-before the session's end: 30,621, 5,789, 4,152, 297, 107, 95 markers, against top run 14's
-30,083, 6,182, 5,256, 522, 224, 190 at the same counts. Whether the top's route settles with
+(``flow/top/route.tcl``, 8 threads) was run for 52 minutes and stopped after its seventh count,
+before the session's end: 30,621, 5,789, 4,152, 297, 107, 95, 92 markers, against top run 14's
+30,083, 6,182, 5,256, 522, 224, 190, 161 at the same counts. Whether the top's route settles with
 the change is not known from that; the next ``make signoff`` judges it.
 
 State at this record
