@@ -79,7 +79,9 @@ markers after about 40 counts, 1 h 19 min on run 13):
 
 From count 51 on, the router spent 18 to 28 minutes on each of three guide iterations on one
 thread (its CPU time equals its elapsed time) and up to 31 minutes on 8 threads on a stubborn
-one. .. image:: 2026-12-27-top-run-14-rb7.png
+one.
+
+.. image:: 2026-12-27-top-run-14-rb7.png
    :alt: Top run 14 after global route: the five SRAMs of stop 7 below the tile u_stop7
 
 ``u_rb7``'s five SRAMs below ``u_stop7`` on top run 14's global-route database (x 60 to 180 um,
