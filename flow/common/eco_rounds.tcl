@@ -6,6 +6,8 @@
 # values on every other net, so the estimate is made first and the SPEF read over it.
 # The level's script may name another routed database in eco_input.
 if {![info exists eco_input]} { set eco_input 7_route.odb }
+# A level may restrict setup repair to some of its moves (setup_options).
+if {![info exists setup_options]} { set setup_options {} }
 estimate_parasitics -placement
 extract $out/$eco_input 7_eco_before
 set figures [misses]
@@ -24,7 +26,7 @@ for {set round 1} {$round <= $max_rounds && ![clean $figures]} {incr round} {
   elapsed "round $round repair_design"
 
   # Setup, then hold
-  if {$repair_setup} { repair_timing -setup -setup_margin $setup_margin }
+  if {$repair_setup} { repair_timing -setup -setup_margin $setup_margin {*}$setup_options }
   elapsed "round $round setup repair"
   foreach pattern $hold_cells { unset_dont_use [get_lib_cells $pattern] }
   repair_timing -hold -hold_margin $hold_margin

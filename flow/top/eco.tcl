@@ -128,9 +128,14 @@ set hold_goal 7.0
 set hold_cells {HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set slew_buffer BUFx4f_ASAP7_75t_R
 set max_rounds 2
-# No setup repair: on the routed top (5d44d0a) it stopped with GRT-0703 (no routed segment
-# at a pin) in its incremental global route, while slew and hold repair ran through.
-set repair_setup 0
+# Setup repair by cell sizing only. With buffering, on the routed top (5d44d0a) it stopped
+# with GRT-0703 (no routed segment at a pin) in its incremental global route. Without any,
+# top run 15 ended at -27.9 ps at SS: cfg_wdata[6] from the west column into u_stop4 and
+# u_stop3 across the die (its detailed route 50 ps slower than its global route), and the
+# delay cell at stop2_ej_rsp_ready, whose setup was estimated from placement (+5.7 ps)
+# and read -5.7 once routed.
+set repair_setup 1
+set setup_options {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
 
 # The routing violations that the route stage left, as the clock correction counted them
 # after its own routing: the ECO may end with as many.
