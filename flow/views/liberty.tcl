@@ -101,6 +101,38 @@ dict for {name slew} $limits {
 }
 set view_lib $::env(VIEW_OUT)/cayenne_tile_$corner.lib
 write_timing_model -library_name cayenne_tile_$corner -cell_name cayenne_tile $view_lib
+# Clock-to-output arcs
+# write_timing_model takes each output's arc from its latest path, which is what setup at the
+# reader needs and hold does not. At FF on top run 15's tile the latest arrival at rb_wdata[223]
+# was 214.2 ps (rise) and the earliest 205.2, both at nominal delay in this session; the top
+# read hold into the SRAM behind that pin at +8.8 ps with the view where flat timing read -4.3,
+# and at +0.3 ps with the arcs moved. Where hold binds, at TT and FF (setup there had 123 and
+# 178 ps to spare on that top), each arc is moved to its pin's earliest path, measured here
+# before any derate is applied; at SS, where setup binds, the arcs stay the latest.
+set arc_paths [dict get {SS max TT min FF min} $corner]
+set arc_deltas [dict create]
+if {$arc_paths eq "min"} {
+  set pin ""
+  set related ""
+  foreach line [read_lines $view_lib] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} continue
+    if {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} continue
+    if {![regexp {^\s*timing_type : (rising|falling)_edge;} $line]} continue
+    if {$related ne "clk"} { error "liberty: a clock arc of $pin from $related" }
+    foreach edge {rise fall} {
+      set arrivals {}
+      foreach delay {max min} {
+        set path [lindex [find_timing_paths -${edge}_to [get_ports $pin] -path_delay $delay -unconstrained] 0]
+        if {$path eq ""} { error "liberty: no $delay path to $pin ($edge)" }
+        lappend arrivals [get_property [lindex [get_property $path points] end] arrival]
+      }
+      lassign $arrivals latest earliest
+      if {$earliest > $latest + 0.05} { error "liberty: $pin arrives earlier at its latest ($latest) than at its earliest ($earliest)" }
+      dict set arc_deltas $pin $edge [expr {min($earliest - $latest, 0.0)}]
+    }
+  }
+  if {![dict size $arc_deltas]} { error "liberty: no clock-to-output arcs in $view_lib" }
+}
 
 # OCV on the checks (flow/views/ocv.tcl): the hold check at ej_rsp_ready read 8.9 ps short of
 # the derated paths (FF, top run 12's tile), and flat timing failed hold at the agent inputs by
@@ -139,6 +171,36 @@ foreach check $checks {
   lset lines [expr {$line_number + 1}] \
     "${inner}index_1(\"[join $axis {, }]\");\n${inner}values(\"[join $table {, }]\");"
   incr index
+}
+# The clock-to-output arcs moved to their earliest paths (see above)
+if {[dict size $arc_deltas]} {
+  set pin ""
+  set arc 0
+  set edge ""
+  set moved 0
+  set largest 0.0
+  for {set i 0} {$i < [llength $lines]} {incr i} {
+    set line [lindex $lines $i]
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} { set arc 0; continue }
+    if {[regexp {^\s*timing_type : (\w+);} $line -> type]} { set arc [regexp {^(rising|falling)_edge$} $type]; continue }
+    if {[regexp {^\s*cell_(rise|fall)\(} $line -> edge]} continue
+    if {[regexp {^\s*(rise|fall)_transition\(} $line]} { set edge ""; continue }
+    if {!$arc || $edge eq "" || ![regexp {^(\s*)values\("([^"]+)"\);$} $line -> indent values]} continue
+    if {![dict exists $arc_deltas $pin $edge]} { error "liberty: no earliest arrival measured for $pin ($edge)" }
+    set delta [dict get $arc_deltas $pin $edge]
+    set shifted [lmap value [split $values ,] {
+      set value [expr {[string trim $value] + $delta}]
+      if {$value <= 0} { error "liberty: the arc of $pin ($edge) would fall to $value ps" }
+      format %.5f $value
+    }]
+    lset lines $i "${indent}values(\"[join $shifted ,]\");"
+    set edge ""
+    incr moved
+    set largest [expr {min($largest, $delta)}]
+  }
+  if {$moved != 2 * [dict size $arc_deltas]} { error "liberty: $moved clock-to-output tables moved for [dict size $arc_deltas] pins" }
+  puts [format "liberty: %d clock-to-output arcs moved to their earliest paths, by up to %.1f ps, at %s" \
+    [dict size $arc_deltas] [expr {-$largest}] $corner]
 }
 set template_line [lsearch -regexp $lines {^\s*lu_table_template\(}]
 if {$template_line < 0} { error "liberty: no table template in $view_lib" }
