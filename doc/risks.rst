@@ -2,11 +2,11 @@ Open risks
 ==========
 
 The tile of Cayenne-RS is signed off from ``make signoff`` in a clean clone (top runs 11 to
-14, the same figures). The top's last signed-off layout is top run 7 (flow ``1cdf0f4``). Top run 11,
-one ``make signoff`` of the current flow but for two later fixes, failed the top's sign-off on
-three items and flat timing by 1.9 ps of hold; top runs 12 to 14, which carry the fixes, did
-not reach the top's sign-off (top run 13's tree was padded late behind one level net, fixed in
-``806f21a``; top run 14's detailed route did not settle). The design is therefore not signed off as a
+15, the same figures). The top's last signed-off layout is top run 7 (flow ``1cdf0f4``). Top run
+15 (``789b9a1``) routed the top with no marker; its sign-off, continued from the clock stage in a
+second clone of the same commit (run 15a), failed slack by 27.9 ps of setup at SS and the record,
+and flat timing failed by 35.5 ps of setup at SS and 4.3 ps of hold at FF. Fixes for both
+(``2c39f92``, ``6406e50``) are not yet judged by a clean run. The design is therefore not signed off as a
 whole. Beyond that, sign-off leaves risks: figures
 that rest on a model or a view rather than on the thing itself, margins of a few picoseconds,
 and everything that neither sign-off nor the own checks look at. Each risk below gives its
@@ -122,20 +122,25 @@ tiles' netlists and extraction with the top's, and two of them fail. Both stand 
      - What would close it
    * - Flat timing: hold on paths from the top's agent ports through the tiles' inputs reads
        worse flat than the top with the tiles' views read it
-     - Hold -1.9 ps at FF in all four FF sessions (``stop1_ej_rsp_ready`` into ``u_stop1``,
-       ``stop6_inj_req_data[94]`` into ``u_stop6``), setup +4.7 ps at SS (top run 11; top run 7
-       read -139.3 ps setup and -3.5 ps hold before the views limited the input edges)
+     - Top run 15a: hold -4.3 ps at FF in all four FF sessions, now on paths out of the tiles
+       into the SRAMs (``u_stop3/rb_wdata[223]`` into ``u_rb3.u_ram3``), and setup -35.5 ps at SS
+       (``cfg_wdata[6]`` into ``u_stop4``, 7.6 ps worse than the top's view reads it). Top run 11:
+       hold -1.9 ps at FF at the agent inputs, setup +4.7 ps; top run 7: -139.3 ps and -3.5 ps
      - Cause: the tile's views counted the tile's own paths without its OCV (OpenSTA's model
        writer ignores derates) and behind an ideal clock edge. On top run 12's global route
        the top read ``stop1_ej_rsp_ready`` at -3.0 ps where a flat probe read -18.0 ps; with
        views that carry the OCV and the top's clock edge (``f421a0c``) the top reads -18.9 ps
-       there, and its repair sees what flat timing sees. Closed when flat timing on a finished top
-       with these views passes in all eight sessions (top runs 13 and 14 did not reach it)
+       there, and its repair sees what flat timing sees; on top run 15a no agent input failed
+       flat. The FF view's clock-to-output arcs were the latest paths, 9 to 14 ps later than
+       the earliest, which hid the hold miss into the SRAMs (``6406e50`` moves them). Closed when
+       flat timing on a finished top passes in all eight sessions
    * - The tiles' views are taken at a fixed clock edge per corner
      - 50 ps at SS, 42 at TT, 38 at FF, from the 51.7 to 52.8, 41.2 to 42.5 and 36.2 to 37.7 ps
        that the top's tree gave the tile clock pins on top run 12's global route; 30 ps more
-       edge moves a tile's hold check by about 6 ps at FF
-     - A change of the top's tree must measure the edge again; a view with checks as tables
+       edge moves a tile's hold check by about 6 ps at FF. Top run 15a's tree gives the tile
+       clock pins about 20 ps at SS and 12 ps at FF; at FF that edge makes the tile's
+       clock-to-output about 3.7 ps earlier than the view's (``rb_wdata[223]``, the tile alone)
+     - A change of the top's tree must measure the edge again (not yet done for top run 15's); a view with checks as tables
        over the clock pin's edge would remove the assumption
    * - Hold and setup windows of the agent inputs are narrow once the views carry the tile's
        OCV
@@ -145,12 +150,14 @@ tiles' netlists and extraction with the top's, and two of them fail. Both stand 
        the capture register, with no reconvergence credit across the reference pin. On top
        run 13's ECO (a tree 80 ps longer) ``u_stop7/ej_rsp_ready`` kept -1.7 ps of hold with
        +7.6 ps of setup at SS, and ``u_stop1/ej_rsp_ready`` took no delay cell, since one
-       BUFx2 would have left -7.5 ps of setup
+       BUFx2 would have left -7.5 ps of setup. On top run 15a the delay cell at
+       ``stop2_ej_rsp_ready`` read +5.7 ps of setup on its placement estimate and -5.3 ps at
+       sign-off; the ECO's sizing (``2c39f92``) took it to +4.7 ps on a trial of that database
      - A shorter clock insertion delay to the tiles (the balancing chains add about 140 ps at
        FF), or budgets that count from the capturing tile's own clock
    * - Clock skew across both levels
-     - 74.3 ps at SS and 53.3 ps at FF, against 100 ps (top run 11; 129.2 and 86.7 ps on top run
-       7)
+     - 71.3 ps at SS and 62.1 ps at FF, against 100 ps (top run 15a; 74.3 and 53.3 ps on top run
+       11, 129.2 and 86.7 ps on top run 7)
      - Met; the margin rests on the clock correction stage, which a change of the top's tree
        must keep
    * - The tiles' input views are pessimistic below 100 ps: every input's setup is taken at the
@@ -182,21 +189,27 @@ Reproducibility
        before the top's sign-off
      - One ``make signoff`` in a clean clone at the current commit that passes both levels
    * - The top's build was not compared stage by stage between two clones
-     - Top run 12 read the same figures as top run 11 at placement (+6.0 ps) and global route
-       (-4.8 ps at SS, +10.1 ps hold at FF); the tile was compared at all 13 stages (top run 11)
-       and rebuilt to the same sign-off figures (top run 12)
+     - Top run 15's placement, global-route and routed databases are byte for byte those of a
+       scratch build that ran the same stage scripts on the same netlist and views in another
+       folder (not a clone made by ``make``); top run 12 read the same figures as top run 11 at
+       placement and global route; the tile was compared at all 13 stages (top run 11) and
+       rebuilt to the same sign-off figures (top runs 12 to 15)
      - ``scripts/compare_builds.sh`` on two top builds of one commit
    * - The top's detailed route does not always settle in time
      - Top run 13 routed with no marker after about 40 counts (1 h 19 min); top run 14, on the
        same placement with the fixed tree, kept 2 markers after 63 counts and about 5 h 45 min
-       (M6 at ``u_stop4``'s east edge, where the tile's abstract draws M6); until its 60th count
-       most markers sat on M6 over the west edge of ``u_rb7.u_ram1``, where wires crossing the
-       SRAM row can use only M5 to M7 (run record of top run 14)
-     - A route of the top that settles on more than one tree, shown on two databases. The
-       floorplan now mirrors the two western SRAMs of each group so that their pins face the
-       logic that drives them, which on top run 14's netlist took a third of the global-route
-       guides off the SRAMs (its detailed route not run yet)
-
+       (M6 at ``u_stop4``'s east edge, and until its 60th count M6 over the west edge of
+       ``u_rb7.u_ram1``); top run 15, with the SRAMs facing the group's middle, routed with no
+       marker after 22 counts (1 h 11 min)
+     - Routes that settle on more than one database of the mirrored floorplan; one so far
+   * - The tile's timing views at TT and FF take each clock-to-output arc from its earliest
+       path (``6406e50``), so the top's setup at those corners reads up to 10.6 ps (FF) and
+       14.4 ps (TT) fast on paths out of a tile
+     - Setup at TT and FF had 123 and 178 ps to spare on top run 15a; after the arc change the
+       top read hold at ``u_rb3.u_ram3/wdata_in[31]`` at +0.3 ps where flat timing reads -4.3,
+       the rest of the difference unexplained
+     - Flat timing passing on a finished top built with these views, or an early and a late
+       view at each corner
 Closed since top run 9: the M6 marker at the wrap tiles' edges (the tile's abstract gives M6 as
 drawn in a band 0.3 um inside its west and east edges; top run 11's route ended with no marker),
 and the placement that differed between launches (no ``optimize_mirroring``, and an ECO that

@@ -363,3 +363,19 @@ placement is described in ``doc/top_floorplan.rst`` and the tile's budgets in
      - 0
      - not read
      - 2026-12-27-top-run-14.rst
+   * - tile
+     - 789b9a1 (make signoff in a clean clone, top run 15; sign-off in run 15a)
+     - sign-off: SIGNOFF PASS, 28 passed (lock and record included); top runs 11 to 14's figures,
+       ``final.odb`` byte for byte top run 14's
+     - +18.5
+     - 0
+     - 58.6%
+     - 2026-12-27-top-run-15.rst
+   * - top
+     - 789b9a1, top run 15 to its route, run 15a from the clock stage (SRAMs facing the group's middle)
+     - route 0 markers after 22 counts in 1 h 11 min; sign-off SIGNOFF FAIL, 28 passed (slack,
+       record); flat timing -35.5 ps setup SS, -4.3 ps hold FF; skew 71.3 ps SS
+     - -27.9
+     - -57.6
+     - 54.1%
+     - 2026-12-27-top-run-15.rst

@@ -21,31 +21,29 @@ in the west column.
 ## Status
 
 The design is not signed off as a whole, and this commit is not a release. The tile is signed
-off from a clean clone: `make signoff` at `31bd651` (top run 14,
-runs/2026-12-27-top-run-14.rst) rebuilt it with SIGNOFF PASS, 28 checks, the locked limits and
-the record included, with the figures of top runs 11 to 13 to the last digit. The top's last
-full sign-off is top run 11 (runs/2026-12-26-top-run-11.rst), which failed three items (the TAP
-clock's slew at two far registers, four `scan_en` pins 37 ps over the slew limit, the record of
-figures) and flat timing by 1.9 ps of hold at FF. Since then the tile's timing views carry the
-tile's OCV and the clock edge the top gives them (`f421a0c`), and the top's tree stage gives
-registers on level nets of the tree their own clock buffer (`806f21a`). Top run 14 carries both:
-its global route read the top's registers from -21.7 to +79.5 ps of their mean at SS, setup
-+17.2 ps and hold +4.1 ps at FF after repair, but its detailed route did not settle (2 markers
-left after 63 counts and about 5 h 45 min, where top run 13 needed 1 h 19 min on the same
-placement), so the run was stopped before the top's sign-off. The last two sat on M6 at a wrap
-tile's edge; until the 60th count most sat on M6 over an SRAM whose pins faced away from the
-logic that drives them; the floorplan now mirrors the two SRAMs west of each
-group's middle, which on top run 14's netlist took a third of the global-route guides off the
-SRAMs and shortened the tree by 59 ps (tried to global route only). The TAP clock chain and the slew buffer move
-(`3891372`, `fd962ab`) are still not judged by a top sign-off. The top's last signed-off layout
-is still top run 7 (SIGNOFF PASS, flow `1cdf0f4`). What stays open is listed, with its figure,
-in `signoff/pending` and in [doc/risks.rst](doc/risks.rst).
-The RTL is frozen at `418604d` (see below).
+off from a clean clone: `make signoff` at `789b9a1` (top run 15,
+runs/2026-12-27-top-run-15.rst) rebuilt it with SIGNOFF PASS, 28 checks, the locked limits and
+the record included, with the figures of top runs 11 to 14 to the last digit. With the SRAMs
+facing their group's middle, the top's detailed route settled with no marker in 22 counts and
+1 h 11 min (top run 14: 2 markers after 63 counts). The top's sign-off on that run (continued
+from its clock stage in a second clone of the same commit, run 15a) failed two items: slack,
+by 27.9 ps of setup at SS on `cfg_wdata[6]` into the east tiles and 5.3 ps at
+`stop2_ej_rsp_ready`, and the record of figures; clocks (the TAP clock chain) and electrical
+(the slew buffer move) passed, and so did clock skew across the hierarchy (71.3 ps at SS).
+Flat timing failed: -35.5 ps setup at SS on the same path and -4.3 ps hold at FF into the
+SRAMs behind the east tiles. Two fixes followed: the top's ECO now repairs setup by cell
+sizing (`2c39f92`; on run 15a's database the ECO ended at +4.7 ps, and the top's sign-off of
+that trial passed slack, 84 of 84 items), and the tile's TT and FF views take each clock-to-output arc
+from its earliest path (`6406e50`; the top then reads hold at the SRAM pin that flat timing
+fails at +0.3 ps instead of +8.8). Neither is judged by a clean `make signoff` yet. The top's
+last signed-off layout is still top run 7 (SIGNOFF PASS, flow `1cdf0f4`). What stays open is
+listed, with its figure, in `signoff/pending` and in [doc/risks.rst](doc/risks.rst). The RTL
+is frozen at `418604d` (see below).
 
 | Target | Required | Measured | Run and commit |
 |---|---|---|---|
 | CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in 1,003 s ("ci: 14 passed, 0 failed"), with the tile's bench and mutants, the views' OCV case, the scan false-path cases, the chain list generator and the build comparison, beside a detailed route of the top on the same cores (1,119 s at 6b7f0d3) | c19f100 (later commits change records and documents only) |
-| `make signoff` from a clean checkout | both levels to GDS, `signoff` on each, own checks, hand-off views | top run 14 at `31bd651`: tile SIGNOFF PASS (figures of runs 11 to 13), top stopped in a detailed route that did not settle; top run 13 at `f421a0c`: top routed with no marker, tree padded late; top run 11: both levels to GDS, tile SIGNOFF PASS, top SIGNOFF FAIL with 27 passed, own checks run | top runs 14, 13 and 11; runs/2026-12-27-top-run-14.rst, runs/2026-12-27-top-run-13.rst, runs/2026-12-26-top-run-11.rst |
+| `make signoff` from a clean checkout | both levels to GDS, `signoff` on each, own checks, hand-off views | top run 15 at `789b9a1`: tile SIGNOFF PASS (figures of runs 11 to 14), top routed with no marker in 1 h 11 min; continued from its clock stage in a second clone of the same commit (run 15a): top SIGNOFF FAIL with 28 passed (slack, record), own checks run; top run 14 at `31bd651`: top stopped in a detailed route that did not settle; top run 11: both levels to GDS, top SIGNOFF FAIL with 27 passed | top runs 15, 14 and 11; runs/2026-12-27-top-run-15.rst, runs/2026-12-27-top-run-14.rst, runs/2026-12-26-top-run-11.rst |
 | Payload rate per link (`link_gbps`) | 288 Gb/s | 288.0 (one flit per cycle at every stop; 287.996 at the bench's 0.8889 ns period) | tile sign-off run at c4b3ff2 |
 | Bench runs on RTL | all pass | 12 of 12, about 30 s together | `tb/run.sh` at bf121dd |
 | Line and branch coverage | 90% | top 100% and 100%, tile 100% and 100% | coverage check, 502bf5f (doc/coverage.rst) |
@@ -53,7 +51,7 @@ The RTL is frozen at `418604d` (see below).
 | Protocol models | no error | 3 models pass; 12 wrong variants each fail | `make model`, a7e310d |
 | Tile cells at synthesis | about 21,000 (limit 42,000) | 24,383 at `INJ_DEPTH` 3 (7,880 flops) | tile sign-off run at c4b3ff2 |
 | Top's own cells | about 16,000 (limit 32,000) | 6,166 at synthesis, 19,158 placed | `make top-place`, c4b3ff2 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (lock and record included), from `make signoff` in a clean clone; two clones of `ddd4cb4` built all 13 stages identically, and top runs 12, 13 and 14 rebuilt the same figures; `--release` passed on top run 8's tile | top run 14 at 31bd651, top run 13 at f421a0c, top run 12 (`ebb931c` from the ECO on), top run 11 at ddd4cb4 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (lock and record included), from `make signoff` in a clean clone; two clones of `ddd4cb4` built all 13 stages identically, and top runs 12 to 15 rebuilt the same figures (run 15's `final.odb` byte for byte run 14's); `--release` passed on top run 8's tile | top run 15 at 789b9a1 (sign-off in run 15a), top run 14 at 31bd651, top run 11 at ddd4cb4 |
 | Tile setup, routed, worst over modes | >= 0 | +18.5 ps at SS, +109.3 at TT, +159.9 at FF | same |
 | Tile hold, routed | >= 0 | +5.7 ps at FF, +12.5 ps at TT, +19.2 ps at SS | same |
 | Tile slew, capacitance | within Liberty and SDC limits | no pin over | same |
@@ -61,18 +59,18 @@ The RTL is frozen at `418604d` (see below).
 | Static IR drop, tile | 0.4% at the tile's peak power (its share) | 0.274% (1.92 mV) on VDD, 0.262% on VSS | same |
 | Tile DRC, LVS, equivalence, gate-level bench | clean | clean | same |
 | Tile power, clock skew | | 22.69 mW in the peak window; skew 41.8 ps, worst port register 25.9 ps from the mean | same |
-| Top sign-off | SIGNOFF PASS | last pass: top run 7, SIGNOFF PASS with 28 checks, and 30 with `--release` at b68e8c2. Top run 11 by one `make signoff`: SIGNOFF FAIL, 27 passed (TAP clock slew 123.9 ps at TT against 60 at two far registers, 4 `scan_en` pins at 357 ps against 320, record) | top run 7, make from the clock stage at 1cdf0f4 on run 6; top run 11 at ddd4cb4; runs/2026-12-25-top-run-6.rst, runs/2026-12-26-top-run-11.rst |
-| Top setup and hold, routed, worst over modes | >= 0 | top run 11: setup +18.3 ps at SS, +124.3 at TT, +170.0 at FF; hold +23.3 ps at SS, +20.6 at TT, +8.6 at FF (top run 7: +5.9 and +3.3 ps) | top run 11 sign-off |
-| Top slew, DRC, LVS, routing | clean | top run 11: DRC, LVS and routing pass, no marker; 4 slew pins over and 2 clock pins over 60 ps (above); top run 7: all clean | top runs 11 and 7 |
-| Top utilization | 53% | 54.1% (tiles, SRAMs and top cells over the core) | own check on top run 11 |
-| Static IR drop, top | 2.0% at the top's peak power (its share, tiles as abstracts) | top run 11: 1.371% on VDD, 1.272% on VSS at the bump points (248.66 mW); top run 7: 1.43% and 1.19% | top run 11 sign-off |
-| Static IR drop, both levels | 3% per rail at 1.25 x peak, tile and top added | computed from the two measured drops, not run: VDD (0.274% + 1.371%) x 1.25 = 2.06%, VSS (0.262% + 1.272%) x 1.25 = 1.92% | top run 11 |
-| Clock skew across the hierarchy | 100 ps | 74.3 ps at SS, 53.3 ps at FF (top run 7: 129.2 and 86.7 ps) | own check on top run 11 |
-| Flat timing across the hierarchy | >= 0 | setup +4.7 ps at SS; hold -1.9 ps at FF in all four FF sessions, on paths from the top's agent ports into the tiles (open). Cause: the tile views' checks had no OCV and an ideal clock edge; with views that have both (`f421a0c`) the top reads those paths as flat timing does (-18.9 against -18.0 ps on a probe of top run 12), not yet measured on a finished top | own check on top run 11; probe in runs/2026-12-27-top-run-13.rst |
-| SLVT share | at most 25% per level | 0% at both levels | own checks on top runs 7 and 11 |
-| Utilization, own check | tile 58%, top 53% | tile 58.6%, top 54.1% (within their tolerances) | own check on top run 11 |
+| Top sign-off | SIGNOFF PASS | last pass: top run 7, SIGNOFF PASS with 28 checks, and 30 with `--release` at b68e8c2. Top run 15a: SIGNOFF FAIL, 28 passed (slack: `cfg_wdata[6]` into `u_stop4` -27.9 ps and `u_stop3` -24.3 ps, `stop2_ej_rsp_ready` -5.3 ps, at SS; record: top run 7's figures); clocks pass (TAP clock 42.1 ps at TT against 60), electrical pass | top run 7, make from the clock stage at 1cdf0f4 on run 6; top run 15a at 789b9a1; runs/2026-12-25-top-run-6.rst, runs/2026-12-27-top-run-15.rst |
+| Top setup and hold, routed, worst over modes | >= 0 | top run 15a: setup -27.9 ps at SS, +123.3 at TT, +178.0 at FF; hold +24.8 ps at SS, +17.8 at TT, +8.2 at FF (top run 11: setup +18.3 ps SS, hold +8.6 ps FF) | top run 15a sign-off |
+| Top slew, DRC, LVS, routing | clean | top run 15a: no slew, capacitance or clock-slew pin over; DRC, LVS and routing pass, no marker | top run 15a sign-off |
+| Top utilization | 53% | 54.1% (tiles, SRAMs and top cells over the core) | own check on top run 15a |
+| Static IR drop, top | 2.0% at the top's peak power (its share, tiles as abstracts) | top run 15a: 1.606% on VDD, 1.327% on VSS at the bump points (247.82 mW); top run 11: 1.371% and 1.272% | top run 15a sign-off |
+| Static IR drop, both levels | 3% per rail at 1.25 x peak, tile and top added | computed from the two measured drops, not run: VDD (0.274% + 1.606%) x 1.25 = 2.35%, VSS (0.262% + 1.327%) x 1.25 = 1.99% | top run 15a |
+| Clock skew across the hierarchy | 100 ps | 71.3 ps at SS, 62.1 ps at FF over 63,745 pins (top run 11: 74.3 and 53.3 ps; top run 7: 129.2 and 86.7 ps) | own check on top run 15a |
+| Flat timing across the hierarchy | >= 0 | setup -35.5 ps at SS (`cfg_wdata[6]` into `u_stop4`) in func, capture and mbist; hold -4.3 ps at FF in all four FF sessions (`u_stop3/rb_wdata[223]` into `u_rb3.u_ram3`); open. Fixes `2c39f92` (setup sizing at the top's ECO) and `6406e50` (earliest clock-to-output arcs in the TT and FF views) not yet measured on a finished top | own check on top run 15a; runs/2026-12-27-top-run-15.rst |
+| SLVT share | at most 25% per level | 0% at both levels | own check on top run 15a |
+| Utilization, own check | tile 58%, top 53% | tile 58.6%, top 54.1% (within their tolerances) | own check on top run 15a |
 | Scan chains | at most 600 flops, within 5% | tile 14 chains of 562 to 563, top 4 of 135 to 136 | 7689223 and 6043653 |
-| Scan shift and MBIST on netlists | pass on final netlists | tile 14 of 14 chains alone, top 116 of 116; MBIST March C- passes through the TAP | own checks on top runs 6 and 7 |
+| Scan shift and MBIST on netlists | pass on final netlists | tile 14 of 14 chains alone, top 116 of 116; MBIST March C- passes through the TAP (646 cycles a run); scan false paths 4 of 4 parts proved | own checks on top run 15a |
 
 ## Hand-off
 
@@ -83,9 +81,9 @@ it writes the filled GDS, a LEF abstract, netlists for simulation and LVS, Liber
 TT and FF, SPEF, each mode's SDC and a manifest, and checks their pins against the netlist and
 the floorplan (runs/2026-12-26-top-run-8.rst, Hand-off views). The integration notes, the test
 document and the risks document go with them; their figures come from top run 7. Open before a
-release: the top's sign-off on a run that carries the TAP clock chain, the slew buffer move,
-the views' OCV and the tree fix (top run 14 did not reach it), the record renewed from that
-run, and flat hold at the tiles' agent inputs (-1.9 ps at FF on top run 11).
+release: a top sign-off on one clean `make signoff` (top run 15a failed slack by 27.9 ps and
+the record), flat timing (-35.5 ps setup at SS, -4.3 ps hold at FF on top run 15a), and the
+record renewed from that run.
 
 Open items are listed, each with its figure, in `signoff/pending`. The run table and records are
 in [runs/](runs/).
