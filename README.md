@@ -42,7 +42,7 @@ is frozen at `418604d` (see below).
 
 | Target | Required | Measured | Run and commit |
 |---|---|---|---|
-| CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in 1,003 s ("ci: 14 passed, 0 failed"), with the tile's bench and mutants, the views' OCV case, the scan false-path cases, the chain list generator and the build comparison, beside a detailed route of the top on the same cores (1,119 s at 6b7f0d3) | c19f100 (later commits change records and documents only) |
+| CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in 930 s ("ci: 14 passed, 0 failed"), with the tile's bench and mutants, the views' OCV case, the scan false-path cases, the chain list generator and the build comparison, beside a top sign-off and a top tree stage on the same cores (1,003 s at c19f100) | 6406e50 (later commits change records and documents only) |
 | `make signoff` from a clean checkout | both levels to GDS, `signoff` on each, own checks, hand-off views | top run 15 at `789b9a1`: tile SIGNOFF PASS (figures of runs 11 to 14), top routed with no marker in 1 h 11 min; continued from its clock stage in a second clone of the same commit (run 15a): top SIGNOFF FAIL with 28 passed (slack, record), own checks run; top run 14 at `31bd651`: top stopped in a detailed route that did not settle; top run 11: both levels to GDS, top SIGNOFF FAIL with 27 passed | top runs 15, 14 and 11; runs/2026-12-27-top-run-15.rst, runs/2026-12-27-top-run-14.rst, runs/2026-12-26-top-run-11.rst |
 | Payload rate per link (`link_gbps`) | 288 Gb/s | 288.0 (one flit per cycle at every stop; 287.996 at the bench's 0.8889 ns period) | tile sign-off run at c4b3ff2 |
 | Bench runs on RTL | all pass | 12 of 12, about 30 s together | `tb/run.sh` at bf121dd |
