@@ -152,7 +152,8 @@ tiles' netlists and extraction with the top's, and two of them fail. Both stand 
        +7.6 ps of setup at SS, and ``u_stop1/ej_rsp_ready`` took no delay cell, since one
        BUFx2 would have left -7.5 ps of setup. On top run 15a the delay cell at
        ``stop2_ej_rsp_ready`` read +5.7 ps of setup on its placement estimate and -5.3 ps at
-       sign-off; the ECO's sizing (``2c39f92``) took it to +4.7 ps on a trial of that database
+       sign-off; the ECO's sizing (``2c39f92``) took it to +3.9 ps at sign-off on a trial of that
+       database
      - A shorter clock insertion delay to the tiles (the balancing chains add about 140 ps at
        FF), or budgets that count from the capturing tile's own clock
    * - Clock skew across both levels

@@ -156,16 +156,40 @@ Fixes, tried on this run's databases
   15a's build on ``7_clock.odb``, resized 5 cells in its first round (1 up, 4 to a faster
   threshold voltage) and 2 in its second, and ended at setup +4.7 ps SS (``stop2_ej_rsp_ready``),
   +129.5 TT, +183.4 FF, hold +24.6/+14.2/+4.6 ps, no slew or capacitance pin over. The same
-  stage with buffering allowed made the same first round and was stopped there to free the
-  cores.
+  stage with buffering allowed made the same first-round repair and was stopped in that
+  round's route to free the cores. The trial's finish stage and the top's sign-off followed in
+  the same copy:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Trial of ``2c39f92`` on run 15a's databases
+       - Figure
+     * - Sign-off: slack
+       - PASS, 84 of 84 items; setup +3.9 ps at SS (``stop2_ej_rsp_ready``; func, capture and
+         mbist alike), +126.9 TT, +178.0 FF; hold +24.8, +17.7, +8.2 ps
+     * - Sign-off: the other checks
+       - all passed but record (as on run 15a); lock N/A, since the copy did not sit beside the
+         locked limits; levels failed at first, since the copy lacked the tile's sign-off
+         folder, and passed once that was copied in (``--only levels``); power (66.26 mW) and IR
+         drop (1.155%) were read without the tiles' own power and do not count
+     * - Flat timing
+       - setup +7.7 ps at SS (was -35.5); hold -4.3 ps at FF in the four FF sessions, as before
+         (the old views); 4 of 8 sessions fail
+     * - Clock skew, clock slew, SLVT share, utilization
+       - PASS: 71.3 ps SS, 62.1 ps FF; 0%; 58.6% and 54.1%
 - ``6406e50``: the tile's TT and FF views move each clock-to-output arc to the pin's earliest
   path (by up to 10.6 ps at FF and 14.4 ps at TT on this tile); SS keeps the latest. With the
   new FF view the top's hold into ``u_rb3.u_ram3/wdata_in[31]`` on run 15a's final database
   reads +0.3 ps (an OpenSTA session of the project's own, extracted wires, func mode; +8.8
   with the old view, as sign-off read it), against -4.3 ps in flat timing. The rest of the
   difference is not explained yet; the view's clock edge at FF (38 ps) is slower than the 12 ps
-  that this top's tree gives the tile clock pins.
+  that this top's tree gives the tile clock pins. In a scratch copy of run 15's build the
+  changed TT and FF views left the tree stage's database byte for byte as it was, and the
+  global route's hold repair put in 430 hold buffers where run 15 put 222, ending at the same
+  worst slacks (hold +10.0 ps at FF, setup -39.7 ps at SS on the flow-mode scan hop).
 
-Not run on these fixes: a top sign-off, flat timing and a detailed route. The views' change
-reruns the top from its tree stage, and a clean ``make signoff`` takes about six hours, which
-did not fit in the session after these were found.
+Not run on these fixes: one clean ``make signoff``, and any run of the views' change past
+global route. The views' change reruns the top from its tree stage, and a clean ``make
+signoff`` takes about six hours (tile 67 min, top to global route 49 min, route 71 min, clock
+correction and ECO 82 min, finish, sign-off and own checks about an hour).

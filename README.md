@@ -32,10 +32,11 @@ by 27.9 ps of setup at SS on `cfg_wdata[6]` into the east tiles and 5.3 ps at
 (the slew buffer move) passed, and so did clock skew across the hierarchy (71.3 ps at SS).
 Flat timing failed: -35.5 ps setup at SS on the same path and -4.3 ps hold at FF into the
 SRAMs behind the east tiles. Two fixes followed: the top's ECO now repairs setup by cell
-sizing (`2c39f92`; on run 15a's database the ECO ended at +4.7 ps, and the top's sign-off of
-that trial passed slack, 84 of 84 items), and the tile's TT and FF views take each clock-to-output arc
-from its earliest path (`6406e50`; the top then reads hold at the SRAM pin that flat timing
-fails at +0.3 ps instead of +8.8). Neither is judged by a clean `make signoff` yet. The top's
+sizing (`2c39f92`; rerun on run 15a's database, the ECO ended at +4.7 ps, the top's sign-off
+of that trial passed every check but the record, slack at +3.9 ps, and flat setup read +7.7
+ps), and the tile's TT and FF views take each clock-to-output arc from its earliest path
+(`6406e50`; the top then reads hold at the SRAM pin that flat timing fails at +0.3 ps instead
+of +8.8). Neither is judged by a clean `make signoff` yet. The top's
 last signed-off layout is still top run 7 (SIGNOFF PASS, flow `1cdf0f4`). What stays open is
 listed, with its figure, in `signoff/pending` and in [doc/risks.rst](doc/risks.rst). The RTL
 is frozen at `418604d` (see below).
