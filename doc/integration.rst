@@ -30,6 +30,10 @@ run 12's global route). The top's models are written with ideal edges at their i
 clocks included, and scalar checks, as OpenSTA's model writer gives them, so a chip-level timer
 that delivers slow edges to the top's inputs reads those checks optimistically by the input
 cells' own slew dependence, and its clock ports' checks by that of the first clock buffer.
+The tile's TT and FF models take each clock-to-output arc from the pin's earliest path (up to
+10.6 ps earlier than the latest at FF and 14.4 ps at TT on top run 15's tile), since hold binds
+at those corners; its SS model keeps the latest, where setup binds. The top's own models still
+take every arc from the latest path.
 
 OpenSTA's model writer ignores timing derates. The setup and hold checks of both levels'
 models are therefore raised by what each level's own OCV (0.95 early, 1.05 late on cells and

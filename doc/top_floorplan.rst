@@ -569,9 +569,11 @@ What was not run
 The figures of the tree and routing above are the flow's own, in its flow mode and on the
 tiles' Liberty views; sign-off's figures for the routed top are in the run records of top run 1
 (``runs/2026-12-25-top-signoff.rst``) and top run 6 (``runs/2026-12-25-top-run-6.rst``). The
-SRAM has a typical view only, so paths that touch it are estimates. The top's ECO stage runs
+SRAM has a typical view only, so paths that touch it are estimates. The top's ECO stage ran
 without setup repair, which stopped with GRT-0703 on top run 1; on top run 6 setup at SS was
 -14.4 ps before it, on a scan hop that the flow's own mode times at the functional period.
+Since top run 15 (-27.9 ps at SS on ``cfg_wdata[6]`` into the east tiles) it repairs setup by
+cell sizing only, with no buffer inserted or removed (``flow/top/eco.tcl``).
 Flat timing across the hierarchy (the project's own check) reads the tiles' input hold cells,
 driven through long top-level wires with slow edges, far slower than the tiles' views do: on
 top run 6, 448.5 ps in one HB4 cell and -137.4 ps at SS on ``cfg_wdata[0]`` into ``u_stop4``,
