@@ -201,8 +201,9 @@ Reproducibility
        same placement with the fixed tree, kept 2 markers after 63 counts and about 5 h 45 min
        (M6 at ``u_stop4``'s east edge, and until its 60th count M6 over the west edge of
        ``u_rb7.u_ram1``); top run 15, with the SRAMs facing the group's middle, routed with no
-       marker after 22 counts (1 h 11 min)
-     - Routes that settle on more than one database of the mirrored floorplan; one so far
+       marker after 22 counts (1 h 11 min), and a scratch route of the same floorplan with the
+       views of ``6406e50`` (430 hold buffers) after 15 counts (48 min)
+     - Routes that settle on more databases of the mirrored floorplan; two so far
    * - The tile's timing views at TT and FF take each clock-to-output arc from its earliest
        path (``6406e50``), so the top's setup at those corners reads up to 10.6 ps (FF) and
        14.4 ps (TT) fast on paths out of a tile

@@ -187,9 +187,11 @@ Fixes, tried on this run's databases
   that this top's tree gives the tile clock pins. In a scratch copy of run 15's build the
   changed TT and FF views left the tree stage's database byte for byte as it was, and the
   global route's hold repair put in 430 hold buffers where run 15 put 222, ending at the same
-  worst slacks (hold +10.0 ps at FF, setup -39.7 ps at SS on the flow-mode scan hop).
+  worst slacks (hold +10.0 ps at FF, setup -39.7 ps at SS on the flow-mode scan hop). Its
+  detailed route settled with no marker after 15 counts in 48 min (30,767, 5,434, 4,098, 195,
+  76, 54, 54, 9, 9, 3, 1, 1, 1, 1, 0); the stages after it were not run.
 
 Not run on these fixes: one clean ``make signoff``, and any run of the views' change past
-global route. The views' change reruns the top from its tree stage, and a clean ``make
+detailed route. The views' change reruns the top from its tree stage, and a clean ``make
 signoff`` takes about six hours (tile 67 min, top to global route 49 min, route 71 min, clock
 correction and ECO 82 min, finish, sign-off and own checks about an hour).
