@@ -93,7 +93,10 @@ buffer move (``fd962ab``). DRC, LVS, routing, IR, power, gate-level bench and th
 Own checks (``make own-checks``, final layout): flat timing FAIL, clock skew PASS, clock
 slew PASS, SLVT share PASS (0% at both levels), utilization PASS (tile 58.6%, top 54.1%), scan
 shift PASS (tile 14 of 14 chains alone, top 116 of 116), MBIST PASS (March C- through the TAP,
-646 cycles a run), scan false paths PASS (4 of 4 parts proved).
+646 cycles a run), scan false paths PASS (4 of 4 parts proved). ``make handoff`` then built
+the hand-off views of both levels from run 15a's databases, and its checks passed (326 s).
+Run 15a's ``make signoff`` took 121 min from the clock stage on and ended FAIL (the top's
+sign-off and flat timing).
 
 .. list-table::
    :header-rows: 1
