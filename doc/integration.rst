@@ -45,10 +45,10 @@ none of its derates reaches a check. Three pins of the top, ``scan_en``, ``test_
 ``tap_trst_n``, have checks against two clocks or both clock edges and keep their nominal
 checks; their budgets are the shift period and the TAP reset, far beyond those few percent.
 
-Figures below come from the signed-off layout of top run 7 (flow ``1cdf0f4``), whose tile is the
-one built and signed off in top run 6 (``980e0ec``). They are kept in tables so that a later run
-can replace them. A figure marked *estimate* rests on the SRAM's typical-only view, or on the
-tile's abstract and timing views in place of its layout.
+Figures below come from top run 16, in which ``make signoff`` at commit ``89785c8`` built and
+signed off both levels. They are kept in tables so that a later run can replace them. A figure
+marked *estimate* rests on the SRAM's typical-only view, or on the tile's abstract and timing
+views in place of its layout.
 
 Outline and pins
 ----------------
@@ -189,8 +189,8 @@ budget (10 ns) counts from the falling edge. Outside shift, ``scan_out`` changes
 fast cycle, because each tile chain leaves through a lockup latch that opens on the falling edge,
 and no logic in the macro reads ``scan_in``, so neither is timed there (test document, Scan).
 
-Sign-off met every budget on top run 7. The worst slack of each group against its budget, in
-``func`` (``shift`` for the scan ports):
+Sign-off met every budget on top run 16 (commit ``89785c8``). The worst slack of each group
+against its budget, in ``func`` (``shift`` for the scan ports):
 
 .. list-table::
    :header-rows: 1
@@ -200,31 +200,47 @@ Sign-off met every budget on top run 7. The worst slack of each group against it
      - Setup at SS (ps)
      - Hold at FF (ps)
    * - Inject inputs (*estimate*)
-     - +34.7
-     - +14.7
+     - +10.1
+     - +13.9
    * - Inject ready (*estimate*)
-     - +158.3
-     - +122.1
+     - +169.1
+     - +107.7
    * - Eject ready (*estimate*)
-     - +19.7
-     - +8.7
+     - +7.5
+     - +9.6
    * - Eject outputs (*estimate*)
-     - +51.1
-     - +81.7
-   * - APB inputs, outputs
-     - +4,436.8, +4,746.8
-     - +20.9, +69.5
-   * - ``tap_tms``, ``tap_tdi``, ``tap_tdo``
-     - +9,513.3, +9,536.7, +9,620.4
-     - not reported, not reported, +144.9
-   * - ``scan_in``, ``scan_out`` (``shift``)
-     - +4,605.2, +84.2
-     - +50.8, +123.2
+     - +27.3
+     - +70.2
+   * - APB inputs
+     - +4,474.4
+     - +16.2
+   * - APB outputs
+     - +4,764.1
+     - +61.3
+   * - ``tap_tms``
+     - +9,550.4
+     - not timed
+   * - ``tap_tdi``
+     - +9,483.7
+     - not timed
+   * - ``tap_tdo``
+     - +9,555.2
+     - +169.4
+   * - ``scan_in`` (``shift``)
+     - +4,826.2
+     - +42.8
+   * - ``scan_out`` (``shift``)
+     - +117.5
+     - +132.8
 
-Every agent port ends or starts in a tile, and the top times it against the tile's timing view,
-which is why those rows are estimates. The
-project's own flat timing check, which reads the tiles' netlists instead, does not pass on top
-run 7 (risks document, Timing across the hierarchy).
+The table is written by ``scripts/handoff/port_slacks.py`` from sign-off's per-path tables, which
+keep only the worst path of each endpoint, so for inputs that reach the top's own registers (APB,
+TAP and ``scan_in``) a figure can be later than the true worst and "not timed" can mean that no
+path from the port was the worst at its register. Every agent port ends or starts in a tile, and
+the top times it against the tile's timing view, which is why those rows are estimates. The
+project's own flat timing check, which reads the tiles' netlists instead, passes on top run 16 in
+all four modes at SS and FF, with a worst setup slack of +8.3 ps at SS and a worst hold slack of
++0.8 ps at FF (risks document, Timing across the hierarchy).
 
 Clocks
 ------
@@ -253,7 +269,7 @@ period.
 
 The chip's tree must deliver ``core_clk`` so that its own flops on the agent paths see the same
 latency as the macro's registers, or absorb the difference. The macro's latency from its
-``core_clk`` pin, on the final layout of top run 7 (sign-off's clock arrival at each register,
+``core_clk`` pin, on the final layout of top run 16 (sign-off's clock arrival at each register,
 midway between early and late), is:
 
 .. list-table::
@@ -265,33 +281,35 @@ midway between early and late), is:
      - TT
      - FF
    * - ``core_clk``, budget reference (register nearest the mean)
-     - 756.2
-     - 571.1
-     - 467.6
+     - 749.6
+     - 569.3
+     - 467.2
    * - ``core_clk``, the top's own registers, mean and range
-     - 755.5 (703.1 to 801.1)
-     - 570.6 (529.9 to 605.1)
-     - 467.2 (432.4 to 501.4)
+     - 750.0 (727.7 to 827.4)
+     - 569.3 (556.6 to 612.2)
+     - 467.1 (450.8 to 499.1)
    * - ``core_clk``, the tiles' registers
-     - 727.0 to 790.8
+     - 714.8 to 775.3
      - not measured
-     - 448.5 to 495.4
+     - 440.4 to 485.4
    * - ``core_clk``, SRAM clock pins
-     - 671.9 to 739.0
+     - 706.8 to 733.3
      - not measured
-     - 414.7 to 454.6
+     - 431.5 to 456.5
    * - ``apb_clk``, budget reference, mean of its registers
-     - 107.2, 107.1
-     - 75.3, 75.3
-     - 57.7, 57.7
+     - 83.7, 83.6
+     - 59.1, 59.0
+     - 45.6, 45.6
    * - ``tap_tck``, budget reference, mean of its 72 registers
-     - 358.6, 358.6
-     - 273.1, 272.7
-     - 223.3, 223.4
+     - 381.9, 394.1
+     - 288.7, 298.6
+     - 235.7, 244.0
 
-The tiles' and SRAMs' rows come from the project's own clock skew check, which reads the tiles'
-netlists and extraction with the top's at SS and FF. Across both levels the registers spread over
-129.2 ps at SS and 86.7 ps at FF (risks document).
+The upper end of the top's range is set by the nine lockup latches of its chains on ``core_clk``
+(800.7 to 827.4 ps at SS), and its other registers end at 777.9 ps. The tiles' and SRAMs' rows
+come from the project's own clock skew check, which reads the tiles' netlists and extraction with
+the top's at SS and FF. Across both levels the 63,745 clock pins spread over 71.1 ps at SS and
+63.7 ps at FF, within the check's 100 ps (risks document, Timing across the hierarchy).
 
 Resets
 ------
@@ -346,26 +364,32 @@ Peak power is taken over the peak-load window of the workload (10,085.5 to 12,75
      - Peak power (mW)
      - Run
    * - One tile
-     - 22.76
-     - tile of top run 6
+     - 22.69
+     - tile sign-off of top run 16
    * - Eight tiles
-     - 182.1
+     - 181.6
      - counted from the tile's own run
    * - 40 SRAMs (*estimate*, typical view and 1.0 mW each set for sign-off)
-     - 48.3
-     - top run 7
+     - 48.0
+     - top run 16
    * - The top's own cells
-     - 16.7
-     - top run 7
+     - 18.4
+     - top run 16
    * - Block
-     - 247.15
-     - top run 7
+     - 247.98
+     - top run 16
+
+The top's sign-off reports the block's 247.98 mW, of which 229.54 mW is its macros'. That part
+counts each tile at the 22.69 mW of the tile's own sign-off (181.56 mW for eight), so the
+remaining 47.98 mW is the SRAMs' (the 40.0 mW set for sign-off and 7.98 mW from their typical
+view, as the power run lists it per instance). The top's own cells take the other 18.44 mW.
 
 The static IR budget is 2.4% of the supply at peak power (3.0% at 1.25 times peak), shared
 between the top's grid (2.0%) and each tile's own grid (0.4%). Static drop scales with current,
 so the figures at 1.25 times peak are the measured ones times 1.25 (computed, not run). The top's
 run treats the tiles as abstracts, so the two drops add where a tile's worst node lies under the
-top's worst, which the sum below assumes.
+top's worst, which the sum below assumes. The sum is added from the two measured drops, since no
+IR run covers both levels together.
 
 .. list-table::
    :header-rows: 1
@@ -379,18 +403,18 @@ top's worst, which the sum below assumes.
    * - Top (*estimate*, SRAM power, tiles as abstracts)
      - 2.0%
      - 2.5%
-     - 1.43% (9.98 mV) VDD, 1.19% VSS, top run 7
-     - 1.78% VDD, 1.49% VSS
+     - 1.607% (11.2 mV) VDD, 1.328% VSS, top run 16
+     - 2.01% VDD, 1.66% VSS
    * - Tile
      - 0.4%
      - 0.5%
-     - 0.285% (1.99 mV), tile of top run 6
-     - 0.36%
+     - 0.274% (1.92 mV) VDD, 0.262% VSS, tile of top run 16
+     - 0.34% VDD, 0.33% VSS
    * - Sum
      - 2.4%
      - 3.0%
-     - 1.71%
-     - 2.14%
+     - 1.88% VDD, 1.59% VSS
+     - 2.35% VDD, 1.99% VSS
 
 Cell count
 ----------
@@ -399,7 +423,8 @@ The plan put the tile at 21,000 cells and the top's own logic at 16,000 at synth
 184,000 over the whole ring. Synthesis gave 24,383 for the tile (``INJ_DEPTH`` 3) and 6,166 for
 the top, 201,230 in all. The final netlists hold far more, counted by cause from each cell's master
 and the name the flow gives it (``scripts/handoff/cell_counts.py`` on the final netlists of top
-run 7). Fill, tap and decap cells are not in the netlists, and the 8 tiles and 40 SRAMs are macros.
+run 16, commit ``89785c8``). Fill, tap and decap cells are not in the netlists, and the 8 tiles
+and 40 SRAMs are macros.
 
 .. list-table::
    :header-rows: 1
@@ -411,15 +436,15 @@ run 7). Fill, tap and decap cells are not in the netlists, and the 8 tiles and 4
      - Top
      - Block
    * - Logic
-     - 16,469
-     - 131,752
-     - 5,548
-     - 137,300 (46.6%)
+     - 16,470
+     - 131,760
+     - 5,554
+     - 137,314 (45.8%)
    * - Scan flops (every core and APB flop)
      - 7,880
      - 63,040
      - 541
-     - 63,581 (21.6%)
+     - 63,581 (21.2%)
    * - Other flops (TAP, reset synchronizers)
      - 0
      - 0
@@ -436,41 +461,42 @@ run 7). Fill, tap and decap cells are not in the netlists, and the 8 tiles and 4
      - 0
      - 152
    * - Clock tree buffers
-     - 903
-     - 7,224
-     - 427
-     - 7,651 (2.6%)
+     - 906
+     - 7,248
+     - 464
+     - 7,712 (2.6%)
    * - Hold buffers
-     - 5,096
-     - 40,768
-     - 220
-     - 40,988 (13.9%)
+     - 5,130
+     - 41,040
+     - 1,058
+     - 42,098 (14.0%)
    * - Repair buffers (slew, capacitance, long wires, setup)
-     - 1,692
-     - 13,536
-     - 1,596
-     - 15,132 (5.1%)
+     - 1,701
+     - 13,608
+     - 8,295
+     - 21,903 (7.3%)
    * - Port buffers
      - 2,251
      - 18,008
-     - 8,820
-     - 26,828 (9.1%)
+     - 6,025
+     - 24,033 (8.0%)
    * - Tie cells
      - 1
      - 8
      - 2,631
      - 2,639 (0.9%)
    * - Total as placed
-     - 34,325
-     - 274,600
-     - 19,869
-     - 294,469
+     - 34,372
+     - 274,976
+     - 24,654
+     - 299,630
 
-The tile grew by 9,942 cells (41%) from synthesis, mostly hold buffers, port buffers and repair
-buffers. The top grew by 13,703 (3.2 times), mostly port buffers on its 8,932 signal pins and one
-tie cell for every constant SRAM pin (2,560 write mask bits). The corrected plan is therefore about 34,300
-cells for the tile and 19,900 for the top as placed, about 294,500 over the ring, 1.6 times the
-planned 184,000. Both levels stay under their limits (42,000 and 32,000).
+The tile grew by 9,989 cells (41%) from synthesis, mostly hold buffers, port buffers and repair
+buffers. The top grew by 18,488 (4.0 times), mostly repair buffers (8,295, including 5,235 on
+long wires), port buffers (6,025 on its 8,932 signal pins) and one tie cell for every constant
+SRAM pin (2,560 write mask bits). The corrected plan is therefore about 34,400 cells for the tile
+and 24,700 for the top as placed, about 299,600 over the ring, 1.6 times the planned 184,000. Both
+levels stay under their limits (42,000 and 32,000).
 
 Software
 --------

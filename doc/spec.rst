@@ -420,6 +420,11 @@ queues of ``INJ_DEPTH`` entries of 268 bits, 272-bit SRAM write and read registe
 and output registers, 16 pools, 16 accumulators and 64 list entries), so its area follows
 ``INJ_DEPTH``.
 
+Block size. The plan put the tile at about 21,000 cells and the top's own logic at about 16,000,
+some 184,000 over the ring. As placed and routed, the tile holds 34,372 cells and the top's own
+logic 24,654, about 299,600 over the ring (top run 16), so the planned size is corrected to those
+figures. Hold, port and repair buffers make most of the growth (integration notes, Cell count).
+
 RTL freeze
 ----------
 

@@ -7,7 +7,7 @@ flop on one of 116 chains, which the tester loads and unloads through the ``scan
 controller inside the block, which the tester starts and reads through the IEEE 1149.1 TAP. The
 two share no port except the clocks and resets. This document gives what a test engineer needs
 for both, and the simulations of both on the final netlists. Figures marked with a run come from
-the signed-off layout of top run 7, whose tile is the one built in top run 6.
+top run 16, in which ``make signoff`` at commit ``89785c8`` built and signed off both levels.
 
 Test ports
 ----------
@@ -33,7 +33,7 @@ Test ports
      - Shift and capture clock of the core domain, and the MBIST clock
    * - ``apb_clk``
      - in
-     - Shift and capture clock of the APB side of the register slave (40 scan flops on chain 112)
+     - Shift and capture clock of the APB side of the register slave (39 scan flops on chain 112)
    * - ``core_rst_n``, ``apb_rst_n``
      - in
      - Held high in shift. In capture they reach the flops directly (see Reset in test mode).
@@ -78,10 +78,10 @@ Modes
      - started through the TAP
 
 ``test_mode`` is set before a test and held through it. ``scan_en`` may change only while the
-clocks run at the shift period. The tiles' scan enable needs about 940 ps of setup at the slow
-corner in their timing view, so it must settle at least one shift period before the first capture
-pulse, and launch-off-shift at speed is not supported. The constraints time every mode at the
-slow, typical and fast corners, and sign-off passed all four modes on top run 7.
+clocks run at the shift period. The tiles' scan enable needs up to about 780 ps of setup at the
+slow corner in their timing view (top run 16), so it must settle at least one shift period before
+the first capture pulse, and launch-off-shift at speed is not supported. The constraints time
+every mode at the slow, typical and fast corners, and sign-off passed all four modes on top run 16.
 
 In shift, chain 112 crosses from ``core_clk`` to ``apb_clk`` and back through lockup latches, and
 the constraints time the two clocks as one clock there. The tester must therefore pulse both
@@ -109,7 +109,7 @@ Chains
 
 Chains 0 to 111 are the tiles' own, 14 per tile: stop ``n`` holds chains ``14n`` to ``14n+13``,
 and chain ``14n+k`` of the top is chain ``k`` of tile ``u_stop<n>``. Chains 112 to 115 hold the
-top's 541 scan flops. Every chain sits on ``core_clk``, except that chain 112 carries the 40 flops
+top's 541 scan flops. Every chain sits on ``core_clk``, except that chain 112 carries the 39 flops
 of the APB side on ``apb_clk``.
 
 A lockup latch (``DLLx1``, transparent while its clock is low) closes every tile chain beside the
@@ -124,7 +124,7 @@ not add a shift cycle, and they are not counted as scan cells.
    :widths: 28 18 54
 
    * - Chains
-     - Scan cells (top run 7)
+     - Scan cells (top run 16)
      - Lockup latches
    * - 0 to 111 (tiles)
      - 562 or 563
@@ -132,7 +132,7 @@ not add a shift cycle, and they are not counted as scan cells.
    * - 112
      - 135
      - 4: ``core_clk`` to ``apb_clk`` after cell 1, ``apb_clk`` to ``core_clk`` after cell 40,
-       and two changes of branch after cells 46 and 129
+       and two changes of branch after cells 53 and 129
    * - 113, 114
      - 135
      - 2 each, at changes of branch
@@ -144,11 +144,11 @@ In all, the 116 chains hold 63,581 scan cells (7,880 in each tile and 541 in the
 lockup latches.
 
 The table below is written by ``scripts/handoff/scan_chains.py`` (file ``summary.rst`` of its
-output) from the final netlists of top run 7, and is replaced as a whole when the figures are
-refreshed. "Lockup after cell" counts scan cells from ``scan_in``, "Tile or top units" names the
-tile a chain lies in or the top's units it passes (``top`` stands for flops named after top-level
-nets, such as the APB crossing's request and answer registers), and "Flush" is the polarity of a
-pattern shifted from ``scan_in`` to ``scan_out``.
+output) from the final netlists of top run 16 (commit ``89785c8``), and is replaced as a whole
+when the figures are refreshed. "Lockup after cell" counts scan cells from ``scan_in``, "Tile or
+top units" names the tile a chain lies in or the top's units it passes (``top`` stands for flops
+named after top-level nets, such as the APB crossing's request and answer registers), and "Flush"
+is the polarity of a pattern shifted from ``scan_in`` to ``scan_out``.
 
 =====  ============  =============  =====  =======  =================  =================  =============================================================  ========
 Chain  scan_in       scan_out       Cells  Lockups  Lockup after cell  Clocks             Tile or top units                                              Flush
@@ -265,10 +265,10 @@ Chain  scan_in       scan_out       Cells  Lockups  Lockup after cell  Clocks   
 109    scan_in[109]  scan_out[109]  563    1        end                core_clk           u_stop7                                                        inverted
 110    scan_in[110]  scan_out[110]  563    1        end                core_clk           u_stop7                                                        inverted
 111    scan_in[111]  scan_out[111]  563    1        end                core_clk           u_stop7                                                        inverted
-112    scan_in[112]  scan_out[112]  135    4        1, 40, 46, 129     core_clk, apb_clk  top, u_apb, u_cfg, u_collar0, u_reset, u_mbist                 inverted
-113    scan_in[113]  scan_out[113]  135    2        71, 124            core_clk           u_mbist, top, u_cfg, u_collar1, u_reset, u_collar2, u_collar3  inverted
-114    scan_in[114]  scan_out[114]  135    2        41, 95             core_clk           u_collar3, u_collar4, u_reset, u_collar5                       inverted
-115    scan_in[115]  scan_out[115]  136    2        17, 86             core_clk           u_collar5, u_reset, u_collar6, top, u_mbist, u_collar7         true
+112    scan_in[112]  scan_out[112]  135    4        1, 40, 53, 129     core_clk, apb_clk  u_cfg, u_apb, top, u_reset, u_collar0, u_mbist                 inverted
+113    scan_in[113]  scan_out[113]  135    2        68, 123            core_clk           top, u_mbist, u_reset, u_collar1, u_collar2, u_collar3         inverted
+114    scan_in[114]  scan_out[114]  135    2        44, 96             core_clk           u_collar3, u_reset, u_collar4, u_collar5                       inverted
+115    scan_in[115]  scan_out[115]  136    2        14, 83             core_clk           u_collar5, u_collar6, u_cfg, top, u_mbist, u_collar7, u_reset  true
 =====  ============  =============  =====  =======  =================  =================  =============================================================  ========
 
 The cell-by-cell order of each chain comes from the same generator, which reads the two final
@@ -294,7 +294,7 @@ or leaves a scan cell out::
    * - ``summary.csv``, ``summary.rst``
      - One line a chain, as in the table above
 
-On top run 7 it reported ``116 chains, 63581 scan cells, 122 lockup latches, 8 tiles, lengths 135
+On top run 16 it reported ``116 chains, 63581 scan cells, 122 lockup latches, 8 tiles, lengths 135
 to 563``. Its order agreed cell for cell with the flow's stitching reports of both levels, and its
 flush polarity with the scan shift simulation, on all 116 chains. ``make handoff-test`` runs it on
 a small netlist with a known answer and on two bad ones (a cut chain and a forked chain), which it
@@ -313,7 +313,7 @@ edge ``L - p + 1``.
 ``SDFHx1`` and its larger sizes have only an inverted output ``QN``. A scan cell stores the value
 on its selected input (``SI`` in shift, ``D`` in capture) and drives its complement, so the data
 is inverted once at every cell. Lockup latches and buffers do not invert, and an inverter on a
-chain would, though none of the 116 chains of top run 7 has one. For cell ``p``:
+chain would, though none of the 116 chains of top run 16 has one. For cell ``p``:
 
 - the value seen on ``scan_out`` is the cell's value inverted ``L - p + 1`` times, so the last
   cell is always seen inverted and the cell before it true,
@@ -352,7 +352,7 @@ Cells not scanned
    :widths: 34 14 52
 
    * - Cells
-     - Count (top run 7)
+     - Count (top run 16)
      - Reason
    * - TAP flops (``u_tap``, ``tap_tdo``, ``mbist_run_request``)
      - 72
@@ -589,7 +589,7 @@ starts after ``tap_trst_n`` has been released (or after five cycles with TMS at 
 Writing 0 first makes sure that the request rises even when it was left at 1 by an earlier run.
 The same steps, with the same TAP driver, are what the top's testbench uses (``tb/cayenne_tb.sv``,
 tasks ``tap_ir``, ``tap_dr`` and ``mbist_start``), and they were simulated on the final netlists
-of top run 7 (below).
+of top run 16 (below).
 
 Run length and results
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -645,10 +645,10 @@ sizes again (integration notes, Software). A TAP reset during a run does not sto
 Simulations on the final netlists
 ---------------------------------
 
-Both simulations are the project's own checks, run by ``make own-checks OWN_STAGE=final`` on the
-final netlists of top run 7 (the top from flow ``1cdf0f4``, the tile from top run 6 at
-``980e0ec``). They run in Verilator with zero-delay models of the kit's cells
-(``scripts/own/cell_models.sh``) and the project's SRAM model, so they show function, not timing.
+Both simulations are the project's own checks, run by ``make own-checks OWN_STAGE=final`` within
+``make signoff`` on the final netlists of top run 16 (both levels built at commit ``89785c8``).
+They run in Verilator with zero-delay models of the kit's cells (``scripts/own/cell_models.sh``)
+and the project's SRAM model, so they show function, not timing.
 
 .. list-table::
    :header-rows: 1
@@ -656,7 +656,7 @@ final netlists of top run 7 (the top from flow ``1cdf0f4``, the tile from top ru
 
    * - Check
      - What runs
-     - Result on top run 7
+     - Result on top run 16
    * - Scan shift, tile alone (``scripts/own/scan_shift.sh``)
      - ``scripts/own/scan_shift_tb.sv`` on the tile's netlist: ``scan_en`` at 1, a 10 ns clock,
        a random bit into every chain for 1,075 cycles (the longest chain plus 512). Each bit must
@@ -667,15 +667,15 @@ final netlists of top run 7 (the top from flow ``1cdf0f4``, the tile from top ru
      - The same bench on both netlists, with ``test_mode`` and ``scan_en`` at 1, ``apb_clk`` tied
        to ``core_clk``, both resets high and ``tap_trst_n`` low. Lengths of chains 112 to 115
        come from the flow's stitching report, the others from the tile's.
-     - 116 of 116 chains, 582 s
+     - 116 of 116 chains, 573 s
    * - MBIST through the TAP (``scripts/own/mbist_gates.sh``)
      - The top's testbench case ``test=mbist`` (seed 6) on both netlists at the 0.8889 ns period:
        three runs under random traffic (a plain run, a second request during the run, a TAP reset
        during the run), each started and read through the TAP as above. The bench checks the
        fail bits, the hold at the agent ports, the APB errors and that traffic restarts.
-     - pass, runs of 646, 646 and 646 cycles at the ports, build 431 s, run 37 s
+     - pass, runs of 646, 646 and 646 cycles at the ports, build 380 s, run 36 s
 
-Sign-off's gate-level simulation of top run 7 also ran all twelve testbench cases on the final
+Sign-off's gate-level simulation of top run 16 also ran all twelve testbench cases on the final
 netlist, ``test=mbist`` and ``test=mbist_fault`` included (a stuck bit in SRAM 2 of every stop,
 read as fail bits ``0x2108421084``), and passed. The project's bad-input cases (``make own-bad``)
 plant one stuck SRAM bit under the plain MBIST run and a wrong chain length under the scan shift
