@@ -1,17 +1,13 @@
 Open risks
 ==========
 
-The tile of Cayenne-RS is signed off from ``make signoff`` in a clean clone (top runs 11 to
-15, the same figures). The top's last signed-off layout is top run 7 (flow ``1cdf0f4``). Top run
-15 (``789b9a1``) routed the top with no marker; its sign-off, continued from the clock stage in a
-second clone of the same commit (run 15a), failed slack by 27.9 ps of setup at SS and the record,
-and flat timing failed by 35.5 ps of setup at SS and 4.3 ps of hold at FF. Fixes for both
-(``2c39f92``, ``6406e50``) are not yet judged by a clean run. The design is therefore not signed off as a
-whole. Beyond that, sign-off leaves risks: figures
-that rest on a model or a view rather than on the thing itself, margins of a few picoseconds,
-and everything that neither sign-off nor the own checks look at. Each risk below gives its
-figure, the run that measured it, and what would close it. Figures are in tables so that a
-newer run can replace them.
+Both levels of Cayenne-RS are signed off from one ``make signoff`` in a clean clone (top run
+16, ``89785c8``): SIGNOFF PASS for ``cayenne_tile`` and ``cayenne_top``, and every one of the
+project's own checks passes, flat timing and clock skew across the hierarchy included. Sign-off
+still leaves risks: figures that rest on a model or a view rather than on the thing itself,
+margins of a few picoseconds, and everything that neither sign-off nor the own checks look at.
+Each risk below gives its figure, the run that measured it, and what would close it. Figures are
+in tables so that a newer run can replace them.
 
 SRAM model
 ----------
@@ -28,23 +24,23 @@ typical corner only and no layout.
      - What would close it
    * - Every corner reads the typical view, with a derate of 10% each way in place of real slow
        and fast views
-     - Top run 7, paths at the SRAM pins: into them setup +61.5 ps at SS and hold +3.3 ps at FF
-       (the top's worst hold, ``u_stop5/rb_wdata[178]`` into ``u_rb5.u_ram2``), out of them setup
-       +358.1 ps at SS and hold +78.7 ps at SS. The tile's ``rb_*`` budgets are derived from the
+     - Top run 16, paths at the SRAM pins in ``func``: into them setup +54.5 ps at SS and hold
+       +6.8 ps at FF (the top's worst hold, ``u_stop0/rb_wdata[34]`` into ``u_rb0.u_ram0``), out
+       of them setup +312.0 ps at SS and hold +99.7 ps at SS. The tile's ``rb_*`` budgets are derived from the
        same view (tile port budgets document, Receive buffer).
      - Slow and fast views of the real SRAM, the tile's ``rb_*`` budgets derived again, and both
        levels timed again
    * - No GDS: the SRAMs are black boxes in the final GDS, so DRC and LVS see only their LEF pins
-     - 40 empty cells in the top's GDS (top run 7)
+     - 40 empty cells in the top's GDS (top run 16)
      - The SRAM's layout and an LVS view, merged in the finish stage
    * - Power: the shipped view's internal power (1.345 pJ a clock edge) is removed and sign-off
        adds a fixed 1.0 mW per SRAM
-     - 48.3 mW for the 40 SRAMs in the peak window, 20% of the block's 247.15 mW (top run 7). The
-       top's IR drop rests on it.
+     - 48.0 mW for the 40 SRAMs in the peak window, 19% of the block's 247.98 mW (top run 16).
+       The top's IR drop rests on it.
      - A power model of the real SRAM, then the power and IR runs again
    * - Function: the simulations use the project's own model (``sim/fakeregfile_64x64.v``),
        which returns X when one address is read and written on one edge
-     - MBIST and every bench case pass on it (top run 7)
+     - MBIST and every bench case pass on it (top run 16)
      - The vendor's simulation model in the bench and the netlist simulations
 
 Eject-ready inputs of the tiles
@@ -66,7 +62,10 @@ with 60 ps of setup to spare, and the ECO's delay-cell ladder brought them to -3
      - What would close it
    * - A clock shift of a few tens of picoseconds between the tiles and the top's registers
        breaks hold or setup on these pins
-     - Top run 7: setup +19.7 ps at SS, hold +8.7 ps at FF (*estimate*, into the tiles' views)
+     - Top run 16: setup +7.5 ps at SS (``stop5_ej_rsp_ready``, behind an ECO delay cell) and
+       hold +9.6 ps at FF into the tiles' views (*estimate*); flat timing reads hold +0.8 ps at
+       FF at ``stop1_ej_rsp_ready`` and setup +8.3 ps at SS at ``stop5_ej_rsp_ready``, the worst
+       of the whole block in both
      - A tile whose ready inputs ask a shorter hold (the load-enable tree buffered inside the tile
        so that its view's window shrinks), then the top rebuilt on it
 
@@ -83,26 +82,26 @@ Thin margins that sign-off passes
      - What would close it
    * - Tile setup at SS
      - +18.5 ps
-     - Tile of top runs 11 and 12 (+8.6 ps on top run 8's, +0.9 ps on top run 6's)
+     - Tile of top runs 11 to 16 (+8.6 ps on top run 8's, +0.9 ps on top run 6's)
      - None needed while the ECO's second round runs
    * - Top hold at FF
-     - +3.3 ps (*estimate*)
-     - Tile write data into an SRAM, top run 7, in every mode
+     - +6.8 ps (*estimate*)
+     - Tile write data into an SRAM (``u_stop0/rb_wdata[34]`` into ``u_rb0.u_ram0``), top run 16,
+       in every mode
      - The SRAM's real hold at FF, and a hold margin in the top's ECO
    * - Top setup at SS
-     - +5.9 ps
-     - The scan hop from ``scan_lockup_115_0`` into ``u_reset.tile_branch[6].first``, timed at
-       the functional period in ``func``, ``capture`` and ``mbist``, top run 7
-     - A lockup or a chain order that keeps this hop short, or a chain end away from a register
-       of the reset tree
+     - +7.5 ps (*estimate*)
+     - ``stop5_ej_rsp_ready`` into ``u_stop5`` through the ECO's delay cell, in ``func``,
+       ``capture`` and ``mbist``, top run 16 (eject-ready inputs, above)
+     - A shorter hold window at the eject-ready inputs, so that the delay cell can go
    * - Tile hold at FF
      - +5.7 ps
-     - Tile of top runs 11 and 12 (+5.0 ps on top run 8's)
-     - A larger hold margin in the tile's ECO, which also answers flat timing (below)
+     - Tile of top runs 11 to 16 (+5.0 ps on top run 8's)
+     - A larger hold margin in the tile's ECO
    * - ``scan_out`` in shift at SS
-     - +84.2 ps
+     - +117.5 ps
      - A tile chain's end latch, which opens on the falling edge, to the pin, against the 4 ns
-       output budget, top run 7
+       output budget, top run 16
      - None needed at the timed 10 ns, as long as the tester strobes no earlier than the test
        document gives
 
@@ -110,55 +109,55 @@ Timing across the hierarchy
 ---------------------------
 
 Sign-off times the top with each tile as its Liberty view. The project's own checks read the
-tiles' netlists and extraction with the top's, and two of them fail. Both stand in
-``signoff/pending``.
+tiles' netlists and extraction with the top's. On top run 16 flat timing passes in all eight
+sessions (setup +8.3 ps at SS, hold +0.8 ps at FF) and clock skew across both levels is
+71.1 ps at SS and 63.7 ps at FF, so both are met, but with little room.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 38 32
 
    * - Risk
-     - Figure (top run 7)
+     - Figure
      - What would close it
-   * - Flat timing: hold on paths from the top's agent ports through the tiles' inputs reads
-       worse flat than the top with the tiles' views read it
-     - Top run 15a: hold -4.3 ps at FF in all four FF sessions, now on paths out of the tiles
-       into the SRAMs (``u_stop3/rb_wdata[223]`` into ``u_rb3.u_ram3``), and setup -35.5 ps at SS
-       (``cfg_wdata[6]`` into ``u_stop4``, 7.6 ps worse than the top's view reads it). Top run 11:
-       hold -1.9 ps at FF at the agent inputs, setup +4.7 ps; top run 7: -139.3 ps and -3.5 ps
-     - Cause: the tile's views counted the tile's own paths without its OCV (OpenSTA's model
-       writer ignores derates) and behind an ideal clock edge. On top run 12's global route
-       the top read ``stop1_ej_rsp_ready`` at -3.0 ps where a flat probe read -18.0 ps; with
-       views that carry the OCV and the top's clock edge (``f421a0c``) the top reads -18.9 ps
-       there, and its repair sees what flat timing sees; on top run 15a no agent input failed
-       flat. The FF view's clock-to-output arcs were the latest paths, 9 to 14 ps later than
-       the earliest, which hid the hold miss into the SRAMs (``6406e50`` moves them). Closed when
-       flat timing on a finished top passes in all eight sessions
+   * - Flat timing passes by less than a picosecond of hold at FF
+     - Top run 16: hold +0.8 ps at ``stop1_ej_rsp_ready`` into ``u_stop1/ej_rsp_valid``, where
+       the top with the tiles' views reads +9.6 ps at the eject-ready inputs. Top run 15a
+       failed by 4.3 ps of hold and 35.5 ps of setup, top run 7 by 3.5 ps and 139.3 ps. The
+       views now carry the tile's OCV (``f421a0c``) and the earliest clock-to-output arcs at TT
+       and FF (``6406e50``), and the top's ECO repairs setup by sizing (``2c39f92``).
+     - A hold margin at the agent inputs in the top's ECO that covers the remaining difference
+       between the views and flat timing, or views with the clock edge measured on the
+       finished top (next row)
    * - The tiles' views are taken at a fixed clock edge per corner
      - 50 ps at SS, 42 at TT, 38 at FF, from the 51.7 to 52.8, 41.2 to 42.5 and 36.2 to 37.7 ps
        that the top's tree gave the tile clock pins on top run 12's global route; 30 ps more
        edge moves a tile's hold check by about 6 ps at FF. Top run 15a's tree gives the tile
-       clock pins about 20 ps at SS and 12 ps at FF; at FF that edge makes the tile's
-       clock-to-output about 3.7 ps earlier than the view's (``rb_wdata[223]``, the tile alone)
-     - A change of the top's tree must measure the edge again (not yet done for top run 15's); a view with checks as tables
-       over the clock pin's edge would remove the assumption
+       clock pins about 20 ps at SS and 12 ps at FF (not measured again on top run 16, whose
+       tree is built by the same stages); at FF that edge makes the tile's clock-to-output
+       about 3.7 ps earlier than the view's (``rb_wdata[223]``, the tile alone)
+     - Views written at the edge that the finished top gives, or with checks and arcs as tables
+       over the clock pin's edge
+   * - The tiles' TT and FF views take each clock-to-output arc from its earliest path
+       (``6406e50``), so the top's setup at those corners reads up to 10.6 ps (FF) and 14.4 ps
+       (TT) fast on paths out of a tile
+     - Setup at TT and FF has 128.1 and 179.1 ps to spare on top run 16, and flat timing, which
+       reads the tiles' netlists, passes at FF with +179.1 ps
+     - An early and a late view at each corner
    * - Hold and setup windows of the agent inputs are narrow once the views carry the tile's
        OCV
      - On a probe of top run 12's global route with placement parasitics, ``stop1_ej_rsp_ready``
        reads +30.1 ps of setup and -19.5 ps of hold at SS, a window of about 10 ps; each side
        counts 5% of about 700 ps of clock path between the budget's reference register and
        the capture register, with no reconvergence credit across the reference pin. On top
-       run 13's ECO (a tree 80 ps longer) ``u_stop7/ej_rsp_ready`` kept -1.7 ps of hold with
-       +7.6 ps of setup at SS, and ``u_stop1/ej_rsp_ready`` took no delay cell, since one
-       BUFx2 would have left -7.5 ps of setup. On top run 15a the delay cell at
-       ``stop2_ej_rsp_ready`` read +5.7 ps of setup on its placement estimate and -5.3 ps at
-       sign-off; the ECO's sizing (``2c39f92``) took it to +3.9 ps at sign-off on a trial of that
-       database
+       run 16 the ECO put a delay cell at ``stop2_ej_rsp_ready`` (hold -4.2 to +8.2 ps at FF,
+       setup +9.0 ps at SS after it) and at ``stop5_ej_rsp_ready`` (-1.8 to +9.8 ps, +8.0),
+       where a stronger or weaker cell would have failed the other side by up to 32 ps
      - A shorter clock insertion delay to the tiles (the balancing chains add about 140 ps at
        FF), or budgets that count from the capturing tile's own clock
    * - Clock skew across both levels
-     - 71.3 ps at SS and 62.1 ps at FF, against 100 ps (top run 15a; 74.3 and 53.3 ps on top run
-       11, 129.2 and 86.7 ps on top run 7)
+     - 71.1 ps at SS and 63.7 ps at FF, against 100 ps (top run 16; 71.3 and 62.1 ps on top run
+       15a, 129.2 and 86.7 ps on top run 7)
      - Met; the margin rests on the clock correction stage, which a change of the top's tree
        must keep
    * - The tiles' input views are pessimistic below 100 ps: every input's setup is taken at the
@@ -168,7 +167,7 @@ tiles' netlists and extraction with the top's, and two of them fail. Both stand 
      - Limits nearer each pin's own edge, which the top's cell limit allows only with fewer
        buffers than the 5,200 that the tile's own edges asked for
    * - The own clock-slew check passes only because no SDC limits the slew of clock paths
-     - Sign-off's own limit (60 ps) holds, with 41.3 ps at most
+     - Sign-off's own limit (60 ps) holds, with 43.1 ps at most (top run 16)
      - A clock slew limit in the SDC of both levels
 
 Reproducibility
@@ -181,42 +180,33 @@ Reproducibility
    * - Risk
      - Figure
      - What would close it
-   * - The signed-off top was not made by one ``make signoff`` from a clean checkout. Its stages
-       up to the route are top run 6's, and top run 6 itself failed sign-off. Top run 11 was one
-       ``make signoff`` and failed the top's sign-off on three items.
-     - Top run 7 ran ``make`` from the clock correction stage on (run record of top run 6, the
-       section on top run 7); top run 8's top did not route clean; top run 9's route kept one
-       marker, its ECO's second round fell back to routing every net again, and it was stopped
-       before the top's sign-off
-     - One ``make signoff`` in a clean clone at the current commit that passes both levels
-   * - The top's build was not compared stage by stage between two clones
-     - Top run 15's placement, global-route and routed databases are byte for byte those of a
-       scratch build that ran the same stage scripts on the same netlist and views in another
-       folder (not a clone made by ``make``); top run 12 read the same figures as top run 11 at
-       placement and global route; the tile was compared at all 13 stages (top run 11) and
-       rebuilt to the same sign-off figures (top runs 12 to 15)
-     - ``scripts/compare_builds.sh`` on two top builds of one commit
+   * - The top's build was compared with another build of the same scripts, not with a second
+       clean clone
+     - Top run 16's databases are byte for byte those of a scratch build that ran the same
+       scripts on a copy of top run 15's build, from the placement to the final database (eight
+       stages); the tile's ``final.odb`` is byte for byte top runs 14 to 16's, and two clones
+       built the tile identically at all 13 stages (top run 11)
+     - ``scripts/compare_builds.sh`` on two top builds from two clean clones of one commit
    * - The top's detailed route does not always settle in time
-     - Top run 13 routed with no marker after about 40 counts (1 h 19 min); top run 14, on the
-       same placement with the fixed tree, kept 2 markers after 63 counts and about 5 h 45 min
-       (M6 at ``u_stop4``'s east edge, and until its 60th count M6 over the west edge of
-       ``u_rb7.u_ram1``); top run 15, with the SRAMs facing the group's middle, routed with no
-       marker after 22 counts (1 h 11 min), and a scratch route of the same floorplan with the
-       views of ``6406e50`` (430 hold buffers) after 15 counts (48 min)
-     - Routes that settle on more databases of the mirrored floorplan; two so far
-   * - The tile's timing views at TT and FF take each clock-to-output arc from its earliest
-       path (``6406e50``), so the top's setup at those corners reads up to 10.6 ps (FF) and
-       14.4 ps (TT) fast on paths out of a tile
-     - Setup at TT and FF had 123 and 178 ps to spare on top run 15a; after the arc change the
-       top read hold at ``u_rb3.u_ram3/wdata_in[31]`` at +0.3 ps where flat timing reads -4.3,
-       the rest of the difference unexplained
-     - Flat timing passing on a finished top built with these views, or an early and a late
-       view at each corner
+     - Top run 16 routed with no marker after 15 counts (52 min); top run 15, on the same
+       floorplan with the earlier views, after 22 counts (1 h 11 min); top run 14, on the
+       floorplan before the SRAMs faced the group's middle, kept 2 markers after 63 counts and
+       about 5 h 45 min (M6 at ``u_stop4``'s east edge)
+     - Routes that settle on more databases of the mirrored floorplan; three so far
+   * - The record was first renewed from a trial, not from a clean run
+     - ``runs/signoff.csv`` at ``89785c8`` holds the top's cell area, power and slacks of the
+       sizing trial on top run 15a's database; top run 16's figures lie within sign-off's 2% of
+       them (cell area 2,251.2 against 2,209.1 um2, inside 44.2), and the record was then
+       written from top run 16 itself
+     - Met by the record from top run 16
+
 Closed since top run 9: the M6 marker at the wrap tiles' edges (the tile's abstract gives M6 as
 drawn in a band 0.3 um inside its west and east edges; top run 11's route ended with no marker),
 and the placement that differed between launches (no ``optimize_mirroring``, and an ECO that
 takes one more round after a round that made a miss larger; two clones built the tile
-identically and it passed sign-off, top run 11).
+identically and it passed sign-off, top run 11). Closed by top run 16: a signed-off top made by
+one ``make signoff`` from a clean checkout (top run 7, the last before it, was continued from
+its clock correction stage).
 
 Test
 ----
@@ -230,13 +220,14 @@ Test
      - What would close it
    * - No test patterns: no automatic test pattern generation, fault coverage or simulation of
        capture
-     - Only shift is simulated (116 of 116 chains, top run 7), and only without delays
+     - Only shift is simulated (116 of 116 chains, top run 16), and only without delays
      - ATPG on the final netlist with the chain list from ``scripts/handoff/scan_chains.py``,
        its patterns simulated with delays
    * - Sign-off's equivalence and RTL checks compare the netlist with ``scan_en`` and
        ``test_mode`` at 0 and leave out ``scan_out``
-     - The scan paths are checked only by the own scan shift simulation. The capture mode rests
-       on the argument beside the false path of ``scan_in`` in the constraints.
+     - The scan paths are checked by the own scan shift simulation, and the false paths of
+       ``scan_in`` in capture and of ``scan_out`` outside shift by the own proof on the final
+       netlists (4 of 4 parts proved, top run 16). Capture itself is not simulated.
      - A sequential check of shift and capture, or ATPG's own design rule checks
    * - Cells outside the chains lower fault coverage
      - 72 TAP flops, 4 reset synchronizer flops, the logic between the SRAMs and the tiles' read
@@ -249,7 +240,7 @@ Test
      - No checkerboard or retention test, and a fail bit names an SRAM, not a row or a bit
      - A richer algorithm if the SRAM's vendor asks for it
    * - Gate-level simulations run without cell or wire delays
-     - Scan shift, MBIST and sign-off's gate-level simulation (top run 7)
+     - Scan shift, MBIST and sign-off's gate-level simulation (top run 16)
      - A simulation with delays from the extracted layout
 
 Hand-off views and chip integration
@@ -262,6 +253,12 @@ Hand-off views and chip integration
    * - Risk
      - Figure
      - What would close it
+   * - The top's Liberty views take every clock-to-output arc from its latest path at every
+       corner, as OpenSTA's model writer gives it, so a chip timer reads hold on paths out of
+       the macro optimistically at TT and FF
+     - Up to 10.6 ps at FF and 14.4 ps at TT on the tile's own outputs (top run 15's tile); not
+       measured on the top's views
+     - Earliest arcs in the top's TT and FF views, as the tile's views have them
    * - The top's Liberty views are checked for their pins only
      - ``make handoff`` compares pins against the netlist; their arcs were not compared with
        sign-off's timing of the block
@@ -273,8 +270,8 @@ Hand-off views and chip integration
      - No placement or orientation tried
      - A trial placement and route in a chip floorplan
    * - The clock latency at ``core_clk`` must be matched by the chip's tree
-     - 756.2 ps at SS, 571.1 at TT, 467.6 at FF to the budgets' reference register (integration
-       notes, Clocks)
+     - 749.6 ps at SS, 569.3 at TT, 467.2 at FF to the budgets' reference register (top run 16,
+       integration notes, Clocks)
      - The chip's clock plan, with the agent paths timed across the boundary
 
 Power and IR drop
@@ -288,13 +285,14 @@ Power and IR drop
      - Figure
      - What would close it
    * - Static drop only, with ideal supplies at the bump points, and no dynamic drop
-     - Top 1.43% on VDD and tile 0.285% at peak (top run 7, tile of top run 6)
+     - Top 1.607% on VDD and tile 0.274% at peak (top run 16)
      - A dynamic IR run on the peak window
    * - The top's run treats the tiles as abstracts, and the two drops are added
-     - 2.14% at 1.25 times peak against 3.0% (computed from the runs at peak)
+     - VDD 2.35% and VSS 1.99% at 1.25 times peak against 3.0% (computed from top run 16's
+       runs at peak)
      - One IR run with the tiles' grids in it
    * - Power from activity without cell delays, so glitch power is left out
-     - 247.15 mW (top run 7)
+     - 247.98 mW (top run 16)
      - Activity from a simulation with delays
    * - No electromigration check of the grid or of signal wires
      - Not measured
@@ -303,7 +301,7 @@ Power and IR drop
 Not covered by sign-off or the own checks
 -----------------------------------------
 
-Sign-off notes these limits of its own runs on top run 7 and on the tile. They are listed here so
+Sign-off notes these limits of its own runs on both levels of top run 16. They are listed here so
 that nobody reads more into a pass than it holds.
 
 .. list-table::
@@ -313,8 +311,8 @@ that nobody reads more into a pass than it holds.
    * - Area
      - What is not checked
    * - DRC
-     - The deck ran on 346 of the top's 1,728 windows and 36 of the tile's 112. The 452,045
-       markers at the top and 22,030 in the tile that lie in 17 and 12 rules which stock blocks
+     - The deck ran on 346 of the top's 1,728 windows and 36 of the tile's 112. The 442,939
+       markers at the top and 21,726 in the tile that lie in 18 and 12 rules which stock blocks
        break too are not judged.
    * - LVS
      - ASAP7 has no LVS deck: metal and vias are traced to the cells' pins, no device is
