@@ -662,18 +662,18 @@ and the project's SRAM model, so they show function, not timing.
        a random bit into every chain for 1,075 cycles (the longest chain plus 512). Each bit must
        leave ``scan_out`` after exactly its chain's length, inverted on a chain of odd length.
        ``scan_in`` changes and ``scan_out`` is read in the low phase.
-     - 14 of 14 chains, 41 s
+     - 14 of 14 chains, 35 s
    * - Scan shift, top
      - The same bench on both netlists, with ``test_mode`` and ``scan_en`` at 1, ``apb_clk`` tied
        to ``core_clk``, both resets high and ``tap_trst_n`` low. Lengths of chains 112 to 115
        come from the flow's stitching report, the others from the tile's.
-     - 116 of 116 chains, 573 s
+     - 116 of 116 chains, 482 s
    * - MBIST through the TAP (``scripts/own/mbist_gates.sh``)
      - The top's testbench case ``test=mbist`` (seed 6) on both netlists at the 0.8889 ns period:
        three runs under random traffic (a plain run, a second request during the run, a TAP reset
        during the run), each started and read through the TAP as above. The bench checks the
        fail bits, the hold at the agent ports, the APB errors and that traffic restarts.
-     - pass, runs of 646, 646 and 646 cycles at the ports, build 380 s, run 36 s
+     - pass, runs of 646, 646 and 646 cycles at the ports, build 281 s, run 37 s
 
 Sign-off's gate-level simulation of top run 16 also ran all twelve testbench cases on the final
 netlist, ``test=mbist`` and ``test=mbist_fault`` included (a stuck bit in SRAM 2 of every stop,

@@ -379,3 +379,20 @@ placement is described in ``doc/top_floorplan.rst`` and the tile's budgets in
      - -57.6
      - 54.1%
      - 2026-12-27-top-run-15.rst
+   * - tile
+     - 89785c8 (make signoff in a clean clone, top run 16)
+     - sign-off: SIGNOFF PASS, 28 passed (lock and record included); top runs 11 to 15's
+       figures, ``final.odb`` byte for byte top run 15's
+     - +18.5
+     - 0
+     - 58.6%
+     - 2026-12-27-top-run-16.rst
+   * - top
+     - 89785c8, top run 16 (sizing ECO, earliest arcs in the TT and FF views)
+     - route 0 markers after 15 counts; sign-off SIGNOFF PASS, 30 passed (lock, levels,
+       record); every own check passes (flat timing +8.3 ps setup SS, +0.8 ps hold FF; skew
+       71.1 ps SS)
+     - +7.5
+     - 0
+     - 54.1%
+     - 2026-12-27-top-run-16.rst

@@ -7,87 +7,69 @@ only against a credit for the flit's destination and class, so destinations neve
 The ring is one hardened tile, `cayenne_tile`, placed eight times under `cayenne_top`, which adds
 the 40 receive-buffer SRAMs, the two wrap hops, memory BIST, an IEEE 1149.1 TAP and an APB slave.
 
-![Routed tile](runs/2026-12-25-tile-outline.png)
+![Signed-off top, top run 16](runs/2026-12-27-top-run-16.png)
 
-The routed tile (137.4 x 71.3 um): ring in on the west, out on the east, agent and buffer pins on
-the north edge, configuration, scan and clock on the south edge.
-
-![Signed-off top](runs/2026-12-25-top-run-7.png)
-
-The signed-off top (636.8 x 265.7 um, top run 7): eight tiles in two rows, each stop's five
-SRAMs between its tile and the die edge, the TAP, APB slave, MBIST controller and clock entry
-in the west column.
+The signed-off top (636.8 x 265.7 um, top run 16): eight tiles (137.4 x 71.3 um each) in two
+rows, each stop's five SRAMs between its tile and the die edge, the TAP, APB slave, MBIST
+controller and clock entry in the west column.
 
 ## Status
 
-The design is not signed off as a whole, and this commit is not a release. The tile is signed
-off from a clean clone: `make signoff` at `789b9a1` (top run 15,
-runs/2026-12-27-top-run-15.rst) rebuilt it with SIGNOFF PASS, 28 checks, the locked limits and
-the record included, with the figures of top runs 11 to 14 to the last digit. With the SRAMs
-facing their group's middle, the top's detailed route settled with no marker in 22 counts and
-1 h 11 min (top run 14: 2 markers after 63 counts). The top's sign-off on that run (continued
-from its clock stage in a second clone of the same commit, run 15a) failed two items: slack,
-by 27.9 ps of setup at SS on `cfg_wdata[6]` into the east tiles and 5.3 ps at
-`stop2_ej_rsp_ready`, and the record of figures; clocks (the TAP clock chain) and electrical
-(the slew buffer move) passed, and so did clock skew across the hierarchy (71.3 ps at SS).
-Flat timing failed: -35.5 ps setup at SS on the same path and -4.3 ps hold at FF into the
-SRAMs behind the east tiles. Two fixes followed: the top's ECO now repairs setup by cell
-sizing (`2c39f92`; rerun on run 15a's database, the ECO ended at +4.7 ps, the top's sign-off
-of that trial passed every check but the record, slack at +3.9 ps, and flat setup read +7.7
-ps), and the tile's TT and FF views take each clock-to-output arc from its earliest path
-(`6406e50`; the top then reads hold at the SRAM pin that flat timing fails at +0.3 ps instead
-of +8.8). Neither is judged by a clean `make signoff` yet. The top's
-last signed-off layout is still top run 7 (SIGNOFF PASS, flow `1cdf0f4`). What stays open is
-listed, with its figure, in `signoff/pending` and in [doc/risks.rst](doc/risks.rst). The RTL
-is frozen at `418604d` (see below).
+This commit is release 1.0 of Cayenne-RS. Both levels are signed off from one uninterrupted
+`make signoff` in a clean clone of `89785c8` beside the locked limits (top run 16,
+runs/2026-12-27-top-run-16.rst): SIGNOFF PASS for `cayenne_tile` and for `cayenne_top`, the
+locked limits, the outline goals and the record of figures included, and every one of the
+project's own checks passes (flat timing and clock skew across the hierarchy, clock slew, SLVT
+share, utilization, scan shift through every chain, MBIST through the TAP on the final netlists,
+scan false paths). `signoff run --release` then passed on both levels' databases of that run.
+The commits after `89785c8` change records, documents, `runs/signoff.csv` (written by
+`--record` from the same layout) and `signoff/pending` (now empty) only. The RTL is frozen at
+`418604d` (see below). What sign-off passes with little room, or does not look at, is in
+[doc/risks.rst](doc/risks.rst).
 
 | Target | Required | Measured | Run and commit |
 |---|---|---|---|
-| CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in 930 s ("ci: 14 passed, 0 failed"), with the tile's bench and mutants, the views' OCV case, the scan false-path cases, the chain list generator and the build comparison, beside a top sign-off and a top tree stage on the same cores (1,003 s at c19f100) | 6406e50 (later commits change records and documents only) |
-| `make signoff` from a clean checkout | both levels to GDS, `signoff` on each, own checks, hand-off views | top run 15 at `789b9a1`: tile SIGNOFF PASS (figures of runs 11 to 14), top routed with no marker in 1 h 11 min; continued from its clock stage in a second clone of the same commit (run 15a): top SIGNOFF FAIL with 28 passed (slack, record), own checks run; top run 14 at `31bd651`: top stopped in a detailed route that did not settle; top run 11: both levels to GDS, top SIGNOFF FAIL with 27 passed | top runs 15, 14 and 11; runs/2026-12-27-top-run-15.rst, runs/2026-12-27-top-run-14.rst, runs/2026-12-26-top-run-11.rst |
-| Payload rate per link (`link_gbps`) | 288 Gb/s | 288.0 (one flit per cycle at every stop; 287.996 at the bench's 0.8889 ns period) | tile sign-off run at c4b3ff2 |
-| Bench runs on RTL | all pass | 12 of 12, about 30 s together | `tb/run.sh` at bf121dd |
-| Line and branch coverage | 90% | top 100% and 100%, tile 100% and 100% | coverage check, 502bf5f (doc/coverage.rst) |
-| Mutants caught | 26 of 30, 14 of 20 control | top 29 of 30 and 19 of 20 (c223bf2); tile 30 of 30 and 20 of 20 with its own bench (4bdc81a); top survivors 11 and 94 proved equivalent under stated assumptions (`make formal`, doc/coverage.rst) | `signoff --only mutants` |
+| `make signoff` from a clean clone | both levels to GDS, `signoff` on each, own checks, hand-off views | top run 16: tile SIGNOFF PASS, top SIGNOFF PASS (lock, levels and record included), every own check PASS, hand-off views built and checked; 277 min | top run 16 at 89785c8; runs/2026-12-27-top-run-16.rst |
+| Release bars (`signoff run --release`) | SIGNOFF PASS on both levels | `cayenne_tile`: SIGNOFF PASS, 28 passed; `cayenne_top`: SIGNOFF PASS, 30 passed (lock, levels and record included; not applicable: frozen, antenna, rebuilt, faults) | top run 16's databases |
+| CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in 859 s ("ci: 14 passed, 0 failed"): the tile's bench and mutants, the views' OCV case, the scan false-path cases, the chain list generator and the build comparison, beside the top's release run on the same cores | d2dec46 (the commits after it change records and documents only) |
+| Payload rate per link (`link_gbps`) | 288 Gb/s | 288.0 (one flit per cycle at every stop; 287.996 at the bench's 0.8889 ns period) | sign-off of both levels, top run 16 |
+| Bench runs on RTL | all pass | 12 of 12, about 30 s together; sign-off's bench and gate-level simulation pass on both levels | `tb/run.sh` at bf121dd; top run 16 |
+| Line and branch coverage | 90% | top 100% and 100%, tile 100% and 100% | sign-off, top run 16 (doc/coverage.rst) |
+| Mutants caught | 26 of 30, 14 of 20 control | top 29 of 30 and 19 of 20 (c223bf2); tile 30 of 30 and 20 of 20 with its own bench (4bdc81a); top survivors 11 and 94 proved equivalent under stated assumptions (`make formal`, doc/coverage.rst) | `signoff --only mutants`; mutants check passes in top run 16 |
 | Protocol models | no error | 3 models pass; 12 wrong variants each fail | `make model`, a7e310d |
-| Tile cells at synthesis | about 21,000 (limit 42,000) | 24,383 at `INJ_DEPTH` 3 (7,880 flops) | tile sign-off run at c4b3ff2 |
-| Top's own cells | about 16,000 (limit 32,000) | 6,166 at synthesis, 19,158 placed | `make top-place`, c4b3ff2 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (lock and record included), from `make signoff` in a clean clone; two clones of `ddd4cb4` built all 13 stages identically, and top runs 12 to 15 rebuilt the same figures (run 15's `final.odb` byte for byte run 14's); `--release` passed on top run 8's tile | top run 15 at 789b9a1 (sign-off in run 15a), top run 14 at 31bd651, top run 11 at ddd4cb4 |
-| Tile setup, routed, worst over modes | >= 0 | +18.5 ps at SS, +109.3 at TT, +159.9 at FF | same |
-| Tile hold, routed | >= 0 | +5.7 ps at FF, +12.5 ps at TT, +19.2 ps at SS | same |
-| Tile slew, capacitance | within Liberty and SDC limits | no pin over | same |
-| Tile utilization and outline | 58%; die at most 9,830 um2 | 58.6% routed (5,447.1 um2 over 9,346.1 um2); die 9,792.2 um2 | same |
-| Static IR drop, tile | 0.4% at the tile's peak power (its share) | 0.274% (1.92 mV) on VDD, 0.262% on VSS | same |
-| Tile DRC, LVS, equivalence, gate-level bench | clean | clean | same |
-| Tile power, clock skew | | 22.69 mW in the peak window; skew 41.8 ps, worst port register 25.9 ps from the mean | same |
-| Top sign-off | SIGNOFF PASS | last pass: top run 7, SIGNOFF PASS with 28 checks, and 30 with `--release` at b68e8c2. Top run 15a: SIGNOFF FAIL, 28 passed (slack: `cfg_wdata[6]` into `u_stop4` -27.9 ps and `u_stop3` -24.3 ps, `stop2_ej_rsp_ready` -5.3 ps, at SS; record: top run 7's figures); clocks pass (TAP clock 42.1 ps at TT against 60), electrical pass | top run 7, make from the clock stage at 1cdf0f4 on run 6; top run 15a at 789b9a1; runs/2026-12-25-top-run-6.rst, runs/2026-12-27-top-run-15.rst |
-| Top setup and hold, routed, worst over modes | >= 0 | top run 15a: setup -27.9 ps at SS, +123.3 at TT, +178.0 at FF; hold +24.8 ps at SS, +17.8 at TT, +8.2 at FF (top run 11: setup +18.3 ps SS, hold +8.6 ps FF) | top run 15a sign-off |
-| Top slew, DRC, LVS, routing | clean | top run 15a: no slew, capacitance or clock-slew pin over; DRC, LVS and routing pass, no marker | top run 15a sign-off |
-| Top utilization | 53% | 54.1% (tiles, SRAMs and top cells over the core) | own check on top run 15a |
-| Static IR drop, top | 2.0% at the top's peak power (its share, tiles as abstracts) | top run 15a: 1.606% on VDD, 1.327% on VSS at the bump points (247.82 mW); top run 11: 1.371% and 1.272% | top run 15a sign-off |
-| Static IR drop, both levels | 3% per rail at 1.25 x peak, tile and top added | computed from the two measured drops, not run: VDD (0.274% + 1.606%) x 1.25 = 2.35%, VSS (0.262% + 1.327%) x 1.25 = 1.99% | top run 15a |
-| Clock skew across the hierarchy | 100 ps | 71.3 ps at SS, 62.1 ps at FF over 63,745 pins (top run 11: 74.3 and 53.3 ps; top run 7: 129.2 and 86.7 ps) | own check on top run 15a |
-| Flat timing across the hierarchy | >= 0 | setup -35.5 ps at SS (`cfg_wdata[6]` into `u_stop4`) in func, capture and mbist; hold -4.3 ps at FF in all four FF sessions (`u_stop3/rb_wdata[223]` into `u_rb3.u_ram3`); open. Fixes `2c39f92` (setup sizing at the top's ECO) and `6406e50` (earliest clock-to-output arcs in the TT and FF views) not yet measured on a finished top | own check on top run 15a; runs/2026-12-27-top-run-15.rst |
-| SLVT share | at most 25% per level | 0% at both levels | own check on top run 15a |
-| Utilization, own check | tile 58%, top 53% | tile 58.6%, top 54.1% (within their tolerances) | own check on top run 15a |
-| Scan chains | at most 600 flops, within 5% | tile 14 chains of 562 to 563, top 4 of 135 to 136 | 7689223 and 6043653 |
-| Scan shift and MBIST on netlists | pass on final netlists | tile 14 of 14 chains alone, top 116 of 116; MBIST March C- passes through the TAP (646 cycles a run); scan false paths 4 of 4 parts proved | own checks on top run 15a |
+| Tile cells at synthesis | about 21,000 (limit 42,000) | 24,383 at `INJ_DEPTH` 3 (7,880 flops); 34,372 placed | top run 16 |
+| Top's own cells | about 16,000 (limit 32,000) | 6,166 at synthesis, 24,654 placed | top run 16 |
+| Tile setup, routed, worst over modes | >= 0 | +18.5 ps at SS, +109.3 at TT, +159.9 at FF | top run 16 (the same figures since top run 11) |
+| Tile hold, routed | >= 0 | +19.2 ps at SS, +12.5 at TT, +5.7 at FF | top run 16 |
+| Tile slew, capacitance, DRC, LVS, equivalence, gate-level bench | clean | clean | top run 16 |
+| Tile utilization and outline | 58%; die at most 9,830 um2 | 58.6% routed (5,447.1 um2 over 9,346.1 um2); die 9,792.2 um2 | top run 16 |
+| Static IR drop, tile | 0.4% at the tile's peak power (its share) | 0.274% (1.92 mV) on VDD, 0.262% on VSS | top run 16 |
+| Tile power | | 22.69 mW in the peak window | top run 16 |
+| Top setup, routed, worst over modes | >= 0 | +7.5 ps at SS, +128.1 at TT, +179.1 at FF | top run 16 |
+| Top hold, routed | >= 0 | +22.3 ps at SS, +15.7 at TT, +6.8 at FF | top run 16 |
+| Top slew, capacitance, clocks, DRC, LVS, routing | clean | no pin over; TAP clock and clock slew within sign-off's limits; DRC, LVS, routing pass with no marker | top run 16 |
+| Top utilization and outline | 53%; die at most 172,100 um2 | 54.1% (tiles, SRAMs and top cells over the core); die 169,176.5 um2 | top run 16 |
+| Static IR drop, top | 2.0% at the top's peak power (its share, tiles as abstracts) | 1.607% (11.2 mV) on VDD, 1.328% on VSS at 247.98 mW (*estimate*: the SRAMs' power is a fixed 1.0 mW each) | top run 16 |
+| Static IR drop, both levels | 3% per rail at 1.25 x peak, tile and top added | computed from the two measured drops, not run as one: VDD (0.274% + 1.607%) x 1.25 = 2.35%, VSS (0.262% + 1.328%) x 1.25 = 1.99% | top run 16 |
+| Clock skew across the hierarchy | 100 ps | 71.1 ps at SS, 63.7 ps at FF over 63,745 register and SRAM clock pins | own check, top run 16 |
+| Flat timing across the hierarchy | >= 0 in every mode at SS and FF | 8 of 8 sessions pass: setup +8.3 ps at SS, hold +0.8 ps at FF (`stop1_ej_rsp_ready` into `u_stop1`) | own check, top run 16 |
+| SLVT share | at most 25% per level | 0% at both levels | own check, top run 16 |
+| Utilization, own check | tile 58%, top 53% | tile 58.6%, top 54.1% (within their tolerances) | own check, top run 16 |
+| Scan chains | at most 600 flops, within 5% | tile 14 chains of 562 to 563, top 4 of 135 to 136; 116 chains in all | 7689223 and 6043653; top run 16's netlists |
+| Scan shift and MBIST on netlists | pass on final netlists | tile 14 of 14 chains alone, top 116 of 116; MBIST March C- passes through the TAP (646 cycles a run); scan false paths 4 of 4 parts proved | own checks, top run 16 |
 
-## Hand-off
+## Release 1.0 and hand-off
 
-No release is declared. What can be handed over now is built by `make handoff` from the best
-routed databases: the tile of top run 8 (signed off, `--release` passes) and the top of top run
-7 with top run 6's tile (signed off, `--release` passes, two own checks failing). For each level
-it writes the filled GDS, a LEF abstract, netlists for simulation and LVS, Liberty views at SS,
-TT and FF, SPEF, each mode's SDC and a manifest, and checks their pins against the netlist and
-the floorplan (runs/2026-12-26-top-run-8.rst, Hand-off views). The integration notes, the test
-document and the risks document go with them; their figures come from top run 7. Open before a
-release: a top sign-off on one clean `make signoff` (top run 15a failed slack by 27.9 ps and
-the record), flat timing (-35.5 ps setup at SS, -4.3 ps hold at FF on top run 15a), and the
-record renewed from that run.
+The release note is [doc/release.rst](doc/release.rst). `make signoff` ends with `make
+handoff`, which builds the hand-off views of both levels from the signed-off databases into
+`build/handoff`: for each level the filled GDS, a LEF abstract, netlists for simulation and
+LVS, Liberty models at SS, TT and FF, SPEF, each mode's SDC, the ordered scan chain list and a
+manifest, and it checks their pins against the netlist and the floorplan. None of these files
+is committed. The integration notes, the test document and the risks document go with them,
+with their figures from top run 16.
 
-Open items are listed, each with its figure, in `signoff/pending`. The run table and records are
-in [runs/](runs/).
+`signoff/pending` is empty. What sign-off passes with little room, or does not look at, is in
+[doc/risks.rst](doc/risks.rst). The run table and records are in [runs/](runs/).
 
 ## RTL freeze
 
@@ -104,6 +86,7 @@ RTL change needs a reason from a report, a review finding or a failing test, nam
 | [doc/integration.rst](doc/integration.rst) | Integration notes for the chip: views, ports and budgets, clocks, resets, power, outline and cell counts |
 | [doc/test.rst](doc/test.rst) | Scan chains, test modes and memory BIST through the TAP, for test engineering |
 | [doc/risks.rst](doc/risks.rst) | Open risks, each with its figure and what would close it |
+| [doc/release.rst](doc/release.rst) | Release 1.0: what it contains and what stays open |
 | [doc/design_review.rst](doc/design_review.rst) | Review findings, their fixes and the tests that cover them |
 | [doc/models.rst](doc/models.rst) | The Murphi models of the protocol and the tile pipeline |
 | [doc/tile_budgets.rst](doc/tile_budgets.rst) | The tile's port budgets, derived from the top floorplan |
@@ -132,6 +115,7 @@ Verilator 5, Icarus Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-script
 | `make handoff` | The hand-off views of both levels from the final databases and sign-off's output, with their checks and a manifest, in `build/handoff` (about two minutes) |
 | `make handoff-check-bad` | The hand-off checks on eleven planted faults in the views, each of which must be caught |
 | `make handoff-test` | The scan chain list generator on a good netlist and on a broken and an ambiguous chain (in CI) |
+| `python3 scripts/handoff/port_slacks.py build/signoff/cayenne_top/timing` | The worst slack of each port group against its budget, from sign-off's timing tables, as the table of the integration notes |
 | `scripts/compare_builds.sh A B [LEVEL]` | Compares two builds of a level stage by stage and names the first stage that differs |
 | `make formal` | Equivalence proofs of the top's mutants 11 and 94, each also on a wrong variant (outside CI; about four minutes) |
 | `make scan-cases` | The scan false-path proof on small stitched netlists and planted faults (in CI; about 15 s) |
