@@ -15,7 +15,7 @@ controller and clock entry in the west column.
 
 ## Status
 
-This commit is release 1.0 of Cayenne-RS. Both levels are signed off from one uninterrupted
+Release 1.0 of Cayenne-RS is commit `7033e48`. Both levels are signed off from one uninterrupted
 `make signoff` in a clean clone of `89785c8` beside the locked limits (top run 16,
 runs/2026-12-27-top-run-16.rst): SIGNOFF PASS for `cayenne_tile` and for `cayenne_top`, the
 locked limits, the outline goals and the record of figures included, and every one of the
@@ -31,7 +31,7 @@ The commits after `89785c8` change records, documents, `runs/signoff.csv` (writt
 |---|---|---|---|
 | `make signoff` from a clean clone | both levels to GDS, `signoff` on each, own checks, hand-off views | top run 16: tile SIGNOFF PASS, top SIGNOFF PASS (lock, levels and record included), every own check PASS, hand-off views built and checked; 277 min | top run 16 at 89785c8; runs/2026-12-27-top-run-16.rst |
 | Release bars (`signoff run --release`) | SIGNOFF PASS on both levels | `cayenne_tile`: SIGNOFF PASS, 28 passed; `cayenne_top`: SIGNOFF PASS, 30 passed (lock, levels and record included; not applicable: frozen, antenna, rebuilt, faults) | top run 16's databases |
-| CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in 859 s ("ci: 14 passed, 0 failed"): the tile's bench and mutants, the views' OCV case, the scan false-path cases, the chain list generator and the build comparison, beside the top's release run on the same cores | d2dec46 (the commits after it change records and documents only) |
+| CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in 832 s ("ci: 14 passed, 0 failed") in a clone beside the locked limits (lock PASS): the tile's bench and mutants, the views' OCV case, the scan false-path cases, the chain list generator and the build comparison; 859 s at d2dec46 beside the top's release run | 7033e48, release 1.0 (later commits change documents only) |
 | Payload rate per link (`link_gbps`) | 288 Gb/s | 288.0 (one flit per cycle at every stop; 287.996 at the bench's 0.8889 ns period) | sign-off of both levels, top run 16 |
 | Bench runs on RTL | all pass | 12 of 12, about 30 s together; sign-off's bench and gate-level simulation pass on both levels | `tb/run.sh` at bf121dd; top run 16 |
 | Line and branch coverage | 90% | top 100% and 100%, tile 100% and 100% | sign-off, top run 16 (doc/coverage.rst) |
