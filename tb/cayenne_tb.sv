@@ -2430,15 +2430,13 @@ module cayenne_tb;
 
   // MBIST with a stuck bit planted by the SRAM model
 
-  task automatic test_mbist_fault();
-    string fault;
+  // The fail bits that +sram_fault should set: u_rb<n>.u_ram<m> names one SRAM, u_ram<m> alone
+  // that SRAM in every stop.
+  task automatic fault_bits(output logic [39:0] expected, output string fault, output bit ok);
     int stop;
     int sram;
-    logic [39:0] failed;
-    logic [39:0] expected;
-    bit done;
-    bit busy;
-
+    ok = 0;
+    expected = '0;
     if (!$value$plusargs("sram_fault=%s", fault)) begin
       fail("+sram_fault is not given");
       return;
@@ -2448,8 +2446,6 @@ module cayenne_tb;
         fault = fault.substr(i, fault.len() - 1);
         break;
       end
-    // u_ram<m> alone matches that SRAM in every stop
-    expected = '0;
     if (fault.len() > 5 && fault.substr(0, 4) == "u_ram") begin
       if ($sscanf(fault, "u_ram%d", sram) != 1 || sram > 4) begin
         fail($sformatf("+sram_fault=%s names no receive-buffer SRAM", fault));
@@ -2463,6 +2459,20 @@ module cayenne_tb;
     end else begin
       expected[5 * stop + sram] = 1'b1;
     end
+    ok = 1;
+  endtask
+
+  task automatic test_mbist_fault();
+    string fault;
+    logic [39:0] failed;
+    logic [39:0] expected;
+    bit ok;
+    bit done;
+    bit busy;
+
+    fault_bits(expected, fault, ok);
+    if (!ok)
+      return;
     mbist_start();
     cycles(900);
     mbist_wait(failed);
@@ -2470,11 +2480,9 @@ module cayenne_tb;
       fail($sformatf("MBIST with %s stuck: fail bits %010h, expected %010h", fault, failed, expected));
     $display("MBIST with %s stuck: fail bits %010h", fault, failed);
 
-    // A core reset clears the fail bits within a few core cycles, while done
-    // reaches TCK through a two-flop synchronizer. A capture two TCK edges
-    // after the reset falls still shows done, so it must show every fail bit
-    // cleared. Later captures mask the fail bits with done and cannot tell
-    // whether a collar was reset.
+    // Done reaches TCK through a two-flop synchronizer, so a capture one TCK edge after a core
+    // reset still shows done 1. The fail bits are valid while done is 1, so that capture must
+    // show the run's fail bits. Later captures show done 0 and every fail bit 0.
     fork
       begin
         bit tdo;
@@ -2490,8 +2498,9 @@ module cayenne_tb;
         tap_step(0, 0, tdo);
         if (status[0] !== 1'b1)
           fail($sformatf("capture right after a core reset missed the done lag: status %011h", status));
-        else if (status[41:2] !== '0)
-          fail($sformatf("core reset left fail bits %010h beside the lagging done", status[41:2]));
+        else if (status[41:2] !== expected)
+          fail($sformatf("capture with the lagging done after a core reset shows fail bits %010h, expected %010h",
+                         status[41:2], expected));
       end
       begin
         @(posedge tap_tck);
@@ -2503,7 +2512,69 @@ module cayenne_tb;
     mbist_status(done, busy, failed);
     if (done || busy || failed != 0)
       fail($sformatf("core reset left done %0d busy %0d fail bits %010h", done, busy, failed));
+    scoreboard.restart();
+    mbist_reset_sweep(expected);
     hold_watch = 0;
+  endtask
+
+  // A core reset that meets the capture of MBIST_STATUS after a run with a planted fault, at
+  // offsets from 0 to 60 ns (three TCK periods) before the capture edge in 5 ns steps, each
+  // after a run of its own. Every capture shows the run's result (done 1, busy 0 and the
+  // fault's fail bits) or the reset's (every bit 0), never done 1 without the run's fail bits.
+  task automatic mbist_reset_sweep(input logic [39:0] expected);
+    logic [63:0] out;
+    logic [39:0] failed;
+    logic [3:0] unused;
+    bit done;
+    bit busy;
+    int results;
+    int resets;
+
+    results = 0;
+    resets = 0;
+    for (int offset = 0; offset <= 60; offset += 5) begin
+      mbist_start();
+      cycles(700);
+      // In Run-Test/Idle right after a rising TCK edge: three more edges in Run-Test/Idle, then
+      // Select-DR and Capture-DR, so the edge that leaves Capture-DR comes 120 ns from now.
+      tap_ir(4'b1001, unused);
+      fork
+        begin
+          bit tdo;
+          logic [41:0] status;
+          repeat (3) tap_step(0, 0, tdo);
+          tap_step(1, 0, tdo);
+          tap_step(0, 0, tdo);
+          tap_step(0, 0, tdo);
+          for (int i = 0; i < 42; i++) begin
+            tap_step(i == 41, 0, tdo);
+            status[i] = tdo;
+          end
+          tap_step(1, 0, tdo);
+          tap_step(0, 0, tdo);
+          if (status === {expected, 1'b0, 1'b1})
+            results++;
+          else if (status === '0)
+            resets++;
+          else
+            fail($sformatf("core reset %0d ns before the capture edge of MBIST_STATUS: status %011h, expected %011h or 0",
+                           offset, status, {expected, 1'b0, 1'b1}));
+        end
+        begin
+          #(120.0 - offset);
+          core_reset_pulse(60.0);
+        end
+      join
+    end
+    $display("core reset before the capture of MBIST_STATUS: %0d of 13 captures show the result, %0d the reset",
+             results, resets);
+    if (results == 0 || resets == 0)
+      fail($sformatf("the sweep did not span the lag of done: %0d results, %0d resets", results, resets));
+    // After a core reset the status reads 0 until the next run ends.
+    cycles(20);
+    mbist_status(done, busy, failed);
+    if (done || busy || failed != 0)
+      fail($sformatf("core reset left done %0d busy %0d fail bits %010h", done, busy, failed));
     scoreboard.restart();
   endtask
 

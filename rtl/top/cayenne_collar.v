@@ -102,8 +102,10 @@ module cayenne_collar (
                 end
             end
 
+            // Cleared only when a run starts: a core reset leaves the bit as the last run left it,
+            // since the TAP's synchronized done can still read 1 for two TCK edges after the reset.
             always @(posedge clk) begin
-                if (!reset_n || clear_stage) begin
+                if (clear_stage) begin
                     fail_bit <= 1'b0;
                 end else begin
                     fail_bit <= fail_bit | (|mismatch);

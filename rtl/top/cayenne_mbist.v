@@ -3,6 +3,7 @@
 // steps through w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, r0. Each element that reads
 // and writes spends two cycles per address, reading first, so no edge reads and writes one
 // word. busy holds the tiles in reset, and done stays set until the next run or a core reset.
+// A core reset leaves the collars' fail bits as they are; only the next run's start clears them.
 
 module cayenne_mbist (
     input  wire       clk,

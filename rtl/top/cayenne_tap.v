@@ -1,8 +1,10 @@
 // IEEE 1149.1 TAP with IDCODE, BYPASS and the two MBIST instructions.
 // tap_trst_n resets the controller and releases it without a synchronizer, so the first TCK
 // edge after release already follows TMS. TDO is launched on the falling edge. MBIST done and
-// busy are synchronized into TCK, and the fail bits are captured only while done is set,
-// because they are stable then.
+// busy are synchronized into TCK, and the fail bits are captured only while the synchronized
+// done is 1. They are stable then: a core reset leaves them as they are, and only a run start
+// clears them, while a capture of MBIST_STATUS can follow the write of MBIST_RUN that starts a
+// run only after a new instruction is loaded, when the synchronized done has fallen.
 
 module cayenne_tap (
     input  wire        tck,
