@@ -1,4 +1,8 @@
-// Self-checking bench of one cayenne_tile on an open ring, written from the specification
+// Self-checking bench of one cayenne_tile on an open ring, written from the specification.
+// +test=flood fills every slot that reaches the stop, as upstream stops that always have a flit
+// to send would, except the stop's own slots that it reserved a revolution before, which come
+// back free. Its heads can then only be inserted through reservations, so both classes starve,
+// in turn, over and over.
 `timescale 1ns/1ps
 
 module cayenne_tile_tb;
@@ -122,6 +126,7 @@ module cayenne_tile_tb;
     logic [255:0] data;
     logic [7:0]   crd;
     int           owner;
+    int           s1;
     bit           consumed;
   } slot_t;
 
@@ -129,6 +134,7 @@ module cayenne_tile_tb;
     logic [2:0]   dest;
     logic [7:0]   tag;
     logic [255:0] data;
+    int           at;
   } flit_t;
 
   slot_t  in_flight [$];
@@ -139,6 +145,12 @@ module cayenne_tile_tb;
   int     consumed_fields;
   int     offered [2];
   int     seed;
+  bit     flood;
+  bit     back_free [int];
+  bit     last_owned_reserved;
+  int     reservations;
+  int     last_insert [2];
+  int     longest_wait [2];
 
   function automatic logic [255:0] random_data();
     logic [255:0] value;
@@ -154,6 +166,7 @@ module cayenne_tile_tb;
     int dest;
     int source;
     slot.owner = ((t - 3 * stop) % 8 + 8) % 8;
+    slot.s1 = t;
     slot.hdr = 16'd0;
     slot.data = random_data();
     slot.crd = 8'h00;
@@ -183,6 +196,35 @@ module cayenne_tile_tb;
     return slot;
   endfunction
 
+  // A slot for S1 in cycle t on a flooded ring: a flit from one other stop to another, unless it
+  // is this stop's own slot that left it reserved 24 cycles before, which comes back free with
+  // the reservation still in its field, or now and then another stop's reserved slot for which
+  // no upstream stop had a flit near enough. The stop's other own slots come back with the field
+  // empty, since a return is cleared by its target.
+  function automatic slot_t flood_slot(int t);
+    slot_t slot = next_slot(t);
+    int source = (stop + $urandom_range(1, 7)) % 8;
+    int dest = (source + $urandom_range(1, 7)) % 8;
+    if (dest == stop)
+      dest = (dest + 1) % 8 == source ? (dest + 2) % 8 : (dest + 1) % 8;
+    if (slot.owner == stop && back_free.exists(t)) begin
+      slot.hdr = 16'd0;
+      slot.crd = 8'h80;
+      back_free.delete(t);
+    end else if (slot.owner != stop && $urandom_range(99) < 4) begin
+      if (slot.consumed)
+        outstanding[slot.owner][slot.crd[7]] += int'(slot.crd[3:0]);
+      slot.hdr = 16'd0;
+      slot.crd = 8'h80;
+      slot.consumed = 0;
+    end else begin
+      slot.hdr = {1'b1, dest[2:0], source[2:0], 1'($urandom), 8'($urandom)};
+      if (slot.owner == stop)
+        slot.crd = 8'h00;
+    end
+    return slot;
+  endfunction
+
   // Ring input and expected output
 
   initial begin : ring
@@ -190,6 +232,7 @@ module cayenne_tile_tb;
     slot_t expected;
     if (!$value$plusargs("stop=%d", stop)) stop = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    flood = $test$plusargs("test=flood");
     void'($urandom(seed));
     stop_id = 3'(stop);
     rst_n = 0;
@@ -203,7 +246,7 @@ module cayenne_tile_tb;
     cycle = 0;
     // cycle counts the cycles after reset; the slot driven in cycle t enters S1 in t + 1
     forever begin
-      slot = next_slot(cycle + 1);
+      slot = flood ? flood_slot(cycle + 1) : next_slot(cycle + 1);
       ring_in_hdr = slot.hdr;
       ring_in_data = slot.data;
       ring_in_crd = slot.crd;
@@ -238,9 +281,26 @@ module cayenne_tile_tb;
           fail($sformatf("flit for stop %0d inserted into a slot reserved by stop %0d", flit.dest, expected.owner));
         outstanding[flit.dest][class_bit]++;
         inserted[class_bit]++;
+        // cycles the flit waited as its class's head: since the class's last insert, or since
+        // it was accepted if that was later
+        if (cycle - (flit.at > last_insert[class_bit] ? flit.at : last_insert[class_bit]) > longest_wait[class_bit])
+          longest_wait[class_bit] = cycle - (flit.at > last_insert[class_bit] ? flit.at : last_insert[class_bit]);
+        last_insert[class_bit] = cycle;
       end
     end else if (ring_out_hdr != expected.hdr || ring_out_data != expected.data) begin
       fail($sformatf("slot header %h left as %h, three cycles after it came in", expected.hdr, ring_out_hdr));
+    end
+
+    // Reservations: while starving, every second owned slot, so never two owned slots in a row
+    if (expected.owner == stop) begin
+      if (ring_out_crd == 8'h80) begin
+        reservations++;
+        if (last_owned_reserved)
+          fail($sformatf("stop %0d reserved two owned slots in a row", stop));
+        if (flood)
+          back_free[expected.s1 + 24] = 1;
+      end
+      last_owned_reserved = ring_out_crd == 8'h80;
     end
 
     // Credit field: always legal, written by the owner, cleared by its target, else passed on
@@ -285,6 +345,7 @@ module cayenne_tile_tb;
           flit.dest = inj_dest[c];
           flit.tag = inj_tag[c];
           flit.data = inj_data[c];
+          flit.at = cycle;
           accepted[c].push_back(flit);
           offered[c]++;
           inj_valid[c] = 0;
@@ -305,8 +366,11 @@ module cayenne_tile_tb;
     if (cycle >= LIMIT_CYCLES)
       fail($sformatf("watchdog: %0d and %0d flits of %0d inserted after %0d cycles", inserted[0], inserted[1], INJECTS, cycle));
     if (consumed_fields == 0) fail("no return to this stop was checked");
+    if (flood && reservations < 50) fail($sformatf("only %0d reservations on a flooded ring", reservations));
     $display("stop %0d: %0d requests and %0d responses inserted, %0d returns consumed, %0d cycles",
              stop, inserted[0], inserted[1], consumed_fields, cycle);
+    $display("%0d reservations, longest wait as head %0d (requests) and %0d (responses) cycles",
+             reservations, longest_wait[0], longest_wait[1]);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;

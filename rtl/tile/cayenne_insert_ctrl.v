@@ -119,12 +119,14 @@ module cayenne_insert_ctrl (
     end
   end
 
-  // Every second owned slot while starving, starting with the first
+  // Every second owned slot while starving. The toggle changes only at owned slots: it is set
+  // at one where the stop is not starving and flips at one where it is, so the first owned slot
+  // at which the stop is starving, after one at which it was not, carries a reservation.
   always @(posedge clk) begin
-    if (!rst_n || !starving) begin
+    if (!rst_n) begin
       reserve_turn <= 1'b1;
     end else if (own_s2) begin
-      reserve_turn <= ~reserve_turn;
+      reserve_turn <= ~starving | ~reserve_turn;
     end
   end
 
