@@ -331,7 +331,9 @@ in the next cycle of its clock.
    * - ``core_rst_n``
      - Every stop and the top's core logic: flits in the ring, queues and receive buffers are
        lost, pool sizes return to 4, outstanding counts to 0, and ``STATUS.SIZES_RESET`` is set.
-       The MBIST controller, ``done`` and the fail bits are cleared. Inject ``ready`` and eject
+       The MBIST controller and ``done`` are cleared, and the fail bits keep their values:
+       ``MBIST_STATUS`` shows the last run's result until the synchronized ``done`` falls, within
+       two TCK edges, and then reads 0 until the next run ends. Inject ``ready`` and eject
        ``valid`` fall within four core cycles and stay low until at least the second cycle after
        release. An APB transfer that waits, or starts, during the reset ends with
        ``apb_pslverr``. The TAP is not affected.

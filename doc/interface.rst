@@ -137,9 +137,11 @@ Every agent port follows the usual valid and ready rules. A flit is transferred 
 high it stays high with stable data until the transfer. Ready may change in any cycle.
 
 An inject port accepts one flit per cycle while its queue has room, and ``inj_*_ready`` comes
-straight from a flop. Accepted flits enter the ring in order per class. A flit leaves its stop only
-against a credit of the pool for its destination and class, so a full pool holds the queue and
-then ``inj_*_ready`` falls. There is no limit on how long a flit may wait for a credit.
+straight from a flop. With its head waiting, a class queue takes ``INJ_DEPTH + 1`` flits (the FIFO
+and the head register) before ``inj_*_ready`` falls. Accepted flits enter the ring in order per
+class. A flit leaves its stop only against a credit of the pool for its destination and class, so a
+full pool holds the queue and then ``inj_*_ready`` falls. There is no limit on how long a flit may
+wait for a credit.
 
 An eject port offers one flit per cycle. ``ej_*_ready`` drives the load enable of the output
 register, so a flit offered in a cycle where ready is high is replaced by the next one (or by
@@ -156,7 +158,8 @@ Delivery guarantees:
 - A self-addressed flit (destination equal to the stop) travels once round the ring and is ejected
   at its own stop like any other.
 - A stop whose agent keeps an eject port's ready low holds only the credits of that destination.
-  Other destinations keep their full rate.
+  Other destinations keep their full rate, except that a class queue whose head waits for a credit
+  of the held destination holds the flits behind it.
 
 Latencies on an idle ring with the pools at their reset sizes (measured on the RTL and given in the
 specification, Tile pipeline):
@@ -274,10 +277,10 @@ The tile ignores ``cfg_*`` while ``rst_n`` is low.
 TAP
 ---
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures ``0101``.
-``tap_trst_n`` resets the TAP controller to Test-Logic-Reset and loads ``IDCODE`` without any
-synchronizer, so the controller follows TMS from the first rising TCK edge after release. TMS held
-high for five TCK cycles resets it too.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures ``0101``. ``tap_trst_n``
+resets the TAP controller to Test-Logic-Reset and loads ``IDCODE`` without any synchronizer, so the
+controller follows TMS from the first rising TCK edge after release. TMS held high for five TCK
+cycles resets it too, with the same effect as ``tap_trst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -304,22 +307,23 @@ high for five TCK cycles resets it too.
      - 1
      - Captures 0
 
-``fail[5*s + m]`` belongs to SRAM ``m`` of stop ``s``, where SRAMs 0 to 3 hold payload bits 63:0
-to 255:192 and SRAM 4 holds the header. The fail bits are valid while ``done`` is 1.
+``fail[5*s + m]`` belongs to SRAM ``m`` of stop ``s``, where SRAMs 0 to 3 hold payload bits 63:0 to
+255:192 and SRAM 4 holds the header. The fail bits are valid while ``done`` is 1, and read as 0
+while it is 0.
 
 Memory BIST
 -----------
 
-A run starts when the ``MBIST_RUN`` request rises, synchronized into the core clock. A rise while
-a run is busy, or while the core is in reset, is ignored. ``done`` and ``busy`` are synchronized
-into TCK separately, so a capture in the last TCK cycle of a run can show both or neither. Software
-polls until ``done`` reads 1. The run clears ``done`` and every fail bit, holds the eight tiles in
-reset, sets ``SIZES_RESET``, runs March C- on all 40 SRAMs in parallel
-(⇕w0, ⇑r0w1, ⇑r1w0, ⇓r0w1, ⇓r1w0, ⇕r0, with all-zero and all-one words), and releases the tiles.
-It takes about 700 core cycles. ``done`` then stays 1 and the fail bits stay as found until the next
-run or a core reset. MBIST discards all traffic: the ring, queues, eject buffers and pools restart
-empty, with every size at 4. While it runs, the agent ports show ``ready`` and ``valid`` low and
-every APB access ends with ``apb_pslverr``.
+A run starts when the ``MBIST_RUN`` request rises, synchronized into the core clock. A rise while a
+run is busy, or while the core is in reset, is ignored. ``done`` and ``busy`` are synchronized into
+TCK separately, so a capture in the last TCK cycle of a run can show both or neither. Software polls
+until ``done`` reads 1. The run clears ``done`` and every fail bit, holds the eight tiles in reset,
+sets ``SIZES_RESET``, runs March C- on all 40 SRAMs in parallel (⇕w0, ⇑r0w1, ⇑r1w0, ⇓r0w1, ⇓r1w0,
+⇕r0, with all-zero and all-one words), and releases the tiles. It takes about 700 core cycles.
+``done`` then stays 1 until the next run or a core reset, and the fail bits stay as found until the
+next run. MBIST discards all traffic: the ring, queues, eject buffers and pools restart empty, with
+every size at 4. While it runs, the agent ports show ``ready`` and ``valid`` low and every APB
+access ends with ``apb_pslverr``.
 
 Resets
 ------
@@ -338,7 +342,9 @@ the APB crossing. After release, the first access may come in the next cycle of 
    * - ``core_rst_n``
      - Every stop and the top's core logic restart: flits in the ring, the queues and the eject
        buffers are lost, sizes return to 4, outstanding counts to 0 and ``SIZES_RESET`` is set.
-       The MBIST controller, ``done`` and the fail bits are cleared. Inject ``ready`` and eject
+       The MBIST controller and ``done`` are cleared, and the fail bits keep their values:
+       ``MBIST_STATUS`` shows the last run's result until the synchronized ``done`` falls, within
+       two TCK edges, and then reads 0 until the next run ends. Inject ``ready`` and eject
        ``valid`` fall within four core cycles after assertion and stay low until at least
        the second cycle after release. An APB transfer that is waiting, or starts, while the core is in reset ends with
        ``apb_pslverr``. The TAP is not affected.
@@ -356,7 +362,8 @@ end normally within that time, and an access that starts within 40 ns after ``co
 can still end with ``apb_pslverr``. Software retries such an access once.
 
 All three together restart everything. A tile's ``rst_n`` comes from the top's core reset pipeline,
-which has the same depth to every tile, so all stops leave reset in the same cycle.
+and must be low for at least two core cycles, which the pipeline always exceeds. The pipeline has
+the same depth to every tile, so all stops leave reset in the same cycle.
 
 Where requests meet
 -------------------

@@ -414,7 +414,8 @@ protocol models), except that the RTL applies a size write one cycle later than 
 5. A starvation timer per class counts cycles in which the head holds a credit and is not
    inserted, and clears on an insert or when the queue is empty. The stop is starving while
    either timer is 24 or more. The reservation toggle is set in every owned slot where the stop
-   is not starving, so the first owned slot after it starts starving carries a reservation.
+   is not starving, so the first owned slot at which it is starving, after one at which it was
+   not, carries a reservation.
 6. An owner overwrites the field of its own slot in S2 every time, so a reservation lasts exactly
    one revolution.
 7. The reserved slot that comes back goes to whichever class round-robin picks, not to the

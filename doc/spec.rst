@@ -60,11 +60,11 @@ and S3 (east edge). The links between tiles and the two wrap hops have no regist
 holds exactly 24 slots and a slot goes round in 24 cycles.
 
 All tiles leave reset in the same cycle and count cycles in a 3-bit counter ``cycle`` that is 0 in
-the first cycle after reset. Stop ``s`` sees in S1, in a cycle where the counter reads ``t``, a slot
-owned by stop ``(t - 3s) mod 8``. Each stop owns one slot in eight. The rule is the same at every
-stop because a slot moves one stop in three cycles and 24 is a multiple of 8. It only holds while
-every tile has the same latency and the hops have none, which is why the pass-through latency is
-fixed.
+the first cycle in which ``rst_n`` is high. Stop ``s`` sees in S1, in a cycle where the counter
+reads ``t``, a slot owned by stop ``(t - 3s) mod 8``. Each stop owns one slot in eight. The rule is
+the same at every stop because a slot moves one stop in three cycles and 24 is a multiple of 8. It
+only holds while every tile has the same latency and the hops have none, which is why the
+pass-through latency is fixed.
 
 A stop's owned slots reach its S1 when ``t = 4s mod 8``. Stops 0, 2, 4 and 6 see their owned slots
 in cycles 0, 8, 16 and so on, and stops 1, 3, 5 and 7 four cycles later.
@@ -84,7 +84,7 @@ class, and 16 pools of 4 per destination fill it exactly.
 Freeing. The destination frees a buffer entry in the cycle it issues the entry's SRAM read, and
 owes one credit to the pool ``(src, class)`` of the flit's header. The credit goes to a return
 accumulator for ``(src, class)``. A stop has 16 accumulators of 7 bits. The two for its own stop are
-never used: credits a stop owes itself go straight to its own pool in the same cycle.
+never used: credits a stop owes itself go straight to its own pool.
 
 Return. Only the owner writes the credit field of a slot, so the origin of a return is the slot's
 owner and needs no bits. When an owned slot passes S2, the owner writes into it either a
@@ -94,13 +94,13 @@ accumulator in the same cycle. The target, when the slot reaches its S1, subtrac
 the outstanding count of pool ``(owner, class)`` and clears the field. An owned field is therefore
 always empty, or the owner's own reservation, when it comes back to its owner.
 
-Which accumulator. The return fields a stop writes are numbered. Every fourth one goes round-robin
-over all non-empty accumulators, and the others go to the fullest one (the lowest index
-``2*source + class`` among equals). One heavy flow therefore gets three fields in four and carries
-up to 45 credits per 32 cycles, while no non-empty accumulator waits more than 56 return fields
-(14 accumulators times 4). The choice may be made from accumulator values up to eight cycles old,
-because an accumulator only grows between the choice and the write, so a chosen one is never
-empty when its field is written.
+Which accumulator. The fields that carry credits are numbered (empty fields and reservations are
+not). Every fourth one goes round-robin over all non-empty accumulators, and the others go to the
+fullest one (the lowest index ``2*source + class`` among equals). One heavy flow therefore gets
+three fields in four and carries up to 45 credits per 32 cycles, while no non-empty accumulator
+waits more than 56 return fields (14 accumulators times 4). The choice may be made from accumulator
+values up to eight cycles old, because an accumulator only grows between the choice and the write,
+so a chosen one is never empty when its field is written.
 
 Budget rule. For each destination, the pools of all sources that point at it must not hold more
 than 64 credits together. Software keeps the rule with the procedure for moving credits in the
@@ -110,11 +110,11 @@ new sizes.
 Forward progress
 ----------------
 
-A slot is open to every stop unless its owner has reserved it. A stop whose request or response
-head has held a credit and still waited 24 cycles without a slot is starving. While starving, it
-reserves every second slot it owns (the first owned slot after it starts starving carries a
-reservation) and carries returns in the others. It stops reserving once no head has waited 24
-cycles.
+A slot is open to every stop unless its owner has reserved it. A stop whose request or response head
+has held a credit and still waited 24 cycles without a slot is starving. While starving, it reserves
+every second slot it owns (the first owned slot at which it is starving, after one at which it was
+not, carries a reservation) and carries returns in the others. It stops reserving once no head has
+waited 24 cycles.
 
 Into a reserved slot that it does not own, a stop may insert only a flit whose ring distance to its
 destination is no greater than the distance to the slot's owner. Such a flit leaves the ring at or
@@ -159,13 +159,14 @@ slot in S1 is::
 
 for the chosen class ``c``. ``head_ok`` (the head's pool has a credit) and ``rule_ok`` (the
 ownership rule for the owner of the slot in S1) are flops, computed one cycle earlier from two
-candidates each: one for the present head and counts, and one for the entry that becomes head if
-the present head is inserted, with its pool's outstanding count raised by one when it is the same
-pool. The insert of that cycle picks between the candidates at the flop input. A pool is never
-overdrawn, and a new head never rides on the old head's check. A return taken from S1 in cycle
-``k`` is registered and subtracted at the end of cycle ``k+1``, so it first allows an insert in
-cycle ``k+3``. Self returns are likewise applied in the cycle after the read issues. The delay keeps
-the subtractor off the late insert signal, and it is safe because returns only add credit.
+candidates each: one for the present head and counts, and one for the entry that becomes head if the
+present head is inserted, with its pool's outstanding count raised by one when it is the same pool.
+The insert of that cycle picks between the candidates at the flop input. A pool is never overdrawn,
+and a new head never rides on the old head's check. A return taken from S1 in cycle ``k`` is
+registered and subtracted at the end of cycle ``k+1``, so it first allows an insert in cycle
+``k+3``. A self return first allows an insert two cycles after the cycle in which ``rb_ren`` is high
+for its read. The delay keeps the subtractor off the late insert signal, and it is safe because
+returns only add credit.
 
 The 272-bit select of the insert mux therefore depends only on the S1 slot's valid, dest and
 reservation bits and a few flops, and it is replicated per byte lane to keep its fan-out low.
@@ -334,14 +335,14 @@ cells and nets, and 10% on the SRAM, whose view is typical only.
      - 0
      - SRAMs on the collars
 
-Core reset. ``core_rst_n`` clears a two-flop synchronizer asynchronously and is released through
-it. The synchronizer output is ANDed with the MBIST hold and fed to a pipeline of two flops for each
+Core reset. ``core_rst_n`` clears a two-flop synchronizer asynchronously and is released through it.
+The synchronizer output is ANDed with the MBIST hold and fed to a pipeline of two flops for each
 tile and one branch for the top's own core logic, all of equal depth, so every stop leaves reset in
 the same cycle. Every core flop takes a synchronous reset from this pipeline, so scan flops need no
-reset pin. The MBIST controller, the collars and the fail bits take the synchronizer output before
-the hold joins it, so they keep their state through an MBIST run. Each collar takes it through a
-flop of its own placed beside it, so the long run from the west column carries no logic and the
-collars leave reset one cycle after the controller.
+reset pin. The MBIST controller and the collars take the synchronizer output before the hold joins
+it, so they keep their state through an MBIST run. The fail bits take no reset: only a run's start
+clears them. Each collar takes it through a flop of its own placed beside it, so the long run from
+the west column carries no logic and the collars leave reset one cycle after the controller.
 
 APB crossing. The APB side holds the address, data and direction in flops and raises ``req``. The
 core side synchronizes ``req``, performs the access once on its rising edge, stores the answer in
@@ -359,7 +360,9 @@ TAP. ``tap_trst_n`` resets and releases the TAP directly, as IEEE 1149.1 expects
 drives TMS right after release is followed from the first edge. TDO changes on the falling edge of
 TCK. The ``MBIST_RUN`` request is a TCK-domain level, synchronized into the core clock, and a run
 starts on its rise. ``done`` and ``busy`` are synchronized into TCK, and the fail bits are captured
-only while ``done`` is 1, when they are stable.
+only while the synchronized ``done`` is 1, when they are stable: a core reset leaves them as they
+are, and a capture of ``MBIST_STATUS`` can follow the write of ``MBIST_RUN`` that starts a run only
+after a new instruction is loaded, when the synchronized ``done`` has fallen.
 
 Test
 ----
@@ -391,19 +394,20 @@ back as follows when stop ``s+1`` is the destination:
      - 2
    * - Wait for the destination's next owned slot in S2, and for the accumulator choice, which
        may be up to eight cycles old
-     - 0 to 11
+     - 0 to 13
    * - Ride from the destination's S3 to the source's S1 (seven stops less one stage)
      - 20
    * - Consume in S1, subtract, ``head_ok`` recomputed, next insert
      - 3
    * - Total
-     - 28 to 39
+     - 28 to 41
 
 A pool therefore needs about 40 credits to keep one flit per cycle going to one destination. The
-peak-load workload programs 48 for the neighbour's request pool and 1 for the other 15 pools of
-each destination (63 of 64 entries), which leaves 8 credits of margin. The bench measured loops of
-up to 39 cycles. Each return field then
-carries about 8 credits, well inside the 4-bit count.
+peak-load workload programs 48 for the neighbour's request pool and 1 for the other 15 pools of each
+destination (63 of 64 entries), which leaves 8 credits of margin. The bench case ``test=review``
+times the loop against a pool of 1 from stop 2 to every distance, its own stop included, at random
+phases, and requires 28 to 41 cycles: it read 28 to 41 at seeds 1 to 4 on the RTL of 98a09f4. Each
+return field then carries about 8 credits, well inside the 4-bit count.
 
 Return bandwidth. One owned slot in eight carries a field of up to 15 credits, so a stop can return
 up to 1.9 credits per cycle, against at most one freed per cycle.

@@ -436,7 +436,9 @@ bit given on TDI ends in bit 0 of a 4-bit instruction after four Shift-IR edges.
 
 ``done`` and ``busy`` cross into TCK through separate synchronizers, so a capture in the last TCK
 cycle of a run can show both or neither. The fail bits are captured only while the synchronized
-``done`` is 1, when they no longer change.
+``done`` is 1, when they no longer change: a core reset leaves them as they are, and only a run's
+start clears them. A capture that meets a core reset therefore shows the run's result (``done`` 1
+with its fail bits) or the reset's (every bit 0).
 
 Fail bit map
 ~~~~~~~~~~~~
@@ -626,8 +628,8 @@ A rise of the request during a run, or while the core is in reset, is ignored.
      - ``0x08421084211``
      - ``fail`` reads ``0x2108421084``
 
-The fail bits and ``done`` stay as the run left them until the next run or a core reset, and a TAP
-reset does not clear them.
+``done`` stays as the run left it until the next run or a core reset, and the fail bits until the
+next run; after a core reset they read as 0, with ``done``. A TAP reset clears neither.
 
 Block behaviour during a run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
