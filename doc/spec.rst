@@ -405,9 +405,10 @@ back as follows when stop ``s+1`` is the destination:
 A pool therefore needs about 40 credits to keep one flit per cycle going to one destination. The
 peak-load workload programs 48 for the neighbour's request pool and 1 for the other 15 pools of each
 destination (63 of 64 entries), which leaves 8 credits of margin. The bench case ``test=review``
-times the loop against a pool of 1 from stop 2 to every distance, its own stop included, at random
-phases, and requires 28 to 41 cycles: it read 28 to 41 at seeds 1 to 4 on the RTL of 98a09f4. Each
-return field then carries about 8 credits, well inside the 4-bit count.
+ends by timing the loop against a pool of 1 from stop 2 to every distance, its own stop included, at
+random phases, and requires 28 to 41 cycles: on the RTL of 98a09f4 it read 28 to 40 at the case's
+seed 1 and 28 to 41 at seeds 2 to 6. Each return field then carries about 8 credits, well inside the
+4-bit count.
 
 Return bandwidth. One owned slot in eight carries a field of up to 15 credits, so a stop can return
 up to 1.9 credits per cycle, against at most one freed per cycle.

@@ -1425,6 +1425,53 @@ module cayenne_tb;
     drain(20000, "review, starving without a credit");
   endtask
 
+  // Credit loop against a pool of 1 on an idle ring: from stop 2 to every distance, its own stop
+  // included, two requests back to back after a random wait, four times each. The second waits
+  // for the first one's credit, so the gap between their ejects is one loop, 28 to 41 cycles
+  // (specification, Main sizes and margins).
+  task automatic credit_loop_pool_one();
+    longint gap;
+    longint loop_low;
+    longint loop_high;
+    int size_before [8];
+    loop_low = 1000;
+    loop_high = 0;
+    for (int d = 0; d < 8; d++) begin
+      size_before[d] = scoreboard.size[2][d][0];
+      size_write(2, d, 0, 1);
+    end
+    for (int distance = 1; distance <= 8; distance++)
+      for (int trial = 0; trial < 4; trial++) begin
+        watch_src = 2;
+        watch_dest = (2 + distance) % 8;
+        watch_cls = 0;
+        watch_times.delete();
+        dest_mask[2][0] = 8'(1 << watch_dest);
+        cycles($urandom_range(7, 0));
+        burst_left[2][0] = 2;
+        for (int waited = 0; waited < 300 && watch_times.size() < 2; waited++)
+          settle();
+        if (watch_times.size() < 2) begin
+          fail($sformatf("two flits from stop 2 to stop %0d against a pool of 1: %0d arrived", watch_dest,
+                         watch_times.size()));
+        end else begin
+          gap = watch_times[1] - watch_times[0];
+          if (gap < loop_low)
+            loop_low = gap;
+          if (gap > loop_high)
+            loop_high = gap;
+          if (gap < 28 || gap > 41)
+            fail($sformatf("credit loop from stop 2 to stop %0d against a pool of 1 took %0d cycles",
+                           watch_dest, gap));
+        end
+        cycles(60);
+      end
+    watch_src = -1;
+    for (int d = 0; d < 8; d++)
+      size_write(2, d, 0, size_before[d]);
+    $display("credit loop against a pool of 1: %0d to %0d cycles", loop_low, loop_high);
+  endtask
+
   task automatic test_review();
     longint base_latency;
     longint worst_gap;
@@ -1461,49 +1508,6 @@ module cayenne_tb;
       end
     watch_src = -1;
     cycles(100);
-
-    // Credit loop against a pool of 1: from stop 2 to every distance, its own stop included, two
-    // requests back to back after a random wait, four times each. The second waits for the first
-    // one's credit, so the gap between their ejects is one loop, 28 to 41 cycles (specification,
-    // Main sizes and margins).
-    begin
-      longint loop_low;
-      longint loop_high;
-      loop_low = 1000;
-      loop_high = 0;
-      for (int d = 0; d < 8; d++)
-        size_write(2, d, 0, 1);
-      for (int distance = 1; distance <= 8; distance++)
-        for (int trial = 0; trial < 4; trial++) begin
-          watch_src = 2;
-          watch_dest = (2 + distance) % 8;
-          watch_cls = 0;
-          watch_times.delete();
-          dest_mask[2][0] = 8'(1 << watch_dest);
-          cycles($urandom_range(7, 0));
-          burst_left[2][0] = 2;
-          for (int waited = 0; waited < 300 && watch_times.size() < 2; waited++)
-            settle();
-          if (watch_times.size() < 2) begin
-            fail($sformatf("two flits from stop 2 to stop %0d against a pool of 1: %0d arrived", watch_dest,
-                           watch_times.size()));
-          end else begin
-            gap = watch_times[1] - watch_times[0];
-            if (gap < loop_low)
-              loop_low = gap;
-            if (gap > loop_high)
-              loop_high = gap;
-            if (gap < 28 || gap > 41)
-              fail($sformatf("credit loop from stop 2 to stop %0d against a pool of 1 took %0d cycles",
-                             watch_dest, gap));
-          end
-          cycles(60);
-        end
-      watch_src = -1;
-      for (int d = 0; d < 8; d++)
-        size_write(2, d, 0, 4);
-      $display("credit loop against a pool of 1: %0d to %0d cycles", loop_low, loop_high);
-    end
 
     // O2 at every stop, with the pools at reset size: the three stops before
     // stop v fill every slot that passes it, both classes, and stop v sends
@@ -1758,6 +1762,9 @@ module cayenne_tb;
     return_light_held();
     floods();
     starving_without_credit();
+    traffic_off();
+    drain(20000, "before the credit loop");
+    credit_loop_pool_one();
   endtask
 
   // Eject ready patterns
