@@ -143,9 +143,17 @@ and ``mutants/mutants.csv`` in the run's folder lists every mutant with its verd
      - 29 of 30
      - 19 of 20
      - 11, 94
+   * - 10f4c29, RTL of 98a09f4
+     - 29 of 30
+     - 18 of 20
+     - 11, 94, 108
 
-Three survivors are answered by new checks, and the other two by the proofs under "Proofs of the
-surviving mutants" below. The numbers are those of ``mutants.csv`` for the default draw.
+Three survivors are answered by new checks, and two by the proofs under "Proofs of the surviving
+mutants" below. Mutant 108 is caught by the bench up to the RTL of 418604d and changes no output
+of the RTL of 798ca38 and later (see "Capture right after a core reset"). The numbers are those of
+``mutants.csv`` for the default draw. The last row is ``signoff run signoff/cayenne_top.toml --only
+design,bench,mutants -j 4`` on 10f4c29 (985 s); with the bench of e9a0516, whose credit-loop case
+ran early in ``test=review`` and moved the later cases to other phases, mutant 1 survived too.
 
 .. list-table::
    :header-rows: 1
@@ -194,13 +202,23 @@ as five stops away, past the owner at distance 2, and the case fails with ``clas
 6 to 7 never took a slot reserved by stop 0: quickest waited 48 cycles``. Each flit must also stay
 within the starvation bound of 54 cycles.
 
-Capture right after a core reset. MBIST_STATUS masks the fail bits with ``done`` as seen in TCK, and
-every run clears the fail bits as it starts, so a collar that misses a core reset is invisible to
-any later capture. The fail bits, however, reach the TAP without a synchronizer, while ``done`` goes
-through two TCK flops. The case lowers ``core_rst_n`` 5 ns after the TCK edge that enters
-Select-DR-Scan, so the capture two edges later still reads ``done`` as 1 and must read every fail
-bit as 0. Note that this capture reads like a clean run. With collar 6 never reset, the case fails
-with ``core reset left fail bits 0100000000 beside the lagging done``.
+Capture right after a core reset. MBIST_STATUS masks the fail bits with ``done`` as seen in TCK,
+and ``done`` goes through two TCK flops while the fail bits reach the TAP without a synchronizer.
+The case lowers ``core_rst_n`` 5 ns after the TCK edge that enters Select-DR-Scan, so the capture
+two edges later still reads ``done`` as 1. Up to the RTL of 418604d a core reset cleared the fail
+bits, so this capture had to read them as 0, like a clean run, and mutant 108 (collar 6 never
+reset) failed the case with ``core reset left fail bits 0100000000 beside the lagging done``. Since
+798ca38 the fail bits take no reset and only a run's start clears them, so the capture must show
+the run's fail bits, and the case then sweeps the reset from 0 to 60 ns before the capture edge
+(test document, MBIST_STATUS).
+
+Mutant 108 then changes no output. Collar 6's other registers load the controller's outputs in
+every cycle, and the controller's reset clears those one cycle before the collar's own reset
+would, so the two designs differ only in the read pipeline flop ``check_stage`` for one cycle, and
+through it only in collar 6's fail bit, when a read was in flight at the reset. A read is in flight
+only while a run is busy, when ``done`` is 0, and the TAP shows the fail bits only once ``done``
+reads 1 again, after the next run's start has cleared them. This is argued, not proved, and
+``signoff`` lists the mutant as a survivor.
 
 Mutant 11 changes nothing from a start in which the stop flop already holds 7. Stop 7's
 ``stop_id`` is tied to 7, so the flop loads 1 into bit 0 on every edge, and the two designs can
@@ -351,7 +369,8 @@ reported 29.6 s over the twelve.
 Proofs of the surviving mutants
 -------------------------------
 
-The two survivors of the top are answered by formal proofs in Yosys and SymbiYosys. ``make formal``
+Two survivors of the top, 11 and 94, are answered by formal proofs in Yosys and SymbiYosys
+(mutant 108 is argued above). ``make formal``
 (``tests/formal/run.sh``) runs every proof and then each on a wrong variant, which must fail. It
 took 207 s on one thread and is not part of CI.
 

@@ -349,14 +349,18 @@ by section.
      - The APB reset bypass in ``test_mode`` is exercised, but the ports cannot tell it from the
        synchronized path.
    * - Coverage, Mutants
-     - Mutants 11 and 94 of the top survive and are argued equivalent in prose. The tool's proof
+     - Mutants 11, 94 and 108 of the top survive and are argued equivalent in prose; 11 and 94
+       are also proved under stated assumptions (``make formal``), 108 is not. The tool's proof
        starts from zeros and cannot use the reset that mutant 11's argument needs.
    * - Coverage, Mutants in the tile
      - Mutant 17 is equivalent at the top's ports. Only the slot pipe's RTL assertion catches it,
        and the mutants check simulates without assertions. A bench around the tile alone could.
    * - Coverage, Capture right after a core reset
-     - A collar that misses a core reset is invisible to any later status capture. Only the one
-       timed capture of ``test=mbist_fault`` shows it.
+     - Since the fail bits take no reset (798ca38), a collar that misses a core reset changes no
+       output (mutant 108), so no case can show a collar's lost reset.
+   * - Coverage, Mutants (light pool)
+     - The light-pool case of ``test=review`` catches mutant 1 only at the phase at which it runs:
+       with the credit-loop case placed before it (bench of e9a0516), mutant 1 survived.
    * - Coverage, Time in CI
      - CI's own time with the coverage check, at 8 threads, was not measured.
    * - Protocol models, Scaling
