@@ -347,14 +347,24 @@ these rules:
      - Always empty, a return or a reservation, in every cycle after reset. A return to this stop
        leaves empty, the tile's own slot leaves empty or reserved (it owes no credits, since it
        ejects nothing), and every other field passes unchanged
+   * - Reservations
+     - Never two consecutive owned slots reserved (specification, Forward progress), in every run
    * - End
-     - All 400 flits inserted within 20,000 cycles, and at least one return to this stop checked
+     - All 400 flits inserted within 20,000 cycles, and at least one return to this stop checked;
+       on a flooded ring, at least 50 reservations
 
-The four runs (stops 0, 3, 5 and 6) take about 0.1 s each and insert all 400 flits in 1,081 to
-1,481 cycles, with 236 to 252 returns consumed. With mutant 17 planted in a copy of the RTL under
-``build/`` and built without assertions, every run fails at once, for example with ``credit field
-10 on ring_out of stop 0, which is none of empty, a return or a reservation``. In the mutants check
-the tile bench's first run (``+stop=0 +seed=1``) caught it. The bench is an ``[[extra_bench]]`` of
+With ``+test=flood`` every slot that reaches the tile carries a flit between two other stops, except
+the tile's own slots that it reserved 24 cycles before, which come back free, and, in 4% of the
+others, a reserved slot of another stop that came free. The heads can then be inserted only through
+reservations, so both classes starve, in turn. The four open-ring runs (stops 0, 3, 5 and 6) take
+about 0.1 s each and insert all 400 flits in 1,081 to 1,481 cycles, with 236 to 252 returns
+consumed. The two flood runs (stop 4 seed 5, stop 7 seed 7) insert them in 6,023 and 5,932 cycles
+with 272 and 253 reservations; on the RTL before 98a09f4, which set the reservation toggle between
+owned slots, they failed with ``stop 4 reserved two owned slots in a row`` (6 and 3 times). With
+mutant 17 planted in a copy of the RTL under ``build/`` and built without assertions, each of the
+four open-ring runs failed at once, for example with ``credit field 10 on ring_out of stop 0, which
+is none of empty, a return or a reservation``. In the mutants check the tile bench's first run
+(``+stop=0 +seed=1``) caught it. The bench is an ``[[extra_bench]]`` of
 ``signoff/cayenne_tile.toml``, so it counts for the tile's coverage and mutants checks but not at a
 release, where the top's bench alone still gives 29 of 30.
 

@@ -433,7 +433,6 @@ figures. Hold, port and repair buffers make most of the growth (integration note
 RTL freeze
 ----------
 
-The RTL described here is frozen at commit ``418604d``. Both levels were routed from it, and
-the tile's sign-off run, coverage and the mutation checks called for no change to it. Any later
-change to ``rtl/`` or ``sim/`` needs a reason from a report, a review finding or a failing test,
-and its commit names that reason.
+The RTL described here is frozen at commit ``98a09f4``, the last change to ``rtl/`` and ``sim/``,
+and both levels are laid out from it. Any later change needs a reason from a report, a review
+finding or a failing test, and its commit names that reason.

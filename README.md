@@ -73,9 +73,9 @@ with their figures from top run 16.
 
 ## RTL freeze
 
-The RTL is frozen at commit `418604d`, the last change to `rtl/` and `sim/`. The runs since then
-(routing of both levels, the tile's ECO, coverage and mutants) called for no RTL change. A later
-RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
+The RTL is frozen at commit `98a09f4`, the last change to `rtl/` and `sim/`; `798ca38` and
+`98a09f4` each repaired one defect, named in its commit. A later RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit.
 
 ## Documents
 
@@ -99,7 +99,7 @@ RTL change needs a reason from a report, a review finding or a failing test, nam
 The project needs these tools on the machine, as installed here: `signoff` (the sign-off
 command; only its SIGNOFF PASS counts as signed off), Yosys with `read_slang`, OpenROAD, OpenSTA,
 Verilator 5, Icarus Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-scripts at
-`$FLOW_HOME/platforms/asap7`, GNU make, Python 3, and rumur for the protocol models.
+`$FLOW_HOME/platforms/asap7`, GNU make, Python 3, and rumur for the protocol models (Debian's package `rumur`).
 
 ## Commands
 
