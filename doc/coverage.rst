@@ -274,10 +274,18 @@ simulated as Yosys reads it, without the RTL's assertions. It is run with::
      - 30 of 30
      - 20 of 20
      - none
+   * - 10f4c29, RTL of 98a09f4, with the tile bench
+     - 30 of 30
+     - 20 of 20
+     - none
 
-The draw is the same in all rows. The check took 307 s before the first change and 259 s after it,
-at 4 threads. With the tile bench the whole tile step (lock, design, bench, mutants and coverage)
-took 254 s at 4 threads, and the mutants check alone 252 s of it.
+The draw is the same in the first three rows. On the RTL of 98a09f4 it differs (mutant 97 is now a
+change in ``cayenne_eject_ctrl.v``, caught by ``test=workload``, and the check proved mutants 9, 20
+and 25 equivalent and drew others in their place); that row is the tile's function step of CI at
+10f4c29 (190 s at 8 threads), where mutant 17 was again caught by the tile bench alone. The check
+took 307 s before the first change and 259 s after it, at 4 threads. With the tile bench the whole
+tile step (lock, design, bench, mutants and coverage) took 254 s at 4 threads, and the mutants check
+alone 252 s of it.
 
 .. list-table::
    :header-rows: 1
