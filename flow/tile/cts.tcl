@@ -29,6 +29,65 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clust
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
+# Sinks far from their leaf buffer
+# Sink clustering can leave one sink far from the rest of its cluster. In top run 17 the
+# register ej_rsp_tag[0] sat 37.3 um from its leaf buffer, which the tree's estimate put at
+# 24.9 ps of clock slew and the routed tile read at 73.9 ps at TT (sign-off's limit is 60).
+# A sink more than 20 um from its leaf buffer moves to the nearest leaf buffer of the same
+# tree (the leaf nets' name ends in the tree's root net) if that is less than half as far.
+# Leaf buffers of one tree are balanced, so the sink's latency changes by a few ps, and
+# the repair below sees it.
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [lrange [$iterm getAvgXY] 1 2] }
+  }
+  return {}
+}
+set leaf_far 20000
+set leaf_drivers [dict create]
+set leaf_names [lsort [lmap net [[ord::get_db_block] getNets] {
+  if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> tree]} continue
+  set name [$net getName]
+}]]
+foreach name $leaf_names {
+  set net [[ord::get_db_block] findNet $name]
+  regexp {^clknet_leaf_[0-9]+_(.+)$} $name -> tree
+  set xy [leaf_driver $net]
+  if {$xy ne ""} { dict lappend leaf_drivers $tree [list $name {*}$xy] }
+}
+set moved 0
+foreach name $leaf_names {
+  set net [[ord::get_db_block] findNet $name]
+  regexp {^clknet_leaf_[0-9]+_(.+)$} $name -> tree
+  set xy [leaf_driver $net]
+  if {$xy eq ""} continue
+  lassign $xy dx dy
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    if {$distance <= $leaf_far} continue
+    set best ""
+    set best_distance $distance
+    foreach driver [dict get $leaf_drivers $tree] {
+      lassign $driver other ox oy
+      set d [expr {abs($x - $ox) + abs($y - $oy)}]
+      if {$other ne $name && $d < $best_distance} { set best $other; set best_distance $d }
+    }
+    set sink "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {$best eq "" || 2 * $best_distance >= $distance} {
+      puts [format "cts: sink %s %.1f um from its leaf buffer, none of its tree nearer by half, kept" $sink [expr {$distance / 1000.0}]]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [[ord::get_db_block] findNet $best]
+    incr moved
+    puts [format "cts: sink %s moved from %s (%.1f um) to %s (%.1f um)" $sink $name [expr {$distance / 1000.0}] \
+      $best [expr {$best_distance / 1000.0}]]
+  }
+}
+puts "cts: $moved sinks moved to a nearer leaf buffer"
+
 # Port budgets now count from the mean register arrival, so the SDC is read again.
 set ::clock_tree_built 1
 read_sdc sdc/cayenne_tile.sdc
