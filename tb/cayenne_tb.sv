@@ -669,6 +669,23 @@ module cayenne_tb;
     tap_step(0, 0, tdo);
   endtask
 
+  // A scan of the selected data register from Run-Test/Idle, after idle more cycles there,
+  // shifting in zeros; back in Run-Test/Idle at the end
+  task automatic tap_dr_read(input int idle, input int bits, output logic [63:0] shifted_out);
+    bit tdo;
+    shifted_out = '0;
+    repeat (idle) tap_step(0, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(0, 0, tdo);
+    for (int i = 0; i < bits; i++) begin
+      tap_step(i == bits - 1, 0, tdo);
+      shifted_out[i] = tdo;
+    end
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+  endtask
+
   task automatic tap_expect_ir_capture(input logic [3:0] code, input string what);
     logic [3:0] captured;
     tap_ir(code, captured);
@@ -2042,20 +2059,10 @@ module cayenne_tb;
 
   // From Test-Logic-Reset: IDCODE is the instruction after any TAP reset.
   task automatic tap_expect_idcode_from_reset(input string what);
-    bit tdo;
-    logic [31:0] out;
-    tap_step(0, 0, tdo);
-    tap_step(1, 0, tdo);
-    tap_step(0, 0, tdo);
-    tap_step(0, 0, tdo);
-    for (int i = 0; i < 32; i++) begin
-      tap_step(i == 31, 0, tdo);
-      out[i] = tdo;
-    end
-    tap_step(1, 0, tdo);
-    tap_step(0, 0, tdo);
-    if (out !== 32'h1CA75001)
-      fail($sformatf("%s: IDCODE from reset read %08h", what, out));
+    logic [63:0] out;
+    tap_dr_read(1, 32, out);
+    if (out[31:0] !== 32'h1CA75001)
+      fail($sformatf("%s: IDCODE from reset read %08h", what, out[31:0]));
   endtask
 
   // Each reset in each cycle of an APB transfer
@@ -2535,19 +2542,10 @@ module cayenne_tb;
     // show the run's fail bits. Later captures show done 0 and every fail bit 0.
     fork
       begin
-        bit tdo;
-        logic [41:0] status;
-        tap_step(1, 0, tdo);
-        tap_step(0, 0, tdo);
-        tap_step(0, 0, tdo);
-        for (int i = 0; i < 42; i++) begin
-          tap_step(i == 41, 0, tdo);
-          status[i] = tdo;
-        end
-        tap_step(1, 0, tdo);
-        tap_step(0, 0, tdo);
+        logic [63:0] status;
+        tap_dr_read(0, 42, status);
         if (status[0] !== 1'b1)
-          fail($sformatf("capture right after a core reset missed the done lag: status %011h", status));
+          fail($sformatf("capture right after a core reset missed the done lag: status %011h", status[41:0]));
         else if (status[41:2] !== expected)
           fail($sformatf("capture with the lagging done after a core reset shows fail bits %010h, expected %010h",
                          status[41:2], expected));
@@ -2590,25 +2588,15 @@ module cayenne_tb;
       tap_ir(4'b1001, unused);
       fork
         begin
-          bit tdo;
-          logic [41:0] status;
-          repeat (3) tap_step(0, 0, tdo);
-          tap_step(1, 0, tdo);
-          tap_step(0, 0, tdo);
-          tap_step(0, 0, tdo);
-          for (int i = 0; i < 42; i++) begin
-            tap_step(i == 41, 0, tdo);
-            status[i] = tdo;
-          end
-          tap_step(1, 0, tdo);
-          tap_step(0, 0, tdo);
-          if (status === {expected, 1'b0, 1'b1})
+          logic [63:0] status;
+          tap_dr_read(3, 42, status);
+          if (status[41:0] === {expected, 1'b0, 1'b1})
             results++;
-          else if (status === '0)
+          else if (status[41:0] === '0)
             resets++;
           else
             fail($sformatf("core reset %0d ns before the capture edge of MBIST_STATUS: status %011h, expected %011h or 0",
-                           offset, status, {expected, 1'b0, 1'b1}));
+                           offset, status[41:0], {expected, 1'b0, 1'b1}));
         end
         begin
           #(120.0 - offset);
