@@ -82,8 +82,11 @@ set setup_margin 50
 set hold_margin 8
 # A second round mends what the first round's route left, with small margins so that it
 # changes few cells and routes only their nets (run 8's first round left one pin 9.9 ps
-# over the slew limit, with setup +3.4 ps and hold +3.0 ps).
-set later_margins {slew_margin 10 cap_margin 10 setup_margin 5 hold_margin 2}
+# over the slew limit, with setup +3.4 ps and hold +3.0 ps). Its setup repair removes no
+# buffer: in top run 18 OpenROAD stopped with a segmentation fault in the buffer-removal move
+# (UnbufferMove, estimateSlewsAfterBufferRemoval) of the second round, on 3 endpoints
+# 12.8 ps short at SS after the first round's route.
+set later_margins {slew_margin 10 cap_margin 10 setup_margin 5 hold_margin 2 setup_options -skip_buffer_removal}
 set incremental_net_limit 200
 set hold_cells {HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set slew_buffer BUFx4f_ASAP7_75t_R
