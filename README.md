@@ -15,27 +15,32 @@ controller and clock entry in the west column.
 
 ## Status
 
-Release 1.0 of Cayenne-RS is commit `7033e48`. Both levels are signed off from one uninterrupted
-`make signoff` in a clean clone of `89785c8` beside the locked limits (top run 16,
-runs/2026-12-27-top-run-16.rst): SIGNOFF PASS for `cayenne_tile` and for `cayenne_top`, the
-locked limits, the outline goals and the record of figures included, and every one of the
-project's own checks passes (flat timing and clock skew across the hierarchy, clock slew, SLVT
-share, utilization, scan shift through every chain, MBIST through the TAP on the final netlists,
-scan false paths). `signoff run --release` then passed on both levels' databases of that run.
-The commits after `89785c8` change records, documents, `runs/signoff.csv` (written by
-`--record` from the same layout) and `signoff/pending` (now empty) only. The RTL is frozen at
-`418604d` (see below). What sign-off passes with little room, or does not look at, is in
+The RTL now carries two repairs of defects found at the block's ports (`798ca38`: a core reset
+just before the capture of `MBIST_STATUS` could read a failed run as passed; `98a09f4`: a stop
+could reserve two owned slots in a row when starvation passed between classes), each with a
+bench case that fails on the RTL before it. No layout with both repairs is signed off yet: top
+run 17 (`make signoff` at `98a09f4`) failed the tile's sign-off on one register's clock slew,
+mended in the tile's tree stage (`cab7aab`), and top run 18 stopped on a crash of OpenROAD in
+the tile's ECO, mended in `057c417` (runs/2026-12-28-top-runs-17-18.rst).
+
+Release 1.0 (commit `7033e48`) is the last signed-off layout, of the RTL before the repairs:
+both levels signed off from one uninterrupted `make signoff` in a clean clone of `89785c8`
+beside the locked limits (top run 16, runs/2026-12-27-top-run-16.rst), SIGNOFF PASS for
+`cayenne_tile` and `cayenne_top` with the locked limits, the outline goals and the record of
+figures, and every one of the project's own checks passing; `signoff run --release` then passed
+on both levels' databases. The table below is that layout's, apart from the rows that name a
+later commit. What sign-off passes with little room, or does not look at, is in
 [doc/risks.rst](doc/risks.rst).
 
 | Target | Required | Measured | Run and commit |
 |---|---|---|---|
 | `make signoff` from a clean clone | both levels to GDS, `signoff` on each, own checks, hand-off views | top run 16: tile SIGNOFF PASS, top SIGNOFF PASS (lock, levels and record included), every own check PASS, hand-off views built and checked; 277 min | top run 16 at 89785c8; runs/2026-12-27-top-run-16.rst |
 | Release bars (`signoff run --release`) | SIGNOFF PASS on both levels | `cayenne_tile`: SIGNOFF PASS, 28 passed; `cayenne_top`: SIGNOFF PASS, 30 passed (lock, levels and record included; not applicable: frozen, antenna, rebuilt, faults) | top run 16's databases |
-| CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in 832 s ("ci: 14 passed, 0 failed") in a clone beside the locked limits (lock PASS): the tile's bench and mutants, the views' OCV case, the scan false-path cases, the chain list generator and the build comparison; 859 s at d2dec46 beside the top's release run | 7033e48, release 1.0 (later commits change documents only) |
+| CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in 1,208 s ("ci: 14 passed, 0 failed") in a clone beside the locked limits (lock PASS), beside a `make signoff` on the same cores: both levels' bench, mutants and coverage, the tile's bench, the views' OCV case, the scan false-path cases, the chain list generator and the build comparison; 832 s at 7033e48 | 10f4c29 (later commits change documents, the tile's flow and one bench task) |
 | Payload rate per link (`link_gbps`) | 288 Gb/s | 288.0 (one flit per cycle at every stop; 287.996 at the bench's 0.8889 ns period) | sign-off of both levels, top run 16 |
-| Bench runs on RTL | all pass | 12 of 12, about 30 s together; sign-off's bench and gate-level simulation pass on both levels | `tb/run.sh` at bf121dd; top run 16 |
+| Bench runs on RTL | all pass | 12 of 12 in about 33 s together, and the tile bench's 6 runs; sign-off's bench and gate-level simulation (24 of 24) passed on the tile in top run 17 | `tb/run.sh` at 640e700; top run 17 at 98a09f4 |
 | Line and branch coverage | 90% | top 100% and 100%, tile 100% and 100% | sign-off, top run 16 (doc/coverage.rst) |
-| Mutants caught | 26 of 30, 14 of 20 control | top 29 of 30 and 19 of 20 (c223bf2); tile 30 of 30 and 20 of 20 with its own bench (4bdc81a); top survivors 11 and 94 proved equivalent under stated assumptions (`make formal`, doc/coverage.rst) | `signoff --only mutants`; mutants check passes in top run 16 |
+| Mutants caught | 26 of 30, 14 of 20 control | top 29 of 30 and 18 of 20 (survivors 11, 94 and 108); tile 30 of 30 and 20 of 20 with its own bench; survivors 11 and 94 proved equivalent under stated assumptions (`make formal`), 108 argued (doc/coverage.rst) | top: `signoff --only mutants` at 10f4c29; tile: CI at 10f4c29 |
 | Protocol models | no error | 3 models pass; 12 wrong variants each fail | `make model`, a7e310d |
 | Tile cells at synthesis | about 21,000 (limit 42,000) | 24,383 at `INJ_DEPTH` 3 (7,880 flops); 34,372 placed | top run 16 |
 | Top's own cells | about 16,000 (limit 32,000) | 6,166 at synthesis, 24,654 placed | top run 16 |
