@@ -60,4 +60,32 @@ segmentation fault of OpenROAD in the buffer-removal move (``UnbufferMove``,
 
 Run 18a continues run 18's clone, checked out at ``057c417``, with ``make signoff`` from the
 tile's ECO stage on (the stages before it are unchanged and were kept); it is not one
-uninterrupted run from a clean clone.
+uninterrupted run from a clean clone. It was launched at 18:10 while run 18's own ``make`` was
+still in its last steps (sign-off, own checks and hand-off on the missing databases, until
+18:18); those wrote only into the sign-off, own-check and hand-off folders, which run 18a
+writes again, and the two share ``make.log``.
+
+Run 18a's tile ECO: the first round ended as run 18's (setup -12.8 ps at SS); the second
+resized 3 cells and ended at setup +9.1 ps SS, +113.4 TT, +166.5 FF, hold +19.5, +9.6, +5.3 ps.
+The tile's sign-off then passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cayenne_tile`` sign-off, run 18a
+     - Result
+   * - Verdict
+     - SIGNOFF PASS, 28 passed (lock and record included); not applicable: frozen, macros,
+       antenna, rebuilt, levels, faults
+   * - Setup SS, TT, FF (func and capture)
+     - +10.2, +111.8, +164.6 ps
+   * - Hold SS, TT, FF
+     - +19.5, +9.7, +5.7 ps
+   * - Cells, area, power, IR
+     - 24,398 at synthesis, 34,218 placed; 5,429.3 um2 of cells over the 9,346.1 um2 core
+       (58.1%), die 9,792.2 um2; 22.59 mW; 0.278% (1.95 mV) on VDD
+   * - record
+     - passed, 18 of 18, against top run 16's figures (setup +10.2 against +18.5 ps, within
+       17.8)
+   * - gatesim, bench, mutants, coverage
+     - pass (24 of 24 gate-level runs; mutants 30 of 30 and 20 of 20 with the tile bench)
