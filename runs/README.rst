@@ -396,3 +396,26 @@ placement is described in ``doc/top_floorplan.rst`` and the tile's budgets in
      - 0
      - 54.1%
      - 2026-12-27-top-run-16.rst
+   * - tile
+     - 98a09f4 (make signoff in a clean clone, top run 17; the two RTL repairs)
+     - sign-off: SIGNOFF FAIL, 27 passed; clocks: one register clock pin at 73.9 ps of slew at
+       TT against 60 (a sink 37.3 um from its leaf buffer; fix cab7aab); record passed
+     - +15.6
+     - 0
+     - 58.4%
+     - 2026-12-28-top-runs-17-18.rst
+   * - tile
+     - cab7aab (make signoff in a clean clone, top run 18)
+     - ECO stage: OpenROAD stopped with a segmentation fault in the second round's buffer
+       removal (fix 057c417)
+     - -12.8 (ECO round 1)
+     - -21.9
+     - not read
+     - 2026-12-28-top-runs-17-18.rst
+   * - tile
+     - 057c417 (top run 18a: run 18's clone from the tile's ECO stage on)
+     - sign-off: SIGNOFF PASS, 28 passed (lock and record included)
+     - +10.2
+     - 0
+     - 58.1%
+     - 2026-12-28-top-runs-17-18.rst
