@@ -6,6 +6,10 @@ built by ``make signoff`` in a clean clone of ``89785c8`` (top run 16). The late
 the release change records, documents, ``runs/signoff.csv`` and ``signoff/pending`` only, so the
 release commit rebuilds that layout.
 
+Its RTL is that of ``418604d``. The two repairs that came after it (``798ca38``, the MBIST fail
+bits through a core reset; ``98a09f4``, the reservation toggle) are not in its layout, and no
+layout that contains them is signed off yet (README, Status).
+
 Contents
 --------
 
