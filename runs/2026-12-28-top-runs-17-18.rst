@@ -89,3 +89,32 @@ The tile's sign-off then passed:
        17.8)
    * - gatesim, bench, mutants, coverage
      - pass (24 of 24 gate-level runs; mutants 30 of 30 and 20 of 20 with the tile bench)
+
+Tops of runs 17 and 18a, as far as they got
+-------------------------------------------
+
+Neither top reached its sign-off inside the session; both runs were ended with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Top run 17 (tile with the one slow clock pin, nice 15)
+     - Top run 18a
+   * - Global route
+     - 435 hold buffers; after repair setup at TT +108.0 ps
+     - 953 hold buffers; after repair setup -32.7 ps at SS (worst path from ``core_rst_n`` into
+       ``u_mbist.element[2]``), hold +22.4, +17.7, +10.0 ps
+   * - Detailed route
+     - 1 to 2 markers from count 14 to its last; the route stage's reroute of ``net9991`` left
+       2, then 4, and the flow went on
+     - 0 markers after 26 counts in about 30 min (33,795, 6,122, 4,557, 197, 120, 26, 26, 3,
+       3, 2 ... 1, 0)
+   * - Clock correction and ECO
+     - clock stage 30 edits; ECO round 1 setup -18.8 ps at SS, hold +10.0 ps at FF; round 2 in
+       its detailed route when ended
+     - clock stage running when ended
+
+Not run on either top: the ECO's end, the finish stage, the top's sign-off, the own checks and
+the hand-off views. The next ``make signoff`` from a clean clone of the current commit is the
+run that can close this.

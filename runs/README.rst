@@ -419,3 +419,19 @@ placement is described in ``doc/top_floorplan.rst`` and the tile's budgets in
      - 0
      - 58.1%
      - 2026-12-28-top-runs-17-18.rst
+   * - top
+     - 98a09f4, top run 17 (on the tile with one slow clock pin)
+     - route 1 to 2 markers to its last count, 4 after the stage's reroute; ECO round 1 setup
+       -18.8 ps at SS; ended with the session before sign-off
+     - -18.8 (ECO round 1)
+     - -85.3
+     - not read
+     - 2026-12-28-top-runs-17-18.rst
+   * - top
+     - 057c417, top run 18a
+     - global route setup -32.7 ps at SS after repair, 953 hold buffers; route 0 markers after
+       26 counts; ended with the session in its clock stage
+     - -32.7 (global route)
+     - -220.4
+     - not read
+     - 2026-12-28-top-runs-17-18.rst
