@@ -21,7 +21,10 @@ could reserve two owned slots in a row when starvation passed between classes), 
 bench case that fails on the RTL before it. No layout with both repairs is signed off yet: top
 run 17 (`make signoff` at `98a09f4`) failed the tile's sign-off on one register's clock slew,
 mended in the tile's tree stage (`cab7aab`), and top run 18 stopped on a crash of OpenROAD in
-the tile's ECO, mended in `057c417` (runs/2026-12-28-top-runs-17-18.rst).
+the tile's ECO, mended in `057c417`. Continued from that stage (top run 18a), the tile passed its
+sign-off (SIGNOFF PASS, 28 checks, lock and record included; setup +10.2 ps, hold +5.7 ps) and
+the top routed with no marker, but no top reached its sign-off in the session
+(runs/2026-12-28-top-runs-17-18.rst).
 
 Release 1.0 (commit `7033e48`) is the last signed-off layout, of the RTL before the repairs:
 both levels signed off from one uninterrupted `make signoff` in a clean clone of `89785c8`
