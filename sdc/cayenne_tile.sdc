@@ -57,6 +57,21 @@ set eject_inputs [get_ports {ej_req_ready ej_rsp_ready}]
 set eject_outputs [get_ports {ej_req_valid ej_req_src* ej_req_tag* ej_req_data* ej_rsp_valid ej_rsp_src* ej_rsp_tag* ej_rsp_data*}]
 set_input_delay {*}$outside -max 460 $eject_inputs
 set_input_delay {*}$outside -min 0 $eject_inputs
+# Flow margin on the eject-ready inputs
+# Each ready input enables the clock gate of its 268-bit eject output register, and the tree
+# clocks that gate about 155 ps ahead of the tile's registers (117 ps against the registers'
+# mean of 272 ps at SS on top run 18a's tile), so these two inputs have the least room of any
+# port: that tile read +10.2 ps here, its worst path. At the top the budget counts from a
+# register whose clock path shares only its first 200 ps with the tile's, and no
+# reconvergence credit applies across the reference pin, so the top reads these inputs
+# about 45 ps worse than the tile does (-12.2 to -44.3 ps at SS on top run 18a's routed
+# top). The flow therefore times them against a later arrival than their budget: 60 ps once
+# the tree is built, and 60 ps plus the gate's 155 ps before it, when the clock is ideal and
+# the gate's early clock is not yet seen. Sign-off (SIGNOFF_MODE set) times the budget alone.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set eject_margin [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? 60 : 215}]
+  set_input_delay {*}$outside -max [expr {460 + $eject_margin}] $eject_inputs
+}
 set_output_delay {*}$outside -max 460 $eject_outputs
 set_output_delay {*}$outside -min 0 $eject_outputs
 
