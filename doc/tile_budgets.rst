@@ -123,6 +123,20 @@ corner. The tile therefore sees 420 ps on the inject ports and 460 ps on the eje
 ports. ``ej_req_ready`` and ``ej_rsp_ready`` drive the load enable of a 268-bit
 output register, and the 400 ps left inside the tile cover that fanout tree.
 
+The same two inputs enable the clock gate of that register, and the tile's tree clocks the
+gate about 155 ps before its registers (122 ps against their mean of 269 ps at SS, global
+route of top run 18a's tile), so they have the least room of any port. The top reads them
+worse still: its budget counts from a top register whose clock path shares only its first
+200 ps or so with the tile's, and no reconvergence credit applies across the reference pin.
+Top run 18a's routed top, before its clock correction, read -12.2 to -44.3 ps of setup at SS
+on ``ej_rsp_ready`` where its tile alone read +10.2 ps (a session of the project's own with
+the tiles' views and the top's constraints in func). The flow (not sign-off) therefore times
+both inputs against a later arrival than their budget: 60 ps later once the tree is built,
+and 215 ps later before it, where the clock is ideal and the gate's early clock is not yet
+seen. Rebuilt so from the same synthesis to global route, that tile read +50.2 ps on
+``ej_rsp_ready`` (was +24.9) and +66.1 ps on ``ej_req_ready`` (was +44.5) at their budgets,
+placement parasitics at SS.
+
 Receive buffer
 --------------
 
