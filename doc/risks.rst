@@ -152,7 +152,10 @@ sessions (setup +8.3 ps at SS, hold +0.8 ps at FF) and clock skew across both le
        the capture register, with no reconvergence credit across the reference pin. On top
        run 16 the ECO put a delay cell at ``stop2_ej_rsp_ready`` (hold -4.2 to +8.2 ps at FF,
        setup +9.0 ps at SS after it) and at ``stop5_ej_rsp_ready`` (-1.8 to +9.8 ps, +8.0),
-       where a stronger or weaker cell would have failed the other side by up to 32 ps
+       where a stronger or weaker cell would have failed the other side by up to 32 ps. Top
+       run 20 (tile flow timing the eject-ready inputs 60 ps past their budget, tile setup
+       +41.3 ps): the top's sign-off misses setup by 14.8 ps at SS on
+       ``stop1_ej_rsp_ready`` after the clock correction clocked four tiles 28 ps earlier
      - A shorter clock insertion delay to the tiles (the balancing chains add about 140 ps at
        FF), or budgets that count from the capturing tile's own clock
    * - Clock skew across both levels

@@ -435,3 +435,19 @@ placement is described in ``doc/top_floorplan.rst`` and the tile's budgets in
      - -220.4
      - not read
      - 2026-12-28-top-runs-17-18.rst
+   * - tile
+     - b8b59c9, top run 20 (make signoff in a clean clone)
+     - sign-off: SIGNOFF FAIL, 27 passed; failed: record only (setup +41.3 ps against the
+       recorded +18.5); the record renewed from it (a38fa93)
+     - +41.3
+     - 0
+     - 58.7%
+     - 2026-12-29-top-run-20.rst
+   * - top
+     - b8b59c9, top run 20
+     - sign-off: SIGNOFF FAIL, 27 passed; failed: slack (setup -14.8 ps at SS,
+       ``stop1_ej_rsp_ready``), levels (the tile's record), record; route 0 markers in 61 min
+     - -14.8
+     - -51.3
+     - 54.2%
+     - 2026-12-29-top-run-20.rst

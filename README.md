@@ -18,13 +18,14 @@ controller and clock entry in the west column.
 The RTL now carries two repairs of defects found at the block's ports (`798ca38`: a core reset
 just before the capture of `MBIST_STATUS` could read a failed run as passed; `98a09f4`: a stop
 could reserve two owned slots in a row when starvation passed between classes), each with a
-bench case that fails on the RTL before it. No layout with both repairs is signed off yet: top
-run 17 (`make signoff` at `98a09f4`) failed the tile's sign-off on one register's clock slew,
-mended in the tile's tree stage (`cab7aab`), and top run 18 stopped on a crash of OpenROAD in
-the tile's ECO, mended in `057c417`. Continued from that stage (top run 18a), the tile passed its
-sign-off (SIGNOFF PASS, 28 checks, lock and record included; setup +10.2 ps, hold +5.7 ps) and
-the top routed with no marker, but no top reached its sign-off in the session
-(runs/2026-12-28-top-runs-17-18.rst).
+bench case that fails on the RTL before it. No layout with both repairs is signed off yet.
+Top run 20 (`make signoff` in a clean clone of `b8b59c9`, runs/2026-12-29-top-run-20.rst)
+built both levels; every check of both passed but the top's setup at SS (-14.8 ps at
+`stop1_ej_rsp_ready`, 5 endpoints) and the record of figures, which still held top run 16's
+(the tile's rows are renewed from run 20 in `a38fa93`). `b8b59c9` made the tile's flow time
+its eject-ready inputs 60 ps past their budget, which took the tile from +10.2 to +41.3 ps of
+setup; the top's clock correction then clocked four tiles 28 ps earlier and gave the margin
+back. Earlier runs on the repaired RTL: runs/2026-12-28-top-runs-17-18.rst.
 
 Release 1.0 (commit `7033e48`) is the last signed-off layout, of the RTL before the repairs:
 both levels signed off from one uninterrupted `make signoff` in a clean clone of `89785c8`
@@ -39,7 +40,7 @@ later commit. What sign-off passes with little room, or does not look at, is in
 |---|---|---|---|
 | `make signoff` from a clean clone | both levels to GDS, `signoff` on each, own checks, hand-off views | top run 16: tile SIGNOFF PASS, top SIGNOFF PASS (lock, levels and record included), every own check PASS, hand-off views built and checked; 277 min | top run 16 at 89785c8; runs/2026-12-27-top-run-16.rst |
 | Release bars (`signoff run --release`) | SIGNOFF PASS on both levels | `cayenne_tile`: SIGNOFF PASS, 28 passed; `cayenne_top`: SIGNOFF PASS, 30 passed (lock, levels and record included; not applicable: frozen, antenna, rebuilt, faults) | top run 16's databases |
-| CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in 1,208 s ("ci: 14 passed, 0 failed") in a clone beside the locked limits (lock PASS), beside a `make signoff` on the same cores: both levels' bench, mutants and coverage, the tile's bench, the views' OCV case, the scan false-path cases, the chain list generator and the build comparison; 832 s at 7033e48 | 10f4c29 (later commits change documents, the tile's flow and one bench task) |
+| CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in 1,139 s ("ci: 14 passed, 0 failed") in a clone beside the locked limits (lock PASS), beside a `make signoff` on the same cores: both levels' bench, mutants and coverage, the tile's bench, the views' OCV case, the scan false-path cases, the chain list generator and the build comparison; 832 s at 7033e48 | 57e9770 (later commits change the record of figures and documents) |
 | Payload rate per link (`link_gbps`) | 288 Gb/s | 288.0 (one flit per cycle at every stop; 287.996 at the bench's 0.8889 ns period) | sign-off of both levels, top run 16 |
 | Bench runs on RTL | all pass | 12 of 12 in about 33 s together, and the tile bench's 6 runs; sign-off's bench and gate-level simulation (24 of 24) passed on the tile in top run 17 | `tb/run.sh` at 640e700; top run 17 at 98a09f4 |
 | Line and branch coverage | 90% | top 100% and 100%, tile 100% and 100% | sign-off, top run 16 (doc/coverage.rst) |
