@@ -17,7 +17,7 @@
 #   clock buffers in front of its clock pin, until the tiles agree;
 # - the tiles as a whole then lose buffers from the delay chain ahead of the tile tree's
 #   root (tile_delay_*, put in by the tree stage) when late, or gain buffers there when
-#   early, until their mean is within half a buffer of the top's register mean;
+#   early, until their mean is within half a buffer of tile_lag after the top's register mean;
 # - SRAM groups early against their collar by more than the tree stage's tolerance get
 #   buffers in front of their group buffer, as the tree stage pads them.
 # Only the nets these edits change are routed again. The errors before and after, each on
@@ -325,7 +325,16 @@ foreach pin $tile_pins error $errors {
   }
   lappend edits [format "%s: %d buffers ahead of its clock pin (%.1f ps before the latest tile)" [$tile getName] $count [expr {$latest - $error}]]
 }
-set mean_error [expr {$latest}]
+# The tiles' registers are held tile_lag after the top's register mean (SS and FF averaged).
+# Each tile's eject-ready inputs enable clock gates that its tree clocks about 155 ps ahead
+# of its registers, and their budget counts from a top register with no reconvergence credit
+# across the reference pin, so those inputs bind setup at SS. On top run 20 this stage
+# brought the latest tile to the mean and the four earliest 28 ps earlier than they were,
+# and setup at SS went from -4.8 to -9.4 ps (u_stop1/ej_rsp_ready). Held 15 ps late, on a
+# copy of that run's routed top, the tiles came +8.7 to +37.1 ps after the mean at SS, and
+# setup read +11.5 ps at SS after this stage and +5.3 ps after the ECO (hold +1.7 ps at FF).
+set tile_lag 15.0
+set mean_error [expr {$latest - $tile_lag}]
 set count [expr {int(round($mean_error / $step))}]
 if {$count > 0} {
   if {$count > [llength $chain]} { error "clock: the tiles are $mean_error ps late, over the $step ps each of [llength $chain] chain buffers" }
