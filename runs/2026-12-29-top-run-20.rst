@@ -105,6 +105,11 @@ Next
 
 The eject-ready window now has room at the tile (setup +41.3 ps) and at FF (hold +25.8 ps or more on
 ``ej_rsp_ready`` and +17.1 ps on ``ej_req_ready`` with run 20's views on run 18a's routed top), and the top misses it at SS
-because the clock correction brings the tiles early. A trial of the correction holding the
-tiles 15 ps after the register mean (SS and FF averaged) was started on a copy of this run's
-routed top; it had not reached its ECO when this record was written, and is not committed.
+because the clock correction brings the tiles early. Trial (``48ae437``): the correction holds
+the tiles 15 ps after the register mean (SS and FF averaged), run on a copy of this run's
+build from the clock stage on (the earlier stages not rerun). The tiles came +8.7 to +37.1 ps
+after the mean at SS (stops 3 and 4 each behind two pad buffers); setup +11.5 ps at SS and
+hold -12.3 ps at FF after the correction; ECO round 1 -9.9 ps and +1.7 ps, round 2 +5.3 ps at
+SS, +126.6 at TT, +191.9 at FF, hold +21.6/+10.5/+1.7 ps (the ECO's own reports). Its finish
+stage and a sign-off of its slack had not ended when this record was written; the other checks
+did not run on it. The next clean ``make signoff`` is at ``48ae437`` or later.

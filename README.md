@@ -25,7 +25,10 @@ built both levels; every check of both passed but the top's setup at SS (-14.8 p
 (the tile's rows are renewed from run 20 in `a38fa93`). `b8b59c9` made the tile's flow time
 its eject-ready inputs 60 ps past their budget, which took the tile from +10.2 to +41.3 ps of
 setup; the top's clock correction then clocked four tiles 28 ps earlier and gave the margin
-back. Earlier runs on the repaired RTL: runs/2026-12-28-top-runs-17-18.rst.
+back. `48ae437` holds the tiles 15 ps after the top's register mean in that correction; on a
+copy of run 20's routed top it reached setup +5.3 ps at SS and hold +1.7 ps at FF after the
+ECO (the ECO's own reports; no sign-off has run on it). Earlier runs on the repaired RTL:
+runs/2026-12-28-top-runs-17-18.rst.
 
 Release 1.0 (commit `7033e48`) is the last signed-off layout, of the RTL before the repairs:
 both levels signed off from one uninterrupted `make signoff` in a clean clone of `89785c8`
