@@ -110,6 +110,10 @@ the tiles 15 ps after the register mean (SS and FF averaged), run on a copy of t
 build from the clock stage on (the earlier stages not rerun). The tiles came +8.7 to +37.1 ps
 after the mean at SS (stops 3 and 4 each behind two pad buffers); setup +11.5 ps at SS and
 hold -12.3 ps at FF after the correction; ECO round 1 -9.9 ps and +1.7 ps, round 2 +5.3 ps at
-SS, +126.6 at TT, +191.9 at FF, hold +21.6/+10.5/+1.7 ps (the ECO's own reports). Its finish
-stage and a sign-off of its slack had not ended when this record was written; the other checks
-did not run on it. The next clean ``make signoff`` is at ``48ae437`` or later.
+SS, +126.6 at TT, +191.9 at FF, hold +21.6/+10.5/+1.7 ps (the ECO's own reports). After its
+finish stage, ``signoff run signoff/cayenne_top.toml --only slack``: 83 of 84 items pass (setup
+and hold in func, capture and mbist at every corner among them); the one miss is output setup
+in shift at SS, -3.5 ps from ``u_stop3/scan_out[13]`` to ``scan_out[55]``, stop 3 being one of
+the two tiles that sit +37 ps late. No other check ran on it. The next clean ``make signoff``
+needs that shift path mended as well (a smaller spread of the tiles, or setup repair in shift
+mode on the top's scan outputs).

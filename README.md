@@ -27,7 +27,8 @@ its eject-ready inputs 60 ps past their budget, which took the tile from +10.2 t
 setup; the top's clock correction then clocked four tiles 28 ps earlier and gave the margin
 back. `48ae437` holds the tiles 15 ps after the top's register mean in that correction; on a
 copy of run 20's routed top it reached setup +5.3 ps at SS and hold +1.7 ps at FF after the
-ECO (the ECO's own reports; no sign-off has run on it). Earlier runs on the repaired RTL:
+ECO (the ECO's own reports), and sign-off's slack check on it missed only output setup in
+shift mode by 3.5 ps (`u_stop3/scan_out[13]`); no other check ran on it. Earlier runs on the repaired RTL:
 runs/2026-12-28-top-runs-17-18.rst.
 
 Release 1.0 (commit `7033e48`) is the last signed-off layout, of the RTL before the repairs:
