@@ -44,7 +44,7 @@ later commit. What sign-off passes with little room, or does not look at, is in
 |---|---|---|---|
 | `make signoff` from a clean clone | both levels to GDS, `signoff` on each, own checks, hand-off views | top run 16: tile SIGNOFF PASS, top SIGNOFF PASS (lock, levels and record included), every own check PASS, hand-off views built and checked; 277 min | top run 16 at 89785c8; runs/2026-12-27-top-run-16.rst |
 | Release bars (`signoff run --release`) | SIGNOFF PASS on both levels | `cayenne_tile`: SIGNOFF PASS, 28 passed; `cayenne_top`: SIGNOFF PASS, 30 passed (lock, levels and record included; not applicable: frozen, antenna, rebuilt, faults) | top run 16's databases |
-| CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in 1,139 s ("ci: 14 passed, 0 failed") in a clone beside the locked limits (lock PASS), beside a `make signoff` on the same cores: both levels' bench, mutants and coverage, the tile's bench, the views' OCV case, the scan false-path cases, the chain list generator and the build comparison; 832 s at 7033e48 | 57e9770 (later commits change the record of figures and documents) |
+| CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in 1,228 s ("ci: 14 passed, 0 failed") in a clone beside the locked limits (lock PASS), beside a `make signoff` on the same cores: both levels' bench, mutants and coverage, the tile's bench, the views' OCV case, the scan false-path cases, the chain list generator and the build comparison; 832 s at 7033e48 | a4c5f85 (1,139 s at 57e9770; later commits change documents) |
 | Payload rate per link (`link_gbps`) | 288 Gb/s | 288.0 (one flit per cycle at every stop; 287.996 at the bench's 0.8889 ns period) | sign-off of both levels, top run 16 |
 | Bench runs on RTL | all pass | 12 of 12 in about 33 s together, and the tile bench's 6 runs; sign-off's bench and gate-level simulation (24 of 24) passed on the tile in top run 17 | `tb/run.sh` at 640e700; top run 17 at 98a09f4 |
 | Line and branch coverage | 90% | top 100% and 100%, tile 100% and 100% | sign-off, top run 16 (doc/coverage.rst) |
