@@ -91,11 +91,11 @@ repair, by sizing only, changed no cell on that path.
    * - Cells, utilization
      - 6,152 at synthesis, 25,853 placed; 54.2%
 
-Own checks on the final layout, as read at 02:35 (``build/own``): clock skew PASS (81.6 ps SS,
-58.0 ps FF, limit 100); flat timing PASS (setup +0.7 ps, hold +1.0 ps; 8 sessions); clock
-slew, SLVT share (0%), utilization PASS; scan shift PASS for the tile (14 of 14 chains). The
-top's scan shift, MBIST and scan false-path checks and the hand-off had not ended when this
-record was written.
+Own checks on the final layout: PASS. Clock skew 81.6 ps SS, 58.0 ps FF (limit 100); flat
+timing setup +0.7 ps, hold +1.0 ps (8 sessions); clock slew, SLVT share (0%), utilization;
+scan shift tile 14 of 14 chains, top 116 of 116; MBIST 646 cycles a run; scan false paths 4 of
+4 parts proved. ``make handoff``: PASS in 449 s. ``make signoff``: FAIL (the two sign-offs),
+wall time 318 min.
 
 .. image:: 2026-12-29-top-run-20.png
    :alt: The top of run 20 after its finish stage
