@@ -13,8 +13,8 @@
 # This stage measures the tree on extracted parasitics and corrects it where it is cheap:
 # - each register (or latch) whose clock pin shares a net with clock buffers gets a clock
 #   buffer of its own beside it;
-# - each tile whose registers come more than half a buffer before the latest tile's gets
-#   clock buffers in front of its clock pin, until the tiles agree;
+# - each tile whose registers come before the latest tile's gets the number of clock
+#   buffers (pads) in front of its clock pin that brings it nearest the latest tile;
 # - the tiles as a whole then lose buffers from the delay chain ahead of the tile tree's
 #   root (tile_delay_*, put in by the tree stage) when late, or gain buffers there when
 #   early, until their mean is within half a buffer of tile_lag after the top's register mean;
@@ -309,9 +309,24 @@ if {[llength $leaf_moves]} {
   lappend edits [format "register mean moved by %+.1f ps (SS and FF averaged) by the leaf edits" $mean_shift]
 }
 
+# A pad in front of a tile's clock pin moves the tile further than a buffer of the root's
+# delay chain does, since the pad also takes over the drive of the tile's clock pin. On a
+# copy of top run 20's routed top one pad moved its tile by 35.3 ps at SS and 23.3 at FF,
+# two by 53.0 and 33.4, where a chain buffer is 17.7 ps (SS and FF averaged). Counted as
+# chain buffers, stops 3 and 4 took two pads for a 27 ps gap and came 23 ps after the
+# latest tile, where u_stop3/scan_out[13] missed output setup in shift by 3.5 ps. Pads now
+# count as pad_entry plus one chain buffer each, and a tile takes the number of pads that
+# brings it nearest the latest tile.
+set pad_entry 11.6
+proc pad_delay {count} {
+  if {$count == 0} { return 0.0 }
+  return [expr {$::pad_entry + $count * $::step}]
+}
 set latest [tcl::mathfunc::max {*}$errors]
 foreach pin $tile_pins error $errors {
-  set count [expr {int(round(($latest - $error) / $step))}]
+  set gap [expr {$latest - $error}]
+  set count 0
+  while {abs($gap - [pad_delay [expr {$count + 1}]]) < abs($gap - [pad_delay $count])} { incr count }
   if {$count == 0} continue
   set tile [$pin getInst]
   for {set index 0} {$index < $count} {incr index} {
@@ -323,7 +338,8 @@ foreach pin $tile_pins error $errors {
     $pin disconnect
     $pin connect [drive_net $buffer ${name}_net]
   }
-  lappend edits [format "%s: %d buffers ahead of its clock pin (%.1f ps before the latest tile)" [$tile getName] $count [expr {$latest - $error}]]
+  lappend edits [format "%s: %d buffers ahead of its clock pin (%.1f ps before the latest tile, %.1f ps estimated for the pads)" \
+    [$tile getName] $count $gap [pad_delay $count]]
 }
 # The tiles' registers are held tile_lag after the top's register mean (SS and FF averaged).
 # Each tile's eject-ready inputs enable clock gates that its tree clocks about 155 ps ahead
