@@ -451,3 +451,18 @@ placement is described in ``doc/top_floorplan.rst`` and the tile's budgets in
      - -51.3
      - 54.2%
      - 2026-12-29-top-run-20.rst
+   * - tile
+     - ab58f38, top run 21 (make signoff in a clean clone, its build seeded with top run 20's)
+     - sign-off: SIGNOFF PASS, 28 passed (lock and record included); top run 20's tile
+     - +41.3
+     - 0
+     - 58.7%
+     - 2026-12-29-top-run-21.rst
+   * - top
+     - ab58f38, top run 21 (tile pads counted at their own delay; rebuilt from the clock stage on)
+     - sign-off: SIGNOFF FAIL, 29 passed; failed: record only (cell area 2,392.4 um2 against top
+       run 16's 2,251.2); output setup in shift +24.3 ps at SS
+     - +4.8
+     - 0
+     - 54.2%
+     - 2026-12-29-top-run-21.rst
