@@ -13,8 +13,8 @@
 # This stage measures the tree on extracted parasitics and corrects it where it is cheap:
 # - each register (or latch) whose clock pin shares a net with clock buffers gets a clock
 #   buffer of its own beside it;
-# - each leaf buffer of the tile tree whose tiles come before the latest tile gets the
-#   number of clock buffers (pads) in front of it that brings them nearest the latest tile;
+# - each tile whose registers come before the latest tile's gets the number of clock
+#   buffers (pads) in front of its clock pin that brings it nearest the latest tile;
 # - the tiles as a whole then lose buffers from the delay chain ahead of the tile tree's
 #   root (tile_delay_*, put in by the tree stage) when late, or gain buffers there when
 #   early, until their mean is within half a buffer of tile_lag after the top's register mean;
@@ -309,35 +309,37 @@ if {[llength $leaf_moves]} {
   lappend edits [format "register mean moved by %+.1f ps (SS and FF averaged) by the leaf edits" $mean_shift]
 }
 
-# Tiles early against the latest get pads in front of the leaf buffer that drives them (one
-# leaf drives a pair of tiles), not at their clock pins. A pad at a pin drives the tile with
-# a sharper edge than the tree does, and the tile's view assumes the tree's: on top run 21,
-# with a pad at the pins of stops 2 to 5, flat timing read setup at SS on their eject-ready
-# inputs 5.2 to 6.5 ps under sign-off's (0.8 to 1.1 ps at the other stops) and missed by
-# 0.4 ps at stop2_ej_req_ready. Ahead of a leaf a pad acts as a buffer of the root's chain,
-# so each leaf takes the count nearest the mean gap of its tiles to the latest tile.
-set latest [tcl::mathfunc::max {*}$errors]
-set leaf_gaps [dict create]
-foreach pin $tile_pins error $errors {
-  set net [$pin getNet]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[[[$iterm getInst] getMaster] getName] ne [[[$pin getInst] getMaster] getName]} {
-      error "clock: [$net getName] drives [[$iterm getInst] getName] besides the tiles"
-    }
-  }
-  if {$driver eq ""} { error "clock: no driver on [$net getName]" }
-  dict lappend leaf_gaps [$driver getName] [expr {$latest - $error}]
+# A pad in front of a tile's clock pin moves the tile further than a buffer of the root's
+# delay chain does, since the pad also takes over the drive of the tile's clock pin. On a
+# copy of top run 20's routed top one pad moved its tile by 35.3 ps at SS and 23.3 at FF,
+# two by 53.0 and 33.4, where a chain buffer is 17.7 ps (SS and FF averaged). Counted as
+# chain buffers, stops 3 and 4 took two pads for a 27 ps gap and came 23 ps after the
+# latest tile, where u_stop3/scan_out[13] missed output setup in shift by 3.5 ps. Pads now
+# count as pad_entry plus one chain buffer each, and a tile takes the number of pads that
+# brings it nearest the latest tile.
+set pad_entry 11.6
+proc pad_delay {count} {
+  if {$count == 0} { return 0.0 }
+  return [expr {$::pad_entry + $count * $::step}]
 }
-dict for {name gaps} $leaf_gaps {
-  set gap [expr {[tcl::mathop::+ {*}$gaps] / [llength $gaps]}]
-  set count [expr {int(round($gap / $step))}]
+set latest [tcl::mathfunc::max {*}$errors]
+foreach pin $tile_pins error $errors {
+  set gap [expr {$latest - $error}]
+  set count 0
+  while {abs($gap - [pad_delay [expr {$count + 1}]]) < abs($gap - [pad_delay $count])} { incr count }
   if {$count == 0} continue
-  delay_ahead [$block findInst $name] $count tile_pad
-  lappend edits [format "%s: %d buffers ahead of it (its tiles %s ps before the latest tile)" \
-    $name $count [join [lmap each $gaps { format %.1f $each }] " and "]]
+  set tile [$pin getInst]
+  for {set index 0} {$index < $count} {incr index} {
+    set name "tile_pad_[incr ::delay_index]"
+    while {[$block findInst $name] ne "NULL"} { set name "tile_pad_[incr ::delay_index]" }
+    lassign [$pin getAvgXY] found x y
+    set buffer [place_buffer $name $x $y]
+    [$buffer findITerm A] connect [$pin getNet]
+    $pin disconnect
+    $pin connect [drive_net $buffer ${name}_net]
+  }
+  lappend edits [format "%s: %d buffers ahead of its clock pin (%.1f ps before the latest tile, %.1f ps estimated for the pads)" \
+    [$tile getName] $count $gap [pad_delay $count]]
 }
 # The tiles' registers are held tile_lag after the top's register mean (SS and FF averaged).
 # Each tile's eject-ready inputs enable clock gates that its tree clocks about 155 ps ahead
