@@ -27,7 +27,7 @@ VIEW_SCRIPTS := flow/common/platform.tcl flow/common/extract.tcl flow/views/ocv.
 export TOP_BUILD TOP_RTL SRAM_LEF SRAM_LIB TILE_LEF TILE_LIB_SS TILE_LIB_TT TILE_LIB_FF TILE_GDS
 export TMPDIR ?= /tmp
 
-.PHONY: top-views views-abstract-bad top-synth top-floorplan top-pdn top-place top-ir top-ir-sources top-cts top-groute top-route top-clock top-eco top-final \
+.PHONY: top-views views-abstract-bad top-synth top-floorplan top-pdn top-place top-ir top-ir-sources top-cts top-groute top-route top-clock top-eco top-flat top-final \
   top-early sram-lib FORCE
 
 sram-lib: $(SRAM_LIB)
@@ -47,6 +47,7 @@ top-groute: $(TOP_BUILD)/6_groute.odb
 top-route: $(TOP_BUILD)/7_route.odb
 top-clock: $(TOP_BUILD)/7_clock.odb
 top-eco: $(TOP_BUILD)/7_eco.odb
+top-flat: $(TOP_BUILD)/7_flat.odb
 top-final: $(TOP_BUILD)/final.gds
 
 # Checksums of a stage's inputs, of files read but not made here, and of the settings
@@ -95,7 +96,11 @@ $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/7_clock.odb $(SRAM_LIB) $(TILE_LIB_SS) $(T
   sdc/cayenne_top.sdc flow/top/eco.tcl flow/common/eco.tcl flow/common/eco_rounds.tcl flow/common/extract.tcl $(TOP_COMMON) FORCE
 	$(call top_inputs)
 # The tile's GDS is read, never rebuilt from here.
-$(TOP_BUILD)/finish.inputs: $(TOP_BUILD)/7_eco.odb $(TILE_LEF) flow/top/finish.tcl flow/common/stream.py $(TOP_COMMON) FORCE
+$(TOP_BUILD)/flat.inputs: $(TOP_BUILD)/7_eco.odb $(SRAM_LIB) sdc/cayenne_top.sdc sdc/cayenne_tile.sdc \
+  flow/top/flat_eco.sh flow/top/flat_eco.tcl flow/top/flat_eco_sta.tcl flow/common/extract.tcl \
+  scripts/own/flat_design.tcl scripts/own/liberty.tcl $(TOP_COMMON) FORCE
+	$(call top_inputs,,$(TILE_VIEW_DB) $(VIEWS)/cayenne_tile_SS.spef $(VIEWS)/cayenne_tile_FF.spef)
+$(TOP_BUILD)/finish.inputs: $(TOP_BUILD)/7_flat.odb $(TILE_LEF) flow/top/finish.tcl flow/common/stream.py $(TOP_COMMON) FORCE
 	@test -f $(TILE_GDS) || { echo "no tile GDS at $(TILE_GDS): run make tile-final first"; exit 1; }
 	$(call top_inputs,,$(TILE_GDS))
 
@@ -158,9 +163,15 @@ $(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/eco.inputs
 	$(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_LOGS)/7_eco.log 2>&1 || { tail -20 $(TOP_LOGS)/7_eco.log; rm -f $@; exit 1; }
 	@cat $(TOP_BUILD)/reports/7_eco_timing.txt | head -4
 
+# Threshold swaps where flat timing, with the tiles' netlists, misses setup
+$(TOP_BUILD)/7_flat.odb: $(TOP_BUILD)/flat.inputs
+	TILE_DB=$(TILE_VIEW_DB) VIEWS=$(VIEWS) bash flow/top/flat_eco.sh > $(TOP_LOGS)/7_flat.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/7_flat.log; rm -f $@; exit 1; }
+	@cat $(TOP_BUILD)/reports/7_flat.txt
+
 # finish.tcl writes final.odb, final.def and final.gds in one session.
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/finish.inputs
-	TOP_FINISH_INPUT=7_eco.odb $(TOP_OPENROAD) flow/top/finish.tcl > $(TOP_LOGS)/8_finish.log 2>&1 \
+	TOP_FINISH_INPUT=7_flat.odb $(TOP_OPENROAD) flow/top/finish.tcl > $(TOP_LOGS)/8_finish.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/8_finish.log; rm -f $@; exit 1; }
 	@grep '^stream:' $(TOP_LOGS)/8_finish.log
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb

@@ -7,7 +7,7 @@ first=$1
 second=$2
 level=${3:-cayenne_tile}
 stages=(1_synth.v 2_floorplan.odb 3_pdn.odb 4_1_global.odb 4_2_repaired.odb 4_place.odb 5_1_tree.odb 5_cts.odb
-  6_groute.odb 7_route.odb 7_clock.odb 7_eco.odb final.odb final.def)
+  6_groute.odb 7_route.odb 7_clock.odb 7_eco.odb 7_flat.odb final.odb final.def)
 
 status=0
 compared=0
