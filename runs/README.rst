@@ -461,8 +461,17 @@ placement is described in ``doc/top_floorplan.rst`` and the tile's budgets in
    * - top
      - ab58f38, top run 21 (tile pads counted at their own delay; rebuilt from the clock stage on)
      - sign-off: SIGNOFF FAIL, 29 passed; failed: record only (cell area 2,392.4 um2 against top
-       run 16's 2,251.2); output setup in shift +24.3 ps at SS
+       run 16's 2,251.2); output setup in shift +24.3 ps at SS; own flat timing -0.4 ps at SS
+       (stop 2, padded at its clock pin)
      - +4.8
      - 0
      - 54.2%
      - 2026-12-29-top-run-21.rst
+   * - top
+     - 5adab67, top run 23 (pads in front of the tile tree's leaf buffers; rebuilt from the clock stage on)
+     - sign-off slack: setup -2.0 ps at SS (``stop5_ej_rsp_ready``, a tile 1.9 ps after the
+       register mean); stopped during its top sign-off
+     - -2.0
+     - -3.6
+     - 54.2%
+     - 2026-12-29-top-run-23.rst
