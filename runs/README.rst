@@ -473,5 +473,5 @@ placement is described in ``doc/top_floorplan.rst`` and the tile's budgets in
        register mean); stopped during its top sign-off
      - -2.0
      - -3.6
-     - 54.2%
+     - not read
      - 2026-12-29-top-run-23.rst
