@@ -475,3 +475,11 @@ placement is described in ``doc/top_floorplan.rst`` and the tile's budgets in
      - -3.6
      - not read
      - 2026-12-29-top-run-23.rst
+   * - top
+     - a888b64, top run 24 (flat ECO stage: two threshold swaps; rebuilt from the flat ECO stage on)
+     - sign-off: SIGNOFF FAIL, 29 passed; failed: record only (release 1.0's figures); own flat
+       timing +3.2 ps setup at SS, +2.3 ps hold at FF
+     - +5.9
+     - 0
+     - 54.2%
+     - 2026-12-29-top-run-24.rst
