@@ -60,3 +60,22 @@ Result
    * - Cells, area, power, IR
      - 25,959 placed, 2,392.4 um2, 248.23 mW, 1.419%
      - 25,959 placed, 2,392.4 um2, 248.23 mW, 1.419% on VDD and 1.357% on VSS
+
+Own checks on the final layout: PASS. Flat timing as above; clock skew 86.6 ps at SS and
+64.6 ps at FF (limit 100); clock slew, SLVT share (0%), utilization (tile 58.7%, top 54.2%);
+scan shift 14 of 14 tile chains and 116 of 116 top chains; MBIST 646 cycles a run; scan false
+paths 4 of 4 parts proved. ``make handoff``: PASS in 407 s. ``make signoff``: FAIL (the top's
+record), 94 min.
+
+Record and release
+------------------
+
+``signoff run signoff/cayenne_top.toml --record`` on the same databases, in a second clone of
+``a888b64``: the first attempt, started while the tile's sign-off of this run was still
+running, failed levels ("no run of its own has judged this GDS") and wrote a power of
+67.5 mW, without the tiles; it was discarded. The second, after the tile's sign-off, passed
+(SIGNOFF PASS, 29 passed, record written and not compared), and its rows are committed in
+``c40ca0e``.
+
+.. image:: 2026-12-29-top-run-24.png
+   :alt: The top of run 24 after its finish stage
