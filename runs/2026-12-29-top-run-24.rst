@@ -75,7 +75,9 @@ Record and release
 running, failed levels ("no run of its own has judged this GDS") and wrote a power of
 67.5 mW, without the tiles; it was discarded. The second, after the tile's sign-off, passed
 (SIGNOFF PASS, 29 passed, record written and not compared), and its rows are committed in
-``c40ca0e``.
+``c40ca0e``. ``signoff run --release`` at ``c40ca0e`` on the same databases, each level with
+its own output folder: ``cayenne_tile`` SIGNOFF PASS, 28 passed; ``cayenne_top`` SIGNOFF PASS,
+30 passed (lock, levels and record included).
 
 .. image:: 2026-12-29-top-run-24.png
    :alt: The top of run 24 after its finish stage

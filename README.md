@@ -7,71 +7,65 @@ only against a credit for the flit's destination and class, so destinations neve
 The ring is one hardened tile, `cayenne_tile`, placed eight times under `cayenne_top`, which adds
 the 40 receive-buffer SRAMs, the two wrap hops, memory BIST, an IEEE 1149.1 TAP and an APB slave.
 
-![Signed-off top, top run 16](runs/2026-12-27-top-run-16.png)
+![The top of release 1.1, top run 24](runs/2026-12-29-top-run-24.png)
 
-The signed-off top (636.8 x 265.7 um, top run 16): eight tiles (137.4 x 71.3 um each) in two
+The top of release 1.1 (636.8 x 265.7 um, top run 24): eight tiles (137.4 x 71.3 um each) in two
 rows, each stop's five SRAMs between its tile and the die edge, the TAP, APB slave, MBIST
 controller and clock entry in the west column.
 
 ## Status
 
-The RTL now carries two repairs of defects found at the block's ports (`798ca38`: a core reset
-just before the capture of `MBIST_STATUS` could read a failed run as passed; `98a09f4`: a stop
-could reserve two owned slots in a row when starvation passed between classes), each with a
-bench case that fails on the RTL before it. No layout with both repairs is signed off yet.
-Top run 20 (`make signoff` in a clean clone of `b8b59c9`, runs/2026-12-29-top-run-20.rst)
-built both levels; every check of both passed but the top's setup at SS (-14.8 ps at
-`stop1_ej_rsp_ready`, 5 endpoints) and the record of figures, which still held top run 16's
-(the tile's rows are renewed from run 20 in `a38fa93`). `b8b59c9` made the tile's flow time
-its eject-ready inputs 60 ps past their budget, which took the tile from +10.2 to +41.3 ps of
-setup; the top's clock correction then clocked four tiles 28 ps earlier and gave the margin
-back. `48ae437` holds the tiles 15 ps after the top's register mean in that correction; on a
-copy of run 20's routed top it reached setup +5.3 ps at SS and hold +1.7 ps at FF after the
-ECO (the ECO's own reports), and sign-off's slack check on it missed only output setup in
-shift mode by 3.5 ps (`u_stop3/scan_out[13]`); no other check ran on it. Earlier runs on the repaired RTL:
-runs/2026-12-28-top-runs-17-18.rst.
-
-Release 1.0 (commit `7033e48`) is the last signed-off layout, of the RTL before the repairs:
-both levels signed off from one uninterrupted `make signoff` in a clean clone of `89785c8`
-beside the locked limits (top run 16, runs/2026-12-27-top-run-16.rst), SIGNOFF PASS for
-`cayenne_tile` and `cayenne_top` with the locked limits, the outline goals and the record of
-figures, and every one of the project's own checks passing; `signoff run --release` then passed
-on both levels' databases. The table below is that layout's, apart from the rows that name a
-later commit. What sign-off passes with little room, or does not look at, is in
+Release 1.1 (tag `release-1.1`) carries the layout of the repaired RTL (commit `98a09f4`, two
+repairs of defects found at the block's ports: `798ca38`, a core reset just before the capture
+of `MBIST_STATUS` could read a failed run as passed; `98a09f4`, a stop could reserve two owned
+slots in a row when starvation passed between classes; each with a bench case that fails on the
+RTL before it). Its layout is top run 24 (runs/2026-12-29-top-run-24.rst): `make signoff` in a
+clean clone of `a888b64` whose build folder was seeded with top run 21's databases, so make
+reran only the top's flat ECO stage, its finish stage, both sign-offs, the own checks and the
+hand-off. In that run the tile passed sign-off, the top passed every check but the record of
+figures (which still held release 1.0's), and every own check and the hand-off passed. The
+top's record was then renewed from that run (`c40ca0e`), and `signoff run --release` at
+`c40ca0e` passed on both levels' databases. The tile of this layout was built from an empty
+folder in top run 20 (`b8b59c9`) and the top up to its ECO in top run 21 (`ab58f38`), but no
+`make signoff` from an empty folder has made the whole layout in one run. The layout is
+therefore not yet signed off as the requirements define it, by one `make signoff` run that
+gives SIGNOFF PASS at both levels with every own check passing; the next such run at the
+release commit decides it. The table below is that layout's, apart from the rows that name
+another run. What sign-off passes with little room, or does not look at, is in
 [doc/risks.rst](doc/risks.rst).
 
 | Target | Required | Measured | Run and commit |
 |---|---|---|---|
-| `make signoff` from a clean clone | both levels to GDS, `signoff` on each, own checks, hand-off views | top run 16: tile SIGNOFF PASS, top SIGNOFF PASS (lock, levels and record included), every own check PASS, hand-off views built and checked; 277 min | top run 16 at 89785c8; runs/2026-12-27-top-run-16.rst |
-| Release bars (`signoff run --release`) | SIGNOFF PASS on both levels | `cayenne_tile`: SIGNOFF PASS, 28 passed; `cayenne_top`: SIGNOFF PASS, 30 passed (lock, levels and record included; not applicable: frozen, antenna, rebuilt, faults) | top run 16's databases |
-| CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in 1,228 s ("ci: 14 passed, 0 failed") in a clone beside the locked limits (lock PASS), beside a `make signoff` on the same cores: both levels' bench, mutants and coverage, the tile's bench, the views' OCV case, the scan false-path cases, the chain list generator and the build comparison; 832 s at 7033e48 | a4c5f85 (1,139 s at 57e9770; later commits change documents) |
-| Payload rate per link (`link_gbps`) | 288 Gb/s | 288.0 (one flit per cycle at every stop; 287.996 at the bench's 0.8889 ns period) | sign-off of both levels, top run 16 |
-| Bench runs on RTL | all pass | 12 of 12 in about 33 s together, and the tile bench's 6 runs; sign-off's bench and gate-level simulation (24 of 24) passed on the tile in top run 17 | `tb/run.sh` at 640e700; top run 17 at 98a09f4 |
-| Line and branch coverage | 90% | top 100% and 100%, tile 100% and 100% | sign-off, top run 16 (doc/coverage.rst) |
-| Mutants caught | 26 of 30, 14 of 20 control | top 29 of 30 and 18 of 20 (survivors 11, 94 and 108); tile 30 of 30 and 20 of 20 with its own bench; survivors 11 and 94 proved equivalent under stated assumptions (`make formal`), 108 argued (doc/coverage.rst) | top: `signoff --only mutants` at 10f4c29; tile: CI at 10f4c29 |
+| `make signoff` from a clean clone | both levels to GDS, `signoff` on each, own checks, hand-off views | top run 24, its build seeded with top run 21's databases (the tile and the top up to the ECO are those of top runs 20 and 21, whose inputs are the same): tile SIGNOFF PASS; top SIGNOFF FAIL on its record only (29 passed), since the record held release 1.0's figures; every own check PASS; hand-off views built and checked. No run from an empty build has made this layout | top run 24 at a888b64; runs/2026-12-29-top-run-24.rst |
+| Release bars (`signoff run --release`) | SIGNOFF PASS on both levels | `cayenne_tile`: SIGNOFF PASS, 28 passed; `cayenne_top`: SIGNOFF PASS, 30 passed (lock, levels and record included; not applicable: frozen, antenna, rebuilt, faults) | top run 24's databases at c40ca0e |
+| CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in 1,337 s ("ci: 14 passed, 0 failed") in a clone beside the locked limits (lock PASS), beside two sign-off runs on the same cores: both levels' bench, mutants and coverage, the tile's bench, the views' OCV case, the scan false-path cases, the chain list generator and the build comparison | 99f54e6 (later commits change records and documents) |
+| Payload rate per link (`link_gbps`) | 288 Gb/s | 288.0 (one flit per cycle at every stop; 287.996 at the bench's 0.8889 ns period) | sign-off of both levels, top run 24 |
+| Bench runs on RTL | all pass | 12 of 12 in about 33 s together, and the tile bench's 6 runs; sign-off's bench and gate-level simulation (24 of 24 at each level) passed | `tb/run.sh` at 640e700; top run 24 |
+| Line and branch coverage | 90% | top 100% and 99.7%, tile 100% and 100% | sign-off, top run 24 (doc/coverage.rst) |
+| Mutants caught | 26 of 30, 14 of 20 control | top 29 of 30 and 18 of 20 (survivors 11, 94 and 108); tile 30 of 30 and 20 of 20 with its own bench; survivors 11 and 94 proved equivalent under stated assumptions (`make formal`), 108 argued (doc/coverage.rst) | top: sign-off of top run 24; tile: CI at 10f4c29 |
 | Protocol models | no error | 3 models pass; 12 wrong variants each fail | `make model`, a7e310d |
-| Tile cells at synthesis | about 21,000 (limit 42,000) | 24,383 at `INJ_DEPTH` 3 (7,880 flops); 34,372 placed | top run 16 |
-| Top's own cells | about 16,000 (limit 32,000) | 6,166 at synthesis, 24,654 placed | top run 16 |
-| Tile setup, routed, worst over modes | >= 0 | +18.5 ps at SS, +109.3 at TT, +159.9 at FF | top run 16 (the same figures since top run 11) |
-| Tile hold, routed | >= 0 | +19.2 ps at SS, +12.5 at TT, +5.7 at FF | top run 16 |
-| Tile slew, capacitance, DRC, LVS, equivalence, gate-level bench | clean | clean | top run 16 |
-| Tile utilization and outline | 58%; die at most 9,830 um2 | 58.6% routed (5,447.1 um2 over 9,346.1 um2); die 9,792.2 um2 | top run 16 |
-| Static IR drop, tile | 0.4% at the tile's peak power (its share) | 0.274% (1.92 mV) on VDD, 0.262% on VSS | top run 16 |
-| Tile power | | 22.69 mW in the peak window | top run 16 |
-| Top setup, routed, worst over modes | >= 0 | +7.5 ps at SS, +128.1 at TT, +179.1 at FF | top run 16 |
-| Top hold, routed | >= 0 | +22.3 ps at SS, +15.7 at TT, +6.8 at FF | top run 16 |
-| Top slew, capacitance, clocks, DRC, LVS, routing | clean | no pin over; TAP clock and clock slew within sign-off's limits; DRC, LVS, routing pass with no marker | top run 16 |
-| Top utilization and outline | 53%; die at most 172,100 um2 | 54.1% (tiles, SRAMs and top cells over the core); die 169,176.5 um2 | top run 16 |
-| Static IR drop, top | 2.0% at the top's peak power (its share, tiles as abstracts) | 1.607% (11.2 mV) on VDD, 1.328% on VSS at 247.98 mW (*estimate*: the SRAMs' power is a fixed 1.0 mW each) | top run 16 |
-| Static IR drop, both levels | 3% per rail at 1.25 x peak, tile and top added | computed from the two measured drops, not run as one: VDD (0.274% + 1.607%) x 1.25 = 2.35%, VSS (0.262% + 1.328%) x 1.25 = 1.99% | top run 16 |
-| Clock skew across the hierarchy | 100 ps | 71.1 ps at SS, 63.7 ps at FF over 63,745 register and SRAM clock pins | own check, top run 16 |
-| Flat timing across the hierarchy | >= 0 in every mode at SS and FF | 8 of 8 sessions pass: setup +8.3 ps at SS, hold +0.8 ps at FF (`stop1_ej_rsp_ready` into `u_stop1`) | own check, top run 16 |
-| SLVT share | at most 25% per level | 0% at both levels | own check, top run 16 |
-| Utilization, own check | tile 58%, top 53% | tile 58.6%, top 54.1% (within their tolerances) | own check, top run 16 |
-| Scan chains | at most 600 flops, within 5% | tile 14 chains of 562 to 563, top 4 of 135 to 136; 116 chains in all | 7689223 and 6043653; top run 16's netlists |
-| Scan shift and MBIST on netlists | pass on final netlists | tile 14 of 14 chains alone, top 116 of 116; MBIST March C- passes through the TAP (646 cycles a run); scan false paths 4 of 4 parts proved | own checks, top run 16 |
+| Tile cells at synthesis | about 21,000 (limit 42,000) | 24,398 at `INJ_DEPTH` 3 (7,880 flops); 34,450 placed | top run 24 (tile of top run 20) |
+| Top's own cells | about 16,000 (limit 32,000) | 6,152 at synthesis, 25,959 placed | top run 24 |
+| Tile setup, routed, worst over modes | >= 0 | +41.3 ps at SS, +122.9 at TT, +168.0 at FF | top run 24 (tile of top run 20) |
+| Tile hold, routed | >= 0 | +22.0 ps at SS, +12.2 at TT, +7.1 at FF | top run 24 |
+| Tile slew, capacitance, DRC, LVS, equivalence, gate-level bench | clean | clean | top run 24 |
+| Tile utilization and outline | 58%; die at most 9,830 um2 | 58.7% routed (5,456.4 um2 over 9,346.1 um2); die 9,792.2 um2 | top run 24 |
+| Static IR drop, tile | 0.4% at the tile's peak power (its share) | 0.246% (1.72 mV) on VDD, 0.248% on VSS | top run 24 |
+| Tile power | | 22.59 mW in the peak window | top run 24 |
+| Top setup, routed, worst over modes | >= 0 | +5.9 ps at SS (`stop1_ej_rsp_ready`), +123.6 at TT, +184.8 at FF | top run 24 |
+| Top hold, routed | >= 0 | +24.2 ps at SS, +13.6 at TT, +6.7 at FF (`stop5_ej_req_ready`) | top run 24 |
+| Top slew, capacitance, clocks, DRC, LVS, routing | clean | no pin over; TAP clock and clock slew within sign-off's limits; DRC, LVS, routing pass with no marker | top run 24 |
+| Top utilization and outline | 53%; die at most 172,100 um2 | 54.2% (tiles, SRAMs and top cells over the core); die 169,176.5 um2 | top run 24 |
+| Static IR drop, top | 2.0% at the top's peak power (its share, tiles as abstracts) | 1.419% (9.93 mV) on VDD, 1.357% on VSS at 248.23 mW (*estimate*: the SRAMs' power is a fixed 1.0 mW each) | top run 24 |
+| Static IR drop, both levels | 3% per rail at 1.25 x peak, tile and top added | computed from the two measured drops, not run as one: VDD (0.246% + 1.419%) x 1.25 = 2.08%, VSS (0.248% + 1.357%) x 1.25 = 2.01% | top run 24 |
+| Clock skew across the hierarchy | 100 ps | 86.6 ps at SS, 64.6 ps at FF | own check, top run 24 |
+| Flat timing across the hierarchy | >= 0 in every mode at SS and FF | 8 of 8 sessions pass: setup +3.2 ps at SS, hold +2.3 ps at FF (`stop5_ej_req_ready` into `u_stop5`), after the flat ECO stage's two threshold swaps | own check, top run 24 |
+| SLVT share | at most 25% per level | 0% at both levels | own check, top run 24 |
+| Utilization, own check | tile 58%, top 53% | tile 58.7%, top 54.2% (within their tolerances) | own check, top run 24 |
+| Scan chains | at most 600 flops, within 5% | tile 14 chains of 562 to 563, top 4 of 135 to 136; 116 chains in all | 7689223 and 6043653; top run 24's netlists |
+| Scan shift and MBIST on netlists | pass on final netlists | tile 14 of 14 chains alone, top 116 of 116; MBIST March C- passes through the TAP (646 cycles a run); scan false paths 4 of 4 parts proved | own checks, top run 24 |
 
-## Release 1.0 and hand-off
+## Release 1.1 and hand-off
 
 The release note is [doc/release.rst](doc/release.rst). `make signoff` ends with `make
 handoff`, which builds the hand-off views of both levels from the signed-off databases into
@@ -79,7 +73,7 @@ handoff`, which builds the hand-off views of both levels from the signed-off dat
 LVS, Liberty models at SS, TT and FF, SPEF, each mode's SDC, the ordered scan chain list and a
 manifest, and it checks their pins against the netlist and the floorplan. None of these files
 is committed. The integration notes, the test document and the risks document go with them,
-with their figures from top run 16.
+with their figures from top run 24.
 
 `signoff/pending` is empty. What sign-off passes with little room, or does not look at, is in
 [doc/risks.rst](doc/risks.rst). The run table and records are in [runs/](runs/).
@@ -99,7 +93,7 @@ report, a review finding or a failing test, named in its commit.
 | [doc/integration.rst](doc/integration.rst) | Integration notes for the chip: views, ports and budgets, clocks, resets, power, outline and cell counts |
 | [doc/test.rst](doc/test.rst) | Scan chains, test modes and memory BIST through the TAP, for test engineering |
 | [doc/risks.rst](doc/risks.rst) | Open risks, each with its figure and what would close it |
-| [doc/release.rst](doc/release.rst) | Release 1.0: what it contains and what stays open |
+| [doc/release.rst](doc/release.rst) | Release 1.1: what it contains and what stays open |
 | [doc/design_review.rst](doc/design_review.rst) | Review findings, their fixes and the tests that cover them |
 | [doc/models.rst](doc/models.rst) | The Murphi models of the protocol and the tile pipeline |
 | [doc/tile_budgets.rst](doc/tile_budgets.rst) | The tile's port budgets, derived from the top floorplan |
