@@ -31,24 +31,33 @@ clocks included, and scalar checks, as OpenSTA's model writer gives them, so a c
 that delivers slow edges to the top's inputs reads those checks optimistically by the input
 cells' own slew dependence, and its clock ports' checks by that of the first clock buffer.
 The tile's TT and FF models take each clock-to-output arc from the pin's earliest path (up to
-10.6 ps earlier than the latest at FF and 14.4 ps at TT on top run 15's tile), since hold binds
+12.5 ps earlier than the latest at FF and 17.0 ps at TT on top run 24's tile), since hold binds
 at those corners; its SS model keeps the latest, where setup binds. The top's own models still
 take every arc from the latest path.
 
 OpenSTA's model writer ignores timing derates. The setup and hold checks of both levels'
 models are therefore raised by what each level's own OCV (0.95 early, 1.05 late on cells and
 nets; 0.90 and 1.10 on the SRAM) costs the worst path from each pin and edge, measured in the
-session that writes the model (``flow/views/ocv.tcl``): at FF up to 14.3 ps of hold and
-29.4 ps of setup in the tile's model (top run 12's tile), and up to 48 ps of each in a trial of
-the top's model on top run 12's global-route database with placement parasitics. A chip-level timer applies its own derates to the models' delay arcs as to any cell, but
-none of its derates reaches a check. Three pins of the top, ``scan_en``, ``test_mode`` and
-``tap_trst_n``, have checks against two clocks or both clock edges and keep their nominal
-checks; their budgets are the shift period and the TAP reset, far beyond those few percent.
+session that writes the model (``flow/views/ocv.tcl``). On top run 24 that is up to 13.7 ps of
+hold and 27.4 ps of setup at FF in the tile's model, and up to 40.2 ps of hold and 42.4 ps of
+setup at FF in the top's. A chip-level timer applies its own derates to the models' delay arcs
+as to any cell, but none of its derates reaches a check. Three pins of the top, ``scan_en``,
+``test_mode`` and ``tap_trst_n``, have checks against two clocks or both clock edges and keep
+their nominal checks; their budgets are the shift period and the TAP reset, far beyond those few
+percent.
 
-Figures below come from top run 16, in which ``make signoff`` at commit ``89785c8`` built and
-signed off both levels. They are kept in tables so that a later run can replace them. A figure
-marked *estimate* rests on the SRAM's typical-only view, or on the tile's abstract and timing
-views in place of its layout.
+Figures below come from top run 24, ``make signoff THREADS=8`` in a clean clone of commit
+``a888b64`` whose build folder was seeded with top run 21's tile and top databases. Make reran
+only the top's flat ECO stage (Ports and timing budgets) and finish stage, both sign-offs, the
+project's own checks and the hand-off. The tile and the top's placement, clock tree and routing
+are therefore those of top run 21, and two of the top's cells differ in threshold. The tile passed
+sign-off. In the run itself the top's sign-off failed only its record check, because the record
+still held the figures of release 1.0's layout and the cell area of 2,392.4 um2 lies outside the
+recorded 2,251.2 um2 and the tolerance of 45 um2. The record is renewed from top run 24. Every own
+check passed, flat timing across the hierarchy included, as did the hand-off's own checks.
+Figures are kept in tables so that a later run can replace them. A figure marked *estimate* rests
+on the SRAM's typical-only view, or on the tile's abstract and timing views in place of its
+layout.
 
 Outline and pins
 ----------------
@@ -189,8 +198,8 @@ budget (10 ns) counts from the falling edge. Outside shift, ``scan_out`` changes
 fast cycle, because each tile chain leaves through a lockup latch that opens on the falling edge,
 and no logic in the macro reads ``scan_in``, so neither is timed there (test document, Scan).
 
-Sign-off met every budget on top run 16 (commit ``89785c8``). The worst slack of each group
-against its budget, in ``func`` (``shift`` for the scan ports):
+Sign-off met every budget on top run 24. The worst slack of each group against its budget, in
+``func`` (``shift`` for the scan ports):
 
 .. list-table::
    :header-rows: 1
@@ -200,47 +209,55 @@ against its budget, in ``func`` (``shift`` for the scan ports):
      - Setup at SS (ps)
      - Hold at FF (ps)
    * - Inject inputs (*estimate*)
-     - +10.1
-     - +13.9
+     - +7.0
+     - +12.9
    * - Inject ready (*estimate*)
-     - +169.1
-     - +107.7
+     - +146.9
+     - +105.0
    * - Eject ready (*estimate*)
-     - +7.5
-     - +9.6
+     - +5.9
+     - +6.7
    * - Eject outputs (*estimate*)
-     - +27.3
-     - +70.2
+     - +24.4
+     - +68.8
    * - APB inputs
-     - +4,474.4
-     - +16.2
+     - +4,471.8
+     - +12.4
    * - APB outputs
-     - +4,764.1
-     - +61.3
+     - +4,780.5
+     - +57.3
    * - ``tap_tms``
-     - +9,550.4
+     - +9,486.6
      - not timed
    * - ``tap_tdi``
-     - +9,483.7
+     - +9,588.7
      - not timed
    * - ``tap_tdo``
-     - +9,555.2
-     - +169.4
+     - +9,558.9
+     - +176.0
    * - ``scan_in`` (``shift``)
-     - +4,826.2
-     - +42.8
+     - +4,795.4
+     - +30.0
    * - ``scan_out`` (``shift``)
-     - +117.5
-     - +132.8
+     - +24.3
+     - +143.3
 
 The table is written by ``scripts/handoff/port_slacks.py`` from sign-off's per-path tables, which
 keep only the worst path of each endpoint, so for inputs that reach the top's own registers (APB,
 TAP and ``scan_in``) a figure can be later than the true worst and "not timed" can mean that no
 path from the port was the worst at its register. Every agent port ends or starts in a tile, and
-the top times it against the tile's timing view, which is why those rows are estimates. The
-project's own flat timing check, which reads the tiles' netlists instead, passes on top run 16 in
-all four modes at SS and FF, with a worst setup slack of +8.3 ps at SS and a worst hold slack of
-+0.8 ps at FF (risks document, Timing across the hierarchy).
+the top times it against the tile's timing view, which is why those rows are estimates.
+
+At some tile pins the tiles' netlists read setup a few picoseconds worse than their views, so the
+top's flow closes timing across the hierarchy in a flat ECO stage between its ECO and its finish
+stage. The stage times the routed top with the tiles' netlists and, where setup at SS has less
+than 3 ps of slack, swaps top-level RVT cells on the path to their LVT twins, which are drawn
+alike, so the routes stay as they are. A swap is kept only if the paths through the cell keep
+3 ps of hold at FF. On top run 24 it swapped two cells on inputs of stop 2, ``eco_hold_cell_1``
+(``BUFx2``) and ``hold24876`` (``HB4xp67``). The project's own flat timing check, which also
+reads the tiles' netlists, then passes in all four modes at SS and FF, with a worst setup slack of
++3.2 ps at SS and a worst hold slack of +2.3 ps at FF (risks document, Timing across the
+hierarchy).
 
 Clocks
 ------
@@ -269,7 +286,7 @@ period.
 
 The chip's tree must deliver ``core_clk`` so that its own flops on the agent paths see the same
 latency as the macro's registers, or absorb the difference. The macro's latency from its
-``core_clk`` pin, on the final layout of top run 16 (sign-off's clock arrival at each register,
+``core_clk`` pin, on the final layout of top run 24 (sign-off's clock arrival at each register,
 midway between early and late), is:
 
 .. list-table::
@@ -281,35 +298,35 @@ midway between early and late), is:
      - TT
      - FF
    * - ``core_clk``, budget reference (register nearest the mean)
-     - 749.6
-     - 569.3
-     - 467.2
+     - 828.3
+     - 629.7
+     - 518.7
    * - ``core_clk``, the top's own registers, mean and range
-     - 750.0 (727.7 to 827.4)
-     - 569.3 (556.6 to 612.2)
-     - 467.1 (450.8 to 499.1)
+     - 828.3 (807.9 to 912.4)
+     - 630.2 (614.5 to 683.8)
+     - 518.9 (501.1 to 563.8)
    * - ``core_clk``, the tiles' registers
-     - 714.8 to 775.3
+     - 800.2 to 871.6
      - not measured
-     - 440.4 to 485.4
+     - 493.2 to 545.7
    * - ``core_clk``, SRAM clock pins
-     - 706.8 to 733.3
+     - 785.0 to 815.4
      - not measured
-     - 431.5 to 456.5
+     - 481.2 to 505.5
    * - ``apb_clk``, budget reference, mean of its registers
-     - 83.7, 83.6
-     - 59.1, 59.0
-     - 45.6, 45.6
+     - 84.6, 84.6
+     - 59.7, 59.7
+     - 46.1, 46.1
    * - ``tap_tck``, budget reference, mean of its 72 registers
-     - 381.9, 394.1
-     - 288.7, 298.6
-     - 235.7, 244.0
+     - 425.6, 426.6
+     - 323.3, 323.2
+     - 264.7, 264.7
 
 The upper end of the top's range is set by the nine lockup latches of its chains on ``core_clk``
-(800.7 to 827.4 ps at SS), and its other registers end at 777.9 ps. The tiles' and SRAMs' rows
+(873.4 to 912.4 ps at SS), and its other registers end at 853.3 ps. The tiles' and SRAMs' rows
 come from the project's own clock skew check, which reads the tiles' netlists and extraction with
-the top's at SS and FF. Across both levels the 63,745 clock pins spread over 71.1 ps at SS and
-63.7 ps at FF, within the check's 100 ps (risks document, Timing across the hierarchy).
+the top's at SS and FF. Across both levels the 63,745 clock pins spread over 86.6 ps at SS and
+64.6 ps at FF, within the check's 100 ps (risks document, Timing across the hierarchy).
 
 Resets
 ------
@@ -366,25 +383,25 @@ Peak power is taken over the peak-load window of the workload (10,085.5 to 12,75
      - Peak power (mW)
      - Run
    * - One tile
-     - 22.69
-     - tile sign-off of top run 16
+     - 22.59
+     - tile sign-off of top run 24
    * - Eight tiles
-     - 181.6
+     - 180.7
      - counted from the tile's own run
    * - 40 SRAMs (*estimate*, typical view and 1.0 mW each set for sign-off)
      - 48.0
-     - top run 16
+     - top run 24
    * - The top's own cells
-     - 18.4
-     - top run 16
+     - 19.5
+     - top run 24
    * - Block
-     - 247.98
-     - top run 16
+     - 248.23
+     - top run 24
 
-The top's sign-off reports the block's 247.98 mW, of which 229.54 mW is its macros'. That part
-counts each tile at the 22.69 mW of the tile's own sign-off (181.56 mW for eight), so the
-remaining 47.98 mW is the SRAMs' (the 40.0 mW set for sign-off and 7.98 mW from their typical
-view, as the power run lists it per instance). The top's own cells take the other 18.44 mW.
+The top's sign-off reports the block's 248.23 mW, of which 228.68 mW is its macros'. That part
+counts each tile at the 22.59 mW of the tile's own sign-off (180.71 mW for eight), so the
+remaining 47.97 mW is the SRAMs' (the 40.0 mW set for sign-off and 7.97 mW from their typical
+view, as the power run lists it per instance). The top's own cells take the other 19.55 mW.
 
 The static IR budget is 2.4% of the supply at peak power (3.0% at 1.25 times peak), shared
 between the top's grid (2.0%) and each tile's own grid (0.4%). Static drop scales with current,
@@ -405,28 +422,28 @@ IR run covers both levels together.
    * - Top (*estimate*, SRAM power, tiles as abstracts)
      - 2.0%
      - 2.5%
-     - 1.607% (11.2 mV) VDD, 1.328% VSS, top run 16
-     - 2.01% VDD, 1.66% VSS
+     - 1.419% (9.93 mV) VDD, 1.357% VSS, top run 24
+     - 1.77% VDD, 1.70% VSS
    * - Tile
      - 0.4%
      - 0.5%
-     - 0.274% (1.92 mV) VDD, 0.262% VSS, tile of top run 16
-     - 0.34% VDD, 0.33% VSS
+     - 0.246% (1.72 mV) VDD, 0.248% VSS, tile of top run 24
+     - 0.31% VDD, 0.31% VSS
    * - Sum
      - 2.4%
      - 3.0%
-     - 1.88% VDD, 1.59% VSS
-     - 2.35% VDD, 1.99% VSS
+     - 1.66% VDD, 1.61% VSS
+     - 2.08% VDD, 2.01% VSS
 
 Cell count
 ----------
 
 The plan put the tile at 21,000 cells and the top's own logic at 16,000 at synthesis, about
-184,000 over the whole ring. Synthesis gave 24,383 for the tile (``INJ_DEPTH`` 3) and 6,166 for
-the top, 201,230 in all. The final netlists hold far more, counted by cause from each cell's master
+184,000 over the whole ring. Synthesis gave 24,398 for the tile (``INJ_DEPTH`` 3) and 6,152 for
+the top, 201,336 in all. The final netlists hold far more, counted by cause from each cell's master
 and the name the flow gives it (``scripts/handoff/cell_counts.py`` on the final netlists of top
-run 16, commit ``89785c8``). Fill, tap and decap cells are not in the netlists, and the 8 tiles
-and 40 SRAMs are macros.
+run 24). Fill, tap and decap cells are not in the netlists, and the 8 tiles and 40 SRAMs are
+macros.
 
 .. list-table::
    :header-rows: 1
@@ -438,15 +455,15 @@ and 40 SRAMs are macros.
      - Top
      - Block
    * - Logic
-     - 16,470
-     - 131,760
-     - 5,554
-     - 137,314 (45.8%)
+     - 16,489
+     - 131,912
+     - 5,540
+     - 137,452 (45.6%)
    * - Scan flops (every core and APB flop)
      - 7,880
      - 63,040
      - 541
-     - 63,581 (21.2%)
+     - 63,581 (21.1%)
    * - Other flops (TAP, reset synchronizers)
      - 0
      - 0
@@ -463,42 +480,42 @@ and 40 SRAMs are macros.
      - 0
      - 152
    * - Clock tree buffers
-     - 906
-     - 7,248
-     - 464
-     - 7,712 (2.6%)
+     - 917
+     - 7,336
+     - 527
+     - 7,863 (2.6%)
    * - Hold buffers
-     - 5,130
-     - 41,040
-     - 1,058
-     - 42,098 (14.0%)
+     - 5,135
+     - 41,080
+     - 1,945
+     - 43,025 (14.3%)
    * - Repair buffers (slew, capacitance, long wires, setup)
-     - 1,701
-     - 13,608
-     - 8,295
-     - 21,903 (7.3%)
+     - 1,743
+     - 13,944
+     - 8,211
+     - 22,155 (7.3%)
    * - Port buffers
-     - 2,251
-     - 18,008
-     - 6,025
-     - 24,033 (8.0%)
+     - 2,252
+     - 18,016
+     - 6,478
+     - 24,494 (8.1%)
    * - Tie cells
      - 1
      - 8
      - 2,631
      - 2,639 (0.9%)
    * - Total as placed
-     - 34,372
-     - 274,976
-     - 24,654
-     - 299,630
+     - 34,450
+     - 275,600
+     - 25,959
+     - 301,559
 
-The tile grew by 9,989 cells (41%) from synthesis, mostly hold buffers, port buffers and repair
-buffers. The top grew by 18,488 (4.0 times), mostly repair buffers (8,295, including 5,235 on
-long wires), port buffers (6,025 on its 8,932 signal pins) and one tie cell for every constant
-SRAM pin (2,560 write mask bits). The corrected plan is therefore about 34,400 cells for the tile
-and 24,700 for the top as placed, about 299,600 over the ring, 1.6 times the planned 184,000. Both
-levels stay under their limits (42,000 and 32,000).
+The tile grew by 10,052 cells (41%) from synthesis, mostly hold buffers, port buffers and repair
+buffers. The top grew by 19,807 (4.2 times), mostly repair buffers (8,211, including 5,246 on
+long wires), port buffers (6,478 on its 8,932 signal pins) and one tie cell for every constant
+SRAM pin (2,560 write mask bits). The corrected plan is therefore about 34,500 cells for the tile
+and 26,000 for the top as placed, about 301,600 over the ring, 1.6 times the planned 184,000.
+Both levels stay under their limits (42,000 and 32,000).
 
 Software
 --------

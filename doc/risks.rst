@@ -1,13 +1,15 @@
 Open risks
 ==========
 
-Both levels of Cayenne-RS are signed off from one ``make signoff`` in a clean clone (top run
-16, ``89785c8``): SIGNOFF PASS for ``cayenne_tile`` and ``cayenne_top``, and every one of the
-project's own checks passes, flat timing and clock skew across the hierarchy included. Sign-off
-still leaves risks: figures that rest on a model or a view rather than on the thing itself,
-margins of a few picoseconds, and everything that neither sign-off nor the own checks look at.
-Each risk below gives its figure, the run that measured it, and what would close it. Figures are
-in tables so that a newer run can replace them.
+The current layout of Cayenne-RS is top run 24, made at commit ``a888b64``. Its tile passes
+sign-off (SIGNOFF PASS for ``cayenne_tile``). In the run itself the top's sign-off failed only its
+record check, because the record still held the figures of release 1.0's layout, and the record
+is renewed from top run 24 (Reproducibility). Every one of the project's own checks passes, flat
+timing and clock skew across the hierarchy included. Sign-off still leaves risks: figures that
+rest on a model or a view rather than on the thing itself, margins of a few picoseconds, and
+everything that neither sign-off nor the own checks look at. Each risk below gives its figure,
+the run that measured it, and what would close it. Figures are in tables so that a newer run can
+replace them.
 
 SRAM model
 ----------
@@ -24,23 +26,23 @@ typical corner only and no layout.
      - What would close it
    * - Every corner reads the typical view, with a derate of 10% each way in place of real slow
        and fast views
-     - Top run 16, paths at the SRAM pins in ``func``: into them setup +54.5 ps at SS and hold
-       +6.8 ps at FF (the top's worst hold, ``u_stop0/rb_wdata[34]`` into ``u_rb0.u_ram0``), out
-       of them setup +312.0 ps at SS and hold +99.7 ps at SS. The tile's ``rb_*`` budgets are derived from the
+     - Top run 24, paths at the SRAM pins in ``func``: into them setup +121.5 ps at SS and hold
+       +7.2 ps at FF (``u_stop7/rb_wdata[171]`` into ``u_rb7.u_ram2``), out of them setup
+       +329.7 ps at SS and hold +75.6 ps at SS. The tile's ``rb_*`` budgets are derived from the
        same view (tile port budgets document, Receive buffer).
      - Slow and fast views of the real SRAM, the tile's ``rb_*`` budgets derived again, and both
        levels timed again
    * - No GDS: the SRAMs are black boxes in the final GDS, so DRC and LVS see only their LEF pins
-     - 40 empty cells in the top's GDS (top run 16)
+     - 40 empty cells in the top's GDS (top run 24)
      - The SRAM's layout and an LVS view, merged in the finish stage
    * - Power: the shipped view's internal power (1.345 pJ a clock edge) is removed and sign-off
        adds a fixed 1.0 mW per SRAM
-     - 48.0 mW for the 40 SRAMs in the peak window, 19% of the block's 247.98 mW (top run 16).
+     - 48.0 mW for the 40 SRAMs in the peak window, 19% of the block's 248.23 mW (top run 24).
        The top's IR drop rests on it.
      - A power model of the real SRAM, then the power and IR runs again
    * - Function: the simulations use the project's own model (``sim/fakeregfile_64x64.v``),
        which returns X when one address is read and written on one edge
-     - MBIST and every bench case pass on it (top run 16)
+     - MBIST and every bench case pass on it (top run 24)
      - The vendor's simulation model in the bench and the netlist simulations
 
 Eject-ready inputs of the tiles
@@ -62,10 +64,10 @@ with 60 ps of setup to spare, and the ECO's delay-cell ladder brought them to -3
      - What would close it
    * - A clock shift of a few tens of picoseconds between the tiles and the top's registers
        breaks hold or setup on these pins
-     - Top run 16: setup +7.5 ps at SS (``stop5_ej_rsp_ready``, behind an ECO delay cell) and
-       hold +9.6 ps at FF into the tiles' views (*estimate*); flat timing reads hold +0.8 ps at
-       FF at ``stop1_ej_rsp_ready`` and setup +8.3 ps at SS at ``stop5_ej_rsp_ready``, the worst
-       of the whole block in both
+     - Top run 24: setup +5.9 ps at SS (``stop1_ej_rsp_ready``) and hold +6.7 ps at FF
+       (``stop5_ej_req_ready``) into the tiles' views (*estimate*). Flat timing reads setup
+       +3.2 ps at SS (``stop4_ej_rsp_ready``) and hold +2.3 ps at FF (``stop5_ej_req_ready``),
+       the worst of the whole block in both.
      - A tile whose ready inputs ask a shorter hold (the load-enable tree buffered inside the tile
        so that its view's window shrinks), then the top rebuilt on it
 
@@ -80,28 +82,25 @@ Thin margins that sign-off passes
      - Figure
      - Where and run
      - What would close it
-   * - Tile setup at SS
-     - +18.5 ps
-     - Tile of top runs 11 to 16 (+8.6 ps on top run 8's, +0.9 ps on top run 6's)
-     - None needed while the ECO's second round runs
    * - Top hold at FF
-     - +6.8 ps (*estimate*)
-     - Tile write data into an SRAM (``u_stop0/rb_wdata[34]`` into ``u_rb0.u_ram0``), top run 16,
-       in every mode
-     - The SRAM's real hold at FF, and a hold margin in the top's ECO
+     - +6.7 ps (*estimate*)
+     - ``stop5_ej_req_ready`` into ``u_stop5``, top run 24, in every mode. Tile write data into an
+       SRAM follows with +7.2 ps (``u_stop7/rb_wdata[171]`` into ``u_rb7.u_ram2``).
+     - A hold margin in the top's ECO, and the SRAM's real hold at FF
    * - Top setup at SS
-     - +7.5 ps (*estimate*)
-     - ``stop5_ej_rsp_ready`` into ``u_stop5`` through the ECO's delay cell, in ``func``,
-       ``capture`` and ``mbist``, top run 16 (eject-ready inputs, above)
-     - A shorter hold window at the eject-ready inputs, so that the delay cell can go
+     - +5.9 ps (*estimate*)
+     - ``stop1_ej_rsp_ready`` into ``u_stop1``, in ``func``, ``capture`` and ``mbist``, top run
+       24. ``stop6_ej_rsp_ready`` follows with +6.9 ps and ``stop6_inj_req_data[66]`` with
+       +7.0 ps.
+     - A setup margin at the agent inputs that the top's hold repair must keep
    * - Tile hold at FF
-     - +5.7 ps
-     - Tile of top runs 11 to 16 (+5.0 ps on top run 8's)
+     - +7.1 ps
+     - Tile of top run 24
      - A larger hold margin in the tile's ECO
    * - ``scan_out`` in shift at SS
-     - +117.5 ps
-     - A tile chain's end latch, which opens on the falling edge, to the pin, against the 4 ns
-       output budget, top run 16
+     - +24.3 ps
+     - A tile chain's end latch, which opens on the falling edge, to the pin against the 4 ns
+       output budget (``u_stop3/scan_out[13]`` to ``scan_out[55]``), top run 24
      - None needed at the timed 10 ns, as long as the tester strobes no earlier than the test
        document gives
 
@@ -109,9 +108,10 @@ Timing across the hierarchy
 ---------------------------
 
 Sign-off times the top with each tile as its Liberty view. The project's own checks read the
-tiles' netlists and extraction with the top's. On top run 16 flat timing passes in all eight
-sessions (setup +8.3 ps at SS, hold +0.8 ps at FF) and clock skew across both levels is
-71.1 ps at SS and 63.7 ps at FF, so both are met, but with little room.
+tiles' netlists and extraction with the top's. On top run 24 flat timing passes in all eight
+sessions, with +3.2 ps of setup at SS and +2.3 ps of hold at FF, after the flat ECO stage
+swapped two top-level cells from RVT to LVT. Clock skew across both levels is 86.6 ps at SS and 64.6 ps at FF, which meets the
+limit of 100 ps with little room.
 
 .. list-table::
    :header-rows: 1
@@ -120,29 +120,31 @@ sessions (setup +8.3 ps at SS, hold +0.8 ps at FF) and clock skew across both le
    * - Risk
      - Figure
      - What would close it
-   * - Flat timing passes by less than a picosecond of hold at FF
-     - Top run 16: hold +0.8 ps at ``stop1_ej_rsp_ready`` into ``u_stop1/ej_rsp_valid``, where
-       the top with the tiles' views reads +9.6 ps at the eject-ready inputs. Top run 15a
-       failed by 4.3 ps of hold and 35.5 ps of setup, top run 7 by 3.5 ps and 139.3 ps. The
-       views now carry the tile's OCV (``f421a0c``) and the earliest clock-to-output arcs at TT
-       and FF (``6406e50``), and the top's ECO repairs setup by sizing (``2c39f92``).
-     - A hold margin at the agent inputs in the top's ECO that covers the remaining difference
-       between the views and flat timing, or views with the clock edge measured on the
-       finished top (next row)
+   * - Flat timing reads setup at SS a few picoseconds below the tiles' views at the tiles
+       whose clock pin is driven by a pad buffer
+     - Before the flat ECO stage (top run 21): -0.4 ps from ``stop2_ej_req_ready`` through the
+       ECO's delay cell into ``u_stop2/u_ej_req.u_output_gate.u_icg``, and -0.3 ps from
+       ``stop2_inj_req_data[138]`` into ``u_stop2/u_inj_req.port_flit[138]``, where the views read
+       +5.5 and +4.8 ps; 5.2 to 6.5 ps apart at the padded stops 2 to 5, 0.8 to 1.1 ps at the
+       others. The flat ECO stage swaps top-level cells on such paths to their LVT twins (two on
+       top run 24, after which flat timing reads +7.9 and +41.0 ps there) and keeps 3 ps of hold
+       at FF through each. It cannot mend a miss with no RVT cell of the top on its path.
+     - Views with the clock edge measured on the finished top (next row)
    * - The tiles' views are taken at a fixed clock edge per corner
      - 50 ps at SS, 42 at TT, 38 at FF, from the 51.7 to 52.8, 41.2 to 42.5 and 36.2 to 37.7 ps
        that the top's tree gave the tile clock pins on top run 12's global route; 30 ps more
-       edge moves a tile's hold check by about 6 ps at FF. Top run 15a's tree gives the tile
-       clock pins about 20 ps at SS and 12 ps at FF (not measured again on top run 16, whose
-       tree is built by the same stages); at FF that edge makes the tile's clock-to-output
-       about 3.7 ps earlier than the view's (``rb_wdata[223]``, the tile alone)
+       edge moves a tile's hold check by about 6 ps at FF. On top run 21 sign-off's path
+       reports show about 22 ps at SS and 13 ps at FF at the clock pins of stops 2 to 5, each
+       behind a pad buffer, and 47 to 48 ps at SS and 30 to 32 ps at FF at the other tile clock
+       pins that they pass. At FF an edge of 12 ps makes the tile's clock-to-output about 3.7 ps
+       earlier than the view's (``rb_wdata[223]``, the tile alone)
      - Views written at the edge that the finished top gives, or with checks and arcs as tables
        over the clock pin's edge
    * - The tiles' TT and FF views take each clock-to-output arc from its earliest path
-       (``6406e50``), so the top's setup at those corners reads up to 10.6 ps (FF) and 14.4 ps
+       (``6406e50``), so the top's setup at those corners reads up to 12.5 ps (FF) and 17.0 ps
        (TT) fast on paths out of a tile
-     - Setup at TT and FF has 128.1 and 179.1 ps to spare on top run 16, and flat timing, which
-       reads the tiles' netlists, passes at FF with +179.1 ps
+     - Setup at TT and FF has 123.6 and 184.8 ps to spare on top run 24, and flat timing, which
+       reads the tiles' netlists, passes at FF with +190.6 ps
      - An early and a late view at each corner
    * - Hold and setup windows of the agent inputs are narrow once the views carry the tile's
        OCV
@@ -150,17 +152,14 @@ sessions (setup +8.3 ps at SS, hold +0.8 ps at FF) and clock skew across both le
        reads +30.1 ps of setup and -19.5 ps of hold at SS, a window of about 10 ps; each side
        counts 5% of about 700 ps of clock path between the budget's reference register and
        the capture register, with no reconvergence credit across the reference pin. On top
-       run 16 the ECO put a delay cell at ``stop2_ej_rsp_ready`` (hold -4.2 to +8.2 ps at FF,
-       setup +9.0 ps at SS after it) and at ``stop5_ej_rsp_ready`` (-1.8 to +9.8 ps, +8.0),
-       where a stronger or weaker cell would have failed the other side by up to 32 ps. Top
-       run 20 (tile flow timing the eject-ready inputs 60 ps past their budget, tile setup
-       +41.3 ps): the top's sign-off misses setup by 14.8 ps at SS on
-       ``stop1_ej_rsp_ready`` after the clock correction clocked four tiles 28 ps earlier
+       run 21 the ECO put one delay cell at ``stop2_ej_req_ready``, which took its hold from
+       -0.4 to +9.6 ps in the ECO's own timing, where the next larger cell (``HB3xp67``) would
+       have left setup at SS at -27.5 ps. Sign-off read +5.5 ps of setup there and flat timing
+       -0.4 ps; on top run 24 the flat ECO stage made the cell LVT, and flat timing reads +7.9 ps.
      - A shorter clock insertion delay to the tiles (the balancing chains add about 140 ps at
        FF), or budgets that count from the capturing tile's own clock
    * - Clock skew across both levels
-     - 71.1 ps at SS and 63.7 ps at FF, against 100 ps (top run 16; 71.3 and 62.1 ps on top run
-       15a, 129.2 and 86.7 ps on top run 7)
+     - 86.6 ps at SS and 64.6 ps at FF, against 100 ps (top run 24)
      - Met; the margin rests on the clock correction stage, which a change of the top's tree
        must keep
    * - The tiles' input views are pessimistic below 100 ps: every input's setup is taken at the
@@ -170,7 +169,7 @@ sessions (setup +8.3 ps at SS, hold +0.8 ps at FF) and clock skew across both le
      - Limits nearer each pin's own edge, which the top's cell limit allows only with fewer
        buffers than the 5,200 that the tile's own edges asked for
    * - The own clock-slew check passes only because no SDC limits the slew of clock paths
-     - Sign-off's own limit (60 ps) holds, with 43.1 ps at most (top run 16)
+     - Sign-off's own limit (60 ps) holds, with 33.0 ps at most (top run 24)
      - A clock slew limit in the SDC of both levels
 
 Reproducibility
@@ -185,31 +184,29 @@ Reproducibility
      - What would close it
    * - The top's build was compared with another build of the same scripts, not with a second
        clean clone
-     - Top run 16's databases are byte for byte those of a scratch build that ran the same
-       scripts on a copy of top run 15's build, from the placement to the final database (eight
-       stages); the tile's ``final.odb`` is byte for byte top runs 14 to 16's, and two clones
-       built the tile identically at all 13 stages (top run 11)
+     - Top run 24 (``make signoff`` in a clean clone of ``a888b64``) took top run 21's tile and
+       top databases and rebuilt only the top's flat ECO and finish stages. Top run 20 built the
+       tile and the top up to detailed route in a clean clone of ``b8b59c9``, and top run 21 the
+       top's clock correction and ECO in a clean clone of ``ab58f38``. Two clones built the tile
+       identically at all 13 stages (top run 11).
      - ``scripts/compare_builds.sh`` on two top builds from two clean clones of one commit
    * - The top's detailed route does not always settle in time
-     - Top run 16 routed with no marker after 15 counts (52 min); top run 15, on the same
-       floorplan with the earlier views, after 22 counts (1 h 11 min); top run 14, on the
-       floorplan before the SRAMs faced the group's middle, kept 2 markers after 63 counts and
-       about 5 h 45 min (M6 at ``u_stop4``'s east edge)
-     - Routes that settle on more databases of the mirrored floorplan; three so far
-   * - The record was first renewed from a trial, not from a clean run
-     - ``runs/signoff.csv`` at ``89785c8`` holds the top's cell area, power and slacks of the
-       sizing trial on top run 15a's database; top run 16's figures lie within sign-off's 2% of
-       them (cell area 2,251.2 against 2,209.1 um2, inside 44.2), and the record was then
-       written from top run 16 itself
-     - Met by the record from top run 16
+     - Top run 24's route, which top run 20 made, settled with no marker after 28 counts
+       (61 min). Top run 14, on the floorplan before the SRAMs faced the group's middle, kept 2
+       markers after 63 counts and about 5 h 45 min (M6 at ``u_stop4``'s east edge).
+     - Routes that settle on more databases of the mirrored floorplan
+   * - No single ``make signoff`` run has passed both levels on the release layout
+     - Top run 24's own top sign-off failed its record, which held release 1.0's figures (cell
+       area 2,392.4 um2 against 2,251.2 um2, tolerance 45). The record was renewed from that run
+       (``c40ca0e``), and ``signoff run --release`` on the same databases then passed both
+       levels (tile 28 checks, top 30)
+     - One ``make signoff`` from an empty build folder at the release commit
 
 Closed since top run 9: the M6 marker at the wrap tiles' edges (the tile's abstract gives M6 as
 drawn in a band 0.3 um inside its west and east edges; top run 11's route ended with no marker),
 and the placement that differed between launches (no ``optimize_mirroring``, and an ECO that
 takes one more round after a round that made a miss larger; two clones built the tile
-identically and it passed sign-off, top run 11). Closed by top run 16: a signed-off top made by
-one ``make signoff`` from a clean checkout (top run 7, the last before it, was continued from
-its clock correction stage).
+identically and it passed sign-off, top run 11).
 
 Test
 ----
@@ -223,14 +220,14 @@ Test
      - What would close it
    * - No test patterns: no automatic test pattern generation, fault coverage or simulation of
        capture
-     - Only shift is simulated (116 of 116 chains, top run 16), and only without delays
+     - Only shift is simulated (116 of 116 chains, top run 24), and only without delays
      - ATPG on the final netlist with the chain list from ``scripts/handoff/scan_chains.py``,
        its patterns simulated with delays
    * - Sign-off's equivalence and RTL checks compare the netlist with ``scan_en`` and
        ``test_mode`` at 0 and leave out ``scan_out``
      - The scan paths are checked by the own scan shift simulation, and the false paths of
        ``scan_in`` in capture and of ``scan_out`` outside shift by the own proof on the final
-       netlists (4 of 4 parts proved, top run 16). Capture itself is not simulated.
+       netlists (4 of 4 parts proved, top run 24). Capture itself is not simulated.
      - A sequential check of shift and capture, or ATPG's own design rule checks
    * - Cells outside the chains lower fault coverage
      - 72 TAP flops, 4 reset synchronizer flops, the logic between the SRAMs and the tiles' read
@@ -243,7 +240,7 @@ Test
      - No checkerboard or retention test, and a fail bit names an SRAM, not a row or a bit
      - A richer algorithm if the SRAM's vendor asks for it
    * - Gate-level simulations run without cell or wire delays
-     - Scan shift, MBIST and sign-off's gate-level simulation (top run 16)
+     - Scan shift, MBIST and sign-off's gate-level simulation (top run 24)
      - A simulation with delays from the extracted layout
 
 Hand-off views and chip integration
@@ -259,7 +256,7 @@ Hand-off views and chip integration
    * - The top's Liberty views take every clock-to-output arc from its latest path at every
        corner, as OpenSTA's model writer gives it, so a chip timer reads hold on paths out of
        the macro optimistically at TT and FF
-     - Up to 10.6 ps at FF and 14.4 ps at TT on the tile's own outputs (top run 15's tile); not
+     - Up to 12.5 ps at FF and 17.0 ps at TT on the tile's own outputs (top run 24's tile); not
        measured on the top's views
      - Earliest arcs in the top's TT and FF views, as the tile's views have them
    * - The top's Liberty views are checked for their pins only
@@ -273,7 +270,7 @@ Hand-off views and chip integration
      - No placement or orientation tried
      - A trial placement and route in a chip floorplan
    * - The clock latency at ``core_clk`` must be matched by the chip's tree
-     - 749.6 ps at SS, 569.3 at TT, 467.2 at FF to the budgets' reference register (top run 16,
+     - 828.3 ps at SS, 629.7 at TT, 518.7 at FF to the budgets' reference register (top run 24,
        integration notes, Clocks)
      - The chip's clock plan, with the agent paths timed across the boundary
 
@@ -288,14 +285,14 @@ Power and IR drop
      - Figure
      - What would close it
    * - Static drop only, with ideal supplies at the bump points, and no dynamic drop
-     - Top 1.607% on VDD and tile 0.274% at peak (top run 16)
+     - Top 1.419% on VDD and tile 0.246% at peak (top run 24)
      - A dynamic IR run on the peak window
    * - The top's run treats the tiles as abstracts, and the two drops are added
-     - VDD 2.35% and VSS 1.99% at 1.25 times peak against 3.0% (computed from top run 16's
+     - VDD 2.08% and VSS 2.01% at 1.25 times peak against 3.0% (computed from top run 24's
        runs at peak)
      - One IR run with the tiles' grids in it
    * - Power from activity without cell delays, so glitch power is left out
-     - 247.98 mW (top run 16)
+     - 248.23 mW (top run 24)
      - Activity from a simulation with delays
    * - No electromigration check of the grid or of signal wires
      - Not measured
@@ -304,7 +301,7 @@ Power and IR drop
 Not covered by sign-off or the own checks
 -----------------------------------------
 
-Sign-off notes these limits of its own runs on both levels of top run 16. They are listed here so
+Sign-off notes these limits of its own runs on both levels of top run 24. They are listed here so
 that nobody reads more into a pass than it holds.
 
 .. list-table::
@@ -314,8 +311,8 @@ that nobody reads more into a pass than it holds.
    * - Area
      - What is not checked
    * - DRC
-     - The deck ran on 346 of the top's 1,728 windows and 36 of the tile's 112. The 442,939
-       markers at the top and 21,726 in the tile that lie in 18 and 12 rules which stock blocks
+     - The deck ran on 346 of the top's 1,728 windows and 36 of the tile's 112. The 442,781
+       markers at the top and 21,466 in the tile that lie in 16 and 13 rules which stock blocks
        break too are not judged.
    * - LVS
      - ASAP7 has no LVS deck: metal and vias are traced to the cells' pins, no device is

@@ -7,7 +7,9 @@ flop on one of 116 chains, which the tester loads and unloads through the ``scan
 controller inside the block, which the tester starts and reads through the IEEE 1149.1 TAP. The
 two share no port except the clocks and resets. This document gives what a test engineer needs
 for both, and the simulations of both on the final netlists. Figures marked with a run come from
-top run 16, in which ``make signoff`` at commit ``89785c8`` built and signed off both levels.
+top run 24, ``make signoff THREADS=8`` in a clean clone of commit ``a888b64`` whose build folder
+was seeded with top run 21's tile and top databases, so that make reran only the top's flat ECO
+and finish stages, both sign-offs, the own checks and the hand-off.
 
 Test ports
 ----------
@@ -78,10 +80,11 @@ Modes
      - started through the TAP
 
 ``test_mode`` is set before a test and held through it. ``scan_en`` may change only while the
-clocks run at the shift period. The tiles' scan enable needs up to about 780 ps of setup at the
-slow corner in their timing view (top run 16), so it must settle at least one shift period before
+clocks run at the shift period. The tiles' scan enable needs up to about 760 ps of setup at the
+slow corner in their timing view (top run 24), so it must settle at least one shift period before
 the first capture pulse, and launch-off-shift at speed is not supported. The constraints time
-every mode at the slow, typical and fast corners, and sign-off passed all four modes on top run 16.
+every mode at the slow, typical and fast corners, and sign-off's timing passed all four modes on
+top run 24.
 
 In shift, chain 112 crosses from ``core_clk`` to ``apb_clk`` and back through lockup latches, and
 the constraints time the two clocks as one clock there. The tester must therefore pulse both
@@ -124,7 +127,7 @@ not add a shift cycle, and they are not counted as scan cells.
    :widths: 28 18 54
 
    * - Chains
-     - Scan cells (top run 16)
+     - Scan cells (top run 24)
      - Lockup latches
    * - 0 to 111 (tiles)
      - 562 or 563
@@ -132,7 +135,7 @@ not add a shift cycle, and they are not counted as scan cells.
    * - 112
      - 135
      - 4: ``core_clk`` to ``apb_clk`` after cell 1, ``apb_clk`` to ``core_clk`` after cell 40,
-       and two changes of branch after cells 53 and 129
+       and two changes of branch after cells 59 and 128
    * - 113, 114
      - 135
      - 2 each, at changes of branch
@@ -144,7 +147,7 @@ In all, the 116 chains hold 63,581 scan cells (7,880 in each tile and 541 in the
 lockup latches.
 
 The table below is written by ``scripts/handoff/scan_chains.py`` (file ``summary.rst`` of its
-output) from the final netlists of top run 16 (commit ``89785c8``), and is replaced as a whole
+output) from the final netlists of top run 24, and is replaced as a whole
 when the figures are refreshed. "Lockup after cell" counts scan cells from ``scan_in``, "Tile or
 top units" names the tile a chain lies in or the top's units it passes (``top`` stands for flops
 named after top-level nets, such as the APB crossing's request and answer registers), and "Flush"
@@ -265,10 +268,10 @@ Chain  scan_in       scan_out       Cells  Lockups  Lockup after cell  Clocks   
 109    scan_in[109]  scan_out[109]  563    1        end                core_clk           u_stop7                                                        inverted
 110    scan_in[110]  scan_out[110]  563    1        end                core_clk           u_stop7                                                        inverted
 111    scan_in[111]  scan_out[111]  563    1        end                core_clk           u_stop7                                                        inverted
-112    scan_in[112]  scan_out[112]  135    4        1, 40, 53, 129     core_clk, apb_clk  u_cfg, u_apb, top, u_reset, u_collar0, u_mbist                 inverted
-113    scan_in[113]  scan_out[113]  135    2        68, 123            core_clk           top, u_mbist, u_reset, u_collar1, u_collar2, u_collar3         inverted
-114    scan_in[114]  scan_out[114]  135    2        44, 96             core_clk           u_collar3, u_reset, u_collar4, u_collar5                       inverted
-115    scan_in[115]  scan_out[115]  136    2        14, 83             core_clk           u_collar5, u_collar6, u_cfg, top, u_mbist, u_collar7, u_reset  true
+112    scan_in[112]  scan_out[112]  135    4        1, 40, 59, 128     core_clk, apb_clk  top, u_apb, u_cfg, u_collar0, u_reset, u_mbist, u_collar1      inverted
+113    scan_in[113]  scan_out[113]  135    2        77, 132            core_clk           u_mbist, top, u_reset, u_collar1, u_collar2, u_collar3         inverted
+114    scan_in[114]  scan_out[114]  135    2        50, 105            core_clk           u_collar3, u_reset, u_collar4, u_collar5                       inverted
+115    scan_in[115]  scan_out[115]  136    2        23, 82             core_clk           u_collar5, u_collar6, u_reset, top, u_mbist, u_cfg, u_collar7  true
 =====  ============  =============  =====  =======  =================  =================  =============================================================  ========
 
 The cell-by-cell order of each chain comes from the same generator, which reads the two final
@@ -294,11 +297,11 @@ or leaves a scan cell out::
    * - ``summary.csv``, ``summary.rst``
      - One line a chain, as in the table above
 
-On top run 16 it reported ``116 chains, 63581 scan cells, 122 lockup latches, 8 tiles, lengths 135
-to 563``. Its order agreed cell for cell with the flow's stitching reports of both levels, and its
-flush polarity with the scan shift simulation, on all 116 chains. ``make handoff-test`` runs it on
-a small netlist with a known answer and on two bad ones (a cut chain and a forked chain), which it
-must reject.
+On top run 24 it reported ``116 chains, 63581 scan cells, 122 lockup latches, 8 tiles, lengths 135
+to 563``. On top run 16 its order agreed cell for cell with the flow's stitching reports of both
+levels, and its flush polarity with the scan shift simulation, on all 116 chains.
+``make handoff-test`` runs it on a small netlist with a known answer and on two bad ones (a cut
+chain and a forked chain), which it must reject.
 
 Bit order and polarity
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -313,7 +316,7 @@ edge ``L - p + 1``.
 ``SDFHx1`` and its larger sizes have only an inverted output ``QN``. A scan cell stores the value
 on its selected input (``SI`` in shift, ``D`` in capture) and drives its complement, so the data
 is inverted once at every cell. Lockup latches and buffers do not invert, and an inverter on a
-chain would, though none of the 116 chains of top run 16 has one. For cell ``p``:
+chain would, though none of the 116 chains of top run 24 has one. For cell ``p``:
 
 - the value seen on ``scan_out`` is the cell's value inverted ``L - p + 1`` times, so the last
   cell is always seen inverted and the cell before it true,
@@ -322,8 +325,8 @@ chain would, though none of the 116 chains of top run 16 has one. For cell ``p``
 
 The generator counts inverters as well as cells, reports the load and unload polarity of every
 cell in ``chain_NNN.csv``, and the flush polarity of every chain in its summary. For example,
-chain 0 (562 cells) returns a flush pattern true, and its last cell, ``u_stop0/u_inj_req.entry[2]
-.flit[3]``, is the first bit out and reads inverted.
+chain 0 (562 cells) returns a flush pattern true, and its last cell,
+``u_stop0/u_inj_req.entry[1].flit[8]``, is the first bit out and reads inverted.
 
 Reset in test mode
 ~~~~~~~~~~~~~~~~~~
@@ -352,7 +355,7 @@ Cells not scanned
    :widths: 34 14 52
 
    * - Cells
-     - Count (top run 16)
+     - Count (top run 24)
      - Reason
    * - TAP flops (``u_tap``, ``tap_tdo``, ``mbist_run_request``)
      - 72
@@ -591,7 +594,7 @@ starts after ``tap_trst_n`` has been released (or after five cycles with TMS at 
 Writing 0 first makes sure that the request rises even when it was left at 1 by an earlier run.
 The same steps, with the same TAP driver, are what the top's testbench uses (``tb/cayenne_tb.sv``,
 tasks ``tap_ir``, ``tap_dr`` and ``mbist_start``), and they were simulated on the final netlists
-of top run 16 (below).
+of top run 24 (below).
 
 Run length and results
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -648,7 +651,7 @@ Simulations on the final netlists
 ---------------------------------
 
 Both simulations are the project's own checks, run by ``make own-checks OWN_STAGE=final`` within
-``make signoff`` on the final netlists of top run 16 (both levels built at commit ``89785c8``).
+``make signoff`` on the final netlists of top run 24.
 They run in Verilator with zero-delay models of the kit's cells (``scripts/own/cell_models.sh``)
 and the project's SRAM model, so they show function, not timing.
 
@@ -658,26 +661,26 @@ and the project's SRAM model, so they show function, not timing.
 
    * - Check
      - What runs
-     - Result on top run 16
+     - Result on top run 24
    * - Scan shift, tile alone (``scripts/own/scan_shift.sh``)
      - ``scripts/own/scan_shift_tb.sv`` on the tile's netlist: ``scan_en`` at 1, a 10 ns clock,
        a random bit into every chain for 1,075 cycles (the longest chain plus 512). Each bit must
        leave ``scan_out`` after exactly its chain's length, inverted on a chain of odd length.
        ``scan_in`` changes and ``scan_out`` is read in the low phase.
-     - 14 of 14 chains, 35 s
+     - 14 of 14 chains, 52 s
    * - Scan shift, top
      - The same bench on both netlists, with ``test_mode`` and ``scan_en`` at 1, ``apb_clk`` tied
        to ``core_clk``, both resets high and ``tap_trst_n`` low. Lengths of chains 112 to 115
        come from the flow's stitching report, the others from the tile's.
-     - 116 of 116 chains, 482 s
+     - 116 of 116 chains, 816 s
    * - MBIST through the TAP (``scripts/own/mbist_gates.sh``)
      - The top's testbench case ``test=mbist`` (seed 6) on both netlists at the 0.8889 ns period:
        three runs under random traffic (a plain run, a second request during the run, a TAP reset
        during the run), each started and read through the TAP as above. The bench checks the
        fail bits, the hold at the agent ports, the APB errors and that traffic restarts.
-     - pass, runs of 646, 646 and 646 cycles at the ports, build 281 s, run 37 s
+     - pass, runs of 646, 646 and 646 cycles at the ports, build 448 s, run 61 s
 
-Sign-off's gate-level simulation of top run 16 also ran all twelve testbench cases on the final
+Sign-off's gate-level simulation of top run 24 also ran all twelve testbench cases on the final
 netlist, ``test=mbist`` and ``test=mbist_fault`` included (a stuck bit in SRAM 2 of every stop,
 read as fail bits ``0x2108421084``), and passed. The project's bad-input cases (``make own-bad``)
 plant one stuck SRAM bit under the plain MBIST run and a wrong chain length under the scan shift
