@@ -53,7 +53,9 @@ project's own checks and the hand-off. The tile and the top's placement, clock t
 are therefore those of top run 21, and two of the top's cells differ in threshold. The tile passed
 sign-off. In the run itself the top's sign-off failed only its record check, because the record
 still held the figures of release 1.0's layout and the cell area of 2,392.4 um2 lies outside the
-recorded 2,251.2 um2 and the tolerance of 45 um2. The record is renewed from top run 24. Every own
+recorded 2,251.2 um2 and the tolerance of 45 um2. The record is renewed from top run 24. Top run
+25, one ``make signoff`` from an empty build folder at ``9c45fd5``, made every database of both
+levels again byte for byte and passed sign-off at both levels, the record included. Every own
 check passed, flat timing across the hierarchy included, as did the hand-off's own checks.
 Figures are kept in tables so that a later run can replace them. A figure marked *estimate* rests
 on the SRAM's typical-only view, or on the tile's abstract and timing views in place of its

@@ -195,18 +195,15 @@ Reproducibility
        (61 min). Top run 14, on the floorplan before the SRAMs faced the group's middle, kept 2
        markers after 63 counts and about 5 h 45 min (M6 at ``u_stop4``'s east edge).
      - Routes that settle on more databases of the mirrored floorplan
-   * - No single ``make signoff`` run has passed both levels on the release layout
-     - Top run 24's own top sign-off failed its record, which held release 1.0's figures (cell
-       area 2,392.4 um2 against 2,251.2 um2, tolerance 45). The record was renewed from that run
-       (``c40ca0e``), and ``signoff run --release`` on the same databases then passed both
-       levels (tile 28 checks, top 30)
-     - One ``make signoff`` from an empty build folder at the release commit
 
 Closed since top run 9: the M6 marker at the wrap tiles' edges (the tile's abstract gives M6 as
 drawn in a band 0.3 um inside its west and east edges; top run 11's route ended with no marker),
 and the placement that differed between launches (no ``optimize_mirroring``, and an ECO that
 takes one more round after a round that made a miss larger; two clones built the tile
-identically and it passed sign-off, top run 11).
+identically and it passed sign-off, top run 11), and the release layout made only in a seeded
+build (top run 25, one ``make signoff`` from an empty build folder at ``9c45fd5``, made every
+database of both levels byte for byte as top run 24 and passed sign-off at both levels, the
+top's record included, and every own check).
 
 Test
 ----

@@ -9,7 +9,9 @@ two share no port except the clocks and resets. This document gives what a test 
 for both, and the simulations of both on the final netlists. Figures marked with a run come from
 top run 24, ``make signoff THREADS=8`` in a clean clone of commit ``a888b64`` whose build folder
 was seeded with top run 21's tile and top databases, so that make reran only the top's flat ECO
-and finish stages, both sign-offs, the own checks and the hand-off.
+and finish stages, both sign-offs, the own checks and the hand-off. Top run 25, one ``make
+signoff`` from an empty build folder at ``9c45fd5``, made every database of both levels again
+byte for byte, and its own checks gave the same results.
 
 Test ports
 ----------

@@ -483,3 +483,11 @@ placement is described in ``doc/top_floorplan.rst`` and the tile's budgets in
      - 0
      - 54.2%
      - 2026-12-29-top-run-24.rst
+   * - top
+     - 9c45fd5, top run 25 (one make signoff from an empty build folder)
+     - sign-off: tile SIGNOFF PASS, 28 passed; top SIGNOFF PASS, 30 passed (record included);
+       own checks and hand-off PASS; every database byte for byte top run 24's
+     - +5.9
+     - 0
+     - 54.2%
+     - 2026-12-29-top-run-25.rst

@@ -19,51 +19,45 @@ Release 1.1 (tag `release-1.1`) carries the layout of the repaired RTL (commit `
 repairs of defects found at the block's ports: `798ca38`, a core reset just before the capture
 of `MBIST_STATUS` could read a failed run as passed; `98a09f4`, a stop could reserve two owned
 slots in a row when starvation passed between classes; each with a bench case that fails on the
-RTL before it). Its layout is top run 24 (runs/2026-12-29-top-run-24.rst): `make signoff` in a
-clean clone of `a888b64` whose build folder was seeded with top run 21's databases, so make
-reran only the top's flat ECO stage, its finish stage, both sign-offs, the own checks and the
-hand-off. In that run the tile passed sign-off, the top passed every check but the record of
-figures (which still held release 1.0's), and every own check and the hand-off passed. The
-top's record was then renewed from that run (`c40ca0e`), and `signoff run --release` at
-`c40ca0e` passed on both levels' databases. The tile of this layout was built from an empty
-folder in top run 20 (`b8b59c9`) and the top up to its ECO in top run 21 (`ab58f38`), but no
-`make signoff` from an empty folder has made the whole layout in one run. The layout is
-therefore not yet signed off as the requirements define it, by one `make signoff` run that
-gives SIGNOFF PASS at both levels with every own check passing; the next such run at the
-release commit decides it. The table below is that layout's, apart from the rows that name
-another run. What sign-off passes with little room, or does not look at, is in
-[doc/risks.rst](doc/risks.rst).
+RTL before it). It is signed off: top run 25 (runs/2026-12-29-top-run-25.rst), one
+`make signoff THREADS=8` in a clean clone of `9c45fd5` with an empty build folder, gave SIGNOFF
+PASS for `cayenne_tile` (28 passed) and `cayenne_top` (30 passed; lock, levels and record
+included), every own check passed and `make handoff` passed, in 354 min. Every database of
+both levels in that run is byte for byte the one that top run 24 made (seeded from top runs 20
+and 21), on which `signoff run --release` passed at both levels. The table below is top run 25's,
+apart from the rows that name another run. What sign-off passes with little room, or does not
+look at, is in [doc/risks.rst](doc/risks.rst).
 
 | Target | Required | Measured | Run and commit |
 |---|---|---|---|
-| `make signoff` from a clean clone | both levels to GDS, `signoff` on each, own checks, hand-off views | top run 24, its build seeded with top run 21's databases (the tile and the top up to the ECO are those of top runs 20 and 21, whose inputs are the same): tile SIGNOFF PASS; top SIGNOFF FAIL on its record only (29 passed), since the record held release 1.0's figures; every own check PASS; hand-off views built and checked. No run from an empty build has made this layout | top run 24 at a888b64; runs/2026-12-29-top-run-24.rst |
+| `make signoff` from a clean clone | both levels to GDS, `signoff` on each, own checks, hand-off views | one run from an empty build folder: tile SIGNOFF PASS (28 passed), top SIGNOFF PASS (30 passed; lock, levels and record included), every own check PASS, hand-off views built and checked (PASS); 354 min at `THREADS=8`; every database byte for byte top run 24's | top run 25 at 9c45fd5; runs/2026-12-29-top-run-25.rst |
 | Release bars (`signoff run --release`) | SIGNOFF PASS on both levels | `cayenne_tile`: SIGNOFF PASS, 28 passed; `cayenne_top`: SIGNOFF PASS, 30 passed (lock, levels and record included; not applicable: frozen, antenna, rebuilt, faults) | top run 24's databases at c40ca0e |
-| CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in 1,337 s ("ci: 14 passed, 0 failed") in a clone beside the locked limits (lock PASS), beside two sign-off runs on the same cores: both levels' bench, mutants and coverage, the tile's bench, the views' OCV case, the scan false-path cases, the chain list generator and the build comparison | 99f54e6 (later commits change records and documents) |
-| Payload rate per link (`link_gbps`) | 288 Gb/s | 288.0 (one flit per cycle at every stop; 287.996 at the bench's 0.8889 ns period) | sign-off of both levels, top run 24 |
-| Bench runs on RTL | all pass | 12 of 12 in about 33 s together, and the tile bench's 6 runs; sign-off's bench and gate-level simulation (24 of 24 at each level) passed | `tb/run.sh` at 640e700; top run 24 |
-| Line and branch coverage | 90% | top 100% and 99.7%, tile 100% and 100% | sign-off, top run 24 (doc/coverage.rst) |
-| Mutants caught | 26 of 30, 14 of 20 control | top 29 of 30 and 18 of 20 (survivors 11, 94 and 108); tile 30 of 30 and 20 of 20 with its own bench; survivors 11 and 94 proved equivalent under stated assumptions (`make formal`), 108 argued (doc/coverage.rst) | top: sign-off of top run 24; tile: CI at 10f4c29 |
+| CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in 1,021 s ("ci: 14 passed, 0 failed") in a clone beside the locked limits (lock PASS), beside a sign-off run on the same cores: both levels' bench, mutants and coverage, the tile's bench, the views' OCV case, the scan false-path cases, the chain list generator and the build comparison | 9c45fd5 (later commits change records and documents) |
+| Payload rate per link (`link_gbps`) | 288 Gb/s | 288.0 (one flit per cycle at every stop; 287.996 at the bench's 0.8889 ns period) | sign-off of both levels, top run 25 |
+| Bench runs on RTL | all pass | 12 of 12 in about 33 s together, and the tile bench's 6 runs; sign-off's bench and gate-level simulation (24 of 24 at each level) passed | `tb/run.sh` at 640e700; top run 25 |
+| Line and branch coverage | 90% | top 100% and 99.7%, tile 100% and 100% | sign-off, top run 25 (doc/coverage.rst) |
+| Mutants caught | 26 of 30, 14 of 20 control | top 29 of 30 and 18 of 20 (survivors 11, 94 and 108); tile 30 of 30 and 20 of 20 with its own bench; survivors 11 and 94 proved equivalent under stated assumptions (`make formal`), 108 argued (doc/coverage.rst) | top: sign-off of top run 25; tile: CI at 10f4c29 |
 | Protocol models | no error | 3 models pass; 12 wrong variants each fail | `make model`, a7e310d |
-| Tile cells at synthesis | about 21,000 (limit 42,000) | 24,398 at `INJ_DEPTH` 3 (7,880 flops); 34,450 placed | top run 24 (tile of top run 20) |
-| Top's own cells | about 16,000 (limit 32,000) | 6,152 at synthesis, 25,959 placed | top run 24 |
-| Tile setup, routed, worst over modes | >= 0 | +41.3 ps at SS, +122.9 at TT, +168.0 at FF | top run 24 (tile of top run 20) |
-| Tile hold, routed | >= 0 | +22.0 ps at SS, +12.2 at TT, +7.1 at FF | top run 24 |
-| Tile slew, capacitance, DRC, LVS, equivalence, gate-level bench | clean | clean | top run 24 |
-| Tile utilization and outline | 58%; die at most 9,830 um2 | 58.7% routed (5,456.4 um2 over 9,346.1 um2); die 9,792.2 um2 | top run 24 |
-| Static IR drop, tile | 0.4% at the tile's peak power (its share) | 0.246% (1.72 mV) on VDD, 0.248% on VSS | top run 24 |
-| Tile power | | 22.59 mW in the peak window | top run 24 |
-| Top setup, routed, worst over modes | >= 0 | +5.9 ps at SS (`stop1_ej_rsp_ready`), +123.6 at TT, +184.8 at FF | top run 24 |
-| Top hold, routed | >= 0 | +24.2 ps at SS, +13.6 at TT, +6.7 at FF (`stop5_ej_req_ready`) | top run 24 |
-| Top slew, capacitance, clocks, DRC, LVS, routing | clean | no pin over; TAP clock and clock slew within sign-off's limits; DRC, LVS, routing pass with no marker | top run 24 |
-| Top utilization and outline | 53%; die at most 172,100 um2 | 54.2% (tiles, SRAMs and top cells over the core); die 169,176.5 um2 | top run 24 |
-| Static IR drop, top | 2.0% at the top's peak power (its share, tiles as abstracts) | 1.419% (9.93 mV) on VDD, 1.357% on VSS at 248.23 mW (*estimate*: the SRAMs' power is a fixed 1.0 mW each) | top run 24 |
-| Static IR drop, both levels | 3% per rail at 1.25 x peak, tile and top added | computed from the two measured drops, not run as one: VDD (0.246% + 1.419%) x 1.25 = 2.08%, VSS (0.248% + 1.357%) x 1.25 = 2.01% | top run 24 |
-| Clock skew across the hierarchy | 100 ps | 86.6 ps at SS, 64.6 ps at FF | own check, top run 24 |
-| Flat timing across the hierarchy | >= 0 in every mode at SS and FF | 8 of 8 sessions pass: setup +3.2 ps at SS, hold +2.3 ps at FF (`stop5_ej_req_ready` into `u_stop5`), after the flat ECO stage's two threshold swaps | own check, top run 24 |
-| SLVT share | at most 25% per level | 0% at both levels | own check, top run 24 |
-| Utilization, own check | tile 58%, top 53% | tile 58.7%, top 54.2% (within their tolerances) | own check, top run 24 |
-| Scan chains | at most 600 flops, within 5% | tile 14 chains of 562 to 563, top 4 of 135 to 136; 116 chains in all | 7689223 and 6043653; top run 24's netlists |
-| Scan shift and MBIST on netlists | pass on final netlists | tile 14 of 14 chains alone, top 116 of 116; MBIST March C- passes through the TAP (646 cycles a run); scan false paths 4 of 4 parts proved | own checks, top run 24 |
+| Tile cells at synthesis | about 21,000 (limit 42,000) | 24,398 at `INJ_DEPTH` 3 (7,880 flops); 34,450 placed | top run 25 |
+| Top's own cells | about 16,000 (limit 32,000) | 6,152 at synthesis, 25,959 placed | top run 25 |
+| Tile setup, routed, worst over modes | >= 0 | +41.3 ps at SS, +122.9 at TT, +168.0 at FF | top run 25 |
+| Tile hold, routed | >= 0 | +22.0 ps at SS, +12.2 at TT, +7.1 at FF | top run 25 |
+| Tile slew, capacitance, DRC, LVS, equivalence, gate-level bench | clean | clean | top run 25 |
+| Tile utilization and outline | 58%; die at most 9,830 um2 | 58.7% routed (5,456.4 um2 over 9,346.1 um2); die 9,792.2 um2 | top run 25 |
+| Static IR drop, tile | 0.4% at the tile's peak power (its share) | 0.246% (1.72 mV) on VDD, 0.248% on VSS | top run 25 |
+| Tile power | | 22.59 mW in the peak window | top run 25 |
+| Top setup, routed, worst over modes | >= 0 | +5.9 ps at SS (`stop1_ej_rsp_ready`), +123.6 at TT, +184.8 at FF | top run 25 |
+| Top hold, routed | >= 0 | +24.2 ps at SS, +13.6 at TT, +6.7 at FF (`stop5_ej_req_ready`) | top run 25 |
+| Top slew, capacitance, clocks, DRC, LVS, routing | clean | no pin over; TAP clock and clock slew within sign-off's limits; DRC, LVS, routing pass with no marker | top run 25 |
+| Top utilization and outline | 53%; die at most 172,100 um2 | 54.2% (tiles, SRAMs and top cells over the core); die 169,176.5 um2 | top run 25 |
+| Static IR drop, top | 2.0% at the top's peak power (its share, tiles as abstracts) | 1.419% (9.93 mV) on VDD, 1.357% on VSS at 248.23 mW (*estimate*: the SRAMs' power is a fixed 1.0 mW each) | top run 25 |
+| Static IR drop, both levels | 3% per rail at 1.25 x peak, tile and top added | computed from the two measured drops, not run as one: VDD (0.246% + 1.419%) x 1.25 = 2.08%, VSS (0.248% + 1.357%) x 1.25 = 2.01% | top run 25 |
+| Clock skew across the hierarchy | 100 ps | 86.6 ps at SS, 64.6 ps at FF | own check, top run 25 |
+| Flat timing across the hierarchy | >= 0 in every mode at SS and FF | 8 of 8 sessions pass: setup +3.2 ps at SS, hold +2.3 ps at FF (`stop5_ej_req_ready` into `u_stop5`), after the flat ECO stage's two threshold swaps | own check, top run 25 |
+| SLVT share | at most 25% per level | 0% at both levels | own check, top run 25 |
+| Utilization, own check | tile 58%, top 53% | tile 58.7%, top 54.2% (within their tolerances) | own check, top run 25 |
+| Scan chains | at most 600 flops, within 5% | tile 14 chains of 562 to 563, top 4 of 135 to 136; 116 chains in all | 7689223 and 6043653; top run 25's netlists |
+| Scan shift and MBIST on netlists | pass on final netlists | tile 14 of 14 chains alone, top 116 of 116; MBIST March C- passes through the TAP (646 cycles a run); scan false paths 4 of 4 parts proved | own checks, top run 25 |
 
 ## Release 1.1 and hand-off
 
@@ -73,7 +67,7 @@ handoff`, which builds the hand-off views of both levels from the signed-off dat
 LVS, Liberty models at SS, TT and FF, SPEF, each mode's SDC, the ordered scan chain list and a
 manifest, and it checks their pins against the netlist and the floorplan. None of these files
 is committed. The integration notes, the test document and the risks document go with them,
-with their figures from top run 24.
+with their figures from top run 24, whose databases top run 25 made again byte for byte.
 
 `signoff/pending` is empty. What sign-off passes with little room, or does not look at, is in
 [doc/risks.rst](doc/risks.rst). The run table and records are in [runs/](runs/).
