@@ -85,7 +85,8 @@ load_ff = 10
 top = "cayenne_tile_tb"
 files = ["tb/cayenne_tile_tb.sv"]
 plusargs = ["+stop=0 +seed=1", "+stop=3 +seed=4", "+stop=5 +seed=6", "+stop=6 +seed=7",
-            "+test=flood +stop=4 +seed=5", "+test=flood +stop=7 +seed=7"]
+            "+test=flood +stop=4 +seed=5", "+test=flood +stop=7 +seed=7",
+            "+test=eject +stop=1 +seed=4", "+test=eject +stop=4 +seed=7"]
 
 [[macro]]
 name = "fakeregfile_64x64"
