@@ -1146,7 +1146,8 @@ module cayenne_tb;
   // of 4 behind them, with a fifth waiting for a credit. Once the ports
   // open, the reads alternate between the classes, so both heavy
   // accumulators keep growing and the light one, which holds exactly 4,
-  // is left to the round-robin fields.
+  // is left to the round-robin fields. Each release also checks the turns
+  // of the two classes (below).
   // Bound on the fifth flit, counted from the release: the light entries
   // are read within 70 cycles (34 requests alternating with responses),
   // the light accumulator waits at most 12 fields (three non-empty
@@ -1155,10 +1156,23 @@ module cayenne_tb;
   // at most 54 cycles beyond the idle 11 for a slot through the heavy
   // stream, and 60 behind the heavy requests in the buffer: 322 in all.
   localparam int LIGHT_HELD_CYCLES = 322;
+  // The same release checks that the classes take turns at the buffer's
+  // read port (specification, Eject buffer). Each port holds five flits
+  // when it opens (its five places), and each class list holds about 30
+  // entries, more than the 20 reads it gets in the window. Taking turns,
+  // each class is read in every second cycle, so after the five held flits
+  // and a read's four cycles to the output register each port passes one
+  // flit per two cycles: at least 5 + (40 - 9) / 2 = 20 in the first 40
+  // cycles. A class passed over while the other is read gets only its five
+  // held flits until the other list runs empty.
+  localparam int TURN_WINDOW = 40;
+  localparam int TURN_LEAST = 20;
 
   task automatic return_light_held();
     longint worst;
+    int fewest;
     worst = 0;
+    fewest = TURN_WINDOW;
     foreach (target[s, d, c])
       target[s][d][c] = 0;
     for (int d = 0; d < 8; d++) begin
@@ -1171,6 +1185,8 @@ module cayenne_tb;
       int heavy;
       int light;
       int ejected_first;
+      int class_first [2];
+      int class_window [2];
       longint released;
       longint waited;
       heavy = (d + 3) % 8;
@@ -1185,12 +1201,19 @@ module cayenne_tb;
       cycles(250);
       settle();
       ejected_first = flow_ejected[light][d][0];
+      class_first[0] = flow_ejected[heavy][d][0] + flow_ejected[light][d][0];
+      class_first[1] = flow_ejected[heavy][d][1];
       released = cycle;
       ready_mode[d][0] = READY_ON;
       ready_mode[d][1] = READY_ON;
       waited = -1;
+      class_window = '{-1, -1};
       for (int i = 0; i < 1000; i++) begin
         settle();
+        if (i == TURN_WINDOW - 1) begin
+          class_window[0] = flow_ejected[heavy][d][0] + flow_ejected[light][d][0] - class_first[0];
+          class_window[1] = flow_ejected[heavy][d][1] - class_first[1];
+        end
         if (flow_ejected[light][d][0] >= ejected_first + 5) begin
           waited = cycle - released;
           break;
@@ -1202,11 +1225,24 @@ module cayenne_tb;
                        LIGHT_HELD_CYCLES));
       if (waited > worst)
         worst = waited;
+      for (int c = 0; c < 2; c++) begin
+        if (class_window[c] < 0)
+          fail($sformatf("stop %0d class %0d ejects not counted in the first %0d cycles after the release",
+                         d, c, TURN_WINDOW));
+        else if (class_window[c] < fewest)
+          fewest = class_window[c];
+      end
+      if (class_window[0] >= 0 && class_window[1] >= 0 &&
+          (class_window[0] < TURN_LEAST || class_window[1] < TURN_LEAST))
+        fail($sformatf("stop %0d passed %0d requests and %0d responses in the first %0d cycles after the release, at least %0d each with the classes taking turns",
+                       d, class_window[0], class_window[1], TURN_WINDOW, TURN_LEAST));
       traffic_off();
       cycles(300);
     end
     $display("light pool of 4 freed at once beside two heavy accumulators: fifth flit after %0d cycles at most",
              worst);
+    $display("both classes held, then released: at least %0d flits of each class in the first %0d cycles",
+             fewest, TURN_WINDOW);
   endtask
 
   // Starvation under a flood. Stop v+3 streams responses to stop v+2 on a
