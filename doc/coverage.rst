@@ -278,6 +278,10 @@ simulated as Yosys reads it, without the RTL's assertions. It is run with::
      - 30 of 30
      - 20 of 20
      - none
+   * - 04864b4, RTL of 98a09f4, with the tile bench's eject runs
+     - 30 of 30
+     - 20 of 20
+     - none
 
 The draw is the same in the first three rows. On the RTL of 98a09f4 it differs (mutant 97 is now a
 change in ``cayenne_eject_ctrl.v``, caught by ``test=workload``, and the check proved mutants 9, 20
@@ -285,7 +289,9 @@ and 25 equivalent and drew others in their place); that row is the tile's functi
 10f4c29 (190 s at 8 threads), where mutant 17 was again caught by the tile bench alone. The check
 took 307 s before the first change and 259 s after it, at 4 threads. With the tile bench the whole
 tile step (lock, design, bench, mutants and coverage) took 254 s at 4 threads, and the mutants check
-alone 252 s of it.
+alone 252 s of it. The last row is the tile's function step of CI at 04864b4 (199 s at 8 threads),
+with the same draw and the same verdicts as a run at 188ce19 beside it, apart from the tile-bench
+run that caught mutant 17 first.
 
 .. list-table::
    :header-rows: 1
@@ -353,13 +359,17 @@ these rules:
        leaves the ring at or before that owner
    * - Credit field
      - Always empty, a return or a reservation, in every cycle after reset. A return to this stop
-       leaves empty, the tile's own slot leaves empty or reserved (it owes no credits, since it
-       ejects nothing), and every other field passes unchanged
+       leaves empty, the tile's own slot leaves empty, reserved, or (in ``test=eject`` only) with
+       a return of no more credits than the tile's buffer reads freed for that pool, and every
+       other field passes unchanged
    * - Reservations
      - Never two consecutive owned slots reserved (specification, Forward progress), in every run
    * - End
      - All 400 flits inserted within 20,000 cycles, and at least one return to this stop checked;
        on a flooded ring, at least 50 reservations
+   * - Eject side
+     - Only in ``test=eject``, described under "Class turns at the read port" below. Without it
+       the tile must never raise ``rb_wen`` or an eject port's valid
 
 With ``+test=flood`` every slot that reaches the tile carries a flit between two other stops, except
 the tile's own slots that it reserved 24 cycles before, which come back free, and, in 4% of the
@@ -383,6 +393,105 @@ pool lowered to 0 in 3 tries`` and the like. The new case adds 25,408 core cycle
 ``test=review`` (165,606 to 191,014). Run alternately on the same machine, the twelve cases took
 27.1 and 28.3 s with the previous bench and 29.4 and 29.9 s with this one, and ``tb/run.sh`` then
 reported 29.6 s over the twelve.
+
+Class turns at the read port
+----------------------------
+
+The specification (Eject buffer) has one read per cycle, for a class whose list is not empty and
+whose eject port has room, with the classes taking turns when both are eligible. Every delivery
+check holds whatever the order between the classes, so the turns need checks of their own. With
+the condition of ``read_prefer``'s update in ``cayenne_eject_ctrl.v:73`` inverted, the flop is set
+by every cycle without a read and kept through reads, so responses win every read while both
+classes wait. With that fault in every tile (a copy of the RTL under ``build/``), the twelve cases
+of the top's bench of 188ce19 and the six runs of its tile bench, which sent no flit to its stop,
+all passed. Two checks now see it.
+
+The tile bench's ``+test=eject`` sends 600 flits of both classes to the stop from the other
+seven, in 55% of the slots while fewer than 64 are unread, holds each eject port's ready low, high
+or random in phases of 30 to 150 cycles, and keeps the receive buffer as a model behind the
+``rb_*`` ports. The rest of the traffic is as in the open-ring runs. A read seen on ``rb_ren`` in
+cycle ``r`` was issued in ``r - 1``, so an entry counts as readable from the cycle after its
+write on ``rb_wen``, and a port's place as used from its read on ``rb_ren`` until its flit is
+taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Rule
+     - Check
+   * - Buffer write
+     - One cycle after the flit's S1 cycle, with its header and payload, into an entry that holds
+       no unread flit (specification, Tile pipeline)
+   * - Buffer read
+     - Of an entry written one cycle before or earlier and not yet read, for a class whose port
+       has one of its five places free (specification, Tile units)
+   * - Read in every cycle
+     - No cycle without a read while a class is eligible
+   * - Class turns
+     - A class that is eligible at two reads in a row is read at one of them
+   * - Eject ports
+     - Each flit taken on the port of its class, in order per source and class, with its tag and
+       payload; a slot whose flit is ejected leaves free unless the tile inserts into it
+       (interface document, Agent ports)
+   * - Returns
+     - The return fields in the tile's own slots carry no more credits than its reads freed for
+       each pool, and none for the tile's own stop
+   * - End
+     - All 600 flits ejected and every freed credit returned, and at least 50 reads with both
+       classes eligible
+
+The two runs in ``signoff/cayenne_tile.toml`` take 1,212 cycles (stop 1, seed 4) and 1,413 cycles
+(stop 4, seed 7), with 329 and 236 reads at which both classes were eligible, and the buffer full
+(64 unread entries) at some point in both runs. The six earlier runs print the same lines as with
+the bench of 188ce19. The stimulus needs its held phases: with ready held high throughout, a
+scratch copy of the bench saw no read with both classes eligible and failed the end bound.
+
+The top's ``test=review`` now checks the turns at the release of its light-pool case, at every
+stop: both eject ports are held while the buffer fills with about 30 requests and 30 responses,
+then released together, and each port must pass at least 20 flits in the first 40 cycles (its five
+held flits, then one flit per two cycles; the derivation is beside the bound in the bench). The
+check adds no stimulus. On the RTL every stop passes 22 and 22, and ``tb/run.sh`` passed all twelve
+cases at f919df3.
+
+Each check was run on copies of the RTL under ``build/`` with one fault planted, built without the
+RTL's assertions. The tile bench's two eject runs failed on every fault below, with these first
+messages at stop 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Fault
+     - First message
+   * - ``cayenne_eject_ctrl.v:73``, ``read_prefer`` updated when no read issues
+     - ``class 0 passed over at two reads in a row with a buffered flit and room``
+   * - ``cayenne_eject_port.v:28``, six places instead of five
+     - ``class 1 read with 5 of 5 places of its port in use``
+   * - ``cayenne_eject_ctrl.v:61``, responses read only when requests are ready too
+     - ``no read with class 1 eligible``
+   * - ``cayenne_eject_ctrl.v:209``, header bit 0 of the write data inverted
+     - ``buffer written with header 9797 for the ejected flit 9796``
+   * - ``cayenne_eject_ctrl.v:213``, write enable dropped for even tags
+     - ``flit 9796 ejected in cycle 2 not written to the buffer in the next cycle``
+   * - ``cayenne_eject_ctrl.v:213``, write enable raised for every valid slot
+     - ``buffer written with no flit ejected in the cycle before``
+   * - ``cayenne_eject_ctrl.v:231``, read address bit 0 inverted
+     - ``read of entry 1, which holds no unread flit``
+   * - ``cayenne_eject_ctrl.v:244``, the freed credit's class inverted
+     - ``stop 1 wrote field 42 into its own slot, owing 1 credits to pool (4, 0)``
+   * - ``cayenne_eject_port.v:111``, eject tag inverted
+     - ``class 0 flit from stop 4 ejected with tag a1, sent with tag 5e``
+   * - ``cayenne_slot_pipe.v:63``, an ejected flit's valid bit kept
+     - ``slot whose flit 9796 was ejected at stop 1 left with header 9796``
+
+With every message printed (a scratch copy of the bench), the write-enable fault also gave ``class
+0 flit from stop 0 ejected that was not sent``, and the fault at line 61 gave the end check's
+``396 of 460 flits sent to stop 1 ejected``. With the first fault in a copy of the tile whose
+``INJ_DEPTH`` was 6, both eject runs failed in the same way and the six other runs passed. In the
+top's bench, the first fault in all eight tiles made ``test=review`` fail at every stop with
+``stop 0 passed 9 requests and 35 responses in the first 40 cycles after the release, at least 20
+each with the classes taking turns``.
 
 Proofs of the surviving mutants
 -------------------------------

@@ -350,8 +350,13 @@ by section.
        are also proved under stated assumptions (``make formal``), 108 is not. The tool's proof
        starts from zeros and cannot use the reset that mutant 11's argument needs.
    * - Coverage, Mutants in the tile
-     - Mutant 17 is equivalent at the top's ports. Only the slot pipe's RTL assertion catches it,
-       and the mutants check simulates without assertions. A bench around the tile alone could.
+     - Mutant 17 is equivalent at the top's ports. The tile bench catches it, but that bench
+       counts for the tile's mutants check and not at a release.
+   * - Coverage, Class turns at the read port
+     - The top's bench checks the turns at one release per stop, with both eject ports held and
+       then opened together. Every read is checked only by the tile bench's ``test=eject``, which
+       does not count at a release, so a turn fault that shows only with one port toggling or part
+       full is seen by the tile bench alone.
    * - Coverage, Capture right after a core reset
      - Since the fail bits take no reset (798ca38), a collar that misses a core reset changes no
        output (mutant 108), so no case can show a collar's lost reset.
