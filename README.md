@@ -37,11 +37,11 @@ ports, and the top's `test=review` checks each stop's release of both held eject
 |---|---|---|---|
 | `make signoff` from a clean clone | both levels to GDS, `signoff` on each, own checks, hand-off views | one run from an empty build folder: tile SIGNOFF PASS (28 passed), top SIGNOFF PASS (30 passed; lock, levels and record included), every own check PASS, hand-off views built and checked (PASS); 354 min at `THREADS=8`; every database byte for byte top run 24's | top run 25 at 9c45fd5; runs/2026-12-29-top-run-25.rst |
 | Release bars (`signoff run --release`) | SIGNOFF PASS on both levels | `cayenne_tile`: SIGNOFF PASS, 28 passed; `cayenne_top`: SIGNOFF PASS, 30 passed (lock, levels and record included; not applicable: frozen, antenna, rebuilt, faults) | top run 24's databases at c40ca0e |
-| CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in 1,021 s ("ci: 14 passed, 0 failed") in a clone beside the locked limits (lock PASS), beside a sign-off run on the same cores: both levels' bench, mutants and coverage, the tile's bench, the views' OCV case, the scan false-path cases, the chain list generator and the build comparison | 9c45fd5 (later commits change records and documents) |
+| CI (`.ci/run` in a fresh clone, empty HOME) | well inside 180 min, aim 20 | passes in 1,419 s ("ci: 14 passed, 0 failed") in a clone beside the locked limits (lock PASS): both levels' bench, mutants and coverage, the tile's bench, the views' OCV case, the scan false-path cases, the chain list generator and the build comparison | 910bbec (later commits change documents only) |
 | Payload rate per link (`link_gbps`) | 288 Gb/s | 288.0 (one flit per cycle at every stop; 287.996 at the bench's 0.8889 ns period) | sign-off of both levels, top run 25 |
 | Bench runs on RTL | all pass | 12 of 12 in 36.4 s together (beside a CI run on the same cores), and the tile bench's 8 runs; sign-off's bench and gate-level simulation (24 of 24 at each level) passed with the bench of 640e700 | `tb/run.sh` at f919df3; top run 25 |
 | Line and branch coverage | 90% | top 100% and 99.7%, tile 100% and 100% | sign-off, top run 25 (doc/coverage.rst) |
-| Mutants caught | 26 of 30, 14 of 20 control | top 29 of 30 and 18 of 20 (survivors 11, 94 and 108); tile 30 of 30 and 20 of 20 with its own bench; survivors 11 and 94 proved equivalent under stated assumptions (`make formal`), 108 argued (doc/coverage.rst) | top: sign-off of top run 25; tile: CI at 10f4c29 |
+| Mutants caught | 26 of 30, 14 of 20 control | top 29 of 30 and 18 of 20 (survivors 11, 94 and 108); tile 30 of 30 and 20 of 20 with its own bench; survivors 11 and 94 proved equivalent under stated assumptions (`make formal`), 108 argued (doc/coverage.rst) | top: sign-off of top run 25 and CI at 910bbec; tile: CI at 910bbec |
 | Protocol models | no error | 3 models pass; 12 wrong variants each fail | `make model`, a7e310d |
 | Tile cells at synthesis | about 21,000 (limit 42,000) | 24,398 at `INJ_DEPTH` 3 (7,880 flops); 34,450 placed | top run 25 |
 | Top's own cells | about 16,000 (limit 32,000) | 6,152 at synthesis, 25,959 placed | top run 25 |
